@@ -1,0 +1,119 @@
+=========================
+Gatun-SAR design review
+=========================
+
+The plan was reviewed against the requirements before design work, and each
+finding below is fixed in the Gatun-SAR specification and covered by the
+testbench run or flow run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Sends to two peers sprayed over one path make the sequence jump at
+       each receiver, which then flags a gap with nothing lost and strips
+       every path within a few hundred picks.
+     - High
+     - A path is one route to one peer. Each send carries its peer's path
+       group, the pick is masked to that group, and the send table keeps
+       the group for retransmits.
+     - ``workload`` (three peers interleaved, no NACK and no strip allowed)
+   * - DR-2
+     - A final ACK for send slot 5 cannot say which of two peers holding a
+       slot 5 it belongs to, so one peer frees a slot with holes and the
+       other leaks its slot.
+     - High
+     - Every ACK/NACK carries a path of the message's peer (the flagged
+       path for a lossy NACK, else the last arrival path, which the context
+       stores for sweep NACKs).
+     - ``loss`` and ``sweep`` (every ACK/NACK path checked against its
+       peer)
+   * - DR-3
+     - A packet read on the edge that the previous packet's write-back
+       takes collides on the single port and drops the bank to one packet
+       every three cycles, so three banks have no margin.
+     - High
+     - Write-back three edges after the read, reads and writes on opposite
+       edge parities, one read every two edges, same-row bypass for the
+       packet in between, sweep in idle slots.
+     - ``bank_conflict`` and the pipeline model
+   * - DR-4
+     - Headers with sequences 100 and 101 on one path on consecutive cycles
+       both read expected 100, so the second flags a false gap and strips
+       the path.
+     - High
+     - Loss inference runs in arrival order ahead of the bank FIFOs, writes
+       the expected sequence in R1 and forwards it to the next header on
+       the same path.
+     - ``reorder``
+   * - DR-5
+     - A strip written while the stripped path is between its table read
+       and its write-back is overwritten by the write-back, which also
+       re-arms the path, and a refill is lost the same way.
+     - Medium
+     - T3 owns the write port. Strip and refill of a path in T1 to T3 merge
+       into its T3 write, strip winning, and never re-arm a path in flight.
+     - ``strip`` (strip and refill in each of T1, T2 and T3)
+   * - DR-6
+     - With holes at packets 5, 45 and 85 and a gap flagged by packet 100,
+       one 32-bit hole mask cannot name every older hole at once.
+     - High
+     - Up to four NACK entries per gap, one per 32-packet block with holes,
+       nearest the base first, on consecutive cycles, the first within 8
+       cycles. The sweep NACK does the same.
+     - ``loss`` (three blocks with holes, first-entry latency)
+   * - DR-7
+     - A message of 16,777,215 bytes has 4,096 packets, which a 12-bit
+       count stores as 0, so its tail is never NACKed and its slot never
+       frees.
+     - High
+     - The last packet index (0 to 4,095) travels in the packet descriptor,
+       the RX header and the context, the packet length minus one in 12
+       bits, and the received count has 13 bits.
+     - ``window`` (maximum-length message, and one with its last packet
+       lost)
+   * - DR-8
+     - After a fabric reset alone, the core sees the request toggle change,
+       replays the last write and answers the next access at once with
+       stale data.
+     - High
+     - Four-phase handshake, each reset synchronized into the other domain,
+       both halves held idle while either reset is active, ERROR while the
+       core is in reset.
+     - ``core_reset`` and ``fabric_reset`` (reset in mid-access, access in
+       the first cycle after each reset)
+   * - DR-9
+     - A one-packet message whose only packet is lost opens no context, so
+       no ACK or NACK ever names its slot, and all 512 slots leak within a
+       second at 1e-6 loss.
+     - High
+     - Slot ages beside the free-slot bitmap. A slot that hears nothing for
+       the programmed number of intervals sends its last packet as a
+       probe, and a completed message answers a probe with its final ACK
+       again.
+     - ``total_loss``
+   * - DR-10
+     - A core reset in mid-traffic leaves an active send's flip-flops valid
+       behind a closed clock gate, so after the reset two messages share
+       one slot and the four-state simulation shows them unknown.
+     - High
+     - Every clock gate is forced open while its domain is in reset, inside
+       ``sar_clock_gate``.
+     - ``core_reset`` and the four-state reset simulation
+   * - DR-11
+     - With 14 um pin keep-outs the south-east leg has 52 um of height, so
+       its seven macros need 152 um of width against 132 um, and split
+       banks make bank loops span 150 to 190 um.
+     - High
+     - Each bank is one column in the west leg, bitmap on the pin-free south
+       edge and context above it. Loss tables and the in queue stand behind
+       the ``rx_`` and ``ai_`` pins. The south-east leg keeps the picker,
+       its tables, the ACK generator and the out queue.
+     - Floorplan runs to legal macro placement at NUM_BANKS 3 and 6, and
+       placed timing of every bank loop

@@ -1,0 +1,353 @@
+=========================
+Gatun-SAR interface
+=========================
+
+.. sectnum::
+   :depth: 2
+
+.. contents::
+   :depth: 1
+   :local:
+
+
+Ports
+=====
+
+Gatun-SAR has five stream ports on ``core_clk``, an AHB-Lite slave on
+``fabric_clk``, two clocks with their resets, and the scan ports. The field
+layout of every stream word is given in the Gatun-SAR specification,
+section 3.
+
+The table below lists every port. All transfers take place on the rising
+edge of the clock given. The budget is the external delay that the SDC
+assumes, counted from the mean clock arrival at the registers, with a
+minimum of 0. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every
+output loaded with 10 fF. Edge is the side of the outline that carries the
+pin.
+
+=================  =====  =====  ==============  ============  ==========
+Port               Dir    Width  Clock           Edge          Budget
+=================  =====  =====  ==============  ============  ==========
+``core_clk``       in     1                      North
+``core_rst_n``     in     1      asynchronous    North
+``fabric_clk``     in     1                      North
+``fabric_rst_n``   in     1      asynchronous    North
+``sd_valid``       in     1      ``core_clk``    West          400 ps
+``sd_data``        in     256    ``core_clk``    West          400 ps
+``sd_ready``       out    1      ``core_clk``    West          400 ps
+``ai_valid``       in     1      ``core_clk``    West          450 ps
+``ai_data``        in     64     ``core_clk``    West          450 ps
+``ai_ready``       out    1      ``core_clk``    West          450 ps
+``rx_valid``       in     1      ``core_clk``    South         500 ps
+``rx_data``        in     128    ``core_clk``    South         500 ps
+``rx_ready``       out    1      ``core_clk``    South         500 ps
+``ao_valid``       out    1      ``core_clk``    South         500 ps
+``ao_data``        out    64     ``core_clk``    South         500 ps
+``ao_ready``       in     1      ``core_clk``    South         500 ps
+``pd_valid``       out    1      ``core_clk``    Notch         350 ps
+``pd_data``        out    192    ``core_clk``    Notch         350 ps
+``pd_ready``       in     1      ``core_clk``    Notch         350 ps
+``ahb_hsel``       in     1      ``fabric_clk``  North         1.1 ns
+``ahb_haddr``      in     12     ``fabric_clk``  North         1.1 ns
+``ahb_htrans``     in     2      ``fabric_clk``  North         1.1 ns
+``ahb_hwrite``     in     1      ``fabric_clk``  North         1.1 ns
+``ahb_hsize``      in     3      ``fabric_clk``  North         1.1 ns
+``ahb_hwdata``     in     32     ``fabric_clk``  North         1.1 ns
+``ahb_hready``     in     1      ``fabric_clk``  North         1.1 ns
+``ahb_hreadyout``  out    1      ``fabric_clk``  North         1.1 ns
+``ahb_hresp``      out    1      ``fabric_clk``  North         1.1 ns
+``ahb_hrdata``     out    32     ``fabric_clk``  North         1.1 ns
+``scan_en``        in     1      both            North         2 ns
+``scan_mode``      in     1      both            North         2 ns
+``scan_in``        in     16     both            North         2 ns
+``scan_out``       out    16     both            North         2 ns
+=================  =====  =====  ==============  ============  ==========
+
+North means the north edge of the west leg, and Notch the notch's south
+edge. The 838 signal pins split into 324 on the west edge, 196 on the south
+edge, 194 on the notch and 124 on the north edge. The scan budget is 20% of
+the 10 ns shift period. In functional mode ``scan_en`` and ``scan_mode``
+are held at 0.
+
+
+Stream transfers
+================
+
+Handshake
+---------
+
+The rules below hold for every stream port (``sd_``, ``ai_``, ``rx_``,
+``ao_``, ``pd_``).
+
+* A transfer takes place on a rising edge of ``core_clk`` with valid and
+  ready both high.
+* Once valid is high, the sender holds it high and holds data unchanged
+  until the transfer. This binds the NIC on ``sd_``, ``ai_`` and ``rx_``,
+  and the block on ``pd_`` and ``ao_``.
+* Valid never waits for ready. Ready may be high without valid.
+* The block's ready outputs come from registers and do not depend on the
+  valid inputs in the same cycle.
+* ``pd_ready`` and ``ao_ready`` may be held low for any time. Nothing is
+  lost, and the block applies backpressure to its inputs.
+
+Send descriptors in
+-------------------
+
+``sd_ready`` is high only when ``CONTROL.tx_enable`` is set, the core
+domain is out of reset, ``STATUS.init_done`` is set, a send slot and an
+active-send context are free, and the send table can take the intake's
+write. It can be low for single cycles while the send table serves
+retransmit and probe reads. Each transfer counts ``send_accepted``.
+
+ACK/NACK in
+-----------
+
+``ai_ready`` is high while ``STATUS.init_done`` is set and the 64-entry in
+queue has room. Every accepted
+message is acted on in arrival order by the dispatch rules of the
+specification, section 4.3. A message for a slot that is not outstanding
+is dropped without effect.
+
+RX headers in
+-------------
+
+``rx_ready`` is high while every bank FIFO has room and the receive tables
+are initialized. Each transfer counts ``rx_packet``. Headers are accepted
+and dropped while ``CONTROL.rx_enable`` is 0.
+
+Packet descriptors out
+----------------------
+
+A ``pd_`` word is offered for every packet of every accepted send, every
+retransmit requested by a NACK and every probe. Each transfer counts
+``tx_packet``, and each with the retransmit flag also ``tx_retransmit``.
+Retransmits and probes go ahead of new packets. Packets of one send leave
+in packet order, and packets of different sends interleave round-robin.
+
+ACK/NACK out
+------------
+
+An ``ao_`` word is offered for every ACK and NACK entry of the
+specification, section 5.4. Each transfer counts ``ack_sent`` (kinds 0
+and 1) or ``nack_sent`` (kinds 2 and 3). With the bank idle, the out queue
+empty and ``ao_ready`` high, the first NACK entry for a gap is transferred
+on the seventh rising edge after the ``rx_`` transfer edge. The limit is
+eight edges. The entries of one gap follow on consecutive cycles while
+``ao_ready`` is high.
+
+
+Requests that meet on one resource
+==================================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource, or states that the order is free. In the last case
+every listed outcome is correct and the testbench must accept any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Bank row
+     - Two packets for one context back to back
+     - Applied in arrival order. The second packet sees the first one's bit,
+       count and base through the same-row bypass. If both carry the same
+       packet index the second counts ``rx_duplicate``. The ACK/NACK
+       entries of the first go out before those of the second
+   * - Bank row
+     - A sweep visit and a packet
+     - Order free. If the sweep goes first it may send NACKs for holes that
+       the packet fills, and the packet then clears the sweep mark. If the
+       packet goes first it clears the mark, and the sweep sets it again
+       without a NACK
+   * - Bank
+     - Packets for different contexts of one bank
+     - Applied in arrival order, one every second cycle
+   * - Out queue
+     - Entries from different banks
+     - Order free between banks. Entries of one bank keep their order
+   * - Path-table write port
+     - Pick write-back (T3) against a strip or refill of the path in T1
+       to T3
+     - Merged into the T3 write. The picked packet keeps its sequence, the
+       table gets the sequence plus one. A strip leaves tokens 0 and the
+       path is not re-armed, a refill leaves ``token_max`` and re-arms an
+       enabled path. A strip wins over a refill in the same write
+   * - Path-table write port
+     - Strip or refill of a path not in flight against a pick write-back
+       to the same macro
+     - The pick writes first. The strip or refill takes the next cycle in
+       which T3 does not write that macro, and neither is lost
+   * - Eligibility flop
+     - Refill against a pick of the same path
+     - A refill never sets the flop of a path in T1 to T3. A stripped path
+       is not picked again before a refill reaches it. Packets picked
+       before the strip still leave
+   * - Send-table port
+     - Intake write against a retransmit or probe read
+     - The intake write goes first and the read takes a later cycle, for
+       which ``sd_ready`` may drop for one cycle. Neither is lost. The two
+       never address one slot, except when a slot is freed by a final ACK
+       and reused before a queued retransmit of it reads. That read then
+       returns the new message, and the retransmit is a valid packet of
+       the new message. Either order is correct
+   * - Active-send context
+     - Final ACK against the issue of the send's last packet
+     - Order free. The last packet may or may not leave
+   * - Send slot
+     - Any inbound message against the slot's probe in one cycle
+     - Order free. The probe may or may not issue, and the age restarts
+   * - AHB crossing
+     - Back-to-back accesses
+     - Completed in issue order, one at a time. A read after a write to the
+       same register returns the written value
+
+Path-table conflicts are seen at the ports as the path, sequence and
+retransmit fields of ``pd_data`` and the ``path_stripped`` count. The
+testbench checks that the sequences of a path are consecutive, that no
+packet uses a path with no tokens left, and that no pick of a stripped path
+follows its strip until a refill has reached it.
+
+
+AHB-Lite slave
+==============
+
+Accesses
+--------
+
+The slave takes a transfer in an address phase with ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` high (NONSEQ or SEQ, each taken as a
+single access). IDLE and BUSY get a zero-wait OKAY. The rules below apply to
+a transfer that is taken.
+
+* Only word accesses (``ahb_hsize`` = 2) are served. Any other size gets an
+  ERROR response and changes nothing. ``ahb_haddr[1:0]`` are ignored.
+* An unmapped address reads 0 and ignores writes, with OKAY.
+* A write to a read-only register is ignored, with OKAY.
+* The data phase is held with ``ahb_hreadyout`` low until the four-phase
+  handshake with the core domain completes. Read data is valid in the cycle
+  in which ``ahb_hreadyout`` rises.
+* An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low
+  and ``ahb_hresp`` high, the second with both high. ``ahb_hrdata`` is 0 in
+  an ERROR response.
+
+The number of wait states depends on the phase of the two clocks. An access
+from idle takes about four ``fabric_clk`` cycles. An access that follows
+another takes about four more, because the handshake of the earlier access
+must return to idle first. The testbench must not depend on the count.
+
+Resets
+------
+
+The slave behaves as below around a reset of either domain. A domain is in
+reset from the fall of its reset pin to its release edge, the second rising
+edge of its own clock after the pin rises. The fabric side sees the core
+reset, and its end, through its own synchronizer, about two ``fabric_clk``
+cycles late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Access while the fabric side sees the core in reset
+     - ERROR response. No register changes
+   * - Core reset asserted while an access is held
+     - The access ends with an ERROR response once the fabric side sees the
+       reset, unless the acknowledge was seen first. The configuration
+       returns to its reset values either way
+   * - Access in the first ``fabric_clk`` cycle after the core reset pin
+       rises
+     - ERROR response, because the fabric side still sees the core in
+       reset. Later accesses complete with OKAY and read reset values
+   * - Access while the fabric domain is in reset
+     - Not taken. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY
+   * - Fabric reset asserted while an access is held
+     - The access is abandoned. A write is either done in full or not at
+       all, and the order is free. The core keeps its configuration and
+       traffic
+   * - Access in the first cycle after the fabric release edge
+     - Held until the core side has seen the release, about three
+       ``core_clk`` cycles, then completed with OKAY
+
+Neither side sees a stale request or acknowledge after a reset of the other
+alone, because each holds its half of the handshake idle while either reset
+is active.
+
+
+Registers
+=========
+
+Register map
+------------
+
+The registers below sit in the core domain and are reached through the AHB
+slave. Offsets are byte addresses in the 4 KB space of ``ahb_haddr``. A
+core reset returns every register to its reset value, and a fabric reset
+changes none.
+
+======  ===============  ======  ==========  ===================================================
+Offset  Name             Access  Reset       Fields
+======  ===============  ======  ==========  ===================================================
+0x000   ID               RO      0x47534152  [31:0] identifier ("GSAR")
+0x004   CONTROL          RW      0x00000000  [0] tx_enable, [1] rx_enable
+0x008   TOKENS           RW      0x00000010  [7:0] token_max, [23:8] refill_interval
+0x00C   SWEEP            RW      0x00010000  [19:0] sweep_interval (cycles)
+0x010   PROBE            RW      0x00000004  [3:0] probe_intervals, 0 turns probes off
+0x014   STATUS           RO      0x00000000  [0] init_done
+0x020   PATH_ENABLE0     RW      0x00000000  Bit i enables path i
+0x024   PATH_ENABLE1     RW      0x00000000  Bit i enables path 32 + i
+0x028   PATH_ENABLE2     RW      0x00000000  Bit i enables path 64 + i
+0x02C   PATH_ENABLE3     RW      0x00000000  Bit i enables path 96 + i
+0x030   PATH_ENABLE4     RW      0x00000000  Bit i enables path 128 + i
+0x034   PATH_ENABLE5     RW      0x00000000  Bit i enables path 160 + i
+0x038   PATH_ENABLE6     RW      0x00000000  Bit i enables path 192 + i
+0x03C   PATH_ENABLE7     RW      0x00000000  Bit i enables path 224 + i
+0x040   SEND_ACCEPTED    RO      0x00000000  [31:0] count
+0x044   SEND_COMPLETED   RO      0x00000000  [31:0] count
+0x048   TX_PACKET        RO      0x00000000  [31:0] count
+0x04C   TX_RETRANSMIT    RO      0x00000000  [31:0] count
+0x050   TX_PROBE         RO      0x00000000  [31:0] count
+0x054   PATH_STRIPPED    RO      0x00000000  [31:0] count
+0x058   RX_PACKET        RO      0x00000000  [31:0] count
+0x05C   RX_DROPPED       RO      0x00000000  [31:0] count
+0x060   RX_DUPLICATE     RO      0x00000000  [31:0] count
+0x064   GAP_DETECTED     RO      0x00000000  [31:0] count
+0x068   ACK_SENT         RO      0x00000000  [31:0] count
+0x06C   NACK_SENT        RO      0x00000000  [31:0] count
+======  ===============  ======  ==========  ===================================================
+
+Unlisted bits read 0 and ignore writes. Writes to the configuration take
+effect within a few cycles of the access and apply to later picks,
+refills, sweep visits and headers.
+
+Counters
+--------
+
+Each counter counts one event per cycle at most and wraps at 2^32. A read
+returns the value at the moment the core performs the access, so events in
+the same cycles as the access may or may not be included. The events are
+listed below.
+
+==================  ==================================================================
+Counter             Event
+==================  ==================================================================
+SEND_ACCEPTED       ``sd_`` transfer
+SEND_COMPLETED      Final ACK that frees a slot
+TX_PACKET           ``pd_`` transfer
+TX_RETRANSMIT       ``pd_`` transfer with the retransmit flag, probes included
+TX_PROBE            Probe issued by the slot sweep
+PATH_STRIPPED       Strip applied to a path
+RX_PACKET           ``rx_`` transfer
+RX_DROPPED          Header dropped (``rx_enable`` 0, context out of range, context
+                    active for another slot, outside the window or past the last
+                    packet)
+RX_DUPLICATE        Header for a packet already received, or for a done context of
+                    the same slot
+GAP_DETECTED        Header with a path-sequence gap
+ACK_SENT            ``ao_`` transfer of kind 0 or 1
+NACK_SENT           ``ao_`` transfer of kind 2 or 3
+==================  ==================================================================

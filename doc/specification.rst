@@ -1,0 +1,1032 @@
+=========================
+Gatun-SAR specification
+=========================
+
+.. sectnum::
+   :depth: 2
+
+.. contents::
+   :depth: 1
+   :local:
+
+
+Design
+======
+
+Gatun-SAR is the message segmentation, path-spraying and reassembly engine
+of the NIC. It sits behind the NIC's two 800GbE ports. On the transmit side
+it accepts send descriptors from the host, cuts each message into packets of
+4,096 bytes (the last one shorter), picks a network path for every packet
+and hands packet descriptors to the NIC. On the receive side it takes the
+header of every arriving packet, records the packet in the bitmap of its
+message context, infers loss from gaps in the per-path sequence, and sends
+ACK and NACK messages back to the sender. Inbound NACKs cause retransmits,
+and inbound lossy-path flags take tokens from the flagged path.
+
+The block carries one packet per direction per cycle at 1.0 GHz. It keeps
+512 outstanding sends, of which eight are being segmented at a time, sprays
+over 256 paths, and reassembles up to 1,024 messages in four banks. The
+number of banks is the parameter ``NUM_BANKS`` (3 to 6, 4 planned), with
+256 contexts per bank.
+
+The block is hardened flat on ASAP7 as one level, ``gatun_sar``, with the
+metal stack cut to M1 to M7. It holds about 50,000 cells and 16 SRAM macros
+at four banks. The top module, the sign-off configuration and the level
+share the name ``gatun_sar``. Ports and registers are specified in the
+Gatun-SAR interface document, and the chip team's view is given in the
+Gatun-SAR integration notes.
+
+
+Units and data flow
+===================
+
+Units
+-----
+
+The units below make up the block. Each is one module, and the memories are
+the macros of section 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Module
+     - Function
+     - Memories
+   * - ``sar_send_intake``
+     - Accepts send descriptors, allocates a send slot and an active-send
+       context, writes the send table, ages outstanding slots
+     - Send table (2 x 256x128)
+   * - ``sar_segmenter``
+     - Eight active sends in flip-flops, cut into packets round-robin, one
+       packet per cycle, within the send window
+     -
+   * - ``sar_retransmit``
+     - Reads the send table for each NACK or probe and expands a hole mask
+       into packet requests
+     - Shares the send table
+   * - ``sar_path_picker``
+     - Rotating first-one pick over 256 eligibility flip-flops, path
+       sequence and token update, token refill and strip
+     - Path table (2 x 128x64 two-port)
+   * - ``sar_tx_output``
+     - Merges retransmits and new packets, builds the packet descriptor,
+       output register with skid buffer
+     -
+   * - ``sar_rx_steering``
+     - Registers RX headers, selects the bank, per-bank input FIFOs
+     -
+   * - ``sar_loss_inference``
+     - Expected sequence per path in arrival order, gap detection
+     - Loss table (2 x 128x64 two-port)
+   * - ``sar_reassembly_bank``
+     - One per bank. Bitmap and context read-modify-write, same-row bypass,
+       context sweep
+     - Bitmap 256x128 and context 256x64
+   * - ``sar_ack_generator``
+     - Cumulative ACKs, final ACKs and NACKs, round-robin over the banks
+     -
+   * - ``sar_ack_out_queue``
+     - FIFO to the ``ao_`` port
+     - 64x64 two-port
+   * - ``sar_ack_in_queue``
+     - FIFO from the ``ai_`` port and dispatch of inbound ACK/NACK messages
+     - 64x64 two-port
+   * - ``sar_ahb_registers``
+     - AHB-Lite slave on ``fabric_clk``, configuration registers and
+       counters in the core domain
+     -
+   * - ``sar_clock_reset``
+     - Reset synchronizers for both domains and each reset carried into the
+       other domain
+     -
+
+SRAMs, clock gates, synchronizers and reset synchronizers are instantiated
+only through the wrappers ``sar_sram_sp``, ``sar_sram_2p``,
+``sar_clock_gate``, ``sar_sync`` and ``sar_reset_sync``.
+
+Paths and peers
+---------------
+
+A path is one route to one peer. Software binds each of the 256 paths to a
+peer, and a path number names the same route at both ends. Every send
+descriptor carries the path group of its peer, which is an aligned range of
+2^k paths (k from 0 to 7), and every packet of the send is picked from that
+group, retransmits and probes included. The sequence of a path therefore
+counts the packets of one peer on one route, and the receiver sees every
+one of them unless one is lost. Path sequences start at 0 at both ends
+after reset.
+
+Message protocol
+----------------
+
+Data packets can be lost or reordered on any path. ACK and NACK messages
+travel on the NIC's lossless control class. Every ACK/NACK carries a path of
+the message's peer, which tells the NIC where to send it.
+
+A message of ``length`` bytes has ``last = (length - 1) >> 12`` as its last
+packet index (0 to 4,095). The receiver keeps a window of 128 packets from
+its window base. It sends a cumulative ACK each time the base crosses a
+32-packet boundary, and the sender issues no packet at or past its
+acknowledged base plus 128. The message completes when the context holds
+every packet up to ``last``. The receiver then sends the final ACK, which
+frees the sender's slot.
+
+A gap in a path's sequence marks the path lossy. The receiver at once sends
+NACK entries for every hole of that message older than the arriving packet,
+each carrying the flagged path, and the sender strips the tokens of that
+path and retransmits the holes.
+
+Two sweeps recover what no arrival reveals. The context sweep sends NACKs
+for the holes of a context that makes no progress over one sweep interval,
+which recovers lost tail packets. The slot sweep retransmits the last packet
+of a send that has heard no ACK or NACK for a programmed number of
+intervals. This probe recovers a message whose packets were all lost. A
+probe of a message that has already completed is answered with the final
+ACK again.
+
+The message protocol and the bank pipeline are model-checked. The models,
+what they leave out and what they found are described in the Gatun-SAR
+protocol models document.
+
+
+Transfer formats
+================
+
+Every stream port moves one word per transfer. Bit 0 is the least
+significant bit of the port's data bus, and a field occupies the bits given
+with its most significant bit first. Reserved and spare input bits must be
+driven to zero and are ignored. Spare output bits are driven to zero.
+
+Send descriptor
+---------------
+
+The send descriptor on ``sd_data[255:0]`` has the fields below.
+
+=========  ==============  =====================================================
+Bits       Field           Meaning
+=========  ==============  =====================================================
+23:0       queue_pair      Queue pair, carried to the packet descriptor
+39:24      message         Message id, carried to the packet descriptor
+63:40      length          Message length in bytes (1 to 16,777,215). 0 is
+                           taken as 1
+127:64     address         Host address of byte 0. Bits 127:116 (address bits
+                           63:52) must be zero
+135:128    group_first     First path of the path group
+138:136    group_log2      k, the group holds 2^k paths
+146:139    opcode          Reserved, must be zero
+255:147    reserved        Must be zero
+=========  ==============  =====================================================
+
+The group is the 2^k paths that start at ``group_first`` with its low k bits
+taken as zero.
+
+Packet descriptor
+-----------------
+
+The packet descriptor on ``pd_data[191:0]`` has the fields below.
+
+=========  ================  ===================================================
+Bits       Field             Meaning
+=========  ================  ===================================================
+23:0       queue_pair        From the send descriptor
+39:24      message           From the send descriptor
+48:40      send_slot         Send slot of the message (0 to 511)
+60:49      packet            Packet index i
+72:61      last_packet       Last packet index of the message
+84:73      length_minus_one  Packet length in bytes minus one
+148:85     address           Host address of the packet
+156:149    path              Picked path
+188:157    path_sequence     Sequence of the packet on its path
+189        retransmit        1 for a retransmit or a probe
+191:190    spare             Zero
+=========  ================  ===================================================
+
+Packet i has ``address = descriptor address + 4096 * i``, computed to 64
+bits. Its ``length_minus_one`` is 4,095 for i < last and
+``(length - 1) & 0xFFF`` for the last packet.
+
+RX header
+---------
+
+The RX header on ``rx_data[127:0]`` is built by the NIC from an arriving
+packet and the context that the NIC assigns to its message.
+
+=========  ================  ===================================================
+Bits       Field             Meaning
+=========  ================  ===================================================
+10:0       context_index     Reassembly context chosen by the NIC
+19:11      send_slot         Sender's send slot
+31:20      packet            Packet index
+43:32      last_packet       Last packet index of the message
+51:44      path              Path on which the packet arrived
+83:52      path_sequence     Sequence of the packet on its path
+84         retransmit        Informational, not acted on
+85         probe             Informational, not acted on
+91:86      flags_spare       Must be zero
+127:92     reserved          Must be zero
+=========  ================  ===================================================
+
+ACK/NACK message
+----------------
+
+The ACK/NACK message on ``ai_data[63:0]`` and ``ao_data[63:0]`` has the
+fields below.
+
+=========  ================  ===================================================
+Bits       Field             Meaning
+=========  ================  ===================================================
+1:0        kind              0 cumulative ACK, 1 final ACK, 2 NACK, 3 NACK with
+                             lossy path
+10:2       send_slot         Send slot at the sender
+22:11      window_offset     See below
+54:23      hole_mask         Bit i set means packet window_offset + i is missing
+62:55      path              A path of the message's peer
+63         spare             Zero
+=========  ================  ===================================================
+
+The ``window_offset`` of a cumulative ACK is the new window base, that of a
+final ACK is the last packet index, and that of a NACK is the packet index
+of hole-mask bit 0. ACKs of both kinds carry a zero hole mask.
+
+Memory entries
+--------------
+
+The entries below are internal and are listed for their widths.
+
+============================  =====  ==================================================
+Entry                         Bits   Fields
+============================  =====  ==================================================
+Send table                    127    queue pair 24, message 16, length 24, address 52,
+                                     path group 11
+Reassembly context            57     window base 12, received count 13, last packet 12,
+                                     sender slot 9, last arrival path 8, state 2,
+                                     sweep mark 1
+Reassembly bitmap             128    bit (packet mod 128) set when received
+Path table                    40     path sequence 32, tokens 8
+Loss table                    33     expected sequence 32, lossy 1
+============================  =====  ==================================================
+
+The context state is 0 idle, 1 active and 2 done. The bitmap is circular
+from the window base.
+
+
+Transmit pipeline
+=================
+
+Send intake
+-----------
+
+A send descriptor is accepted when ``sd_ready`` is high. ``sd_ready`` comes
+from registers and is high only when ``tx_enable`` is set, the core domain
+is out of reset and initialized, a send slot is free, an active-send
+context is free and the intake can write the send table in the next cycle.
+The intake allocates the lowest-numbered free slot and the lowest-numbered
+free active-send context, writes the send table entry for the slot (macro
+``slot[0]``, row ``slot[8:1]``) and loads the active context. The slot stays
+outstanding until its final ACK.
+
+Segmenter
+---------
+
+The segmenter holds eight active sends in flip-flops and issues one packet
+per cycle, round-robin among the sends that may issue. A send may issue
+packet i only while ``i < acked_base + 128``. The acknowledged base starts
+at 0 and is raised by cumulative ACKs. A send leaves the active set when its
+last packet has been issued.
+
+Inbound ACK/NACK dispatch
+-------------------------
+
+Inbound messages enter a 64-entry FIFO and are dispatched one per cycle, in
+arrival order, by the rules below.
+
+* Any kind for a slot that is not outstanding is dropped.
+* Any kind for an outstanding slot restarts the slot's age.
+* A cumulative ACK for an active send sets ``acked_base`` to the larger of
+  itself and ``window_offset``.
+* A final ACK frees the slot (event ``send_completed``) and frees its
+  active-send context if the send is still active.
+* A NACK makes the retransmit unit read the slot's send-table entry and
+  request one retransmit for every set hole bit whose packet index
+  (``window_offset + i``, computed without wrap) is at most the last packet
+  index, lowest bit first.
+* A NACK with lossy path does the same and strips the path named in the
+  message.
+
+Slot sweep and probe
+--------------------
+
+Every ``sweep_interval`` cycles (one tick) the age of every outstanding slot
+increments, saturating at 15. When the age reaches ``probe_intervals`` the
+slot is probed (event ``tx_probe``). Its last packet is retransmitted with
+the retransmit flag set, and its age restarts at 0. ``probe_intervals`` of 0
+turns probes off.
+
+Transmit stages
+---------------
+
+The transmit path issues one packet descriptor per cycle in the stages
+below, all registered on ``core_clk``.
+
+=====  =========================================================================
+Stage  Work
+=====  =========================================================================
+T0     Retransmit or probe request if one waits, else a segmenter request.
+       Packet fields are computed
+T1     Rotating first-one from the pointer over eligible, group mask and path
+       enable. The winner's eligibility flop is cleared and the pointer set
+       to winner + 1 in the same cycle
+T2     Path table read (macro ``path[0]``, row ``path[7:1]``)
+T3     Sequence and token update merged with any strip or refill for the
+       same path, write-back, winner re-armed, descriptor assembled
+T4     ``pd_`` output register with skid buffer
+=====  =========================================================================
+
+A picked packet takes the stored path sequence, and the table gets the
+sequence plus one and the tokens minus one. The winner is re-armed in T3
+when its tokens after the pick are above zero and the path is enabled. If no
+path of the group is eligible, the request waits in T1 and the whole
+transmit pipeline stalls behind it (head-of-line blocking).
+
+Because a winner is cleared in T1 and re-armed at the end of T3, one path
+can be picked at most once every three cycles. A group therefore needs at
+least three eligible paths with tokens to sustain one packet per cycle, and
+the integration notes ask for four.
+
+Tokens, refill and strip
+------------------------
+
+The refill engine walks paths 0 to 255, one path every
+``refill_interval + 1`` cycles. For each path it sets the tokens to
+``token_max`` with a masked write that leaves the sequence untouched, and
+sets the eligibility flop if the path is enabled and not in flight. A strip
+sets the tokens of a path to 0 (event ``path_stripped``) and clears its
+eligibility flop. The sequence is never changed by a strip or a refill.
+
+One path therefore supplies at most ``token_max`` packets per
+``256 * (refill_interval + 1)`` cycles. With the reset values (16 tokens,
+refill every 256 cycles) a single path supplies one packet every 16 cycles.
+
+T3 owns the path-table write port. A strip or refill for a path in T1 to T3
+is merged into that path's T3 write, and a strip wins over a refill. A strip
+or refill for any other path uses a cycle in which T3 does not write that
+path's macro. Neither ever sets the eligibility flop of a path in flight.
+
+Path-table initialization
+-------------------------
+
+After a core reset the picker writes every path-table row to sequence 0 and
+tokens 0 before ``sd_ready`` can rise. A path becomes eligible when the
+refill engine first reaches it with the path enabled.
+
+
+Receive pipeline
+================
+
+Receive stages
+--------------
+
+The receive path accepts one RX header per cycle while the headers spread
+over the banks. In the table below, R0 is the cycle after the header's
+transfer edge.
+
+=====  =========================================================================
+Stage  Work
+=====  =========================================================================
+R0     ``rx_`` input register, loss-table read issued, bank and row computed
+R1     Expected sequence compared (forwarded from the previous header on the
+       same path), expected sequence written, gap flag attached, header
+       enters its bank FIFO, bank read issued
+R2     Bitmap and context read data registered at the macros
+R3     Bank update with same-row bypass, result registered
+R4     Write-back to both macros, NACK entries prepared
+R5     First ACK/NACK entry written to the out queue, or passed around it
+       when the queue is empty
+R6     ``ao_`` output register
+=====  =========================================================================
+
+These stages put the first NACK entry of a gap on ``ao_`` seven edges after
+the header, one inside the limit of eight. The exact condition is given in
+the interface document, section 2.6.
+
+Loss inference
+--------------
+
+Every accepted header passes loss inference in arrival order, ahead of the
+bank FIFOs, including headers that are dropped later. The loss table entry
+of the header's path holds the expected sequence e. With ``d = s - e``
+taken as a signed 32-bit difference for a header of sequence s:
+
+* d > 0 is a gap. The lossy bit is set, the header carries the gap flag
+  (event ``gap_detected``) and the expected sequence becomes s + 1.
+* d = 0 sets the expected sequence to s + 1.
+* d < 0 is a late or duplicate packet. The expected sequence is unchanged
+  and no gap is flagged.
+
+The expected sequence is written in R1 and forwarded to the next header
+when it is on the same path. Reordering within one path therefore counts as
+loss, and reordering across paths is normal.
+
+When ``rx_enable`` is 0 every accepted header is dropped (event
+``rx_dropped``) ahead of loss inference, and nothing else happens.
+
+Bank selection
+--------------
+
+A header goes to bank ``context_index mod NUM_BANKS`` and row
+``context_index / NUM_BANKS``, so consecutive contexts land in different
+banks. A header with ``context_index`` of ``NUM_BANKS * 256`` or more is
+dropped (``rx_dropped``). If it carries the gap flag it still produces one
+NACK with lossy path and an empty mask, with slot and path from the header.
+
+``rx_ready`` comes from registers and is low while any bank FIFO lacks room
+for a header, because the bank of the next header is not known before it is
+accepted.
+
+Bank update
+-----------
+
+The bank applies the rules below to header h on context c. Every outcome
+that is not a drop sets the context's last arrival path to h.path.
+
+#. If c is idle, or done with a slot other than h.send_slot, the context is
+   opened (base 0, count 0, last packet and slot from h, bitmap cleared) and
+   h is then treated as for an active context.
+#. If c is active with another slot, h is dropped (``rx_dropped``).
+#. If c is done with the same slot, h is a duplicate (``rx_duplicate``) and
+   the final ACK is sent again. This answers a probe.
+#. If c is active with the same slot, h is a duplicate (no ACK) when its
+   packet is below the base or its bit is already set, and it is dropped
+   when its packet is at or past base + 128 or past the stored last packet.
+   Otherwise its bit is set, the count rises by one and the sweep mark is
+   cleared. The base then advances over the run of set bits from the base,
+   and those bits are cleared. When the count reaches last + 1 the state
+   becomes done and a final ACK is sent (``window_offset`` = last).
+   Otherwise, if base / 32 changed, a cumulative ACK is sent with the new
+   base.
+
+A header with the gap flag that reaches its own context (rules 1, 3 and 4)
+also produces NACK-with-lossy-path entries for the holes from the base, as
+it stands after the update, up to but not including the smallest of the
+packet index, last + 1 and base + 128. The range is split into 32-packet blocks from the base.
+Only blocks with holes produce an entry, at most four, nearest the base
+first, on consecutive cycles. If there is no hole, one entry with an empty
+mask flags the path. A header with the gap flag that is dropped by rule 2
+produces one such entry with an empty mask, and with slot and path from the
+header. NACK entries of a packet go
+out before its ACK.
+
+A lossy NACK carries the flagged path. Every other ACK/NACK carries the
+context's last arrival path. The slot is the context's sender slot.
+
+Bank schedule
+-------------
+
+The bank's macros are single-port. A packet's read is captured on one edge
+and its write-back three edges later. A bank issues at most one read every
+two edges and never on an edge that a write-back takes, so a streaming bank
+reads on one edge parity and writes on the other, one packet every second
+cycle. At most one earlier packet then awaits its write-back when a read
+issues. If that packet is on the same row, the later packet takes the
+earlier result through the same-row bypass instead of the read data.
+
+Note that the rule of one read every two edges is stricter than "any edge
+without a write-back". Reads on three edges in a row would leave two
+packets unwritten, and the bypass from the previous result alone would lose
+the update of the first when the first and third share a row.
+
+Context sweep
+-------------
+
+Each bank visits its rows in order, one row every
+``max(1, sweep_interval >> 8)`` cycles, so a bank is swept about once per
+sweep interval. A visit is a read and write-back on the bank schedule, in
+an idle slot, and is forced ahead of the next packet when the row is
+overdue. An active context without the sweep mark gets the mark. An active
+context with the mark sends NACK (kind 2) entries for the holes in
+``[base, min(last, base + 127)]``, in 32-packet blocks from the base, at
+most four, and keeps the mark. A new bit set clears the mark, so a context
+that makes no progress sends NACKs between one and two sweep intervals
+after its last arrival, and again every interval after that.
+
+Receive-table initialization
+----------------------------
+
+After a core reset every bank writes each context row to idle and each
+bitmap row to zero, and the loss tables are written to expected sequence 0
+and not lossy, before ``rx_ready`` rises. ``STATUS.init_done`` is set when
+the path, loss, context and bitmap tables are all initialized.
+
+ACK generator and out queue
+---------------------------
+
+The ACK generator takes one entry per cycle from the banks, round-robin,
+into the 64-entry out queue, or around it when the queue is empty. Entries
+of one bank keep their order. Entries of different banks may leave in
+either order.
+
+
+Memories
+========
+
+The 16 macros at four banks are the kit's fakeram and fakeregfile views. Their
+Liberty is typical-only, so timing through them carries a 10% derate and
+figures that rest on it are estimates.
+
+==================  ======================  =========  =============  ===========
+Use                 Macro                   Count      Size (um)      Area (um2)
+==================  ======================  =========  =============  ===========
+Send table          fakeram_256x128         2          16.72 x 84.0   2,808.96
+Reassembly bitmap   fakeram_256x128         NUM_BANKS  16.72 x 84.0   5,617.92
+Reassembly context  fakeram_256x64          NUM_BANKS  16.72 x 42.0   2,808.96
+Path table          fakeregfile_128x64      2          8.36 x 33.6    561.79
+Loss table          fakeregfile_128x64      2          8.36 x 33.6    561.79
+ACK/NACK queues     fakeregfile_64x64       2          8.36 x 28.0    468.16
+Total at 4 banks                            16                        12,827.58
+==================  ======================  =========  =============  ===========
+
+Each bank adds 2,106.72 um2, so three banks take 10,720.86 um2 and six
+banks 17,041.02 um2.
+
+The macro pins are on the west edge of each macro on M4, and the
+obstructions cover M1 to M4. A read is captured on a rising edge and its
+data is registered at the next edge next to the macro. The fakeregfile
+views have a bit write mask, and a read and a write of the same row on one
+edge return the old data. Address and data need about 50 ps of hold at
+every corner.
+
+The access rules of each memory are given below.
+
+==================  ============================================================
+Memory              Access
+==================  ============================================================
+Send table          ``slot[0]`` selects the macro. Intake writes, retransmit and
+                    probe read
+Bitmap, context     Same row and schedule for both, section 5.5
+Path table          Read at T2, written at T3, refill and strip in free cycles
+Loss table          Read at R0, written at R1
+ACK/NACK queues     One write and one read port each, FIFO order
+==================  ============================================================
+
+
+Clocks
+======
+
+The block has two clocks. SDC clock names equal the port names.
+
+==============  =========  ==========  ===============  =====================================
+Clock           Frequency  Period      Uncertainty      Drives
+                                       (setup / hold)
+==============  =========  ==========  ===============  =====================================
+``core_clk``    1.0 GHz    1.000 ns    30 ps / 8 ps     Everything but the AHB slave
+``fabric_clk``  400 MHz    2.500 ns    75 ps / 8 ps     AHB slave and its handshake side
+==============  =========  ==========  ===============  =====================================
+
+The two clocks are asynchronous. The slow corner is SS at 0.63 V and
+100 C. At 1.6 Tb/s per direction, 256-byte packets with 20 bytes of
+overhead come to 725 Mpps, and the remaining slots of the 1.0 GHz packet
+rate carry retransmits and ACKs.
+
+Configuration registers live in the core domain. An AHB access crosses as
+a held request on a four-phase handshake (request up, acknowledge up,
+request down, acknowledge down), with request and acknowledge each
+synchronized in two stages by ``sar_sync``. The address, write flag and
+write data are held in fabric registers for the whole access, and read data
+is held in core registers until the acknowledge falls. Every crossing is
+constrained by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with
+``set_false_path -hold``.
+
+Clock gates are ``ICGx2_ASAP7_75t_L`` cells inside ``sar_clock_gate``. They
+gate the bank pipelines, the active-send contexts and the descriptor
+registers. Every gate is forced open while its domain is in reset, and its
+test enable is ``scan_en``.
+
+
+Resets
+======
+
+Reset scheme
+------------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low. Each is asserted
+asynchronously and released through ``sar_reset_sync`` in its own domain,
+whose two flip-flops are the only ones with an asynchronous reset. The reset
+ends on the second rising edge of the domain's clock after the pin rises
+(the release edge). Every other register uses a synchronous reset from the
+synchronizer, because no ASAP7 scan flip-flop has an asynchronous reset.
+Data registers without a functional need for reset have none. Each reset is
+also synchronized into the other domain in ``sar_clock_reset``.
+
+Every ready and valid output of a stream port is forced low by the core
+reset synchronizer output, which asserts as soon as the pin falls. No port
+can then accept a transfer while the logic behind it is in reset. Each reset must be held low
+for at least four ``fabric_clk`` cycles (10 ns) with both clocks running,
+so that the other domain sees it.
+
+Core reset alone
+----------------
+
+A core reset clears all core state, the configuration registers and the
+counters included. From the time ``core_rst_n`` falls until after the
+release edge, ``sd_ready``, ``ai_ready``, ``rx_ready``, ``pd_valid`` and
+``ao_valid`` are low, so no transfer takes place on any core port. Every
+outstanding send, open context and queued ACK/NACK is lost. The fabric side
+sees the reset through its own synchronizer and answers every AHB access
+with an ERROR response until it sees the release.
+
+After the release edge the tables are initialized. The outputs then behave
+as below in the first cycles after the reset ends.
+
+=================  =====================================================================
+Port               After the release edge
+=================  =====================================================================
+``sd_ready``       Low. Rises once ``init_done`` is set and software has set
+                   ``tx_enable``
+``ai_ready``       Low. Rises once ``init_done`` is set. Messages accepted are then
+                   dropped, because no slot is outstanding
+``rx_ready``       Low. Rises once ``init_done`` is set. Headers are then accepted and
+                   dropped until software sets ``rx_enable``
+``pd_valid``       Low until a send has been accepted
+``ao_valid``       Low until a header produces an ACK/NACK
+AHB                ERROR until the fabric side sees the release (interface document,
+                   section 4.2). After that, accesses read reset values, with
+                   ``STATUS.init_done`` 0 until initialization ends
+=================  =====================================================================
+
+Initialization takes one pass over 256 context rows, which is planned at
+about 260 cycles.
+
+Fabric reset alone
+------------------
+
+A fabric reset returns the AHB slave and its side of the handshake to idle.
+The core keeps its configuration, counters and traffic. While the fabric
+reset is asserted the slave drives ``ahb_hreadyout`` high and ``ahb_hresp``
+OKAY and takes no transfer. An access that starts in the first cycle after
+the fabric release edge is held until the core side has seen the release
+and then completes normally. The handshake rules during either reset are
+given in the Gatun-SAR interface document, section 4.2.
+
+Both sides hold their half of the handshake idle while either reset is
+active, so neither side can see a stale request or acknowledge after the
+other resets alone.
+
+
+Modes and scan
+==============
+
+The block is timed in the two modes below, with one SDC each.
+
+=========  ============================================  ======================
+Mode       Case analysis                                 Clocks
+=========  ============================================  ======================
+``func``   ``scan_en`` = 0, ``scan_mode`` = 0            As in section 7
+``shift``  ``scan_en`` = 1, ``scan_mode`` = 1, both      Both at 10 ns
+           resets inactive
+=========  ============================================  ======================
+
+Scan is full scan on 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``). No
+chain mixes clock domains, so no lockup latch is needed. Flip-flops are
+swapped to SDFH cells after the floorplan and stitched by location after the
+first global placement. The RTL ties ``scan_out`` low and the flow connects
+the chains. No chain ends on the first stage of a synchronizer. In
+``scan_mode`` each reset synchronizer output follows its pin, so the
+tester controls every reset directly. Clock gates are open while
+``scan_en`` is high. The scan ports have 20% of the shift period (2 ns) for
+input and output delay.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L, a box of width W and height H = W/2 with its
+north-east corner notched for the host DMA engine. The notch is 0.4 W wide
+and 0.5 H tall. The area of the L is
+
+   W * W/2 - 0.4 W * W/4 = 0.4 W^2.
+
+Utilization counts standard cells and macros over the area of the L, and
+52% sets W. The first estimate is 12,830 um2 of macros at four banks and
+about 7,500 um2 of cells (44,400 cells), which gives
+
+   W = sqrt((12,830 + 7,500) / (0.4 * 0.52)) = 312.6 um.
+
+W is rounded up to 320 um, so H = 160 um, the L has 40,960 um2 and the notch
+starts at x = 192 um and y = 80 um. At 52% the L holds 21,299 um2, which
+leaves 8,469 um2 for cells, about 13% above the estimate, for the clock tree
+and hold buffers. This outline is used until RTL freeze.
+
+The outline scales with the number of banks. The figures below use about
+591 um2 of cells per bank.
+
+=========  ============  ===========  ==============  ===============
+NUM_BANKS  Macros (um2)  Cells (um2)  Utilization at  W for 52% (um)
+                                      W = 320 um
+=========  ============  ===========  ==============  ===============
+3          10,721        6,909        43.0%           291
+4          12,828        7,500        49.6%           313
+5          14,934        8,091        56.2%           333
+6          17,041        8,682        62.8%           352
+=========  ============  ===========  ==============  ===============
+
+Pins
+----
+
+The 838 signal pins are placed by edge as below.
+
+=====================  =====  =========================================  ============
+Edge                   Pins   Ports                                      Length (um)
+=====================  =====  =========================================  ============
+West                   324    ``sd_`` (258), ``ai_`` (66)                160
+South                  196    ``rx_`` (130), ``ao_`` (66)                320
+Notch                  194    ``pd_`` (194)                              128 + 80
+North of the west leg  124    AHB (86), clocks and resets (4),           192
+                              scan (34)
+=====================  =====  =========================================  ============
+
+The ``rx_`` pins take the south edge of the west leg west of the bank
+columns, and the ``ao_`` pins the south edge of the south-east leg. The
+``pd_`` pins take the notch's south edge, over the picker, and the notch's
+west edge carries none. The north pins take the north edge from the west
+corner to the east side of the send tables. The south edge under the bank
+columns and the north edge above them carry no pins.
+
+Keep-outs and channels
+----------------------
+
+Macros keep at least 14 um from every pin segment and stand flush with an
+edge that has none, so that no short row is left without taps. The 14 um
+band holds the port registers and skid buffers of the edge and the first
+logic behind them. On the west edge this is the send intake and the
+``ai_`` port logic, about 1,100 um2 of cells, which fill the 160 um by
+14 um band (2,240 um2) at about the design's utilization.
+
+Back-to-back macro pairs abut, and every macro pin edge faces a channel of
+at least 10 um. A channel between two facing macros holds a column of
+read-data registers for each (128 SDFH cells of 1.35 um fit along 84 um in
+one column), the address and write-data drivers with their hold buffers,
+and room for the pins to escape to M5, about 5 um per facing macro.
+
+Macro placement
+---------------
+
+The six 84 um macros are taller than half of H, so all of them stand in the
+west leg. Each reassembly bank is one column with its bitmap flush with the
+pin-free south edge and its context above it, 126 um in all. The column
+leaves 34 um of H above it, and at least a 10 um channel must remain there,
+so H must be at least 136 um. The columns stand in facing pairs at the east
+end of the west leg, with each pair's logic in the channel between its pin
+edges, so the one-cycle bank loop stays within about 60 um.
+
+The send-table pair stands back to back 14 um below the north edge at the
+west end of the leg. Its west pin edge faces the intake in the west band
+and its east pin edge faces the segmenter and retransmit logic. RX
+steering, the loss tables and the ACK/NACK in queue fill the south-west
+corner behind the ``rx_`` and ``ai_`` pins, so loss inference reads its
+table one stage after the pin register.
+
+The width of the west leg (0.6 W = 192 um) is divided as below. A facing
+pair takes 43.44 um, a single column 26.72 um and the send tables with
+their west band and east channel 57.44 um.
+
+=========  ============  ===========  ===========
+NUM_BANKS  Bank columns  Width (um)   Spare (um)
+=========  ============  ===========  ===========
+3          1 pair + 1    127.60       64.40
+4          2 pairs       144.32       47.68
+5          2 pairs + 1   171.04       20.96
+6          3 pairs       187.76       4.24
+=========  ============  ===========  ===========
+
+The south-east leg is 80 um tall and carries pins on both long sides, so 52
+um of height remain between the keep-outs (80 - 2 x 14). It holds the path
+picker, its two tables (33.6 um), the eligibility flip-flops and the
+transmit output along the notch's south edge, and the ACK generator and the
+out queue (28 um) by the ``ao_`` pins. Both macro groups fit side by side
+in the 52 um. The packet request crosses from the segmenter to the picker
+as a registered transfer with a full cycle for the wire, and the bank
+outputs meet the ACK generator at the inner corner.
+
+The scripts find macros by master and instance pattern and place them from
+the outline's dimensions, so one script serves every W and NUM_BANKS.
+
+Metal stack
+-----------
+
+The stack is derived by script at build time from the installed kit. The
+technology LEF loses M8, M9, V7 and V8, and the RC set and the extraction
+rules lose the same layers. The flow, the sign-off configuration and the
+hand-off views use the derived files, and no shape is drawn on a dropped
+layer. The kit's DRC and LVS decks are used unchanged. Signals route on M2
+to M7 and the clock tree on M4 to M7.
+
+Power grid
+----------
+
+The grid has M1 and M2 followpins, M5 straps that also reach the macros'
+M4 pins, and M6 and M7 straps. The M7 straps are the block's supply pins,
+because the chip grid feeds the block on M7 only. The share of a layer's
+tracks taken by one VDD and VSS pair is
+
+   share = 2 * (strap width + spacing) / (strap pitch)
+
+for a pair pitch counted from VDD to VDD. The limits are 25% of M7 tracks
+and 15% of M6 tracks (both at 64 nm pitch). The first pitch takes about
+half of each. For example, 0.416 um M7 straps block seven tracks each, so a
+pair every 7.2 um takes 12.4% of M7, and 0.288 um M6 straps block five
+tracks each, so a pair every 8.64 um (32 rows) takes 7.4% of M6.
+
+Static IR drop must stay within 3% of the supply on each rail, measured
+from the M7 pins, with the SRAMs at 2.5 mW (256x128), 1.8 mW (256x64) and
+1.2 mW (two-port). At four banks the macros take 29.4 mW (15.0, 7.2 and
+7.2 mW), and the cells take the power of the workload run's activity.
+
+
+Timing budget
+=============
+
+Register paths
+--------------
+
+A core-clock path at the slow corner has 795 ps for logic and wire, derived
+as below.
+
+========================================  ==========
+Item                                      ps
+========================================  ==========
+Period                                    1,000
+Setup uncertainty                         -30
+Clock-to-Q                                -60
+Setup                                     -25
+Scan mux of the SDFH cell                 -20
+OCV (5% of the data path)                 -40
+Clock skew                                -30
+Logic and wire                            795
+========================================  ==========
+
+At 25 to 30 ps per simple gate at SS, this is about 27 gate levels. Every
+path longer than that is pipelined in the RTL.
+
+One-cycle loops
+---------------
+
+Two loops stay within one cycle by the architecture. They are the path pick
+(eligibility flops, rotating first-one, winner clear and pointer) and the
+bank update (result register, bypass, bit set, 128-bit first-zero search,
+base advance and count, back to the result register). Both are built as
+parallel-prefix trees and placed as compact clusters. They must place
+within 750 ps, which keeps 45 ps of the 795 ps in reserve, because a loop
+cannot be retimed or pipelined and any growth at routing can only be met by
+sizing. Hold buffers on macro inputs must not share a net with a loop's
+setup path. The planned depth of each loop is about 24 gate levels.
+
+Macro paths
+-----------
+
+A macro read reaches its output pins 218 ps after the edge, or 240 ps with
+the 10% derate. Its data is registered next to the macro before any logic.
+Address and write data are launched from registers, and their hold of about
+50 ps at every corner is met by hold buffers at the macro pins.
+
+Port paths
+----------
+
+Port budgets are the external delay that the SDC assumes, counted from the
+mean clock arrival at the registers. Every input goes to a register in the
+port band with no logic between, and every output comes from a register
+(ready outputs pass one gate for the reset). The internal share of each
+budget is below. It is what remains of the period after the budget,
+uncertainty, setup and scan mux (inputs) or clock-to-Q (outputs), 30 ps of
+port-register skew and 5% OCV.
+
+=================  ==========  ====================  =====================
+Ports              Budget      Inputs internal (ps)  Outputs internal (ps)
+=================  ==========  ====================  =====================
+``sd_``            400 ps      470                   455
+``ai_``            450 ps      425                   410
+``rx_``            500 ps      375                   360
+``ao_``            500 ps      375                   360
+``pd_``            350 ps      520                   505
+AHB                1.1 ns      1,190                 1,175
+=================  ==========  ====================  =====================
+
+LVT is the primary threshold flavour. SLVT is held to at most 32% of cells
+by swapping only cells on failing paths.
+
+
+Clock tree targets
+==================
+
+The core clock enters at the north edge of the west leg. The tree is built
+on M4 to M7 to the targets below.
+
+================================  ==================  ================================
+Target                            Value               Reason
+================================  ==================  ================================
+Skew at port registers            30 ps of the mean   Sign-off limit for ASAP7
+Skew, all registers               30 ps               Reserved in the path budget
+Insertion delay, ``core_clk``     about 300 ps        Derived below
+Insertion delay, ``fabric_clk``   about 150 ps        Small domain at the north-west
+Clock pin slew at typical         60 ps               Sign-off limit for ASAP7
+================================  ==================  ================================
+
+The farthest core sink is at the south-east corner of the south-east leg,
+about 440 um of Manhattan route from the clock pin. Buffered at about one
+stage per 55 um, that is eight stages, and one more stage drives the leaf
+clusters of about 25 registers. Nine stages of about 33 ps at the slow
+corner give about 300 ps. A skew of 30 ps is then 10% of the insertion.
+Port budgets count from the mean arrival, so the insertion does not reduce
+them.
+
+
+Verification
+============
+
+The specification and the Python reference model come before the RTL. The
+self-checking top-level testbench is written from the specification by an
+author other than the RTL's. It runs in the simulator with the project's own
+models of the four macro views and of the clock-gate cell. Each run is
+selected by ``+test=NAME`` and prints ``BENCH PASS`` as its last line. The
+runs below make up the bench, at most 12 runs and under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Coverage
+   * - ``workload``
+     - Sustained traffic of three peers' sends interleaved, no loss, sinks
+       ready. No NACK and no strip may occur. Measures the throughput
+       figures and gives the activity for power
+   * - ``loss``
+     - Dropped packets with holes in three 32-packet blocks. All NACK
+       entries, their order and the first entry's latency of at most 8
+       edges. Every ACK/NACK path belongs to its message's peer
+   * - ``reorder``
+     - Same-path headers 1, 2 and 3 cycles apart through busy and idle
+       banks, with no false gap, and reordering across paths
+   * - ``bank_conflict``
+     - Back-to-back packets to one row and to one bank at full rate, and a
+       sweep visit against a packet on one row
+   * - ``backpressure``
+     - ``pd_ready`` and ``ao_ready`` held low for random periods, stable
+       valid and data, ``rx_ready`` credit, no loss
+   * - ``window``
+     - A message of 16,777,215 bytes (4,096 packets) with window stalls,
+       and one whose last packet is lost
+   * - ``total_loss``
+     - Every packet of a message dropped, recovered by a probe
+   * - ``strip``
+     - Strip and refill of a path in each of T1, T2 and T3, strip against
+       refill, and a group with no eligible path
+   * - ``sweep``
+     - Lost tail packets recovered by the context sweep, sweep NACK path
+   * - ``ahb``
+     - Register map, reset values, access rules, sizes, unmapped addresses,
+       back-to-back accesses, counters
+   * - ``core_reset``
+     - Core reset alone in mid-traffic and in mid-access, outputs during
+       reset, an access on every port in the first cycle after it ends,
+       gated registers reset
+   * - ``fabric_reset``
+     - Fabric reset alone in mid-access with traffic running, an access in
+       the first cycle after it ends
+
+The ``workload`` run prints ``FIGURE tx_packets_per_cycle`` and
+``FIGURE rx_packets_per_cycle``, each measured over a steady window with
+the sinks ready, as packet transfers divided by cycles. Both must be at
+least 1.0, and 1.0 is the planned value. The measured figures are recorded
+in the run table when the run has been made.
+
+The message model and the pipeline model are written in Murphi at the
+smallest size at which requests collide. The message model has two peers,
+two paths and loss, and treats a message that a state does not expect as
+an error. The pipeline model steps the bank and the loss inference cycle by
+cycle, with back-to-back packets on one row and on one path, with every
+table and only the stalls and bypasses of this specification. Both check
+ownership, data, order and deadlock, and each counterexample becomes a
+bench case.
+
+The project's own scripts add a scan shift simulation through every chain,
+a short four-state simulation in which no control output is unknown after
+reset, and the checks of the targets that sign-off does not measure
+(utilization of the L, strap track shares, layers used, threshold-flavour
+shares, skew and insertion delay). Sign-off checks the bench on the RTL and
+the netlists, coverage, mutants, equivalence, crossings, timing in both
+modes at the SS, TT and FF corners with 5% OCV, the physical checks and IR
+drop.
+
+
+RTL freeze
+==========
+
+RTL freeze is not yet declared. Until it is, the outline stays at
+W = 320 um and H = 160 um with four banks. At freeze W is set from the
+synthesized cell area and the macro area of the chosen NUM_BANKS for 52%
+utilization, H follows as W/2 and must be at least 136 um, and the outline
+joins the sign-off limits.
