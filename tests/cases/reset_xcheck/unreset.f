@@ -1,0 +1,1 @@
+gatun_sar_unreset.sv
