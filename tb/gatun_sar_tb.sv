@@ -1,0 +1,1385 @@
+// ============================================================================
+// gatun_sar_tb.sv
+// Gatun-SAR self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module gatun_sar_tb;
+
+  import sar_pkg::*;
+  import sar_tb_pkg::*;
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+
+  logic         core_clk      = 1'b0;
+  logic         core_rst_n    = 1'b0;
+  logic         fabric_clk    = 1'b0;
+  logic         fabric_rst_n  = 1'b0;
+
+  logic         sd_valid      = 1'b0;
+  logic [255:0] sd_data       = '0;
+  logic         sd_ready;
+
+  logic         ai_valid      = 1'b0;
+  logic [63:0]  ai_data       = '0;
+  logic         ai_ready;
+
+  logic         rx_valid      = 1'b0;
+  logic [127:0] rx_data       = '0;
+  logic         rx_ready;
+
+  logic         ao_valid;
+  logic [63:0]  ao_data;
+  logic         ao_ready      = 1'b1;
+
+  logic         pd_valid;
+  logic [191:0] pd_data;
+  logic         pd_ready      = 1'b1;
+
+  logic         ahb_hsel      = 1'b0;
+  logic [11:0]  ahb_haddr     = '0;
+  logic [1:0]   ahb_htrans    = 2'b00;
+  logic         ahb_hwrite    = 1'b0;
+  logic [2:0]   ahb_hsize     = 3'd2;
+  logic [31:0]  ahb_hwdata    = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  logic         scan_en       = 1'b0;
+  logic         scan_mode     = 1'b0;
+  logic [15:0]  scan_in       = '0;
+  logic [15:0]  scan_out;
+
+  // Single slave on the bus, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  gatun_sar dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .sd_valid      (sd_valid),
+    .sd_data       (sd_data),
+    .sd_ready      (sd_ready),
+    .ai_valid      (ai_valid),
+    .ai_data       (ai_data),
+    .ai_ready      (ai_ready),
+    .rx_valid      (rx_valid),
+    .rx_data       (rx_data),
+    .rx_ready      (rx_ready),
+    .ao_valid      (ao_valid),
+    .ao_data       (ao_data),
+    .ao_ready      (ao_ready),
+    .pd_valid      (pd_valid),
+    .pd_data       (pd_data),
+    .pd_ready      (pd_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CONTROL     = 12'h004;
+  localparam logic [11:0] REG_TOKENS      = 12'h008;
+  localparam logic [11:0] REG_SWEEP       = 12'h00C;
+  localparam logic [11:0] REG_PROBE       = 12'h010;
+  localparam logic [11:0] REG_STATUS      = 12'h014;
+  localparam logic [11:0] REG_PATH_ENABLE = 12'h020;
+  localparam logic [11:0] REG_COUNTERS    = 12'h040;
+
+  localparam logic [31:0] ID_VALUE        = 32'h47534152;
+  localparam logic [31:0] TOKENS_RESET    = 32'h00000010;
+  localparam logic [31:0] SWEEP_RESET     = 32'h00010000;
+  localparam logic [31:0] PROBE_RESET     = 32'h00000004;
+
+  localparam real         FABRIC_PERIOD   = 2.5;
+  localparam int          AHB_TIMEOUT     = 400;
+
+  string counter_names [COUNTER_COUNT] = '{
+    "send_accepted", "send_completed", "tx_packet", "tx_retransmit", "tx_probe", "path_stripped",
+    "rx_packet", "rx_dropped", "rx_duplicate", "gap_detected", "ack_sent", "nack_sent"};
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string        test_name         = "workload";
+  int unsigned  seed              = 1;
+  real          core_period       = 1.0;
+  bench_env     env;
+
+  int           pd_ready_percent  = 100;
+  int           ao_ready_percent  = 100;
+  int           sd_valid_percent  = 100;
+  int           rx_valid_percent  = 100;
+  int           pd_stall_cycles   = 0;
+  int           watchdog_limit    = 400000;
+
+  int           cycle             = 0;
+  realtime      core_rise_time    = -1.0;
+  realtime      fabric_rise_time  = -1.0;
+  realtime      core_reset_time   = 0.0;
+  realtime      fabric_reset_time = 0.0;
+  int           core_low_edges    = 0;
+  int           core_high_edges   = 0;
+  int           fabric_low_edges  = 0;
+  bit           outputs_judged    = 1'b0;
+
+  bit           sd_taken          = 1'b0;
+  bit           rx_taken          = 1'b0;
+  bit           ai_taken          = 1'b0;
+  rx_item_t     rx_current;
+  bit           pd_hold           = 1'b0;
+  logic [191:0] pd_hold_data      = '0;
+  bit           ao_hold           = 1'b0;
+  logic [63:0]  ao_hold_data      = '0;
+
+  register_bus  bus;
+  string        idle_notes [$];
+  bit           ahb_request       = 1'b0;
+  bit           ahb_waiting       = 1'b0;
+  bit           ahb_error_first   = 1'b0;
+  bit           ahb_data_phase    = 1'b0;
+
+  function automatic void fail(string reason);
+    env.fail(reason);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  task automatic run_core_clock();
+    forever begin
+      #(core_period / 2.0);
+      core_rise_time = $realtime;
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+    end
+  endtask
+
+  // Fabric clock starts with an odd phase against the core clock
+  task automatic run_fabric_clock();
+    #(0.37);
+    forever begin
+      #(FABRIC_PERIOD / 2.0);
+      fabric_rise_time = $realtime;
+      fabric_clk = 1'b1;
+      #(FABRIC_PERIOD / 2.0);
+      fabric_clk = 1'b0;
+    end
+  endtask
+
+  // The change time is noted first, so monitors woken by the pin already see it
+  task automatic drive_core_reset(logic value);
+    core_reset_time = $realtime;
+    core_rst_n = value;
+  endtask
+
+  task automatic drive_fabric_reset(logic value);
+    fabric_reset_time = $realtime;
+    fabric_rst_n = value;
+  endtask
+
+  // ==========================================================================
+  // Stream drivers
+  // ==========================================================================
+
+  // Inputs change on the falling edge, away from every sampling edge
+  always @(negedge core_clk) begin
+    if (sd_valid && sd_taken)
+      sd_valid = 1'b0;
+    if (rx_valid && rx_taken)
+      rx_valid = 1'b0;
+    if (ai_valid && ai_taken)
+      ai_valid = 1'b0;
+    sd_taken = 1'b0;
+    rx_taken = 1'b0;
+    ai_taken = 1'b0;
+
+    if (core_rst_n !== 1'b1) begin
+      sd_valid = 1'b0;
+      rx_valid = 1'b0;
+      ai_valid = 1'b0;
+    end else begin
+      if (!sd_valid && env.send_queue.size() > 0 && env.random.percent(sd_valid_percent)) begin
+        env.current_send = env.send_queue.pop_front();
+        sd_data = env.sends[env.current_send].descriptor;
+        sd_valid = 1'b1;
+      end
+      if (!rx_valid && env.rx_queue.size() > 0 && env.rx_queue[0].due <= cycle &&
+          env.random.percent(rx_valid_percent)) begin
+        rx_current = env.rx_queue.pop_front();
+        rx_data = rx_current.header;
+        rx_valid = 1'b1;
+      end
+      if (!ai_valid && env.ai_queue.size() > 0 && env.ai_queue[0].due <= cycle) begin
+        ai_data = env.ai_queue[0].message;
+        void'(env.ai_queue.pop_front());
+        ai_valid = 1'b1;
+      end
+    end
+
+    if (pd_stall_cycles > 0) begin
+      pd_ready = 1'b0;
+      pd_stall_cycles--;
+    end else begin
+      pd_ready = env.random.percent(pd_ready_percent);
+    end
+    ao_ready = env.random.percent(ao_ready_percent);
+  end
+
+  // ==========================================================================
+  // Edge monitor
+  // ==========================================================================
+
+  always @(posedge core_clk) begin
+    cycle++;
+    env.cycle = cycle;
+
+    // Reset bookkeeping
+    if (core_rst_n !== 1'b1) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end
+    if (core_low_edges >= 3)
+      outputs_judged = 1'b1;
+
+    if (outputs_judged) begin
+      // No ready while the logic behind a port is in reset
+      if ((core_rst_n !== 1'b1 && core_low_edges >= 1) || (core_rst_n === 1'b1 && core_high_edges <= 2))
+        if (sd_ready !== 1'b0 || ai_ready !== 1'b0 || rx_ready !== 1'b0)
+          fail($sformatf("ready in core reset (sd %b ai %b rx %b)", sd_ready, ai_ready, rx_ready));
+      if ((core_rst_n !== 1'b1 && core_low_edges >= 1) || (core_rst_n === 1'b1 && core_high_edges <= 2))
+        if (pd_valid !== 1'b0 || ao_valid !== 1'b0)
+          fail($sformatf("valid in core reset (pd %b ao %b)", pd_valid, ao_valid));
+
+      if (core_rst_n === 1'b1) begin
+        if ($isunknown({sd_ready, ai_ready, rx_ready, pd_valid, ao_valid}))
+          fail("unknown value on a ready or valid output");
+        if (pd_valid === 1'b1 && $isunknown(pd_data))
+          fail("unknown bits in pd_data while valid");
+        if (ao_valid === 1'b1 && $isunknown(ao_data))
+          fail("unknown bits in ao_data while valid");
+
+        // Held outputs
+        if (pd_hold && pd_valid !== 1'b1)
+          fail("pd_valid fell before pd_ready");
+        else if (pd_hold && pd_data !== pd_hold_data)
+          fail("pd_data changed while pd_ready was low");
+        if (ao_hold && ao_valid !== 1'b1)
+          fail("ao_valid fell before ao_ready");
+        else if (ao_hold && ao_data !== ao_hold_data)
+          fail("ao_data changed while ao_ready was low");
+      end
+    end
+    pd_hold = core_rst_n === 1'b1 && pd_valid === 1'b1 && !pd_ready;
+    pd_hold_data = pd_data;
+    ao_hold = core_rst_n === 1'b1 && ao_valid === 1'b1 && !ao_ready;
+    ao_hold_data = ao_data;
+
+    // Transfers
+    if (core_rst_n === 1'b1 && outputs_judged) begin
+      if (sd_valid && sd_ready === 1'b1) begin
+        sd_taken = 1'b1;
+        env.handle_sd();
+      end
+      if (pd_valid === 1'b1 && pd_ready)
+        env.handle_pd(pd_data);
+      if (ai_valid && ai_ready === 1'b1) begin
+        ai_taken = 1'b1;
+        env.handle_ai(ai_data);
+      end
+      if (rx_valid && rx_ready === 1'b1) begin
+        rx_taken = 1'b1;
+        env.handle_rx(rx_data, rx_current.owner, ao_valid === 1'b1);
+      end
+      if (ao_valid === 1'b1 && ao_ready)
+        env.handle_ao(ao_data);
+    end
+    // Idle cycles inside the throughput window
+    if (cycle >= env.measure_start && cycle < env.measure_end) begin
+      if (!(pd_valid === 1'b1 && pd_ready) && idle_notes.size() < 8)
+        idle_notes.push_back($sformatf("cycle %0d: no pd transfer (pd_valid %b)", cycle, pd_valid));
+      if (!(rx_valid && rx_ready === 1'b1) && idle_notes.size() < 8)
+        idle_notes.push_back($sformatf("cycle %0d: no rx transfer (rx_valid %b rx_ready %b)", cycle, rx_valid,
+                                       rx_ready));
+    end
+    if (!ao_ready)
+      env.ready_low_count++;
+    if (!pd_ready)
+      env.stall_total++;
+
+    if (cycle % 256 == 0)
+      void'(env.entries_overdue());
+    if (cycle > watchdog_limit)
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_limit));
+  end
+
+  // Registered outputs move only on a core clock edge or a core reset pin change
+  always @(sd_ready or rx_ready or pd_valid or pd_data or ao_valid or ao_data)
+    if (outputs_judged && $realtime != core_rise_time && $realtime != core_reset_time)
+      fail("core stream output changed between clock edges (combinational path from an input)");
+
+  // ==========================================================================
+  // AHB-Lite monitor
+  // ==========================================================================
+
+  always @(posedge fabric_clk) begin
+    if (fabric_rst_n !== 1'b1) begin
+      fabric_low_edges++;
+      if (fabric_low_edges >= 3 && outputs_judged && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail($sformatf("AHB slave not idle in fabric reset (hreadyout %b hresp %b)", ahb_hreadyout, ahb_hresp));
+      ahb_error_first = 1'b0;
+      ahb_data_phase = 1'b0;
+    end else begin
+      fabric_low_edges = 0;
+      if (outputs_judged) begin
+        if ($isunknown({ahb_hreadyout, ahb_hresp}))
+          fail("unknown value on hreadyout or hresp");
+        // Two-cycle ERROR response
+        if (ahb_error_first && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1))
+          fail("AHB ERROR response not completed in its second cycle");
+        if (!ahb_error_first && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
+          fail("AHB ERROR response without its first cycle");
+        if (!ahb_data_phase && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+          fail("AHB wait state or ERROR with no transfer in its data phase");
+      end
+      ahb_error_first = ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+      if (ahb_hreadyout === 1'b1)
+        ahb_data_phase = ahb_hsel && ahb_htrans[1];
+    end
+  end
+
+  always @(ahb_hreadyout or ahb_hresp)
+    if (outputs_judged && $realtime != fabric_rise_time && $realtime != fabric_reset_time)
+      fail("AHB response changed between fabric clock edges");
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+  endtask
+
+  task automatic ahb_drive_address(int index);
+    ahb_hsel = 1'b1;
+    ahb_haddr = bus.ops[index].address;
+    ahb_hwrite = bus.ops[index].write;
+    ahb_hsize = bus.ops[index].size;
+    ahb_htrans = 2'b10;
+  endtask
+
+  // Runs the queued operations back to back, each address phase overlapping the
+  // data phase before it. A fabric reset abandons the rest.
+  task automatic ahb_execute();
+    int next_op;
+    int data_op;
+    int address_op;
+    int waited;
+    next_op = 0;
+    data_op = -1;
+    address_op = -1;
+    waited = 0;
+    @(negedge fabric_clk);
+    if (fabric_rst_n === 1'b1 && bus.ops.size() > 0) begin
+      ahb_drive_address(0);
+      address_op = 0;
+      next_op = 1;
+    end
+    while (address_op >= 0 || data_op >= 0) begin
+      @(posedge fabric_clk);
+      if (fabric_rst_n !== 1'b1) begin
+        break;
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        if (data_op >= 0) begin
+          bus.ops[data_op].error = ahb_hresp === 1'b1;
+          bus.ops[data_op].read_data = ahb_hrdata;
+          bus.ops[data_op].done = 1'b1;
+          if (!bus.ops[data_op].write && ahb_hresp !== 1'b1 && $isunknown(ahb_hrdata))
+            fail($sformatf("AHB read of %03h returned unknown bits", bus.ops[data_op].address));
+          if (ahb_hresp === 1'b1 && ahb_hrdata !== 32'd0)
+            fail($sformatf("AHB ERROR response to %03h with hrdata %08h", bus.ops[data_op].address, ahb_hrdata));
+        end
+        data_op = address_op;
+        address_op = -1;
+        waited = 0;
+        ahb_waiting = 1'b0;
+        @(negedge fabric_clk);
+        if (data_op >= 0)
+          ahb_hwdata = bus.ops[data_op].data;
+        if (next_op < bus.ops.size()) begin
+          ahb_drive_address(next_op);
+          address_op = next_op;
+          next_op++;
+        end else begin
+          ahb_idle();
+        end
+      end else begin
+        if (data_op >= 0)
+          ahb_waiting = 1'b1;
+        waited++;
+        if (waited > AHB_TIMEOUT) begin
+          fail($sformatf("AHB transfer to %03h got no response in %0d fabric cycles",
+                         bus.ops[data_op >= 0 ? data_op : address_op].address, AHB_TIMEOUT));
+          break;
+        end
+      end
+    end
+    ahb_waiting = 1'b0;
+    ahb_idle();
+  endtask
+
+  initial begin : ahb_master
+    forever begin
+      wait (ahb_request);
+      ahb_execute();
+      ahb_request = 1'b0;
+    end
+  end
+
+  task automatic ahb_run_ops();
+    wait (!ahb_request);
+    ahb_request = 1'b1;
+    wait (!ahb_request);
+  endtask
+
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            input logic [2:0] size, output logic [31:0] read_data, output bit error,
+                            output bit aborted);
+    wait (!ahb_request);
+    bus.clear();
+    bus.add(write, address, write_data, size);
+    ahb_run_ops();
+    read_data = bus.ops[0].read_data;
+    error = bus.ops[0].error;
+    aborted = !bus.ops[0].done;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    ahb_access(1'b1, address, data, 3'd2, read_data, error, aborted);
+    if (error || aborted)
+      fail($sformatf("AHB write of %08h to %03h failed (error %b aborted %b)", data, address, error, aborted));
+    env.note_write(address, data);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    ahb_access(1'b0, address, '0, 3'd2, data, error, aborted);
+    if (error || aborted)
+      fail($sformatf("AHB read of %03h failed (error %b aborted %b)", address, error, aborted));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data !== value)
+      fail($sformatf("register %03h reads %08h, expected %08h", address, data, value));
+  endtask
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_init_done();
+    logic [31:0] status;
+    for (int tries = 0; tries < 300; tries++) begin
+      ahb_read(REG_STATUS, status);
+      if (status[0] === 1'b1)
+        return;
+    end
+    fail("STATUS.init_done never rose");
+  endtask
+
+  task automatic core_reset_assert();
+    drive_core_reset(1'b0);
+    env.flush();
+  endtask
+
+  task automatic bring_up();
+    drive_fabric_reset(1'b0);
+    core_reset_assert();
+    wait_core(20);
+    #(0.3);
+    drive_fabric_reset(1'b1);
+    #(0.4);
+    drive_core_reset(1'b1);
+    repeat (4) @(posedge fabric_clk);
+    expect_register(REG_ID, ID_VALUE);
+    wait_init_done();
+  endtask
+
+  task automatic configure(int token_max, int refill_interval, int sweep_interval, int probe_intervals,
+                           logic [255:0] enables, logic [1:0] control);
+    logic [11:0] address [13];
+    logic [31:0] value [13];
+    logic [31:0] data;
+    address[0] = REG_TOKENS;
+    value[0] = {8'd0, 16'(refill_interval), 8'(token_max)};
+    address[1] = REG_SWEEP;
+    value[1] = 32'(sweep_interval) & 32'h000F_FFFF;
+    address[2] = REG_PROBE;
+    value[2] = 32'(probe_intervals) & 32'hF;
+    for (int word = 0; word < 8; word++) begin
+      address[3 + word] = REG_PATH_ENABLE + 12'(4 * word);
+      value[3 + word] = enables[32 * word +: 32];
+    end
+    address[11] = REG_CONTROL;
+    value[11] = {30'd0, control};
+    for (int index = 0; index < 12; index++)
+      ahb_write(address[index], value[index]);
+    for (int index = 0; index < 12; index++) begin
+      ahb_read(address[index], data);
+      if (data !== value[index])
+        fail($sformatf("register %03h reads %08h after writing %08h", address[index], data, value[index]));
+    end
+  endtask
+
+  function automatic logic [255:0] path_range(int first, int count);
+    logic [255:0] enables;
+    enables = '0;
+    for (int path = first; path < first + count; path++)
+      enables[path] = 1'b1;
+    return enables;
+  endfunction
+
+  // Waits until every send completed, the channels are empty and the design is idle
+  task automatic wait_quiet(int limit, string what);
+    int idle;
+    int start;
+    idle = 0;
+    start = cycle;
+    while (idle < 40 && !env.failed) begin
+      @(posedge core_clk);
+      if (env.channels_busy() || sd_valid || rx_valid || ai_valid || pd_valid === 1'b1 || ao_valid === 1'b1)
+        idle = 0;
+      else
+        idle++;
+      if (cycle - start > limit) begin
+        env.report_open_sends();
+        fail($sformatf("%s not finished after %0d cycles", what, limit));
+      end
+    end
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    for (int index = 0; index < COUNTER_COUNT; index++) begin
+      ahb_read(REG_COUNTERS + 12'(4 * index), value);
+      if (value !== 32'(env.expected_counter[index]))
+        fail($sformatf("counter %s reads %0d, expected %0d", counter_names[index], value,
+                       env.expected_counter[index]));
+    end
+  endtask
+
+  task automatic finish_run();
+    wait_quiet(20000, "final traffic");
+    wait_core(50);
+    env.check_retransmits_served();
+    check_counters();
+    $display("summary: sends %0d, packets out %0d (retransmits %0d, probes %0d), headers in %0d, ACKs %0d, NACKs %0d (sweep %0d), gaps %0d",
+             env.sends.size(), env.expected_counter[EVENT_TX_PACKET], env.expected_counter[EVENT_TX_RETRANSMIT],
+             env.expected_counter[EVENT_TX_PROBE], env.expected_counter[EVENT_RX_PACKET],
+             env.expected_counter[EVENT_ACK_SENT], env.expected_counter[EVENT_NACK_SENT], env.sweep_nacks,
+             env.expected_counter[EVENT_GAP_DETECTED]);
+    if (env.failed)
+      return;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic queue_peers(int count, int low, int high, int group_log, bit junk);
+    int peer;
+    for (int i = 0; i < count; i++) begin
+      peer = i % 3;
+      void'(env.queue_send(peer, env.random.range(low, high), group_code(peer << group_log, group_log), junk));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  // Three peers on 32 paths each, interleaved, nothing lost
+  task automatic test_workload();
+    int window;
+    bring_up();
+    configure(255, 0, 32'h10000, 4, path_range(0, 96), 2'b11);
+    env.expect_no_nack = 1'b1;
+    env.network_delay_min = 6;
+    env.network_delay_max = 6;
+    queue_peers(64, 40, 200, 5, 1'b0);
+
+    while (env.first_pd_cycle < 0)
+      @(posedge core_clk);
+    env.measure_start = env.first_pd_cycle + 1000;
+    env.measure_end = env.measure_start + 3000;
+    window = env.measure_end - env.measure_start;
+    wait_quiet(60000, "workload");
+    $display("steady window: cycles %0d to %0d, %0d packets out, %0d headers in", env.measure_start,
+             env.measure_end, env.measured_tx, env.measured_rx);
+    foreach (idle_notes[i])
+      $display("  %s", idle_notes[i]);
+    $display("FIGURE tx_packets_per_cycle %0.4f", real'(env.measured_tx) / real'(window));
+    $display("FIGURE rx_packets_per_cycle %0.4f", real'(env.measured_rx) / real'(window));
+    if (env.measured_tx < window)
+      fail($sformatf("%0d packets out in %0d cycles, one per cycle required", env.measured_tx, window));
+    if (env.measured_rx < window)
+      fail($sformatf("%0d headers in over %0d cycles, one per cycle required", env.measured_rx, window));
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: loss
+  // ==========================================================================
+
+  // Holes 5, 45 and 85 in three blocks, then a path gap at packet 100
+  task automatic crafted_three_blocks();
+    int context_index;
+    int slot;
+    int due;
+    int checks_before;
+    context_index = 40;
+    slot = 300;
+    env.reserve_context(context_index, slot);
+    due = cycle + 2;
+    for (int packet = 0; packet < 100; packet++)
+      if (packet != 5 && packet != 45 && packet != 85)
+        env.craft(context_index, slot, packet, 127, CRAFTED_FIRST + packet % 8, 0, due++);
+    wait_quiet(4000, "three-block setup");
+    wait_core(20);
+
+    checks_before = env.quiet_checks;
+    env.last_gap_entries = 0;
+    env.craft(context_index, slot, 100, 127, CRAFTED_FIRST + 8, 1, cycle + 1);
+    wait_quiet(2000, "three-block NACK");
+    if (env.last_gap_entries != 3)
+      fail($sformatf("reference gave %0d NACK entries for holes in three blocks", env.last_gap_entries));
+    if (env.quiet_checks == checks_before)
+      fail("three-block NACK was not timed without contention");
+    $display("three-block gap: first NACK %0d cycles after its header", env.worst_quiet_latency);
+
+    // Hole 5 filled on a path with a gap: empty lossy NACK ahead of the cumulative ACK
+    env.craft(context_index, slot, 5, 127, CRAFTED_FIRST + 9, 1, cycle + 1);
+    due = cycle + 2;
+    env.craft(context_index, slot, 45, 127, CRAFTED_FIRST, 0, due++);
+    env.craft(context_index, slot, 85, 127, CRAFTED_FIRST + 1, 0, due++);
+    for (int packet = 101; packet < 128; packet++)
+      env.craft(context_index, slot, packet, 127, CRAFTED_FIRST + packet % 8, 0, due++);
+    wait_quiet(4000, "three-block completion");
+    if (env.contexts[context_index].state != CONTEXT_DONE)
+      fail("three-block message did not complete in the reference");
+  endtask
+
+  task automatic test_loss();
+    bring_up();
+
+    // Banks idle apart from rare sweep visits while the gap is timed
+    configure(255, 0, 32'h10000, 4, path_range(0, 48), 2'b11);
+    crafted_three_blocks();
+    ahb_write(REG_SWEEP, 32'd512);
+
+    env.loss_per_mille = 30;
+    env.network_delay_min = 5;
+    env.network_delay_max = 5;
+    for (int batch = 0; batch < 6; batch++) begin
+      queue_peers(6, 1, 90, 4, 1'b0);
+      wait_quiet(30000, $sformatf("loss batch %0d", batch));
+    end
+    if (env.expected_counter[EVENT_GAP_DETECTED] < 10)
+      fail($sformatf("only %0d gaps in the loss run", env.expected_counter[EVENT_GAP_DETECTED]));
+    $display("gaps timed without contention %0d, worst first-NACK latency %0d cycles", env.quiet_checks,
+             env.worst_quiet_latency);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: reorder
+  // ==========================================================================
+
+  task automatic test_reorder();
+    int start;
+    int spacing [6];
+    bring_up();
+    configure(255, 0, 32'h10000, 4, path_range(0, 96), 2'b11);
+    env.expect_no_nack = 1'b1;
+
+    // One path with headers 1, 2 and 3 cycles apart into an idle bank
+    spacing = '{0, 1, 3, 6, 7, 9};
+    env.reserve_context(41, 301);
+    start = cycle + 2;
+    for (int packet = 0; packet < 6; packet++)
+      env.craft(41, 301, packet, 5, 240, 0, start + spacing[packet]);
+    wait_quiet(2000, "idle-bank pairs");
+
+    // The same through a bank kept busy by a flood on another row
+    spacing = '{10, 11, 20, 22, 30, 33};
+    env.reserve_context(42, 302);
+    env.reserve_context(46, 303);
+    start = cycle + 2;
+    for (int packet = 0; packet < 64; packet++)
+      env.craft(42, 302, packet, 63, CRAFTED_FIRST + packet % 8, 0, start + packet);
+    for (int packet = 0; packet < 6; packet++)
+      env.craft(46, 303, packet, 5, 241, 0, start + spacing[packet]);
+    wait_quiet(4000, "busy-bank pairs");
+
+    // Loopback reordered across paths
+    env.network_delay_min = 2;
+    env.network_delay_max = 60;
+    env.control_delay_max = 10;
+    queue_peers(45, 16, 120, 5, 1'b0);
+    wait_quiet(60000, "reordered traffic");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: bank_conflict
+  // ==========================================================================
+
+  int stream_first_cycle  = 0;
+  int stream_first_serial = 0;
+
+  task automatic mark_stream_start();
+    int serial;
+    serial = env.rx_serial;
+    while (env.rx_serial == serial)
+      @(posedge core_clk);
+    stream_first_cycle = env.last_rx_cycle;
+    stream_first_serial = env.rx_serial - 1;
+  endtask
+
+  task automatic check_stream(string what, real floor);
+    real rate;
+    int headers;
+    headers = env.rx_serial - stream_first_serial;
+    rate = real'(headers - 1) / real'(env.last_rx_cycle - stream_first_cycle);
+    $display("%s: %0d headers in %0d cycles, %0.3f per cycle", what, headers,
+             env.last_rx_cycle - stream_first_cycle + 1, rate);
+    if (rate < floor)
+      fail($sformatf("%s took %0.3f headers per cycle, %0.2f required", what, rate, floor));
+  endtask
+
+  task automatic crafted_interleave(int first_slot, int context_a, int context_b, int context_c, int context_d);
+    int used [4];
+    int due;
+    used = '{context_a, context_b, context_c, context_d};
+    foreach (used[i])
+      env.reserve_context(used[i], first_slot + i);
+    due = cycle + 2;
+    for (int packet = 0; packet < 32; packet++)
+      foreach (used[i])
+        env.craft(used[i], first_slot + i, packet, 31, CRAFTED_FIRST + (4 * packet + i) % 16, 0, due++);
+  endtask
+
+  task automatic test_bank_conflict();
+    int due;
+    bring_up();
+    configure(255, 0, 32'h10000, 4, path_range(0, 96), 2'b11);
+    env.expect_no_nack = 1'b1;
+
+    // One row back to back, with duplicates one and two cycles behind their originals
+    env.reserve_context(8, 310);
+    due = cycle + 2;
+    for (int packet = 0; packet < 128; packet++) begin
+      env.craft(8, 310, packet, 127, CRAFTED_FIRST + packet % 16, 0, due++);
+      if (packet == 10)
+        env.craft(8, 310, 10, 127, CRAFTED_FIRST + 20, 0, due++);
+      if (packet == 20)
+        env.craft(8, 310, 19, 127, CRAFTED_FIRST + 21, 0, due++);
+    end
+    mark_stream_start();
+    wait_quiet(4000, "one-row stream");
+    check_stream("one row", 0.49);
+
+    // One bank, four rows interleaved
+    crafted_interleave(311, 0, 4, 12, 16);
+    mark_stream_start();
+    wait_quiet(4000, "one-bank stream");
+    check_stream("one bank", 0.49);
+
+    // Four banks interleaved
+    crafted_interleave(315, 1, 2, 3, 5);
+    mark_stream_start();
+    wait_quiet(4000, "four-bank stream");
+    check_stream("four banks", 0.95);
+
+    // Out of window and past the last packet
+    env.reserve_context(20, 320);
+    env.reserve_context(24, 321);
+    due = cycle + 2;
+    for (int packet = 0; packet < 10; packet++)
+      env.craft(20, 320, packet, 200, CRAFTED_FIRST + packet % 16, 0, due++);
+    env.craft(20, 320, 140, 200, CRAFTED_FIRST + 16, 0, due++);
+    for (int packet = 0; packet < 3; packet++)
+      env.craft(24, 321, packet, 3, CRAFTED_FIRST + 17, 0, due++);
+    env.craft(24, 321, 7, 3, CRAFTED_FIRST + 17, 0, due++);
+    env.craft(24, 321, 3, 3, CRAFTED_FIRST + 17, 0, due++);
+    for (int packet = 10; packet <= 200; packet++)
+      env.craft(20, 320, packet, 200, CRAFTED_FIRST + packet % 16, 0, due++);
+    wait_quiet(6000, "window drops");
+
+    // Loopback with every context in bank 0
+    env.context_bank = 0;
+    queue_peers(24, 30, 90, 5, 1'b0);
+    wait_quiet(40000, "one-bank loopback");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    bring_up();
+    configure(255, 0, 32'h10000, 4, path_range(0, 96), 2'b11);
+    env.expect_no_nack = 1'b1;
+    pd_ready_percent = 60;
+    ao_ready_percent = 50;
+    sd_valid_percent = 40;
+    rx_valid_percent = 70;
+    env.network_delay_min = 2;
+    env.network_delay_max = 30;
+    env.control_delay_min = 1;
+    env.control_delay_max = 40;
+    void'(env.queue_send_bytes(0, 0, group_code(0, 5), 1'b1));
+    void'(env.queue_send_bytes(1, 1, group_code(32, 5), 1'b1));
+    void'(env.queue_send_bytes(2, 4096, group_code(64, 5), 1'b0));
+    void'(env.queue_send_bytes(0, 4097, group_code(0, 5), 1'b1));
+    void'(env.queue_send_bytes(1, 8192, group_code(32, 5), 1'b0));
+    queue_peers(18, 1, 80, 5, 1'b0);
+    queue_peers(18, 1, 80, 5, 1'b1);
+    wait_quiet(60000, "backpressure traffic");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: window
+  // ==========================================================================
+
+  task automatic test_window();
+    int longest;
+    int tail_lost;
+    bring_up();
+    configure(255, 0, 1024, 2, path_range(0, 128), 2'b11);
+    env.network_delay_min = 5;
+    env.network_delay_max = 5;
+
+    // Maximum length with slow ACKs, so the window closes
+    longest = env.queue_send_bytes(0, 16777215, group_code(0, 6), 1'b0);
+    env.sends[longest].ack_delay = 150;
+    tail_lost = env.queue_send(1, 300, group_code(64, 5), 1'b0);
+    env.sends[tail_lost].drop_first[env.sends[tail_lost].last] = 1'b1;
+    void'(env.queue_send_bytes(2, 129 * 4096, group_code(96, 5), 1'b0));
+    wait_quiet(60000, "window traffic");
+
+    if (env.sends[longest].last != 4095 || !env.sends[longest].completed)
+      fail("maximum-length message did not complete");
+    if (env.sends[longest].window_closed == 0)
+      fail("maximum-length message never reached its window edge");
+    $display("maximum-length message: %0d packets issued at the window edge", env.sends[longest].window_closed);
+    if (!env.sends[tail_lost].completed)
+      fail("message with its last packet lost did not complete");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: total_loss
+  // ==========================================================================
+
+  task automatic test_total_loss();
+    int lost [3];
+    int late_ack;
+    bring_up();
+    configure(255, 0, 256, 2, path_range(0, 48), 2'b11);
+    env.network_delay_min = 5;
+    env.network_delay_max = 5;
+
+    lost[0] = env.queue_send(0, 1, group_code(0, 4), 1'b0);
+    lost[1] = env.queue_send(1, 20, group_code(16, 4), 1'b0);
+    lost[2] = env.queue_send(2, 3, group_code(32, 4), 1'b0);
+    foreach (lost[i])
+      env.sends[lost[i]].drop_all_first = 1'b1;
+
+    // Its final ACK is held back until probes have reached the completed context
+    late_ack = env.queue_send(0, 5, group_code(0, 4), 1'b0);
+    env.sends[late_ack].ack_delay = 1400;
+    wait_quiet(40000, "total loss recovery");
+
+    foreach (lost[i])
+      if (env.sends[lost[i]].probes == 0)
+        fail($sformatf("send %0d recovered without a probe", lost[i]));
+    if (env.sends[late_ack].probes == 0 || env.finals_by_slot[env.sends[late_ack].slot] < 2)
+      fail("probe of a completed message was not answered with the final ACK again");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: strip
+  // ==========================================================================
+
+  task automatic wait_burst(int count);
+    while (env.burst_count < count && !env.failed)
+      @(posedge core_clk);
+  endtask
+
+  task automatic test_strip();
+    int target;
+    int start;
+    bring_up();
+    env.strip_path = 9;
+    configure(12, 0, 32'h10000, 0, path_range(0, 32), 2'b11);
+    target = env.queue_send_bytes(0, 1600 * 4096, group_code(env.strip_path, 0), 1'b0);
+    env.strip_send = target;
+    env.burst_expected = 12;
+    env.strip_phase = 1;
+
+    // Strips landing 0 to 11 cycles into a burst of picks
+    for (int burst = 1; burst <= 15; burst++) begin
+      wait_burst(burst);
+      if (burst >= 3 && burst <= 14) begin
+        wait_core(burst - 3);
+        env.inject_ack(ACK_NACK_LOSSY, env.sends[target].slot, env.sends[target].next_packet, '0,
+                       env.strip_path);
+      end
+    end
+    wait_burst(16);
+    $display("strip: %0d bursts of path %0d checked", env.burst_count - 2, env.strip_path);
+
+    // Refills that land while the path is in flight
+    env.strip_phase = 0;
+    ahb_write(REG_TOKENS, {8'd0, 16'd0, 8'd110});
+    wait_core(600);
+    env.strip_last_pick = cycle;
+    env.stall_at_pick = env.stall_total;
+    env.strip_phase = 2;
+    start = cycle;
+    while (cycle - start < 4096) begin
+      wait_core(env.random.range(40, 120));
+      pd_stall_cycles = env.random.range(1, 3);
+    end
+    env.strip_phase = 0;
+    if (env.refill_checks < 500)
+      fail($sformatf("only %0d picks seen while refills were checked", env.refill_checks));
+    $display("refill: %0d picks of path %0d checked", env.refill_checks, env.strip_path);
+
+    // A lossy NACK for a free slot changes nothing
+    env.inject_ack(ACK_NACK_LOSSY, 511, 0, 32'hFFFF_FFFF, env.strip_path);
+    ahb_write(REG_TOKENS, {8'd0, 16'd0, 8'd255});
+    wait_quiet(40000, "strip traffic");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: sweep
+  // ==========================================================================
+
+  task automatic test_sweep();
+    int index;
+    int tail;
+    send_record record;
+    bring_up();
+    configure(255, 0, 256, 0, path_range(0, 48), 2'b11);
+    env.network_delay_min = 5;
+    env.network_delay_max = 5;
+
+    for (int batch = 0; batch < 2; batch++) begin
+      for (int i = 0; i < 6; i++) begin
+        index = env.queue_send(i % 3, env.random.range(10, 100), group_code(16 * (i % 3), 4), 1'b0);
+        record = env.sends[index];
+        tail = env.random.range(1, 3);
+        for (int packet = record.last - tail + 1; packet <= record.last; packet++)
+          record.drop_first[packet] = 1'b1;
+      end
+      if (batch == 1) begin
+        index = env.queue_send(0, 120, group_code(0, 4), 1'b0);
+        record = env.sends[index];
+        record.drop_first[3] = 1'b1;
+        record.drop_first[40] = 1'b1;
+        record.drop_first[77] = 1'b1;
+        record.drop_first[110] = 1'b1;
+        record.drop_first[119] = 1'b1;
+      end
+      wait_quiet(30000, $sformatf("sweep batch %0d", batch));
+    end
+    if (env.sweep_nacks == 0)
+      fail("no sweep NACK seen although tails were lost");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: ahb
+  // ==========================================================================
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    bit error;
+    bit aborted;
+    logic [11:0] read_write [9];
+    logic [31:0] masks [9];
+    logic [11:0] unmapped [5];
+    int index;
+    rx_header_t header;
+
+    bring_up();
+
+    // Reset values
+    expect_register(REG_CONTROL, 32'd0);
+    expect_register(REG_TOKENS, TOKENS_RESET);
+    expect_register(REG_SWEEP, SWEEP_RESET);
+    expect_register(REG_PROBE, PROBE_RESET);
+    expect_register(REG_STATUS, 32'd1);
+    for (int word = 0; word < 8; word++)
+      expect_register(REG_PATH_ENABLE + 12'(4 * word), 32'd0);
+    check_counters();
+
+    // Read-write registers and their fields
+    read_write = '{REG_CONTROL, REG_TOKENS, REG_SWEEP, REG_PROBE, 12'h020, 12'h024, 12'h030, 12'h038, 12'h03C};
+    masks = '{32'h3, 32'h00FF_FFFF, 32'h000F_FFFF, 32'hF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+              32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    foreach (read_write[i]) begin
+      ahb_write(read_write[i], 32'hFFFF_FFFF);
+      expect_register(read_write[i], masks[i]);
+      pattern = env.random.next();
+      ahb_write(read_write[i], pattern);
+      expect_register(read_write[i], pattern & masks[i]);
+      ahb_write(read_write[i], 32'd0);
+      expect_register(read_write[i], 32'd0);
+    end
+
+    // Read-only and unmapped addresses
+    ahb_write(REG_ID, 32'h1234_5678);
+    expect_register(REG_ID, ID_VALUE);
+    ahb_write(REG_STATUS, 32'd0);
+    expect_register(REG_STATUS, 32'd1);
+    ahb_write(REG_COUNTERS + 12'h8, 32'hDEAD_BEEF);
+    unmapped = '{12'h018, 12'h01C, 12'h070, 12'h400, 12'hFFC};
+    foreach (unmapped[i]) begin
+      ahb_write(unmapped[i], 32'hA5A5_5A5A);
+      expect_register(unmapped[i], 32'd0);
+    end
+    check_counters();
+
+    // Sizes other than a word get ERROR and change nothing
+    ahb_write(REG_TOKENS, 32'h0000_0A20);
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb_access(1'b1, REG_TOKENS, 32'h00FF_FFFF, 3'(size), data, error, aborted);
+      if (!error)
+        fail($sformatf("write of size %0d got OKAY", size));
+      ahb_access(1'b0, REG_TOKENS, '0, 3'(size), data, error, aborted);
+      if (!error)
+        fail($sformatf("read of size %0d got OKAY", size));
+    end
+    expect_register(REG_TOKENS, 32'h0000_0A20);
+
+    // Address bits 1:0 are ignored
+    expect_register(REG_ID | 12'h3, ID_VALUE);
+    ahb_write(REG_TOKENS | 12'h2, 32'h0000_0B21);
+    expect_register(REG_TOKENS | 12'h1, 32'h0000_0B21);
+    ahb_write(REG_TOKENS, 32'h0000_0A20);
+
+    // IDLE and BUSY transfers and an unselected slave are ignored
+    @(negedge fabric_clk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = REG_TOKENS;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_htrans = 2'b00;
+    @(negedge fabric_clk);
+    ahb_hwdata = 32'h0000_0001;
+    ahb_htrans = 2'b01;
+    @(negedge fabric_clk);
+    ahb_hwdata = 32'h0000_0002;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b10;
+    @(negedge fabric_clk);
+    ahb_hwdata = 32'h0000_0003;
+    ahb_idle();
+    repeat (20) @(posedge fabric_clk);
+    expect_register(REG_TOKENS, 32'h0000_0A20);
+
+    // Back-to-back transfers with an ERROR among them
+    bus.clear();
+    bus.add(1'b1, REG_SWEEP, 32'h0000_1234, 3'd2);
+    bus.add(1'b0, REG_SWEEP, '0, 3'd2);
+    bus.add(1'b1, REG_PROBE, 32'h0000_0007, 3'd2);
+    bus.add(1'b0, REG_ID, '0, 3'd2);
+    bus.add(1'b1, REG_CONTROL, 32'h0000_0003, 3'd1);
+    bus.add(1'b0, REG_PROBE, '0, 3'd2);
+    bus.add(1'b0, REG_CONTROL, '0, 3'd2);
+    bus.add(1'b1, 12'h024, 32'h8000_0001, 3'd2);
+    bus.add(1'b0, 12'h024, '0, 3'd2);
+    ahb_run_ops();
+    foreach (bus.ops[i]) begin
+      if (!bus.ops[i].done)
+        fail($sformatf("pipelined transfer %0d never completed", i));
+      else if (bus.ops[i].error != (bus.ops[i].size != 3'd2))
+        fail($sformatf("pipelined transfer %0d answered %s", i, bus.ops[i].error ? "ERROR" : "OKAY"));
+    end
+    if (bus.ops[1].read_data !== 32'h0000_1234 || bus.ops[3].read_data !== ID_VALUE ||
+        bus.ops[5].read_data !== 32'h7 || bus.ops[6].read_data !== 32'h0 || bus.ops[8].read_data !== 32'h8000_0001)
+      fail($sformatf("pipelined reads %08h %08h %08h %08h %08h", bus.ops[1].read_data, bus.ops[3].read_data,
+                     bus.ops[5].read_data, bus.ops[6].read_data, bus.ops[8].read_data));
+    env.sweep_shadow = 32'h1234;
+    env.probe_shadow = 32'h7;
+
+    // Transmit off: no descriptor is taken
+    configure(255, 0, 32'h10000, 4, path_range(0, 32) | path_range(255, 1), 2'b00);
+    index = env.queue_send(0, 3, group_code(0, 5), 1'b0);
+    wait_core(100);
+    if (env.sends[index].accepted)
+      fail("send accepted with tx_enable low");
+
+    // Receive off: headers are taken and dropped
+    header = '0;
+    for (int i = 0; i < 4; i++) begin
+      header.context_index = 11'(100 + i);
+      header.send_slot = 9'd400;
+      header.path = 8'd255;
+      header.path_sequence = 32'(i);
+      env.rx_insert(header, cycle, -1);
+    end
+    wait_core(60);
+    if (env.rx_queue.size() > 0 || rx_valid)
+      fail("headers not taken with rx_enable low");
+
+    // Receive on first, so no header arrives while rx_enable changes
+    ahb_write(REG_CONTROL, 32'h2);
+    ahb_write(REG_CONTROL, 32'h3);
+    void'(env.queue_send(0, 40, group_code(0, 5), 1'b0));
+    wait_quiet(20000, "register run traffic");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset
+  // ==========================================================================
+
+  logic [31:0] pending_data    = '0;
+  bit          pending_error   = 1'b0;
+  bit          pending_aborted = 1'b0;
+
+  task automatic first_access_after_core_reset(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int errors;
+    errors = 0;
+    forever begin
+      ahb_access(1'b0, address, '0, 3'd2, data, error, aborted);
+      if (!error || errors > 40)
+        break;
+      errors++;
+    end
+    $display("first access after core reset: %0d ERROR responses before OKAY", errors);
+    if (error)
+      fail("AHB still answers ERROR long after the core reset ended");
+    else if (data !== value)
+      fail($sformatf("first read of %03h after core reset returned %08h, expected %08h", address, data, value));
+  endtask
+
+  task automatic core_reset_round(bit write_pending);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+
+    // An access held in its data phase when the core reset comes
+    fork
+      if (write_pending)
+        ahb_access(1'b1, REG_TOKENS, 32'h0000_3377, 3'd2, pending_data, pending_error, pending_aborted);
+      else
+        ahb_access(1'b0, REG_CONTROL, '0, 3'd2, pending_data, pending_error, pending_aborted);
+    join_none
+    wait (ahb_waiting);
+    #(0.3);
+    $display("core reset at cycle %0d with %0d sends at their window edge", cycle, env.sends_at_window_edge());
+    core_reset_assert();
+    wait (!ahb_request);
+    #(0.01);
+    $display("access pending at core reset: %s", pending_error ? "ERROR" : "OKAY");
+    if (!write_pending && !pending_error && pending_data !== 32'h3)
+      fail($sformatf("read pending at core reset completed OKAY with %08h", pending_data));
+
+    // Accesses while the core is held in reset
+    repeat (8) @(posedge fabric_clk);
+    ahb_access(1'b0, REG_ID, '0, 3'd2, data, error, aborted);
+    if (!error)
+      fail("read during core reset got OKAY");
+    ahb_access(1'b1, REG_SWEEP, 32'h55, 3'd2, data, error, aborted);
+    if (!error)
+      fail("write during core reset got OKAY");
+    wait_core(10);
+
+    drive_core_reset(1'b1);
+    first_access_after_core_reset(REG_CONTROL, 32'd0);
+    expect_register(REG_TOKENS, TOKENS_RESET);
+    expect_register(REG_SWEEP, SWEEP_RESET);
+    expect_register(REG_PROBE, PROBE_RESET);
+    check_counters();
+    wait_init_done();
+  endtask
+
+  task automatic test_core_reset();
+    int start;
+    bring_up();
+    configure(255, 0, 32'h10000, 4, path_range(0, 96), 2'b11);
+
+    for (int round = 0; round < 2; round++) begin
+      // ACKs held back long enough that sends stop at their window edge
+      env.control_delay_min = 1000;
+      env.control_delay_max = 1000;
+      queue_peers(12, 300, 700, 5, 1'b0);
+      start = cycle;
+      while (env.sends_at_window_edge() < 3 && cycle - start < 6000)
+        @(posedge core_clk);
+      if (env.sends_at_window_edge() < 3)
+        fail("no send reached its window edge before the core reset");
+      core_reset_round(round == 1);
+
+      // Fresh slots from 0 after the reset
+      configure(255, 0, 32'h10000, 4, path_range(0, 96), 2'b11);
+      env.control_delay_min = 2;
+      env.control_delay_max = 2;
+      queue_peers(10, 20, 60, 5, 1'b0);
+      wait_quiet(40000, $sformatf("traffic after core reset %0d", round));
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: fabric_reset
+  // ==========================================================================
+
+  task automatic fabric_reset_round(bit write_pending);
+    fork
+      if (write_pending)
+        ahb_access(1'b1, REG_PROBE, 32'h7, 3'd2, pending_data, pending_error, pending_aborted);
+      else
+        ahb_access(1'b0, REG_ID, '0, 3'd2, pending_data, pending_error, pending_aborted);
+    join_none
+    wait (ahb_waiting);
+    #(0.4);
+    drive_fabric_reset(1'b0);
+    wait (!ahb_request);
+    repeat (10) @(posedge fabric_clk);
+    #(0.2);
+    drive_fabric_reset(1'b1);
+
+    // The synchronizer holds the slave for two more edges, and the next access
+    // starts in the cycle after them
+    repeat (2) @(posedge fabric_clk);
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    bring_up();
+    configure(200, 1, 32'h20000, 5, path_range(0, 96), 2'b11);
+    queue_peers(40, 20, 150, 5, 1'b0);
+    wait_core(800);
+
+    // A write cut off by the reset is not replayed later
+    fabric_reset_round(1'b1);
+    ahb_access(1'b1, REG_PROBE, 32'h3, 3'd2, data, error, aborted);
+    if (error || aborted)
+      fail("first write after fabric reset failed");
+    env.probe_shadow = 32'h3;
+    expect_register(REG_PROBE, 32'h3);
+    wait_core(300);
+    expect_register(REG_PROBE, 32'h3);
+
+    // A read cut off by the reset leaves no data behind
+    fabric_reset_round(1'b0);
+    ahb_access(1'b0, REG_TOKENS, '0, 3'd2, data, error, aborted);
+    if (error || aborted || data !== env.tokens_shadow)
+      fail($sformatf("first read after fabric reset returned %08h (error %b), expected %08h", data, error,
+                     env.tokens_shadow));
+
+    // The core kept its configuration and its traffic
+    expect_register(REG_CONTROL, 32'h3);
+    expect_register(REG_SWEEP, 32'h20000);
+    for (int word = 0; word < 8; word++)
+      expect_register(REG_PATH_ENABLE + 12'(4 * word), env.enable_shadow[32 * word +: 32]);
+    wait_quiet(60000, "traffic across fabric resets");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    env = new(seed);
+    env.trace = $test$plusargs("trace");
+    bus = new();
+    rx_current = '{header: '0, due: 0, owner: -1};
+    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+
+    fork
+      run_core_clock();
+      run_fabric_clock();
+    join_none
+
+    case (test_name)
+      "workload":      test_workload();
+      "loss":          test_loss();
+      "reorder":       test_reorder();
+      "bank_conflict": test_bank_conflict();
+      "backpressure":  test_backpressure();
+      "window":        test_window();
+      "total_loss":    test_total_loss();
+      "strip":         test_strip();
+      "sweep":         test_sweep();
+      "ahb":           test_ahb();
+      "core_reset":    test_core_reset();
+      "fabric_reset":  test_fabric_reset();
+      default:         fail($sformatf("unknown run %s", test_name));
+    endcase
+  end
+
+endmodule
