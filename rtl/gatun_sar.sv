@@ -6,7 +6,7 @@
 module gatun_sar
   import sar_pkg::*;
 #(
-  parameter int NUM_BANKS = 4
+  parameter int NUM_BANKS = DEFAULT_BANKS
 ) (
   // Clocks and resets
   input  logic         core_clk,

@@ -149,9 +149,15 @@ module sar_ahb_slave (
   // Read data
   // ==========================================================================
 
+  // Cleared at every address phase, so an ERROR response and a write return
+  // zero rather than the last word read.
   always_ff @(posedge clk) begin
-    if (state == WAIT_ACK && acknowledge && !core_reset) begin
-      hrdata <= transfer_write ? 32'd0 : acknowledge_read_data;
+    if (reset) begin
+      hrdata <= 32'd0;
+    end else if (state == IDLE && transfer_start) begin
+      hrdata <= 32'd0;
+    end else if (state == WAIT_ACK && acknowledge && !core_reset && !transfer_write) begin
+      hrdata <= acknowledge_read_data;
     end
   end
 

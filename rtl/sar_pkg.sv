@@ -17,6 +17,9 @@ package sar_pkg;
   localparam int PACKET_BYTES    = 4096;
   localparam int HOLE_MASK_BITS  = 32;
 
+  // Reassembly banks built by default (3 to 6 accepted)
+  localparam int DEFAULT_BANKS   = 3;
+
   // ==========================================================================
   // Send descriptor (sd_data)
   // ==========================================================================
