@@ -91,18 +91,23 @@ module sar_path_picker
   logic [7:0]   refill_path;
   logic [15:0]  refill_count;
   logic         refill_due;
+  logic         refill_step;
+  logic [1:0]   refill_waiting;
+  logic [6:0]   refill_row [2];
+  logic [1:0]   refill_done;
+  logic [1:0]   refill_free;
 
-  logic         side_valid;
-  logic         side_is_strip;
-  logic [7:0]   side_path;
-  logic         side_in_t2;
-  logic         side_in_t3;
-  logic         side_port_busy;
-  logic         side_go;
-  logic         side_write;
-  logic         side_hits_winner;
-  logic         side_path_enabled;
-  logic [255:0] side_decode;
+  logic [1:0]   side_valid;
+  logic [1:0]   side_is_strip;
+  logic [7:0]   side_path [2];
+  logic [1:0]   side_in_t2;
+  logic [1:0]   side_in_t3;
+  logic [1:0]   side_port_busy;
+  logic [1:0]   side_go;
+  logic [1:0]   side_write;
+  logic [1:0]   side_hits_winner;
+  logic [1:0]   side_path_enabled;
+  logic         strip_go;
   logic [255:0] strip_clear;
   logic [255:0] refill_set;
 
@@ -169,33 +174,42 @@ module sar_path_picker
   assign pick_fire = take & any_all;
 
   // ==========================================================================
-  // Side operations (strip, refill)
+  // Side operations (strip, refill), one lane per macro
   // ==========================================================================
 
-  assign side_valid    = ~initializing & (strip_pending | refill_due);
-  assign side_is_strip = strip_pending;
-  assign side_path     = strip_pending ? strip_path_held : refill_path;
+  // Each lane owns the write port of its macro when T3 leaves it free, so a
+  // refill blocked by T3 on one macro does not hold up the walk on the other.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_side
+    assign side_is_strip[bank] = strip_pending & (strip_path_held[0] == bank[0]);
+    assign side_valid[bank]    = ~initializing & (side_is_strip[bank] | refill_waiting[bank]);
+    assign side_path[bank]     = side_is_strip[bank] ? strip_path_held : {refill_row[bank], bank[0]};
 
-  assign side_in_t2     = t2_valid & (t2_path == side_path);
-  assign side_in_t3     = t3_valid & (t3_path == side_path);
-  assign side_port_busy = t3_valid & (t3_path[0] == side_path[0]) & ~side_in_t3;
-  assign side_go        = side_valid & ~side_port_busy;
+    assign side_in_t2[bank]     = t2_valid & (t2_path == side_path[bank]);
+    assign side_in_t3[bank]     = t3_valid & (t3_path == side_path[bank]);
+    assign side_port_busy[bank] = t3_valid & (t3_path[0] == bank[0]) & ~side_in_t2[bank] & ~side_in_t3[bank];
+    assign side_go[bank]        = side_valid[bank] & ~side_port_busy[bank];
 
-  // A path in T2 or T3 takes the operation into its own T3 write. Any other
-  // path gets a masked write of its tokens.
-  assign side_write       = side_go & ~side_in_t2 & ~side_in_t3;
-  assign side_hits_winner = side_write & pick_fire & (winner_path == side_path);
+    // A path in T2 or T3 takes the operation into its own T3 write. Any
+    // other path gets a masked write of its tokens.
+    assign side_write[bank]       = side_go[bank] & ~side_in_t2[bank] & ~side_in_t3[bank];
+    assign side_hits_winner[bank] = side_write[bank] & pick_fire & (winner_path == side_path[bank]);
 
-  assign side_path_enabled = path_enable[side_path];
-
-  always_comb begin
-    side_decode = '0;
-    side_decode[side_path] = 1'b1;
+    assign side_path_enabled[bank] = path_enable[side_path[bank]];
+    assign refill_done[bank]       = side_go[bank] & ~side_is_strip[bank];
   end
 
-  assign strip_clear = (side_go & side_is_strip) ? side_decode : '0;
-  assign refill_set  = (side_write & ~side_is_strip & side_path_enabled & (token_max != 8'd0))
-                     ? side_decode : '0;
+  assign strip_go = |(side_go & side_is_strip);
+
+  always_comb begin
+    strip_clear = '0;
+    refill_set  = '0;
+    for (int bank = 0; bank < 2; bank++) begin
+      strip_clear[side_path[bank]] = strip_clear[side_path[bank]] | (side_go[bank] & side_is_strip[bank]);
+      refill_set[side_path[bank]]  = refill_set[side_path[bank]]
+                                   | (side_write[bank] & ~side_is_strip[bank] & side_path_enabled[bank]
+                                      & (token_max != 8'd0));
+    end
+  end
 
   // ==========================================================================
   // Eligibility and pointer
@@ -231,8 +245,8 @@ module sar_path_picker
     if (pick_fire) begin
       t2_path <= winner_path;
     end
-    t2_strip     <= side_hits_winner & side_is_strip;
-    t2_refill    <= side_hits_winner & ~side_is_strip;
+    t2_strip     <= |(side_hits_winner & side_is_strip);
+    t2_refill    <= |(side_hits_winner & ~side_is_strip);
     t2_read_bank <= winner_path[0];
   end
 
@@ -263,8 +277,8 @@ module sar_path_picker
 
   always_ff @(posedge clk) begin
     t3_path    <= t2_path;
-    t3_strip   <= t2_strip  | (side_go & side_in_t2 & side_is_strip);
-    t3_refill  <= t2_refill | (side_go & side_in_t2 & ~side_is_strip);
+    t3_strip   <= t2_strip  | (|(side_go & side_in_t2 & side_is_strip));
+    t3_refill  <= t2_refill | (|(side_go & side_in_t2 & ~side_is_strip));
     t3_enabled <= path_enable[t2_path];
   end
 
@@ -273,8 +287,8 @@ module sar_path_picker
   assign t3_tokens   = t3_row[TOKENS_LSB +: 8];
 
   // Strip wins over refill, and a refill counts after this pick's token
-  assign t3_strip_now  = t3_strip  | (side_go & side_in_t3 & side_is_strip);
-  assign t3_refill_now = t3_refill | (side_go & side_in_t3 & ~side_is_strip);
+  assign t3_strip_now  = t3_strip  | (|(side_go & side_in_t3 & side_is_strip));
+  assign t3_refill_now = t3_refill | (|(side_go & side_in_t3 & ~side_is_strip));
 
   always_comb begin
     if (t3_strip_now) begin
@@ -317,9 +331,9 @@ module sar_path_picker
         write_data[bank]    = {24'd0, t3_new_tokens, t3_sequence + 32'd1};
         write_mask[bank]    = ROW_MASK;
       end else begin
-        write_enable[bank]  = side_write & (side_path[0] == bank[0]);
-        write_address[bank] = side_path[7:1];
-        write_data[bank]    = {24'd0, side_is_strip ? 8'd0 : token_max, 32'd0};
+        write_enable[bank]  = side_write[bank];
+        write_address[bank] = side_path[bank][7:1];
+        write_data[bank]    = {24'd0, side_is_strip[bank] ? 8'd0 : token_max, 32'd0};
         write_mask[bank]    = TOKENS_MASK;
       end
     end
@@ -367,7 +381,7 @@ module sar_path_picker
       strip_pending <= 1'b0;
     end else if (strip_valid & strip_ready) begin
       strip_pending <= 1'b1;
-    end else if (side_go & side_is_strip) begin
+    end else if (strip_go) begin
       strip_pending <= 1'b0;
     end
   end
@@ -382,7 +396,7 @@ module sar_path_picker
     if (reset) begin
       event_path_stripped <= 1'b0;
     end else begin
-      event_path_stripped <= side_go & side_is_strip;
+      event_path_stripped <= strip_go;
     end
   end
 
@@ -390,17 +404,44 @@ module sar_path_picker
   // Refill engine
   // ==========================================================================
 
-  assign refill_due = (refill_count == 16'd0);
+  // The count runs up and is compared with the current interval, so a new
+  // interval applies at once. A shorter one makes a step due immediately.
+  assign refill_due  = (refill_count >= refill_interval);
+  assign refill_free = ~refill_waiting | refill_done;
+  assign refill_step = ~initializing & refill_due & refill_free[refill_path[0]];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       refill_path  <= '0;
       refill_count <= '0;
-    end else if (side_go & ~side_is_strip) begin
+    end else if (refill_step) begin
       refill_path  <= refill_path + 8'd1;
-      refill_count <= refill_interval;
+      refill_count <= '0;
     end else if (~refill_due) begin
-      refill_count <= refill_count - 16'd1;
+      refill_count <= refill_count + 16'd1;
+    end
+  end
+
+  // Step into the lane of the path's macro
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refill_waiting <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (refill_step & (refill_path[0] == bank[0])) begin
+          refill_waiting[bank] <= 1'b1;
+        end else if (refill_done[bank]) begin
+          refill_waiting[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (refill_step & (refill_path[0] == bank[0])) begin
+        refill_row[bank] <= refill_path[7:1];
+      end
     end
   end
 

@@ -324,7 +324,9 @@ package sar_tb_pkg;
     ai_item_t     ai_queue [$];
 
     // Expected ACK/NACK
-    expected_t    expected_bank [BANKS][$];
+    // Sized to eight banks because Verilator 5.046 pops zeros from a queue
+    // in an array whose size is not a power of two; only BANKS are used.
+    expected_t    expected_bank [8][$];
     expected_t    expected_any [$];
     int           gap_serial        = 0;
     int           rx_serial         = 0;

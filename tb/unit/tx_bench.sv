@@ -718,8 +718,10 @@ module TB;
         solo_fire_count <= solo_fire_count + 1;
         solo_fire_cycle <= cycle;
       end
-      if (u_solo_picker.side_go) begin
-        side_cycle[u_solo_picker.side_path] <= cycle;
+      for (int bank = 0; bank < 2; bank++) begin
+        if (u_solo_picker.side_go[bank]) begin
+          side_cycle[u_solo_picker.side_path[bank]] <= cycle;
+        end
       end
       if (solo_stripped) begin
         solo_strip_count <= solo_strip_count + 1;
@@ -768,11 +770,12 @@ module TB;
     solo_refill_interval = 16'd0;
     wait_cycles(300);
 
-    // Trial t lets the refill reach the path t - 1 cycles after its pick
+    // Trial t lets the refill reach the path t - 1 cycles after its pick. A
+    // step is written one cycle after the walk passes the path.
     for (int trial = 0; trial < 6; trial++) begin
       path = 20 + trial * 9;
       @(negedge clk);
-      while (int'(u_solo_picker.refill_path) != ((path - trial + 1) & 255)) @(negedge clk);
+      while (int'(u_solo_picker.refill_path) != ((path - trial + 2) & 255)) @(negedge clk);
       solo_pick(path, pick_cycle);
       wait_cycles(8);
       delta = side_cycle[path] - pick_cycle;
@@ -785,6 +788,115 @@ module TB;
       if (!covered.exists(d)) fail($sformatf("refill case %0d not reached", d));
     end
     $display("TEST refill_merge %s", errors == start_errors ? "PASS" : "FAIL");
+  endtask
+
+  task automatic test_refill_in_flight();
+    int          start_errors = errors;
+    int          path;
+    int          landing;
+    int          absorbed;
+    int          idle;
+    int          steps;
+    int unsigned count_before;
+    int          picks [$];
+    bit          covered [int];
+
+    // Eight tokens on every path, one refill step per cycle
+    solo_token_max       = 8'd8;
+    solo_refill_interval = 16'd0;
+    wait_cycles(300);
+
+    // Trial t lets the refill land t cycles further into a burst of picks
+    for (int trial = 0; trial < 6; trial++) begin
+      path = 61 + trial * 13;
+      @(negedge clk);
+      while (int'(u_solo_picker.refill_path) != ((path - 9 - trial) & 255)) @(negedge clk);
+      picks.delete();
+      count_before       = solo_fire_count;
+      solo_group_select  = single_path(path);
+      solo_request_valid = 1'b1;
+      idle               = 0;
+      while (idle < 12) begin
+        @(negedge clk);
+        if (solo_fire_count != count_before) begin
+          count_before = solo_fire_count;
+          picks.push_back(solo_fire_cycle);
+          idle = 0;
+        end else begin
+          idle++;
+        end
+      end
+      solo_request_valid = 1'b0;
+
+      // The pick in flight keeps its token and the path restarts at token_max
+      landing  = side_cycle[path];
+      absorbed = -1;
+      foreach (picks[i]) begin
+        if (landing >= picks[i] && landing <= picks[i] + 2) absorbed = i;
+      end
+      if (absorbed < 0) begin
+        fail($sformatf("refill of path %0d at cycle %0d missed the burst", path, landing));
+      end else begin
+        covered[landing - picks[absorbed]] = 1'b1;
+        if (picks.size() != absorbed + 1 + 8) begin
+          fail($sformatf("refill in T%0d: %0d picks, expected %0d", landing - picks[absorbed] + 1,
+                         picks.size(), absorbed + 1 + 8));
+        end
+      end
+    end
+    for (int stage = 0; stage <= 2; stage++) begin
+      if (!covered.exists(stage)) fail($sformatf("refill case T%0d not reached", stage + 1));
+    end
+
+    // A path picked every third cycle must not slow the walk
+    solo_token_max     = 8'd255;
+    wait_cycles(300);
+    @(negedge clk);
+    solo_group_select  = single_path(9);
+    solo_request_valid = 1'b1;
+    wait_cycles(20);
+    steps = 0;
+    repeat (512) begin
+      @(posedge clk);
+      if (u_solo_picker.refill_step) steps++;
+    end
+    @(negedge clk);
+    solo_request_valid = 1'b0;
+    if (steps != 512) fail($sformatf("%0d refill steps in 512 cycles with path 9 in flight", steps));
+    wait_cycles(8);
+    $display("TEST refill_in_flight %s (%0d steps in 512 cycles)", errors == start_errors ? "PASS" : "FAIL",
+             steps);
+  endtask
+
+  task automatic test_refill_interval();
+    int         start_errors = errors;
+    int         steps;
+    logic [7:0] held_path;
+
+    // The longest interval holds the walk
+    solo_token_max       = 8'd8;
+    solo_refill_interval = 16'hFFFF;
+    wait_cycles(4);
+    held_path = u_solo_picker.refill_path;
+    wait_cycles(200);
+    if (u_solo_picker.refill_path != held_path) fail("refill step under interval 0xFFFF");
+
+    // Back to 0, the walk resumes at once
+    @(negedge clk);
+    solo_refill_interval = 16'd0;
+    wait_cycles(4);
+    if (u_solo_picker.refill_path == held_path) fail("interval 0 not applied within 4 cycles");
+
+    // Interval 3 gives one step every four cycles
+    solo_refill_interval = 16'd3;
+    wait_cycles(8);
+    steps = 0;
+    repeat (400) begin
+      @(posedge clk);
+      if (u_solo_picker.refill_step) steps++;
+    end
+    if (steps != 100) fail($sformatf("%0d refill steps in 400 cycles at interval 3", steps));
+    $display("TEST refill_interval %s", errors == start_errors ? "PASS" : "FAIL");
   endtask
 
   task automatic test_strip_merge();
@@ -934,7 +1046,9 @@ module TB;
     test_throughput();
     test_back_to_back();
     test_refill_merge();
+    test_refill_in_flight();
     test_strip_merge();
+    test_refill_interval();
     test_core_reset();
 
     if (errors == 0) $display("TX UNIT PASS");
