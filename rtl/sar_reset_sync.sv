@@ -26,6 +26,19 @@ module sar_reset_sync (
   end
 
   // Scan bypass
-  assign reset = scan_mode ? ~rst_n : ~released;
+  // A kit cell, kept through synthesis, because a mapped mux gained a
+  // consensus term that let the raw pin reach every reset flop in
+  // functional mode. Y = ~((scan_mode | released) & (~scan_mode | rst_n)).
+  logic functional_mode;
+
+  assign functional_mode = ~scan_mode;
+
+  OAI22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (released),
+    .B1 (functional_mode),
+    .B2 (rst_n),
+    .Y  (reset)
+  );
 
 endmodule

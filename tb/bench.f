@@ -4,6 +4,7 @@
 // ============================================================================
 
 tb/models/ICGx2_ASAP7_75t_L.v
+tb/models/OAI22x1_ASAP7_75t_L.v
 tb/models/fakeram_256x128.v
 tb/models/fakeram_256x64.v
 tb/models/fakeregfile_128x64.v

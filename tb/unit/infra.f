@@ -13,6 +13,7 @@ tb/models/fakeram_256x64.v
 tb/models/fakeregfile_128x64.v
 tb/models/fakeregfile_64x64.v
 tb/models/ICGx2_ASAP7_75t_L.v
+tb/models/OAI22x1_ASAP7_75t_L.v
 tb/unit/tb_sar_memories.sv
 tb/unit/tb_sar_clock_reset.sv
 tb/unit/tb_sar_clock_gate.sv
