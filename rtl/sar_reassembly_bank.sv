@@ -154,6 +154,8 @@ module sar_reassembly_bank (
   // A read three edges back owns this edge for its write-back, and reads
   // never take two edges in a row, so the single port streams one packet
   // every second cycle.
+  localparam int RECORD_DEPTH = 3;
+
   logic [2:0] read_history;
   logic [1:0] outstanding;
   logic       can_read;
@@ -162,14 +164,17 @@ module sar_reassembly_bank (
   logic       writeback_valid;
   logic       record_needed;
 
-  assign can_read     = ~init_active & ~read_history[0] & ~read_history[2] & (outstanding < 2'd2);
+  assign can_read     = ~init_active & ~read_history[0] & ~read_history[2]
+                      & (outstanding < 2'(RECORD_DEPTH));
   assign sweep_forced = sweep_overdue & ~header_turn;
   assign header_take  = can_read & header_valid & ~sweep_forced;
   assign sweep_start  = can_read & (sweep_forced | (~header_valid & sweep_pending));
   assign read_now     = header_take | sweep_start;
 
   // Records reserve a queue entry at the read, released at R4 when the
-  // packet turns out to need no ACK or NACK
+  // packet turns out to need no ACK or NACK. A third entry lets the bank
+  // keep reading every second cycle while an earlier record waits for its
+  // pop, so packets with an ACK cost no read slot.
   assign release_record = writeback_valid & ~record_needed;
 
   always_ff @(posedge clk) begin
@@ -618,35 +623,36 @@ module sar_reassembly_bank (
   // ==========================================================================
 
   logic       record_push;
-  logic       write_pointer;
-  logic       read_pointer;
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
   logic [1:0] record_count;
+  record_t    record_store [RECORD_DEPTH];
   record_t    record_head;
 
   assign record_push = writeback_valid & record_needed;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
       record_count  <= '0;
     end else begin
       if (record_push) begin
-        write_pointer <= ~write_pointer;
+        write_pointer <= (write_pointer == 2'(RECORD_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (record_pop) begin
-        read_pointer <= ~read_pointer;
+        read_pointer <= (read_pointer == 2'(RECORD_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       record_count <= record_count + 2'(record_push) - 2'(record_pop);
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_record
+  for (genvar e = 0; e < RECORD_DEPTH; e++) begin : g_record
     logic entry_clk;
 
     sar_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (record_push & (write_pointer == e[0])),
+      .enable      (record_push & (write_pointer == 2'(e))),
       .reset       (reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -657,9 +663,11 @@ module sar_reassembly_bank (
     always_ff @(posedge entry_clk) begin
       entry <= record_next;
     end
+
+    assign record_store[e] = entry;
   end
 
-  assign record_head       = read_pointer ? g_record[1].entry : g_record[0].entry;
+  assign record_head       = record_store[read_pointer];
   assign record_valid      = record_count != '0;
   assign record_nack       = record_head.nack;
   assign record_lossy      = record_head.lossy;

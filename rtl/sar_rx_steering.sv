@@ -7,7 +7,7 @@ module sar_rx_steering
   import sar_pkg::*;
 #(
   parameter int NUM_BANKS  = 4,
-  parameter int FIFO_DEPTH = 4
+  parameter int FIFO_DEPTH = 8
 ) (
   input  logic                       clk,
   input  logic                       reset,
@@ -171,8 +171,12 @@ module sar_rx_steering
 
   // Shift-register FIFOs keep the head in entry 0, so the bank read address
   // comes straight from a flop. An R1 header passes around an empty FIFO.
+  // Eight entries leave five for waiting headers once the credit holds three
+  // for headers in flight, which absorbs a full-rate burst of ten headers to
+  // one bank, or a forced sweep inside a burst of eight.
   entry_t [NUM_BANKS-1:0][FIFO_DEPTH-1:0] fifo;
   logic   [NUM_BANKS-1:0][COUNT_BITS-1:0] fifo_count;
+  logic   [NUM_BANKS-1:0][COUNT_BITS-1:0] count_next;
   entry_t                                 arriving;
 
   assign arriving = entry_t'({gap, r1_fields});
@@ -189,11 +193,13 @@ module sar_rx_steering
     assign pop   = header_take[b] & ~empty;
     assign push  = r1_select[b] & ~(header_take[b] & empty);
 
+    assign count_next[b] = fifo_count[b] + COUNT_BITS'(push) - COUNT_BITS'(pop);
+
     always_ff @(posedge clk) begin
       if (reset) begin
         fifo_count[b] <= '0;
       end else begin
-        fifo_count[b] <= fifo_count[b] + COUNT_BITS'(push) - COUNT_BITS'(pop);
+        fifo_count[b] <= count_next[b];
       end
     end
 
@@ -241,21 +247,20 @@ module sar_rx_steering
   // Credit
   // ==========================================================================
 
-  // rx_ready is raised only if every FIFO can hold the header in R1, the one
-  // in R0, one in transfer now and one more, whatever their banks turn out
-  // to be. All terms are flops, so rx_ready never depends on rx_valid.
-  logic [NUM_BANKS-1:0] room;
-  logic                 ready_next;
+  // After this edge every FIFO must still hold the header in R0, the one in
+  // transfer now and the one that rx_ready admits next, as all three can go
+  // to the same bank. The count after the edge includes this cycle's take,
+  // so a bank that drains as fast as it fills keeps its credit.
+  localparam int SLACK_BITS = COUNT_BITS + 2;
+
+  logic [NUM_BANKS-1:0]  room;
+  logic [SLACK_BITS-1:0] in_flight;
+  logic                  ready_next;
+
+  assign in_flight = SLACK_BITS'(lookup_valid) + SLACK_BITS'(rx_ready) + SLACK_BITS'(1);
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_room
-    logic [COUNT_BITS+1:0] demand;
-
-    assign demand  = (COUNT_BITS + 2)'(fifo_count[b])
-                   + (COUNT_BITS + 2)'(r1_select[b])
-                   + (COUNT_BITS + 2)'(lookup_valid)
-                   + (COUNT_BITS + 2)'(rx_ready)
-                   + (COUNT_BITS + 2)'(1);
-    assign room[b] = demand <= (COUNT_BITS + 2)'(FIFO_DEPTH);
+    assign room[b] = SLACK_BITS'(count_next[b]) + in_flight <= SLACK_BITS'(FIFO_DEPTH);
   end
 
   assign ready_next = init_done & (&room);

@@ -264,6 +264,7 @@ module rx_harness
   longint nack_edges [$];
   bit     watch_nack;
   int     transfers;
+  int     stalls;
 
   function automatic logic [63:0] make_entry(int kind, int slot, int offset, logic [31:0] mask, int path);
     ack_message_t message;
@@ -494,6 +495,7 @@ module rx_harness
         end
       end
       will_transfer = rx_valid && rx_ready;
+      if (rx_valid && !rx_ready) stalls++;
       if (will_transfer) begin
         model_header(current);
         last_header_edge = edge_count + 1;
@@ -816,6 +818,47 @@ module rx_harness
     wait_idle("throughput");
   endtask
 
+  // Full-rate bursts of ten headers to bank 0, each followed by traffic to
+  // the other banks while bank 0 drains. Every burst must go through with
+  // rx_ready high. Each bank 0 context sees a cumulative and a final ACK
+  // inside the bursts.
+  task automatic test_bank_burst();
+    int stalls_before;
+    mark();
+    stalls_before = stalls;
+    for (int round = 0; round < 40; round++) begin
+      for (int c = 0; c < 10; c++) begin
+        send(NUM_BANKS * (200 + c), 260 + c, round, 39, 100 + c);
+      end
+      for (int c = 0; c < 30; c++) begin
+        send(NUM_BANKS * (200 + c) + 1 + c % (NUM_BANKS - 1), 280 + c, round, 39, 110 + c);
+      end
+    end
+    wait_idle("bank burst");
+    $display("banks %0d: bank burst stalled %0d cycles", NUM_BANKS, stalls - stalls_before);
+    expect_count("bank burst stalls", stalls - stalls_before, 0);
+    expect_count("bank burst ACKs", model_acks - acks_before, 2 * 40);
+    expect_count("bank burst NACKs", model_nacks - nacks_before, 0);
+  endtask
+
+  // Steady overload of one bank. rx_ready must fall to about half rate
+  // without losing or reordering a header.
+  task automatic test_bank_overload();
+    int stalls_before;
+    mark();
+    stalls_before = stalls;
+    for (int p = 0; p < 120; p++) begin
+      send(NUM_BANKS * (220 + p % 3), 320 + p % 3, p / 3, 39, 140 + p % 3);
+    end
+    wait_idle("bank overload");
+    $display("banks %0d: bank overload stalled %0d cycles", NUM_BANKS, stalls - stalls_before);
+    if (stalls - stalls_before < 40) begin
+      $display("ERROR banks %0d: bank overload stalled only %0d cycles", NUM_BANKS, stalls - stalls_before);
+      errors++;
+    end
+    expect_count("bank overload ACKs", model_acks - acks_before, 2 * 3);
+  endtask
+
   task automatic test_sweep_tail();
     int first_index;
     mark();
@@ -883,6 +926,7 @@ module rx_harness
     errors          = 0;
     edge_count      = 0;
     transfers       = 0;
+    stalls          = 0;
     watch_nack      = 1'b0;
     ready_percent   = 100;
     model_rx_enable = 1'b1;
@@ -916,6 +960,8 @@ module rx_harness
     test_disabled();
     test_out_of_range();
     test_throughput();
+    test_bank_burst();
+    test_bank_overload();
     ready_percent = 60;
     test_random(20, 3);
     ready_percent = 100;
