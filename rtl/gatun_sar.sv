@@ -136,6 +136,7 @@ module gatun_sar
   logic         tx_load_valid;
   logic [2:0]   tx_load_context;
   logic [8:0]   tx_load_send_slot;
+  logic [1:0]   tx_load_generation;
   logic [23:0]  tx_load_queue_pair;
   logic [15:0]  tx_load_message;
   logic [51:0]  tx_load_address;
@@ -147,7 +148,9 @@ module gatun_sar
   logic         tx_table_read_grant;
   logic         tx_table_read_valid;
   logic [127:0] tx_table_read_data;
+  logic [1:0]   tx_table_read_generation;
   logic [511:0] tx_slot_outstanding;
+  logic [511:0] tx_slot_generation_low;
   logic         tx_base_valid;
   logic [8:0]   tx_base_slot;
   logic [11:0]  tx_base_offset;
@@ -167,10 +170,10 @@ module gatun_sar
   logic [8:0]   tx_probe_slot;
   logic         tx_probe_ready;
   logic         tx_segment_valid;
-  logic [159:0] tx_segment_request;
+  logic [161:0] tx_segment_request;
   logic         tx_segment_ready;
   logic         tx_retransmit_valid;
-  logic [159:0] tx_retransmit_request;
+  logic [161:0] tx_retransmit_request;
   logic         tx_retransmit_ready;
   logic         tx_request_valid;
   logic [31:0]  tx_request_group_select;
@@ -191,41 +194,44 @@ module gatun_sar
   // ==========================================================================
 
   sar_send_intake u_send_intake (
-    .clk                  (core_clk),
-    .reset                (core_reset),
-    .scan_en              (scan_en),
-    .tx_enable            (sar_config.tx_enable),
-    .init_done            (tx_init_done),
-    .sweep_interval       (sar_config.sweep_interval),
-    .probe_intervals      (sar_config.probe_intervals),
-    .sd_valid             (sd_valid),
-    .sd_data              (sd_data),
-    .sd_ready             (unit_sd_ready),
-    .context_busy         (tx_context_busy),
-    .load_valid           (tx_load_valid),
-    .load_context         (tx_load_context),
-    .load_send_slot       (tx_load_send_slot),
-    .load_queue_pair      (tx_load_queue_pair),
-    .load_message         (tx_load_message),
-    .load_address         (tx_load_address),
-    .load_last_packet     (tx_load_last_packet),
-    .load_last_length     (tx_load_last_length),
-    .load_path_group      (tx_load_path_group),
-    .table_read_request   (tx_table_read_request),
-    .table_read_slot      (tx_table_read_slot),
-    .table_read_grant     (tx_table_read_grant),
-    .table_read_valid     (tx_table_read_valid),
-    .table_read_data      (tx_table_read_data),
-    .slot_outstanding     (tx_slot_outstanding),
-    .release_valid        (tx_release_valid),
-    .release_slot         (tx_release_slot),
-    .age_clear_valid      (tx_age_clear_valid),
-    .age_clear_slot       (tx_age_clear_slot),
-    .probe_valid          (tx_probe_valid),
-    .probe_slot           (tx_probe_slot),
-    .probe_ready          (tx_probe_ready),
-    .event_send_accepted  (event_send_accepted),
-    .event_send_completed (event_send_completed)
+    .clk                   (core_clk),
+    .reset                 (core_reset),
+    .scan_en               (scan_en),
+    .tx_enable             (sar_config.tx_enable),
+    .init_done             (tx_init_done),
+    .sweep_interval        (sar_config.sweep_interval),
+    .probe_intervals       (sar_config.probe_intervals),
+    .sd_valid              (sd_valid),
+    .sd_data               (sd_data),
+    .sd_ready              (unit_sd_ready),
+    .context_busy          (tx_context_busy),
+    .load_valid            (tx_load_valid),
+    .load_context          (tx_load_context),
+    .load_send_slot        (tx_load_send_slot),
+    .load_generation       (tx_load_generation),
+    .load_queue_pair       (tx_load_queue_pair),
+    .load_message          (tx_load_message),
+    .load_address          (tx_load_address),
+    .load_last_packet      (tx_load_last_packet),
+    .load_last_length      (tx_load_last_length),
+    .load_path_group       (tx_load_path_group),
+    .table_read_request    (tx_table_read_request),
+    .table_read_slot       (tx_table_read_slot),
+    .table_read_grant      (tx_table_read_grant),
+    .table_read_valid      (tx_table_read_valid),
+    .table_read_data       (tx_table_read_data),
+    .table_read_generation (tx_table_read_generation),
+    .slot_outstanding      (tx_slot_outstanding),
+    .slot_generation_low   (tx_slot_generation_low),
+    .release_valid         (tx_release_valid),
+    .release_slot          (tx_release_slot),
+    .age_clear_valid       (tx_age_clear_valid),
+    .age_clear_slot        (tx_age_clear_slot),
+    .probe_valid           (tx_probe_valid),
+    .probe_slot            (tx_probe_slot),
+    .probe_ready           (tx_probe_ready),
+    .event_send_accepted   (event_send_accepted),
+    .event_send_completed  (event_send_completed)
   );
 
   sar_segmenter u_segmenter (
@@ -235,6 +241,7 @@ module gatun_sar
     .load_valid       (tx_load_valid),
     .load_context     (tx_load_context),
     .load_send_slot   (tx_load_send_slot),
+    .load_generation  (tx_load_generation),
     .load_queue_pair  (tx_load_queue_pair),
     .load_message     (tx_load_message),
     .load_address     (tx_load_address),
@@ -253,25 +260,26 @@ module gatun_sar
   );
 
   sar_retransmit u_retransmit (
-    .clk                (core_clk),
-    .reset              (core_reset),
-    .nack_valid         (tx_nack_valid),
-    .nack_slot          (tx_nack_slot),
-    .nack_offset        (tx_nack_offset),
-    .nack_mask          (tx_nack_mask),
-    .nack_ready         (tx_nack_ready),
-    .probe_valid        (tx_probe_valid),
-    .probe_slot         (tx_probe_slot),
-    .probe_ready        (tx_probe_ready),
-    .table_read_request (tx_table_read_request),
-    .table_read_slot    (tx_table_read_slot),
-    .table_read_grant   (tx_table_read_grant),
-    .table_read_valid   (tx_table_read_valid),
-    .table_read_data    (tx_table_read_data),
-    .retransmit_valid   (tx_retransmit_valid),
-    .retransmit_request (tx_retransmit_request),
-    .retransmit_ready   (tx_retransmit_ready),
-    .event_tx_probe     (event_tx_probe)
+    .clk                   (core_clk),
+    .reset                 (core_reset),
+    .nack_valid            (tx_nack_valid),
+    .nack_slot             (tx_nack_slot),
+    .nack_offset           (tx_nack_offset),
+    .nack_mask             (tx_nack_mask),
+    .nack_ready            (tx_nack_ready),
+    .probe_valid           (tx_probe_valid),
+    .probe_slot            (tx_probe_slot),
+    .probe_ready           (tx_probe_ready),
+    .table_read_request    (tx_table_read_request),
+    .table_read_slot       (tx_table_read_slot),
+    .table_read_grant      (tx_table_read_grant),
+    .table_read_valid      (tx_table_read_valid),
+    .table_read_data       (tx_table_read_data),
+    .table_read_generation (tx_table_read_generation),
+    .retransmit_valid      (tx_retransmit_valid),
+    .retransmit_request    (tx_retransmit_request),
+    .retransmit_ready      (tx_retransmit_ready),
+    .event_tx_probe        (event_tx_probe)
   );
 
   sar_path_picker u_path_picker (
@@ -317,28 +325,29 @@ module gatun_sar
   );
 
   sar_ack_in_queue u_ack_in_queue (
-    .clk              (core_clk),
-    .reset            (core_reset),
-    .init_done        (tx_init_done),
-    .ai_valid         (ai_valid),
-    .ai_data          (ai_data),
-    .ai_ready         (unit_ai_ready),
-    .slot_outstanding (tx_slot_outstanding),
-    .base_valid       (tx_base_valid),
-    .base_slot        (tx_base_slot),
-    .base_offset      (tx_base_offset),
-    .release_valid    (tx_release_valid),
-    .release_slot     (tx_release_slot),
-    .age_clear_valid  (tx_age_clear_valid),
-    .age_clear_slot   (tx_age_clear_slot),
-    .nack_valid       (tx_nack_valid),
-    .nack_slot        (tx_nack_slot),
-    .nack_offset      (tx_nack_offset),
-    .nack_mask        (tx_nack_mask),
-    .nack_ready       (tx_nack_ready),
-    .strip_valid      (tx_strip_valid),
-    .strip_path       (tx_strip_path),
-    .strip_ready      (tx_strip_ready)
+    .clk                 (core_clk),
+    .reset               (core_reset),
+    .init_done           (tx_init_done),
+    .ai_valid            (ai_valid),
+    .ai_data             (ai_data),
+    .ai_ready            (unit_ai_ready),
+    .slot_outstanding    (tx_slot_outstanding),
+    .slot_generation_low (tx_slot_generation_low),
+    .base_valid          (tx_base_valid),
+    .base_slot           (tx_base_slot),
+    .base_offset         (tx_base_offset),
+    .release_valid       (tx_release_valid),
+    .release_slot        (tx_release_slot),
+    .age_clear_valid     (tx_age_clear_valid),
+    .age_clear_slot      (tx_age_clear_slot),
+    .nack_valid          (tx_nack_valid),
+    .nack_slot           (tx_nack_slot),
+    .nack_offset         (tx_nack_offset),
+    .nack_mask           (tx_nack_mask),
+    .nack_ready          (tx_nack_ready),
+    .strip_valid         (tx_strip_valid),
+    .strip_path          (tx_strip_path),
+    .strip_ready         (tx_strip_ready)
   );
 
   // ==========================================================================
@@ -376,6 +385,7 @@ module gatun_sar
   logic [NUM_BANKS-1:0][11:0] bank_header_packet;
   logic [NUM_BANKS-1:0][11:0] bank_header_last;
   logic [NUM_BANKS-1:0][8:0]  bank_header_slot;
+  logic [NUM_BANKS-1:0][1:0]  bank_header_generation;
   logic [NUM_BANKS-1:0][7:0]  bank_header_path;
   logic [NUM_BANKS-1:0]       bank_header_gap;
   logic [NUM_BANKS-1:0]       bank_header_stray;
@@ -392,6 +402,7 @@ module gatun_sar
   logic [NUM_BANKS-1:0]           bank_record_final;
   logic [NUM_BANKS-1:0][11:0]     bank_record_ack_offset;
   logic [NUM_BANKS-1:0][8:0]      bank_record_slot;
+  logic [NUM_BANKS-1:0]           bank_record_generation;
   logic [NUM_BANKS-1:0][7:0]      bank_record_path;
   logic [NUM_BANKS-1:0]           bank_record_pop;
   logic [NUM_BANKS-1:0]           bank_init_done;
@@ -416,28 +427,29 @@ module gatun_sar
   sar_rx_steering #(
     .NUM_BANKS (NUM_BANKS)
   ) u_rx_steering (
-    .clk              (core_clk),
-    .reset            (core_reset),
-    .rx_valid         (rx_valid),
-    .rx_data          (rx_data),
-    .rx_ready         (unit_rx_ready),
-    .rx_enable        (sar_config.rx_enable),
-    .init_done        (rx_init_done),
-    .lookup_valid     (loss_lookup_valid),
-    .lookup_path      (loss_lookup_path),
-    .lookup_sequence  (loss_lookup_sequence),
-    .gap              (loss_gap),
-    .header_valid     (bank_header_valid),
-    .header_row       (bank_header_row),
-    .header_packet    (bank_header_packet),
-    .header_last      (bank_header_last),
-    .header_slot      (bank_header_slot),
-    .header_path      (bank_header_path),
-    .header_gap       (bank_header_gap),
-    .header_stray     (bank_header_stray),
-    .header_take      (bank_header_take),
-    .event_rx_packet  (steering_rx_packet),
-    .event_rx_dropped (steering_rx_dropped)
+    .clk               (core_clk),
+    .reset             (core_reset),
+    .rx_valid          (rx_valid),
+    .rx_data           (rx_data),
+    .rx_ready          (unit_rx_ready),
+    .rx_enable         (sar_config.rx_enable),
+    .init_done         (rx_init_done),
+    .lookup_valid      (loss_lookup_valid),
+    .lookup_path       (loss_lookup_path),
+    .lookup_sequence   (loss_lookup_sequence),
+    .gap               (loss_gap),
+    .header_valid      (bank_header_valid),
+    .header_row        (bank_header_row),
+    .header_packet     (bank_header_packet),
+    .header_last       (bank_header_last),
+    .header_slot       (bank_header_slot),
+    .header_generation (bank_header_generation),
+    .header_path       (bank_header_path),
+    .header_gap        (bank_header_gap),
+    .header_stray      (bank_header_stray),
+    .header_take       (bank_header_take),
+    .event_rx_packet   (steering_rx_packet),
+    .event_rx_dropped  (steering_rx_dropped)
   );
 
   sar_loss_inference u_loss_inference (
@@ -463,6 +475,7 @@ module gatun_sar
       .header_packet     (bank_header_packet[b]),
       .header_last       (bank_header_last[b]),
       .header_slot       (bank_header_slot[b]),
+      .header_generation (bank_header_generation[b]),
       .header_path       (bank_header_path[b]),
       .header_gap        (bank_header_gap[b]),
       .header_stray      (bank_header_stray[b]),
@@ -478,6 +491,7 @@ module gatun_sar
       .record_final      (bank_record_final[b]),
       .record_ack_offset (bank_record_ack_offset[b]),
       .record_slot       (bank_record_slot[b]),
+      .record_generation (bank_record_generation[b]),
       .record_path       (bank_record_path[b]),
       .record_pop        (bank_record_pop[b]),
       .init_done         (bank_init_done[b]),
@@ -503,6 +517,7 @@ module gatun_sar
     .record_final       (bank_record_final),
     .record_ack_offset  (bank_record_ack_offset),
     .record_slot        (bank_record_slot),
+    .record_generation  (bank_record_generation),
     .record_path        (bank_record_path),
     .record_pop         (bank_record_pop),
     .entry_valid        (ack_entry_valid),

@@ -23,6 +23,7 @@ module sar_ack_generator
   input  logic [NUM_BANKS-1:0]             record_final,
   input  logic [NUM_BANKS-1:0][11:0]       record_ack_offset,
   input  logic [NUM_BANKS-1:0][8:0]        record_slot,
+  input  logic [NUM_BANKS-1:0]             record_generation,
   input  logic [NUM_BANKS-1:0][7:0]        record_path,
   output logic [NUM_BANKS-1:0]             record_pop,
 
@@ -95,9 +96,9 @@ module sar_ack_generator
   assign empty_pending = record_nack[source] & (record_blocks[source] == '0) & ~empty_sent;
 
   always_comb begin
-    entry.spare = 1'b0;
-    entry.path  = record_path[source];
-    entry.send_slot = record_slot[source];
+    entry.generation = record_generation[source];
+    entry.path       = record_path[source];
+    entry.send_slot  = record_slot[source];
     if (has_block) begin
       entry.kind          = record_lossy[source] ? ACK_NACK_LOSSY : ACK_NACK;
       entry.window_offset = {record_block_high[source][block], record_offset_low[source]};

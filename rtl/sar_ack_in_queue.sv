@@ -17,6 +17,7 @@ module sar_ack_in_queue
 
   // Slot state from the intake
   input  logic [511:0] slot_outstanding,
+  input  logic [511:0] slot_generation_low,
 
   // Cumulative ACK to the segmenter
   output logic         base_valid,
@@ -75,6 +76,7 @@ module sar_ack_in_queue
 
   ack_message_t       message;
   logic               outstanding;
+  logic               current_generation;
   logic               pop;
   logic               accepted;
 
@@ -193,8 +195,11 @@ module sar_ack_in_queue
   assign outstanding = slot_outstanding[message.send_slot] &
                        ~(release_valid & (release_slot == message.send_slot));
 
+  // A message of an earlier use of the slot is dropped like one for a free slot
+  assign current_generation = slot_generation_low[message.send_slot] == message.generation;
+
   assign pop      = head_valid & (~nack_valid | nack_ready) & (~strip_valid | strip_ready);
-  assign accepted = pop & outstanding;
+  assign accepted = pop & outstanding & current_generation;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -65,7 +65,7 @@ package sar_pkg;
   localparam int PD_WIDTH = 192;
 
   typedef struct packed {
-    logic [1:0]   spare;
+    logic [1:0]   generation;
     logic         retransmit;
     logic [31:0]  path_sequence;
     logic [7:0]   path;
@@ -78,6 +78,10 @@ package sar_pkg;
     logic [23:0]  queue_pair;
   } packet_descriptor_t;
 
+  // Generation: two bits per send slot, stepped at every allocation of the
+  // slot. The RX header carries them back, and every ACK/NACK carries the
+  // low bit, so a stale message of an earlier use of the slot is told apart.
+
   // ==========================================================================
   // RX header (rx_data)
   // ==========================================================================
@@ -86,7 +90,8 @@ package sar_pkg;
 
   typedef struct packed {
     logic [35:0]  reserved;
-    logic [5:0]   flags_spare;
+    logic [3:0]   flags_spare;
+    logic [1:0]   generation;
     logic         probe;
     logic         retransmit;
     logic [31:0]  path_sequence;
@@ -111,7 +116,7 @@ package sar_pkg;
   } ack_type_t;
 
   typedef struct packed {
-    logic         spare;
+    logic         generation;
     logic [7:0]   path;
     logic [31:0]  hole_mask;
     logic [11:0]  window_offset;

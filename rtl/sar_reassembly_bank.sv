@@ -19,6 +19,7 @@ module sar_reassembly_bank (
   input  logic [11:0]       header_packet,
   input  logic [11:0]       header_last,
   input  logic [8:0]        header_slot,
+  input  logic [1:0]        header_generation,
   input  logic [7:0]        header_path,
   input  logic              header_gap,
   input  logic              header_stray,
@@ -36,6 +37,7 @@ module sar_reassembly_bank (
   output logic              record_final,
   output logic [11:0]       record_ack_offset,
   output logic [8:0]        record_slot,
+  output logic              record_generation,
   output logic [7:0]        record_path,
   input  logic              record_pop,
 
@@ -53,7 +55,8 @@ module sar_reassembly_bank (
   localparam logic [1:0] STATE_DONE   = 2'd2;
 
   typedef struct packed {
-    logic [6:0]  spare;
+    logic [4:0]  spare;
+    logic [1:0]  generation;
     logic        mark;
     logic [1:0]  state;
     logic [7:0]  path;
@@ -74,6 +77,7 @@ module sar_reassembly_bank (
     logic            final_ack;
     logic [11:0]     ack_offset;
     logic [8:0]      slot;
+    logic            generation;
     logic [7:0]      path;
   } record_t;
 
@@ -255,20 +259,22 @@ module sar_reassembly_bank (
   logic [11:0] op_packet;
   logic [11:0] op_last;
   logic [8:0]  op_slot;
+  logic [1:0]  op_generation;
   logic [7:0]  op_path;
   logic [7:0]  read_row;
 
   assign read_row = sweep_start ? sweep_row : header_row;
 
   always_ff @(posedge operation_clk) begin
-    op_sweep  <= sweep_start;
-    op_stray  <= header_stray;
-    op_gap    <= header_gap;
-    op_row    <= read_row;
-    op_packet <= header_packet;
-    op_last   <= header_last;
-    op_slot   <= header_slot;
-    op_path   <= header_path;
+    op_sweep      <= sweep_start;
+    op_stray      <= header_stray;
+    op_gap        <= header_gap;
+    op_row        <= read_row;
+    op_packet     <= header_packet;
+    op_last       <= header_last;
+    op_slot       <= header_slot;
+    op_generation <= header_generation;
+    op_path       <= header_path;
   end
 
   // ==========================================================================
@@ -323,14 +329,37 @@ module sar_reassembly_bank (
   // so the bypass is taken as the read data is registered. It keeps the
   // select fan-out out of the R3 loop, which then closes over two cycles.
   logic         bypass;
+  context_t     stored;
   context_t     current;
   logic [127:0] bitmap;
+  logic [1:0]   generation_step;
+  logic         stored_slot;
+  logic         match_own;
+  logic         match_stale;
+  logic         match_foreign;
 
   assign bypass = result_known & (result_row == op_row);
+  assign stored = bypass ? result_context : context_t'(context_read);
 
   always_ff @(posedge data_clk) begin
     bitmap  <= bypass ? result_bitmap : bitmap_read;
-    current <= bypass ? result_context : context_t'(context_read);
+    current <= stored;
+  end
+
+  // ==========================================================================
+  // R2 slot and generation match
+  // ==========================================================================
+
+  // Decided ahead of R3 to keep the compares out of the update loop. A header
+  // one generation ahead belongs to the next message of the slot, and one two
+  // or three ahead to an old one.
+  assign generation_step = op_generation - stored.generation;
+  assign stored_slot     = stored.slot == op_slot;
+
+  always_ff @(posedge data_clk) begin
+    match_own     <= stored_slot & (generation_step == 2'd0);
+    match_stale   <= stored_slot & generation_step[1];
+    match_foreign <= ~stored_slot | (generation_step == 2'd1);
   end
 
   // ==========================================================================
@@ -338,24 +367,24 @@ module sar_reassembly_bank (
   // ==========================================================================
 
   logic         header_op;
-  logic         same_slot;
   logic         is_active;
   logic         is_done;
   logic         open;
   logic         own;
   logic         other;
   logic         probe;
+  logic         stale;
 
   assign header_op = ~op_sweep & ~op_stray;
-  assign same_slot = current.slot == op_slot;
   assign is_active = current.state == STATE_ACTIVE;
   assign is_done   = current.state == STATE_DONE;
 
   // A row in the unused state 3 is opened like an idle one
-  assign open      = header_op & ((~is_active & ~is_done) | (is_done & ~same_slot));
-  assign own       = open | (header_op & is_active & same_slot);
-  assign other     = header_op & is_active & ~same_slot;
-  assign probe     = header_op & is_done & same_slot;
+  assign open      = header_op & ((~is_active & ~is_done) | (is_done & match_foreign));
+  assign own       = open | (header_op & is_active & match_own);
+  assign other     = header_op & is_active & match_foreign;
+  assign probe     = header_op & is_done & match_own;
+  assign stale     = header_op & (is_active | is_done) & match_stale;
 
   // ==========================================================================
   // R3 window checks
@@ -386,7 +415,7 @@ module sar_reassembly_bank (
   assign bit_set     = ~open & (|(bitmap & packet_bit));
 
   assign accept    = own & in_window & ~beyond_last & ~bit_set;
-  assign duplicate = (own & (below | (in_window & ~beyond_last & bit_set))) | probe;
+  assign duplicate = (own & (below | (in_window & ~beyond_last & bit_set))) | probe | stale;
   assign dropped   = (own & ~below & (~in_window | beyond_last)) | other;
 
   // ==========================================================================
@@ -478,14 +507,15 @@ module sar_reassembly_bank (
     bitmap_next        = bitmap;
 
     if (open) begin
-      context_next.base  = 12'd0;
-      context_next.count = 13'd0;
-      context_next.last  = op_last;
-      context_next.slot  = op_slot;
-      context_next.state = STATE_ACTIVE;
-      context_next.mark  = 1'b0;
-      context_next.path  = op_path;
-      bitmap_next        = '0;
+      context_next.base       = 12'd0;
+      context_next.count      = 13'd0;
+      context_next.last       = op_last;
+      context_next.slot       = op_slot;
+      context_next.generation = op_generation;
+      context_next.state      = STATE_ACTIVE;
+      context_next.mark       = 1'b0;
+      context_next.path       = op_path;
+      bitmap_next             = '0;
     end
 
     // A new context that receives its packet 0 moves its base to 1 at once
@@ -530,6 +560,7 @@ module sar_reassembly_bank (
   logic [6:0]  info_block_before;
   logic [11:0] info_packet;
   logic [8:0]  info_slot;
+  logic        info_generation;
   logic [7:0]  info_path;
 
   always_ff @(posedge result_clk) begin
@@ -549,6 +580,7 @@ module sar_reassembly_bank (
     info_block_before <= base_effective[11:5];
     info_packet      <= op_packet;
     info_slot        <= op_slot;
+    info_generation  <= op_generation[0];
     info_path        <= op_path;
   end
 
@@ -600,6 +632,8 @@ module sar_reassembly_bank (
   assign cumulative_ack = info_accept & (result_context.state != STATE_DONE)
                         & (result_context.base[11:5] != info_block_before);
 
+  // A context that takes a header holds the header's generation, so only the
+  // sweep needs the stored one.
   always_comb begin
     record_next.nack       = nack;
     record_next.lossy      = ~info_sweep;
@@ -613,6 +647,7 @@ module sar_reassembly_bank (
     record_next.final_ack  = final_ack;
     record_next.ack_offset = final_ack ? result_context.last : result_context.base;
     record_next.slot       = info_sweep ? result_context.slot : info_slot;
+    record_next.generation = info_sweep ? result_context.generation[0] : info_generation;
     record_next.path       = info_sweep ? result_context.path : info_path;
   end
 
@@ -679,6 +714,7 @@ module sar_reassembly_bank (
   assign record_final      = record_head.final_ack;
   assign record_ack_offset = record_head.ack_offset;
   assign record_slot       = record_head.slot;
+  assign record_generation = record_head.generation;
   assign record_path       = record_head.path;
 
   // ==========================================================================

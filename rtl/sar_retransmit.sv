@@ -27,10 +27,11 @@ module sar_retransmit
   input  logic         table_read_grant,
   input  logic         table_read_valid,
   input  logic [127:0] table_read_data,
+  input  logic [1:0]   table_read_generation,
 
   // Retransmit requests
   output logic         retransmit_valid,
-  output logic [159:0] retransmit_request,
+  output logic [161:0] retransmit_request,
   input  logic         retransmit_ready,
 
   // Events
@@ -42,6 +43,7 @@ module sar_retransmit
   // ==========================================================================
 
   typedef struct packed {
+    logic [1:0]   generation;
     logic [10:0]  path_group;
     logic [63:0]  address;
     logic [11:0]  length_minus_one;
@@ -76,6 +78,7 @@ module sar_retransmit
   logic [15:0]     entry_message;
   logic [51:0]     entry_address;
   logic [10:0]     entry_group;
+  logic [1:0]      entry_generation;
   logic [11:0]     entry_last;
   logic [11:0]     entry_last_length;
 
@@ -172,6 +175,7 @@ module sar_retransmit
       entry_message     <= entry.message;
       entry_address     <= entry.address;
       entry_group       <= entry.path_group;
+      entry_generation  <= table_read_generation;
       entry_last        <= length_minus_one[23:12];
       entry_last_length <= length_minus_one[11:0];
     end
@@ -238,6 +242,7 @@ module sar_retransmit
 
   always_comb begin
     output_request                  = '0;
+    output_request.generation       = entry_generation;
     output_request.path_group       = entry_group;
     output_request.address          = {11'd0, packet_page, entry_address[11:0]};
     output_request.length_minus_one = (stage_packet == entry_last) ? entry_last_length : 12'hFFF;

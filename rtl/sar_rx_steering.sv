@@ -33,6 +33,7 @@ module sar_rx_steering
   output logic [NUM_BANKS-1:0][11:0] header_packet,
   output logic [NUM_BANKS-1:0][11:0] header_last,
   output logic [NUM_BANKS-1:0][8:0]  header_slot,
+  output logic [NUM_BANKS-1:0][1:0]  header_generation,
   output logic [NUM_BANKS-1:0][7:0]  header_path,
   output logic [NUM_BANKS-1:0]       header_gap,
   output logic [NUM_BANKS-1:0]       header_stray,
@@ -63,6 +64,7 @@ module sar_rx_steering
     logic        gap;
     logic        stray;
     logic [7:0]  path;
+    logic [1:0]  generation;
     logic [8:0]  slot;
     logic [11:0] last;
     logic [11:0] packet;
@@ -82,6 +84,7 @@ module sar_rx_steering
   logic        r0_enabled;
   logic [10:0] r0_context;
   logic [8:0]  r0_slot;
+  logic [1:0]  r0_generation;
   logic [11:0] r0_packet;
   logic [11:0] r0_last;
   logic [7:0]  r0_path;
@@ -102,12 +105,13 @@ module sar_rx_steering
 
   always_ff @(posedge clk) begin
     if (transfer) begin
-      r0_context  <= header_in.context_index;
-      r0_slot     <= header_in.send_slot;
-      r0_packet   <= header_in.packet;
-      r0_last     <= header_in.last_packet;
-      r0_path     <= header_in.path;
-      r0_sequence <= header_in.path_sequence;
+      r0_context    <= header_in.context_index;
+      r0_slot       <= header_in.send_slot;
+      r0_generation <= header_in.generation;
+      r0_packet     <= header_in.packet;
+      r0_last       <= header_in.last_packet;
+      r0_path       <= header_in.path;
+      r0_sequence   <= header_in.path_sequence;
     end
   end
 
@@ -161,7 +165,7 @@ module sar_rx_steering
 
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
-      r1_fields <= {~in_range, r0_path, r0_slot, r0_last, r0_packet, row};
+      r1_fields <= {~in_range, r0_path, r0_generation, r0_slot, r0_last, r0_packet, row};
     end
   end
 
@@ -232,14 +236,15 @@ module sar_rx_steering
       end
     end
 
-    assign header_valid[b]  = r1_select[b] | ~empty;
-    assign header_row[b]    = head.row;
-    assign header_packet[b] = head.packet;
-    assign header_last[b]   = head.last;
-    assign header_slot[b]   = head.slot;
-    assign header_path[b]   = head.path;
-    assign header_gap[b]    = head.gap;
-    assign header_stray[b]  = head.stray;
+    assign header_valid[b]      = r1_select[b] | ~empty;
+    assign header_row[b]        = head.row;
+    assign header_packet[b]     = head.packet;
+    assign header_last[b]       = head.last;
+    assign header_slot[b]       = head.slot;
+    assign header_generation[b] = head.generation;
+    assign header_path[b]       = head.path;
+    assign header_gap[b]        = head.gap;
+    assign header_stray[b]      = head.stray;
 
   end
 

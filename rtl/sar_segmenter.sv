@@ -14,6 +14,7 @@ module sar_segmenter
   input  logic         load_valid,
   input  logic [2:0]   load_context,
   input  logic [8:0]   load_send_slot,
+  input  logic [1:0]   load_generation,
   input  logic [23:0]  load_queue_pair,
   input  logic [15:0]  load_message,
   input  logic [51:0]  load_address,
@@ -31,7 +32,7 @@ module sar_segmenter
 
   // Packet requests
   output logic         segment_valid,
-  output logic [159:0] segment_request,
+  output logic [161:0] segment_request,
   input  logic         segment_ready
 );
 
@@ -40,6 +41,7 @@ module sar_segmenter
   // ==========================================================================
 
   typedef struct packed {
+    logic [1:0]   generation;
     logic [10:0]  path_group;
     logic [63:0]  address;
     logic [11:0]  length_minus_one;
@@ -58,6 +60,7 @@ module sar_segmenter
 
   // Fixed fields, written once per send
   logic [8:0]            context_slot        [CONTEXTS];
+  logic [1:0]            context_generation  [CONTEXTS];
   logic [23:0]           context_queue_pair  [CONTEXTS];
   logic [15:0]           context_message     [CONTEXTS];
   logic [51:0]           context_address     [CONTEXTS];
@@ -121,6 +124,7 @@ module sar_segmenter
     );
 
     logic [8:0]  slot_register;
+    logic [1:0]  generation_register;
     logic [23:0] queue_pair_register;
     logic [15:0] message_register;
     logic [51:0] address_register;
@@ -130,6 +134,7 @@ module sar_segmenter
 
     always_ff @(posedge context_clock[k]) begin
       slot_register        <= load_send_slot;
+      generation_register  <= load_generation;
       queue_pair_register  <= load_queue_pair;
       message_register     <= load_message;
       address_register     <= load_address;
@@ -139,6 +144,7 @@ module sar_segmenter
     end
 
     assign context_slot[k]        = slot_register;
+    assign context_generation[k]  = generation_register;
     assign context_queue_pair[k]  = queue_pair_register;
     assign context_message[k]     = message_register;
     assign context_address[k]     = address_register;
@@ -279,6 +285,7 @@ module sar_segmenter
       if (grant[k]) begin
         selected.path_group  = selected.path_group  | context_group[k];
         selected.send_slot   = selected.send_slot   | context_slot[k];
+        selected.generation  = selected.generation  | context_generation[k];
         selected.message     = selected.message     | context_message[k];
         selected.queue_pair  = selected.queue_pair  | context_queue_pair[k];
         selected_next        = selected_next        | next_packet[k];

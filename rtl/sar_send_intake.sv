@@ -26,6 +26,7 @@ module sar_send_intake
   output logic         load_valid,
   output logic [2:0]   load_context,
   output logic [8:0]   load_send_slot,
+  output logic [1:0]   load_generation,
   output logic [23:0]  load_queue_pair,
   output logic [15:0]  load_message,
   output logic [51:0]  load_address,
@@ -39,9 +40,11 @@ module sar_send_intake
   output logic         table_read_grant,
   output logic         table_read_valid,
   output logic [127:0] table_read_data,
+  output logic [1:0]   table_read_generation,
 
   // Slot state and ACK dispatch
   output logic [511:0] slot_outstanding,
+  output logic [511:0] slot_generation_low,
   input  logic         release_valid,
   input  logic [8:0]   release_slot,
   input  logic         age_clear_valid,
@@ -80,6 +83,11 @@ module sar_send_intake
   logic [511:0]      release_decode;
   logic              slot_available_next;
 
+  // Slot generations
+  logic [1:0]        generation [512];
+  logic [1:0]        offered_generation;
+  logic [1:0]        read_generation;
+
   // Contexts
   logic [7:0]        context_free;
   logic [7:0]        context_first;
@@ -96,6 +104,7 @@ module sar_send_intake
   logic [51:0]       descriptor_address;
   logic [10:0]       descriptor_group;
   logic [8:0]        descriptor_slot;
+  logic [1:0]        descriptor_generation;
   logic [2:0]        descriptor_context;
   logic [23:0]       length_minus_one;
 
@@ -231,6 +240,35 @@ module sar_send_intake
   assign slot_outstanding = ~slot_free;
 
   // ==========================================================================
+  // Slot generations
+  // ==========================================================================
+
+  // Each allocation steps the slot's generation, and the stepped value goes
+  // with the message. Generation and outstanding bit change on the same edge.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 512; s++) begin
+      if (reset) begin
+        generation[s] <= 2'd0;
+      end else if (offered_decode[s] & transfer) begin
+        generation[s] <= generation[s] + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    offered_generation = '0;
+    for (int s = 0; s < 512; s++) begin
+      offered_generation = offered_generation | (generation[s] & {2{offered_decode[s]}});
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 512; s++) begin
+      slot_generation_low[s] = generation[s][0];
+    end
+  end
+
+  // ==========================================================================
   // Context choice
   // ==========================================================================
 
@@ -296,6 +334,7 @@ module sar_send_intake
     descriptor_address    <= descriptor_in.address[51:0];
     descriptor_group      <= descriptor_in.path_group;
     descriptor_slot       <= offered_slot;
+    descriptor_generation <= offered_generation + 2'd1;
     descriptor_context    <= context_index;
   end
 
@@ -305,6 +344,7 @@ module sar_send_intake
   assign load_valid       = descriptor_valid;
   assign load_context     = descriptor_context;
   assign load_send_slot   = descriptor_slot;
+  assign load_generation  = descriptor_generation;
   assign load_queue_pair  = descriptor_queue_pair;
   assign load_message     = descriptor_message;
   assign load_address     = descriptor_address;
@@ -375,12 +415,17 @@ module sar_send_intake
     end
   end
 
+  // The generation is taken on the edge that reads the macro. An allocation
+  // of the slot writes the table one cycle after it steps the generation, and
+  // that write holds off a read of the slot, so both come from the same send.
   always_ff @(posedge clk) begin
     if (table_read_grant) begin
-      read_bank <= table_read_slot[0];
+      read_bank       <= table_read_slot[0];
+      read_generation <= generation[table_read_slot];
     end
     if (read_pending) begin
-      table_read_data <= table_data[read_bank];
+      table_read_data       <= table_data[read_bank];
+      table_read_generation <= read_generation;
     end
   end
 

@@ -12,12 +12,12 @@ module sar_tx_output
 
   // Retransmit requests
   input  logic         retransmit_valid,
-  input  logic [159:0] retransmit_request,
+  input  logic [161:0] retransmit_request,
   output logic         retransmit_ready,
 
   // New packet requests
   input  logic         segment_valid,
-  input  logic [159:0] segment_request,
+  input  logic [161:0] segment_request,
   output logic         segment_ready,
 
   // Path picker
@@ -43,6 +43,7 @@ module sar_tx_output
   // ==========================================================================
 
   typedef struct packed {
+    logic [1:0]   generation;
     logic [10:0]  path_group;
     logic [63:0]  address;
     logic [11:0]  length_minus_one;
@@ -54,6 +55,7 @@ module sar_tx_output
   } packet_request_t;
 
   typedef struct packed {
+    logic [1:0]   generation;
     logic         retransmit;
     logic [63:0]  address;
     logic [11:0]  length_minus_one;
@@ -67,7 +69,7 @@ module sar_tx_output
   localparam int SKID_DEPTH   = 3;
   localparam int CREDIT_LIMIT = 4;
 
-  // Retransmit flag, just under the two spare bits
+  // Retransmit flag, just under the generation
   localparam int RETRANSMIT_BIT = PD_WIDTH - 3;
 
   // ==========================================================================
@@ -126,6 +128,7 @@ module sar_tx_output
   assign push             = queue_ready & (retransmit_valid | segment_valid);
   assign incoming_request = retransmit_valid ? retransmit_request : segment_request;
 
+  assign incoming_fields.generation       = incoming_request.generation;
   assign incoming_fields.retransmit       = retransmit_valid;
   assign incoming_fields.address          = incoming_request.address;
   assign incoming_fields.length_minus_one = incoming_request.length_minus_one;
@@ -240,6 +243,7 @@ module sar_tx_output
 
   always_comb begin
     t3_descriptor                  = '0;
+    t3_descriptor.generation       = t3_fields.generation;
     t3_descriptor.retransmit       = t3_fields.retransmit;
     t3_descriptor.path_sequence    = result_sequence;
     t3_descriptor.path             = result_path;

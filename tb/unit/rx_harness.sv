@@ -52,6 +52,7 @@ module rx_harness
   logic [NUM_BANKS-1:0][11:0] bank_header_packet;
   logic [NUM_BANKS-1:0][11:0] bank_header_last;
   logic [NUM_BANKS-1:0][8:0]  bank_header_slot;
+  logic [NUM_BANKS-1:0][1:0]  bank_header_generation;
   logic [NUM_BANKS-1:0][7:0]  bank_header_path;
   logic [NUM_BANKS-1:0]       bank_header_gap;
   logic [NUM_BANKS-1:0]       bank_header_stray;
@@ -68,6 +69,7 @@ module rx_harness
   logic [NUM_BANKS-1:0]           bank_record_final;
   logic [NUM_BANKS-1:0][11:0]     bank_record_ack_offset;
   logic [NUM_BANKS-1:0][8:0]      bank_record_slot;
+  logic [NUM_BANKS-1:0]           bank_record_generation;
   logic [NUM_BANKS-1:0][7:0]      bank_record_path;
   logic [NUM_BANKS-1:0]           bank_record_pop;
   logic [NUM_BANKS-1:0]           bank_init_done;
@@ -92,28 +94,29 @@ module rx_harness
   sar_rx_steering #(
     .NUM_BANKS (NUM_BANKS)
   ) u_rx_steering (
-    .clk              (core_clk),
-    .reset            (core_reset),
-    .rx_valid         (rx_valid),
-    .rx_data          (rx_data),
-    .rx_ready         (rx_ready),
-    .rx_enable        (core_config.rx_enable),
-    .init_done        (rx_init_done),
-    .lookup_valid     (loss_lookup_valid),
-    .lookup_path      (loss_lookup_path),
-    .lookup_sequence  (loss_lookup_sequence),
-    .gap              (loss_gap),
-    .header_valid     (bank_header_valid),
-    .header_row       (bank_header_row),
-    .header_packet    (bank_header_packet),
-    .header_last      (bank_header_last),
-    .header_slot      (bank_header_slot),
-    .header_path      (bank_header_path),
-    .header_gap       (bank_header_gap),
-    .header_stray     (bank_header_stray),
-    .header_take      (bank_header_take),
-    .event_rx_packet  (steering_rx_packet),
-    .event_rx_dropped (steering_rx_dropped)
+    .clk               (core_clk),
+    .reset             (core_reset),
+    .rx_valid          (rx_valid),
+    .rx_data           (rx_data),
+    .rx_ready          (rx_ready),
+    .rx_enable         (core_config.rx_enable),
+    .init_done         (rx_init_done),
+    .lookup_valid      (loss_lookup_valid),
+    .lookup_path       (loss_lookup_path),
+    .lookup_sequence   (loss_lookup_sequence),
+    .gap               (loss_gap),
+    .header_valid      (bank_header_valid),
+    .header_row        (bank_header_row),
+    .header_packet     (bank_header_packet),
+    .header_last       (bank_header_last),
+    .header_slot       (bank_header_slot),
+    .header_generation (bank_header_generation),
+    .header_path       (bank_header_path),
+    .header_gap        (bank_header_gap),
+    .header_stray      (bank_header_stray),
+    .header_take       (bank_header_take),
+    .event_rx_packet   (steering_rx_packet),
+    .event_rx_dropped  (steering_rx_dropped)
   );
 
   sar_loss_inference u_loss_inference (
@@ -139,6 +142,7 @@ module rx_harness
       .header_packet     (bank_header_packet[b]),
       .header_last       (bank_header_last[b]),
       .header_slot       (bank_header_slot[b]),
+      .header_generation (bank_header_generation[b]),
       .header_path       (bank_header_path[b]),
       .header_gap        (bank_header_gap[b]),
       .header_stray      (bank_header_stray[b]),
@@ -154,6 +158,7 @@ module rx_harness
       .record_final      (bank_record_final[b]),
       .record_ack_offset (bank_record_ack_offset[b]),
       .record_slot       (bank_record_slot[b]),
+      .record_generation (bank_record_generation[b]),
       .record_path       (bank_record_path[b]),
       .record_pop        (bank_record_pop[b]),
       .init_done         (bank_init_done[b]),
@@ -179,6 +184,7 @@ module rx_harness
     .record_final       (bank_record_final),
     .record_ack_offset  (bank_record_ack_offset),
     .record_slot        (bank_record_slot),
+    .record_generation  (bank_record_generation),
     .record_path        (bank_record_path),
     .record_pop         (bank_record_pop),
     .entry_valid        (ack_entry_valid),
@@ -227,6 +233,7 @@ module rx_harness
     int       count;
     int       last;
     int       slot;
+    int       generation;
     int       path;
     bit [127:0] bitmap;
   } model_context_t;
@@ -266,9 +273,10 @@ module rx_harness
   int     transfers;
   int     stalls;
 
-  function automatic logic [63:0] make_entry(int kind, int slot, int offset, logic [31:0] mask, int path);
+  function automatic logic [63:0] make_entry(int kind, int slot, int offset, logic [31:0] mask, int path,
+                                             int generation = 0);
     ack_message_t message;
-    message.spare         = 1'b0;
+    message.generation    = 1'(generation);
     message.path          = 8'(path);
     message.hole_mask     = mask;
     message.window_offset = 12'(offset);
@@ -301,12 +309,12 @@ module rx_harness
         end
       end
       if (mask != '0) begin
-        push_entry(bank, make_entry(3, c.slot, (c.base + 32 * k) % 4096, mask, path));
+        push_entry(bank, make_entry(3, c.slot, (c.base + 32 * k) % 4096, mask, path, c.generation));
         pushed++;
       end
     end
     if (pushed == 0) begin
-      push_entry(bank, make_entry(3, c.slot, c.base % 4096, '0, path));
+      push_entry(bank, make_entry(3, c.slot, c.base % 4096, '0, path, c.generation));
     end
   endfunction
 
@@ -321,6 +329,8 @@ module rx_harness
     bit             accept;
     bit             drop;
     bit             duplicate;
+    int             step;
+    bit             same_slot;
 
     h = rx_header_t'(data);
     model_packets++;
@@ -338,24 +348,31 @@ module rx_harness
     bank  = index % NUM_BANKS;
     if (index >= CONTEXTS) begin
       model_dropped++;
-      if (gap) push_entry(bank, make_entry(3, h.send_slot, h.packet, '0, h.path));
+      if (gap) push_entry(bank, make_entry(3, h.send_slot, h.packet, '0, h.path, h.generation));
       return;
     end
 
-    c = contexts[index];
-    if (c.state == 0 || (c.state == 2 && c.slot != int'(h.send_slot))) begin
-      c.state  = 1;
-      c.base   = 0;
-      c.count  = 0;
-      c.last   = h.last_packet;
-      c.slot   = h.send_slot;
-      c.path   = h.path;
-      c.bitmap = '0;
-    end
+    // Generation step of the header over the context, same slot only
+    c         = contexts[index];
+    same_slot = c.slot == int'(h.send_slot);
+    step      = (int'(h.generation) - c.generation) & 3;
 
-    if (c.state == 1 && c.slot != int'(h.send_slot)) begin
+    if (c.state == 0 || (c.state == 2 && (!same_slot || step == 1))) begin
+      c.state      = 1;
+      c.base       = 0;
+      c.count      = 0;
+      c.last       = h.last_packet;
+      c.slot       = h.send_slot;
+      c.generation = h.generation;
+      c.path       = h.path;
+      c.bitmap     = '0;
+    end else if (c.state == 1 && (!same_slot || step == 1)) begin
       model_dropped++;
-      if (gap) push_entry(bank, make_entry(3, h.send_slot, h.packet, '0, h.path));
+      if (gap) push_entry(bank, make_entry(3, h.send_slot, h.packet, '0, h.path, h.generation));
+      return;
+    end else if (step >= 2) begin
+      model_duplicate++;
+      if (gap) push_entry(bank, make_entry(3, h.send_slot, h.packet, '0, h.path, h.generation));
       return;
     end
 
@@ -363,8 +380,8 @@ module rx_harness
       model_duplicate++;
       c.path = h.path;
       contexts[index] = c;
-      if (gap) push_entry(bank, make_entry(3, c.slot, h.packet, '0, h.path));
-      push_entry(bank, make_entry(1, c.slot, c.last, '0, h.path));
+      if (gap) push_entry(bank, make_entry(3, c.slot, h.packet, '0, h.path, c.generation));
+      push_entry(bank, make_entry(1, c.slot, c.last, '0, h.path, c.generation));
       return;
     end
 
@@ -396,13 +413,13 @@ module rx_harness
       if (c.state == 1) begin
         push_holes(bank, index, (int'(h.packet) > c.last) ? c.last + 1 : int'(h.packet), h.path);
       end else begin
-        push_entry(bank, make_entry(3, c.slot, h.packet, '0, h.path));
+        push_entry(bank, make_entry(3, c.slot, h.packet, '0, h.path, c.generation));
       end
     end
     if (accept && c.state == 2) begin
-      push_entry(bank, make_entry(1, c.slot, c.last, '0, h.path));
+      push_entry(bank, make_entry(1, c.slot, c.last, '0, h.path, c.generation));
     end else if (accept && (c.base / 32) != (base_before / 32)) begin
-      push_entry(bank, make_entry(0, c.slot, c.base, '0, h.path));
+      push_entry(bank, make_entry(0, c.slot, c.base, '0, h.path, c.generation));
     end
   endfunction
 
@@ -415,7 +432,8 @@ module rx_harness
     for (int index = 0; index < CONTEXTS; index++) begin
       model_context_t c;
       c = contexts[index];
-      if (c.state == 1 && c.slot == int'(m.send_slot) && c.path == int'(m.path)) begin
+      if (c.state == 1 && c.slot == int'(m.send_slot) && c.path == int'(m.path) &&
+          c.generation[0] == m.generation) begin
         for (int k = 0; k < 4; k++) begin
           logic [31:0] mask;
           mask = '0;
@@ -445,13 +463,14 @@ module rx_harness
   // ==========================================================================
 
   function automatic void send(int index, int slot, int packet, int last, int path,
-                               int skip = 0, bit probe = 1'b0);
+                               int skip = 0, bit probe = 1'b0, int generation = 0);
     rx_header_t h;
     send_item_t item;
     path_next[path] += skip;
     h = '0;
     h.context_index = 11'(index);
     h.send_slot     = 9'(slot);
+    h.generation    = 2'(generation);
     h.packet        = 12'(packet);
     h.last_packet   = 12'(last);
     h.path          = 8'(path);
@@ -724,6 +743,45 @@ module rx_harness
     expect_count("probe duplicates", model_duplicate - duplicate_before, 1);
   endtask
 
+  // Slot 30 on context 180 runs messages A (generation 1), B (2) and C (3),
+  // with late and stale headers of every step in between. Context 181 takes
+  // a gap-flagged header one generation ahead while active.
+  task automatic test_generation();
+    mark();
+    send(180, 30, 0, 0, 160, 0, 1'b0, 1);
+    send(180, 30, 0, 2, 160, 0, 1'b0, 2);
+    send(180, 30, 0, 0, 161, 0, 1'b1, 1);
+    send(180, 30, 1, 2, 161, 0, 1'b0, 0);
+    send(180, 30, 1, 2, 161, 0, 1'b0, 3);
+    send(180, 30, 1, 2, 160, 0, 1'b0, 2);
+    send(180, 30, 2, 2, 160, 0, 1'b0, 2);
+    wait_idle("generation M1");
+    expect_count("generation M1 final ACKs", model_acks - acks_before, 2);
+    expect_count("generation M1 duplicates", model_duplicate - duplicate_before, 2);
+    expect_count("generation M1 drops", model_dropped - dropped_before, 1);
+
+    mark();
+    send(180, 30, 2, 2, 160, 0, 1'b1, 2);
+    send(180, 30, 0, 0, 161, 0, 1'b1, 1);
+    send(180, 30, 0, 0, 161, 0, 1'b0, 0);
+    send(180, 30, 0, 0, 162, 1, 1'b1, 1);
+    send(180, 30, 0, 0, 160, 0, 1'b0, 3);
+    send(181, 31, 0, 2, 163, 0, 1'b0, 2);
+    send(181, 31, 1, 2, 163, 1, 1'b0, 3);
+    send(181, 31, 1, 2, 163, 0, 1'b0, 2);
+    send(181, 31, 2, 2, 163, 0, 1'b0, 2);
+    send(180, 32, 0, 0, 164, 0, 1'b0, 0);
+    wait_idle("generation");
+    expect_count("generation final ACKs", model_acks - acks_before, 4);
+    expect_count("generation NACKs", model_nacks - nacks_before, 2);
+    expect_count("generation duplicates", model_duplicate - duplicate_before, 4);
+    expect_count("generation drops", model_dropped - dropped_before, 1);
+    if (contexts[180].slot != 32 || contexts[180].generation != 0 || contexts[181].generation != 2) begin
+      $display("ERROR banks %0d: generation model contexts", NUM_BANKS);
+      errors++;
+    end
+  endtask
+
   task automatic test_disabled();
     mark();
     core_config.rx_enable = 1'b0;
@@ -753,6 +811,7 @@ module rx_harness
     int slot;
     int packet;
     int last;
+    int generation;
   } packet_t;
 
   task automatic test_random(int messages, int loss_percent);
@@ -768,7 +827,7 @@ module rx_harness
     end
     for (int p = 0; p <= longest; p++) begin
       for (int m = 0; m < messages; m++) begin
-        if (p <= lasts[m]) order.push_back('{300 + 7 * m, 300 + m, p, lasts[m]});
+        if (p <= lasts[m]) order.push_back('{300 + 7 * m, 300 + m, p, lasts[m], m % 4});
       end
     end
     for (int i = 0; i + 1 < order.size(); i++) begin
@@ -786,12 +845,14 @@ module rx_harness
         path_next[path]++;
         lost.push_back(order[i]);
       end else begin
-        send(order[i].index, order[i].slot, order[i].packet, order[i].last, path);
+        send(order[i].index, order[i].slot, order[i].packet, order[i].last, path, 0, 1'b0,
+             order[i].generation);
       end
       if ($urandom_range(0, 99) < 10) bubble(1);
     end
     foreach (lost[i]) begin
-      send(lost[i].index, lost[i].slot, lost[i].packet, lost[i].last, 80 + $urandom_range(0, 3));
+      send(lost[i].index, lost[i].slot, lost[i].packet, lost[i].last, 80 + $urandom_range(0, 3), 0, 1'b0,
+           lost[i].generation);
     end
     wait_idle("random");
   endtask
@@ -862,7 +923,7 @@ module rx_harness
   task automatic test_sweep_tail();
     int first_index;
     mark();
-    for (int p = 0; p < 9; p++) send(40, 9, p, 9, 64);
+    for (int p = 0; p < 9; p++) send(40, 9, p, 9, 64, 0, 1'b0, 3);
     wait_idle("sweep setup");
     first_index = sweep_seen.size();
     core_config.sweep_interval = 20'd256;
@@ -872,14 +933,14 @@ module rx_harness
       bit found;
       found = 1'b0;
       for (int i = first_index; i < sweep_seen.size(); i++) begin
-        if (sweep_seen[i] == make_entry(2, 9, 9, 32'h1, 64)) found = 1'b1;
+        if (sweep_seen[i] == make_entry(2, 9, 9, 32'h1, 64, 1)) found = 1'b1;
       end
       if (!found) begin
         $display("ERROR banks %0d: no sweep NACK for the lost tail", NUM_BANKS);
         errors++;
       end
     end
-    send(40, 9, 9, 9, 64);
+    send(40, 9, 9, 9, 64, 0, 1'b0, 3);
     wait_idle("sweep tail");
     expect_count("sweep tail final ACK", model_acks - acks_before, 1);
   endtask
@@ -935,7 +996,7 @@ module rx_harness
       path_next[p]     = 0;
     end
     for (int i = 0; i < CONTEXTS; i++) begin
-      contexts[i] = '{0, 0, 0, 0, 0, 0, '0};
+      contexts[i] = '{0, 0, 0, 0, 0, 0, 0, '0};
     end
     scan_en     = 1'b0;
     core_config = '0;
@@ -957,6 +1018,7 @@ module rx_harness
     test_same_path();
     test_duplicate_and_window();
     test_probe();
+    test_generation();
     test_disabled();
     test_out_of_range();
     test_throughput();

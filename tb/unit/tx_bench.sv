@@ -57,6 +57,7 @@ module TB;
   logic         tx_load_valid;
   logic [2:0]   tx_load_context;
   logic [8:0]   tx_load_send_slot;
+  logic [1:0]   tx_load_generation;
   logic [23:0]  tx_load_queue_pair;
   logic [15:0]  tx_load_message;
   logic [51:0]  tx_load_address;
@@ -68,7 +69,9 @@ module TB;
   logic         tx_table_read_grant;
   logic         tx_table_read_valid;
   logic [127:0] tx_table_read_data;
+  logic [1:0]   tx_table_read_generation;
   logic [511:0] tx_slot_outstanding;
+  logic [511:0] tx_slot_generation_low;
   logic         tx_base_valid;
   logic [8:0]   tx_base_slot;
   logic [11:0]  tx_base_offset;
@@ -88,10 +91,10 @@ module TB;
   logic [8:0]   tx_probe_slot;
   logic         tx_probe_ready;
   logic         tx_segment_valid;
-  logic [159:0] tx_segment_request;
+  logic [161:0] tx_segment_request;
   logic         tx_segment_ready;
   logic         tx_retransmit_valid;
-  logic [159:0] tx_retransmit_request;
+  logic [161:0] tx_retransmit_request;
   logic         tx_retransmit_ready;
   logic         tx_request_valid;
   logic [31:0]  tx_request_group_select;
@@ -107,41 +110,44 @@ module TB;
   logic         event_path_stripped;
 
   sar_send_intake u_send_intake (
-    .clk                  (clk),
-    .reset                (reset),
-    .scan_en              (scan_en),
-    .tx_enable            (tx_enable),
-    .init_done            (tx_init_done),
-    .sweep_interval       (sweep_interval),
-    .probe_intervals      (probe_intervals),
-    .sd_valid             (sd_valid),
-    .sd_data              (sd_data),
-    .sd_ready             (sd_ready),
-    .context_busy         (tx_context_busy),
-    .load_valid           (tx_load_valid),
-    .load_context         (tx_load_context),
-    .load_send_slot       (tx_load_send_slot),
-    .load_queue_pair      (tx_load_queue_pair),
-    .load_message         (tx_load_message),
-    .load_address         (tx_load_address),
-    .load_last_packet     (tx_load_last_packet),
-    .load_last_length     (tx_load_last_length),
-    .load_path_group      (tx_load_path_group),
-    .table_read_request   (tx_table_read_request),
-    .table_read_slot      (tx_table_read_slot),
-    .table_read_grant     (tx_table_read_grant),
-    .table_read_valid     (tx_table_read_valid),
-    .table_read_data      (tx_table_read_data),
-    .slot_outstanding     (tx_slot_outstanding),
-    .release_valid        (tx_release_valid),
-    .release_slot         (tx_release_slot),
-    .age_clear_valid      (tx_age_clear_valid),
-    .age_clear_slot       (tx_age_clear_slot),
-    .probe_valid          (tx_probe_valid),
-    .probe_slot           (tx_probe_slot),
-    .probe_ready          (tx_probe_ready),
-    .event_send_accepted  (event_send_accepted),
-    .event_send_completed (event_send_completed)
+    .clk                   (clk),
+    .reset                 (reset),
+    .scan_en               (scan_en),
+    .tx_enable             (tx_enable),
+    .init_done             (tx_init_done),
+    .sweep_interval        (sweep_interval),
+    .probe_intervals       (probe_intervals),
+    .sd_valid              (sd_valid),
+    .sd_data               (sd_data),
+    .sd_ready              (sd_ready),
+    .context_busy          (tx_context_busy),
+    .load_valid            (tx_load_valid),
+    .load_context          (tx_load_context),
+    .load_send_slot        (tx_load_send_slot),
+    .load_generation       (tx_load_generation),
+    .load_queue_pair       (tx_load_queue_pair),
+    .load_message          (tx_load_message),
+    .load_address          (tx_load_address),
+    .load_last_packet      (tx_load_last_packet),
+    .load_last_length      (tx_load_last_length),
+    .load_path_group       (tx_load_path_group),
+    .table_read_request    (tx_table_read_request),
+    .table_read_slot       (tx_table_read_slot),
+    .table_read_grant      (tx_table_read_grant),
+    .table_read_valid      (tx_table_read_valid),
+    .table_read_data       (tx_table_read_data),
+    .table_read_generation (tx_table_read_generation),
+    .slot_outstanding      (tx_slot_outstanding),
+    .slot_generation_low   (tx_slot_generation_low),
+    .release_valid         (tx_release_valid),
+    .release_slot          (tx_release_slot),
+    .age_clear_valid       (tx_age_clear_valid),
+    .age_clear_slot        (tx_age_clear_slot),
+    .probe_valid           (tx_probe_valid),
+    .probe_slot            (tx_probe_slot),
+    .probe_ready           (tx_probe_ready),
+    .event_send_accepted   (event_send_accepted),
+    .event_send_completed  (event_send_completed)
   );
 
   sar_segmenter u_segmenter (
@@ -151,6 +157,7 @@ module TB;
     .load_valid       (tx_load_valid),
     .load_context     (tx_load_context),
     .load_send_slot   (tx_load_send_slot),
+    .load_generation  (tx_load_generation),
     .load_queue_pair  (tx_load_queue_pair),
     .load_message     (tx_load_message),
     .load_address     (tx_load_address),
@@ -169,25 +176,26 @@ module TB;
   );
 
   sar_retransmit u_retransmit (
-    .clk                (clk),
-    .reset              (reset),
-    .nack_valid         (tx_nack_valid),
-    .nack_slot          (tx_nack_slot),
-    .nack_offset        (tx_nack_offset),
-    .nack_mask          (tx_nack_mask),
-    .nack_ready         (tx_nack_ready),
-    .probe_valid        (tx_probe_valid),
-    .probe_slot         (tx_probe_slot),
-    .probe_ready        (tx_probe_ready),
-    .table_read_request (tx_table_read_request),
-    .table_read_slot    (tx_table_read_slot),
-    .table_read_grant   (tx_table_read_grant),
-    .table_read_valid   (tx_table_read_valid),
-    .table_read_data    (tx_table_read_data),
-    .retransmit_valid   (tx_retransmit_valid),
-    .retransmit_request (tx_retransmit_request),
-    .retransmit_ready   (tx_retransmit_ready),
-    .event_tx_probe     (event_tx_probe)
+    .clk                   (clk),
+    .reset                 (reset),
+    .nack_valid            (tx_nack_valid),
+    .nack_slot             (tx_nack_slot),
+    .nack_offset           (tx_nack_offset),
+    .nack_mask             (tx_nack_mask),
+    .nack_ready            (tx_nack_ready),
+    .probe_valid           (tx_probe_valid),
+    .probe_slot            (tx_probe_slot),
+    .probe_ready           (tx_probe_ready),
+    .table_read_request    (tx_table_read_request),
+    .table_read_slot       (tx_table_read_slot),
+    .table_read_grant      (tx_table_read_grant),
+    .table_read_valid      (tx_table_read_valid),
+    .table_read_data       (tx_table_read_data),
+    .table_read_generation (tx_table_read_generation),
+    .retransmit_valid      (tx_retransmit_valid),
+    .retransmit_request    (tx_retransmit_request),
+    .retransmit_ready      (tx_retransmit_ready),
+    .event_tx_probe        (event_tx_probe)
   );
 
   sar_path_picker u_path_picker (
@@ -233,28 +241,29 @@ module TB;
   );
 
   sar_ack_in_queue u_ack_in_queue (
-    .clk              (clk),
-    .reset            (reset),
-    .init_done        (tx_init_done),
-    .ai_valid         (ai_valid),
-    .ai_data          (ai_data),
-    .ai_ready         (ai_ready),
-    .slot_outstanding (tx_slot_outstanding),
-    .base_valid       (tx_base_valid),
-    .base_slot        (tx_base_slot),
-    .base_offset      (tx_base_offset),
-    .release_valid    (tx_release_valid),
-    .release_slot     (tx_release_slot),
-    .age_clear_valid  (tx_age_clear_valid),
-    .age_clear_slot   (tx_age_clear_slot),
-    .nack_valid       (tx_nack_valid),
-    .nack_slot        (tx_nack_slot),
-    .nack_offset      (tx_nack_offset),
-    .nack_mask        (tx_nack_mask),
-    .nack_ready       (tx_nack_ready),
-    .strip_valid      (tx_strip_valid),
-    .strip_path       (tx_strip_path),
-    .strip_ready      (tx_strip_ready)
+    .clk                 (clk),
+    .reset               (reset),
+    .init_done           (tx_init_done),
+    .ai_valid            (ai_valid),
+    .ai_data             (ai_data),
+    .ai_ready            (ai_ready),
+    .slot_outstanding    (tx_slot_outstanding),
+    .slot_generation_low (tx_slot_generation_low),
+    .base_valid          (tx_base_valid),
+    .base_slot           (tx_base_slot),
+    .base_offset         (tx_base_offset),
+    .release_valid       (tx_release_valid),
+    .release_slot        (tx_release_slot),
+    .age_clear_valid     (tx_age_clear_valid),
+    .age_clear_slot      (tx_age_clear_slot),
+    .nack_valid          (tx_nack_valid),
+    .nack_slot           (tx_nack_slot),
+    .nack_offset         (tx_nack_offset),
+    .nack_mask           (tx_nack_mask),
+    .nack_ready          (tx_nack_ready),
+    .strip_valid         (tx_strip_valid),
+    .strip_path          (tx_strip_path),
+    .strip_ready         (tx_strip_ready)
   );
 
   // ==========================================================================
@@ -305,6 +314,7 @@ module TB;
     int          last;
     int          next_packet;
     int          slot;
+    logic [1:0]  generation;
     bit          auto_cumulative;
     bit          auto_final;
     bit          done;
@@ -312,6 +322,7 @@ module TB;
 
   message_t            messages [int];
   int unsigned         path_sequence [256];
+  logic [1:0]          slot_generation [512];
   packet_descriptor_t  retransmits [$];
   logic [63:0]         ack_queue [$];
   int                  errors = 0;
@@ -319,6 +330,7 @@ module TB;
   int unsigned         retransmit_count = 0;
   int unsigned         probe_events = 0;
   int unsigned         strip_events = 0;
+  int unsigned         completed_events = 0;
 
   task automatic fail(input string text);
     errors++;
@@ -327,9 +339,10 @@ module TB;
 
   function automatic logic [63:0] ack_word(input ack_type_t kind, input int slot,
                                            input int offset, input logic [31:0] mask,
-                                           input int path);
+                                           input int path, input logic generation);
     ack_message_t message;
     message               = '0;
+    message.generation    = generation;
     message.kind          = kind;
     message.send_slot     = 9'(slot);
     message.window_offset = 12'(offset);
@@ -374,7 +387,10 @@ module TB;
         end
         if (!in_group(messages[key].group, int'(descriptor.path))) fail("path outside group");
         if (!path_enable[descriptor.path]) fail("disabled path");
-        if (descriptor.spare !== 2'b00) fail("spare bits");
+        if (messages[key].slot >= 0 && descriptor.generation !== messages[key].generation) begin
+          fail($sformatf("message %0d generation %0d, expected %0d", key, descriptor.generation,
+                         messages[key].generation));
+        end
         if (descriptor.path_sequence !== path_sequence[descriptor.path]) begin
           fail($sformatf("path %0d sequence %0d, expected %0d", descriptor.path,
                          descriptor.path_sequence, path_sequence[descriptor.path]));
@@ -386,8 +402,15 @@ module TB;
           retransmit_count++;
         end else begin
           new_packets++;
+          // The slot's first packet steps the model's generation
           if (messages[key].slot < 0) begin
-            messages[key].slot = int'(descriptor.send_slot);
+            messages[key].slot       = int'(descriptor.send_slot);
+            messages[key].generation = slot_generation[descriptor.send_slot] + 2'd1;
+            slot_generation[descriptor.send_slot] = messages[key].generation;
+            if (descriptor.generation !== messages[key].generation) begin
+              fail($sformatf("first packet of message %0d generation %0d, expected %0d", key,
+                             descriptor.generation, messages[key].generation));
+            end
           end
           if (int'(descriptor.send_slot) != messages[key].slot) fail("slot changed");
           if (int'(descriptor.packet) != messages[key].next_packet) begin
@@ -397,13 +420,14 @@ module TB;
           messages[key].next_packet = int'(descriptor.packet) + 1;
           if (messages[key].auto_cumulative && (int'(descriptor.packet) % 32 == 31)) begin
             ack_queue.push_back(ack_word(ACK_CUMULATIVE, messages[key].slot,
-                                         int'(descriptor.packet) + 1, '0, descriptor.path));
+                                         int'(descriptor.packet) + 1, '0, descriptor.path,
+                                         messages[key].generation[0]));
           end
           if (int'(descriptor.packet) == messages[key].last) begin
             messages[key].done = 1'b1;
             if (messages[key].auto_final) begin
               ack_queue.push_back(ack_word(ACK_FINAL, messages[key].slot, messages[key].last,
-                                           '0, descriptor.path));
+                                           '0, descriptor.path, messages[key].generation[0]));
             end
           end
         end
@@ -434,6 +458,7 @@ module TB;
     if (!reset) begin
       probe_events <= probe_events + (event_tx_probe ? 1 : 0);
       strip_events <= strip_events + (event_path_stripped ? 1 : 0);
+      completed_events <= completed_events + (event_send_completed ? 1 : 0);
     end
   end
 
@@ -478,7 +503,7 @@ module TB;
     next_message++;
     messages[key] = '{queue_pair: 24'(key * 7 + 3), length: 24'(length), address: address,
                       group: group, last: ((length == 0 ? 0 : length - 1) >> 12),
-                      next_packet: 0, slot: -1, auto_cumulative: auto_cumulative,
+                      next_packet: 0, slot: -1, generation: 2'd0, auto_cumulative: auto_cumulative,
                       auto_final: auto_final, done: 1'b0};
     descriptor            = '0;
     descriptor.queue_pair = messages[key].queue_pair;
@@ -508,9 +533,12 @@ module TB;
     if (!messages[key].done) fail($sformatf("message %0d not finished", key));
   endtask
 
+  // Carries the generation of the slot's latest message unless one is given
   task automatic queue_ack(input ack_type_t kind, input int slot, input int offset,
-                           input logic [31:0] mask, input int path);
-    ack_queue.push_back(ack_word(kind, slot, offset, mask, path));
+                           input logic [31:0] mask, input int path, input int generation = -1);
+    logic bit_zero;
+    bit_zero = (generation < 0) ? slot_generation[slot][0] : 1'(generation);
+    ack_queue.push_back(ack_word(kind, slot, offset, mask, path, bit_zero));
   endtask
 
   // ==========================================================================
@@ -643,6 +671,71 @@ module TB;
     probe_intervals = 4'd0;
     sweep_interval  = 20'hFFFFF;
     wait_cycles(20);
+  endtask
+
+  // ==========================================================================
+  // Tests: slot generation
+  // ==========================================================================
+
+  task automatic test_generation();
+    int          start_errors = errors;
+    int          keys [5];
+    int          first;
+    int          second;
+    int unsigned completed_before;
+    int unsigned strips_before;
+    logic [1:0]  stale;
+
+    // Five uses of slot 0 take its generation once around
+    if (tx_slot_outstanding != '0) fail("slots outstanding before the generation test");
+    for (int i = 0; i < 5; i++) begin
+      send(100, 64'h7000 + 64'(i) * 64'h1000, 11'h000, 1'b0, 1'b1, keys[i]);
+      wait_done(keys[i], 200);
+      wait_cycles(20);
+      if (messages[keys[i]].slot != 0) fail($sformatf("reuse %0d got slot %0d", i, messages[keys[i]].slot));
+      if (i > 0 && messages[keys[i]].generation !== messages[keys[i - 1]].generation + 2'd1) begin
+        fail($sformatf("reuse %0d generation %0d after %0d", i, messages[keys[i]].generation,
+                       messages[keys[i - 1]].generation));
+      end
+    end
+    if (tx_slot_outstanding[0]) fail("slot 0 not freed after the reuses");
+
+    // Case M1: message A completes, B takes slot 0, and A's late messages
+    // must leave B alone
+    send(100, 64'h8000, 11'h000, 1'b0, 1'b0, first);
+    wait_done(first, 200);
+    queue_ack(ACK_FINAL, 0, 0, '0, 0);
+    wait_cycles(20);
+    send(3 * 4096, 64'h9000, 11'h000, 1'b0, 1'b0, second);
+    wait_done(second, 200);
+    if (messages[second].slot != 0) fail("message B not on slot 0");
+    if (messages[second].generation[0] == messages[first].generation[0]) fail("A and B share generation bit 0");
+    stale            = messages[first].generation;
+    completed_before = completed_events;
+    strips_before    = strip_events;
+    retransmits.delete();
+    queue_ack(ACK_FINAL, 0, 0, '0, 0, int'(stale[0]));
+    queue_ack(ACK_CUMULATIVE, 0, 0, '0, 0, int'(stale[0]));
+    queue_ack(ACK_NACK, 0, 0, 32'h7, 0, int'(stale[0]));
+    queue_ack(ACK_NACK_LOSSY, 0, 0, 32'h1, 33, int'(stale[0]));
+    wait_cycles(60);
+    if (!tx_slot_outstanding[0]) fail("stale final ACK freed slot 0");
+    if (completed_events != completed_before) fail("stale final ACK counted as completed");
+    if (retransmits.size() != 0) fail($sformatf("stale NACKs gave %0d retransmits", retransmits.size()));
+    if (strip_events != strips_before) fail("stale lossy NACK stripped its path");
+
+    // The current generation is still served, retransmits carry it
+    queue_ack(ACK_NACK, 0, 1, 32'h3, 0);
+    wait_cycles(60);
+    if (retransmits.size() != 2) fail($sformatf("NACK of B gave %0d retransmits", retransmits.size()));
+    foreach (retransmits[i]) begin
+      if (retransmits[i].generation !== messages[second].generation) fail("retransmit generation of B");
+    end
+    queue_ack(ACK_FINAL, 0, 2, '0, 0);
+    wait_cycles(20);
+    if (tx_slot_outstanding[0]) fail("final ACK of B did not free slot 0");
+    if (completed_events != completed_before + 1) fail("final ACK of B not counted");
+    $display("TEST generation %s", errors == start_errors ? "PASS" : "FAIL");
   endtask
 
   // ==========================================================================
@@ -1000,6 +1093,7 @@ module TB;
     ack_queue.delete();
     messages.delete();
     for (int p = 0; p < 256; p++) path_sequence[p] = 0;
+    for (int s = 0; s < 512; s++) slot_generation[s] = 2'd0;
     repeat (3) begin
       @(negedge clk);
       if (sd_ready || ai_ready || pd_valid) fail("ready or valid during reset");
@@ -1026,6 +1120,7 @@ module TB;
   initial begin
     int start;
     for (int p = 0; p < 256; p++) path_sequence[p] = 0;
+    for (int s = 0; s < 512; s++) slot_generation[s] = 2'd0;
 
     repeat (4) @(posedge clk);
     @(negedge clk);
@@ -1043,6 +1138,7 @@ module TB;
     test_slot_free();
     test_window_and_nack();
     test_probe();
+    test_generation();
     test_throughput();
     test_back_to_back();
     test_refill_merge();

@@ -11,6 +11,5 @@ lint_off -rule UNUSEDPARAM -file "*/sar_pkg.sv"
 // Reserved and opcode bits of the send descriptor are ignored by definition
 lint_off -rule UNUSEDSIGNAL -file "*/sar_send_intake.sv" -match "*descriptor_in*"
 
-// The spare bit of a send-table entry and of an ACK/NACK carries nothing
+// The spare bit of a send-table entry carries nothing
 lint_off -rule UNUSEDSIGNAL -file "*/sar_retransmit.sv" -match "*'entry'*"
-lint_off -rule UNUSEDSIGNAL -file "*/sar_ack_in_queue.sv" -match "*'message'*"
