@@ -149,6 +149,7 @@ module gatun_sar_tb;
   bit           rx_taken          = 1'b0;
   bit           ai_taken          = 1'b0;
   rx_item_t     rx_current;
+  ai_item_t     ai_current;
   bit           pd_hold           = 1'b0;
   logic [191:0] pd_hold_data      = '0;
   bit           ao_hold           = 1'b0;
@@ -235,8 +236,8 @@ module gatun_sar_tb;
         rx_valid = 1'b1;
       end
       if (!ai_valid && env.ai_queue.size() > 0 && env.ai_queue[0].due <= cycle) begin
-        ai_data = env.ai_queue[0].message;
-        void'(env.ai_queue.pop_front());
+        ai_current = env.ai_queue.pop_front();
+        ai_data = ai_current.message;
         ai_valid = 1'b1;
       end
     end
@@ -312,7 +313,7 @@ module gatun_sar_tb;
         env.handle_pd(pd_data);
       if (ai_valid && ai_ready === 1'b1) begin
         ai_taken = 1'b1;
-        env.handle_ai(ai_data);
+        env.handle_ai(ai_data, ai_current.owner);
       end
       if (rx_valid && rx_ready === 1'b1) begin
         rx_taken = 1'b1;
@@ -705,6 +706,7 @@ module gatun_sar_tb;
     wait_quiet(4000, "three-block completion");
     if (env.contexts[context_index].state != CONTEXT_DONE)
       fail("three-block message did not complete in the reference");
+    check_counters();
   endtask
 
   task automatic test_loss();
@@ -721,6 +723,7 @@ module gatun_sar_tb;
     for (int batch = 0; batch < 6; batch++) begin
       queue_peers(6, 1, 90, 4, 1'b0);
       wait_quiet(30000, $sformatf("loss batch %0d", batch));
+      check_counters();
     end
     if (env.expected_counter[EVENT_GAP_DETECTED] < 10)
       fail($sformatf("only %0d gaps in the loss run", env.expected_counter[EVENT_GAP_DETECTED]));
@@ -740,24 +743,40 @@ module gatun_sar_tb;
     configure(255, 0, 32'h10000, 4, path_range(0, 96), 2'b11);
     env.expect_no_nack = 1'b1;
 
-    // One path with headers 1, 2 and 3 cycles apart into an idle bank
+    // Case P2: one path, headers 1, 2 and 3 cycles apart, no loss
+    $display("case P2: one path into an idle bank, headers 1, 2 and 3 cycles apart");
     spacing = '{0, 1, 3, 6, 7, 9};
     env.reserve_context(41, 301);
     start = cycle + 2;
     for (int packet = 0; packet < 6; packet++)
       env.craft(41, 301, packet, 5, 240, 0, start + spacing[packet]);
-    wait_quiet(2000, "idle-bank pairs");
+    wait_quiet(2000, "P2 idle bank");
 
-    // The same through a bank kept busy by a flood on another row
+    $display("case P2: the same through a bank kept busy by a flood on another row");
     spacing = '{10, 11, 20, 22, 30, 33};
     env.reserve_context(42, 302);
-    env.reserve_context(46, 303);
+    env.reserve_context(42 + BANKS, 303);
     start = cycle + 2;
     for (int packet = 0; packet < 64; packet++)
       env.craft(42, 302, packet, 63, CRAFTED_FIRST + packet % 8, 0, start + packet);
     for (int packet = 0; packet < 6; packet++)
-      env.craft(46, 303, packet, 5, 241, 0, start + spacing[packet]);
-    wait_quiet(4000, "busy-bank pairs");
+      env.craft(42 + BANKS, 303, packet, 5, 241, 0, start + spacing[packet]);
+    wait_quiet(4000, "P2 busy bank");
+
+    // Loss inference runs ahead of the banks, so its read-write pairs meet here
+    // whatever bank each header goes to
+    $display("case P2: one path across every bank");
+    for (int bank = 0; bank < BANKS; bank++)
+      env.reserve_context(60 * BANKS + bank, 304 + bank);
+    start = cycle + 2;
+    for (int header = 0; header < 2 * BANKS; header++) begin
+      env.craft(60 * BANKS + header % BANKS, 304 + header % BANKS, header / BANKS, 1, 242, 0, start);
+      start += 1 + header % 3;
+    end
+    wait_quiet(2000, "P2 across banks");
+    if (env.expected_counter[EVENT_GAP_DETECTED] != 0)
+      fail("P2 headers were crafted with a gap");
+    check_counters();
 
     // Loopback reordered across paths
     env.network_delay_min = 2;
@@ -795,64 +814,144 @@ module gatun_sar_tb;
       fail($sformatf("%s took %0.3f headers per cycle, %0.2f required", what, rate, floor));
   endtask
 
-  task automatic crafted_interleave(int first_slot, int context_a, int context_b, int context_c, int context_d);
-    int used [4];
+  function automatic int context_at(int row, int bank);
+    return row * BANKS + bank;
+  endfunction
+
+  // Packet k of every context in turn, one header per cycle
+  task automatic crafted_interleave(int first_slot, int used [$]);
     int due;
-    used = '{context_a, context_b, context_c, context_d};
     foreach (used[i])
       env.reserve_context(used[i], first_slot + i);
     due = cycle + 2;
     for (int packet = 0; packet < 32; packet++)
       foreach (used[i])
-        env.craft(used[i], first_slot + i, packet, 31, CRAFTED_FIRST + (4 * packet + i) % 16, 0, due++);
+        env.craft(used[i], first_slot + i, packet, 31, CRAFTED_FIRST + (used.size() * packet + i) % 16, 0, due++);
+  endtask
+
+  // Case P1: rows X, Y, X of one bank on consecutive headers, the pause after
+  // each triple stepping through 0 to 3 cycles to vary the read phase
+  task automatic case_p1_rows();
+    int row_x;
+    int row_y;
+    int due;
+    $display("case P1: rows X, Y, X of bank 0 back to back");
+    row_x = context_at(20, 0);
+    row_y = context_at(21, 0);
+    env.reserve_context(row_x, 322);
+    env.reserve_context(row_y, 323);
+    due = cycle + 2;
+    for (int packet = 0; packet < 64; packet++) begin
+      env.craft(row_x, 322, 2 * packet, 127, CRAFTED_FIRST + (3 * packet) % 16, 0, due++);
+      env.craft(row_y, 323, packet, 63, CRAFTED_FIRST + (3 * packet + 1) % 16, 0, due++);
+      env.craft(row_x, 322, 2 * packet + 1, 127, CRAFTED_FIRST + (3 * packet + 2) % 16, 0, due++);
+      due += packet % 4;
+    end
+    wait_quiet(6000, "P1 rows X, Y, X");
+    if (env.contexts[row_x].state != CONTEXT_DONE || env.contexts[row_y].state != CONTEXT_DONE)
+      fail("P1 messages did not complete in the reference");
+  endtask
+
+  // Case P1: a stream to one row keeps bank 0 busy, so every sweep read in it is
+  // forced and lands between two packets of that row. The witness context has a
+  // hole, and its sweep NACK shows that sweeps ran during the stream.
+  task automatic case_p1_sweep();
+    int witness;
+    int stream;
+    int due;
+    int sweeps;
+    int start;
+    $display("case P1: sweeps forced between packets of one row");
+    ahb_write(REG_SWEEP, 32'd1024);
+    env.expect_no_nack = 1'b0;
+    witness = context_at(22, 0);
+    stream = context_at(23, 0);
+    env.reserve_context(witness, 324);
+    env.reserve_context(stream, 325);
+    sweeps = env.sweep_nacks;
+    due = cycle + 2;
+    env.craft(witness, 324, 0, 2, CRAFTED_FIRST + 20, 0, due++);
+    env.craft(witness, 324, 2, 2, CRAFTED_FIRST + 20, 0, due++);
+    start = due;
+    for (int packet = 0; packet < 2000; packet++)
+      env.craft(stream, 325, packet, 1999, CRAFTED_FIRST + packet % 16, 0, due++);
+    while (env.contexts[stream].state != CONTEXT_DONE && !env.failed && cycle - start < 12000)
+      @(posedge core_clk);
+    if (env.contexts[stream].state != CONTEXT_DONE)
+      fail("P1 stream did not complete");
+    $display("P1 stream: 2000 headers in %0d cycles, %0d sweep NACKs for the witness during it", cycle - start,
+             env.sweep_nacks - sweeps);
+    if (env.sweep_nacks == sweeps || env.last_sweep_nack < start)
+      fail("no sweep NACK while bank 0 was kept busy by one row");
+    env.craft(witness, 324, 1, 2, CRAFTED_FIRST + 20, 0, cycle + 1);
+    wait_quiet(4000, "P1 witness");
+    ahb_write(REG_SWEEP, 32'h10000);
+    env.expect_no_nack = 1'b1;
   endtask
 
   task automatic test_bank_conflict();
     int due;
+    int one_row;
+    int drop_row;
+    int short_row;
+    int used [$];
     bring_up();
     configure(255, 0, 32'h10000, 4, path_range(0, 96), 2'b11);
     env.expect_no_nack = 1'b1;
 
     // One row back to back, with duplicates one and two cycles behind their originals
-    env.reserve_context(8, 310);
+    one_row = context_at(2, 2 % BANKS);
+    env.reserve_context(one_row, 310);
     due = cycle + 2;
     for (int packet = 0; packet < 128; packet++) begin
-      env.craft(8, 310, packet, 127, CRAFTED_FIRST + packet % 16, 0, due++);
+      env.craft(one_row, 310, packet, 127, CRAFTED_FIRST + packet % 16, 0, due++);
       if (packet == 10)
-        env.craft(8, 310, 10, 127, CRAFTED_FIRST + 20, 0, due++);
+        env.craft(one_row, 310, 10, 127, CRAFTED_FIRST + 20, 0, due++);
       if (packet == 20)
-        env.craft(8, 310, 19, 127, CRAFTED_FIRST + 21, 0, due++);
+        env.craft(one_row, 310, 19, 127, CRAFTED_FIRST + 21, 0, due++);
     end
     mark_stream_start();
     wait_quiet(4000, "one-row stream");
     check_stream("one row", 0.49);
 
     // One bank, four rows interleaved
-    crafted_interleave(311, 0, 4, 12, 16);
+    used = '{context_at(4, 0), context_at(5, 0), context_at(8, 0), context_at(9, 0)};
+    crafted_interleave(311, used);
     mark_stream_start();
     wait_quiet(4000, "one-bank stream");
     check_stream("one bank", 0.49);
 
-    // Four banks interleaved
-    crafted_interleave(315, 1, 2, 3, 5);
+    // Every bank, two rows each, banks in turn
+    used.delete();
+    for (int row = 12; row < 14; row++)
+      for (int bank = 0; bank < BANKS; bank++)
+        used.push_back(context_at(row, bank));
+    crafted_interleave(330, used);
     mark_stream_start();
-    wait_quiet(4000, "four-bank stream");
-    check_stream("four banks", 0.95);
+    wait_quiet(4000, "all-bank stream");
+    check_stream("all banks", 0.95);
+    check_counters();
 
     // Out of window and past the last packet
-    env.reserve_context(20, 320);
-    env.reserve_context(24, 321);
+    drop_row = context_at(16, 1);
+    short_row = context_at(17, 1);
+    env.reserve_context(drop_row, 320);
+    env.reserve_context(short_row, 321);
     due = cycle + 2;
     for (int packet = 0; packet < 10; packet++)
-      env.craft(20, 320, packet, 200, CRAFTED_FIRST + packet % 16, 0, due++);
-    env.craft(20, 320, 140, 200, CRAFTED_FIRST + 16, 0, due++);
+      env.craft(drop_row, 320, packet, 200, CRAFTED_FIRST + packet % 16, 0, due++);
+    env.craft(drop_row, 320, 140, 200, CRAFTED_FIRST + 16, 0, due++);
     for (int packet = 0; packet < 3; packet++)
-      env.craft(24, 321, packet, 3, CRAFTED_FIRST + 17, 0, due++);
-    env.craft(24, 321, 7, 3, CRAFTED_FIRST + 17, 0, due++);
-    env.craft(24, 321, 3, 3, CRAFTED_FIRST + 17, 0, due++);
+      env.craft(short_row, 321, packet, 3, CRAFTED_FIRST + 17, 0, due++);
+    env.craft(short_row, 321, 7, 3, CRAFTED_FIRST + 17, 0, due++);
+    env.craft(short_row, 321, 3, 3, CRAFTED_FIRST + 17, 0, due++);
     for (int packet = 10; packet <= 200; packet++)
-      env.craft(20, 320, packet, 200, CRAFTED_FIRST + packet % 16, 0, due++);
+      env.craft(drop_row, 320, packet, 200, CRAFTED_FIRST + packet % 16, 0, due++);
     wait_quiet(6000, "window drops");
+
+    case_p1_rows();
+    case_p1_sweep();
+    check_counters();
 
     // Loopback with every context in bank 0
     env.context_bank = 0;
@@ -892,6 +991,28 @@ module gatun_sar_tb;
   // Run: window
   // ==========================================================================
 
+  // Case M4: the send stops at its window edge with nothing delivered. The lost
+  // packets are misrouted rather than dropped, so the probe arrives without a gap
+  // flag and only the sweep can NACK the first 128 packets.
+  task automatic case_m4();
+    int index;
+    int sweeps;
+    send_record record;
+    $display("case M4: first 128 packets of 200 lost, recovered through a probe and the sweep");
+    sweeps = env.sweep_nacks;
+    index = env.queue_send(0, 200, group_code(0, 6), 1'b0);
+    record = env.sends[index];
+    record.misroute_drops = 1'b1;
+    for (int packet = 0; packet < WINDOW_PACKETS; packet++)
+      record.drop_first[packet] = 1'b1;
+    wait_quiet(40000, "M4 message");
+    $display("M4: %0d probes, %0d sweep NACKs, completed at cycle %0d", record.probes, env.sweep_nacks - sweeps,
+             record.finish_cycle);
+    if (!record.completed || record.probes == 0 || env.sweep_nacks - sweeps < 4)
+      fail("M4 message did not complete through a probe and a sweep of all four blocks");
+    check_counters();
+  endtask
+
   task automatic test_window();
     int longest;
     int tail_lost;
@@ -915,12 +1036,187 @@ module gatun_sar_tb;
     $display("maximum-length message: %0d packets issued at the window edge", env.sends[longest].window_closed);
     if (!env.sends[tail_lost].completed)
       fail("message with its last packet lost did not complete");
+    check_counters();
+
+    case_m4();
     finish_run();
   endtask
 
   // ==========================================================================
   // Run: total_loss
   // ==========================================================================
+
+  // ==========================================================================
+  // Slot reuse cases
+  // ==========================================================================
+
+  // Every message of these cases takes slot 0, the lowest free one, on a context
+  // chosen by the case
+  function automatic int queue_bound(int peer, int packets, int context_index);
+    int index;
+    index = env.queue_send(peer, packets, group_code(16 * peer, 4), 1'b0);
+    env.sends[index].bound_context = context_index;
+    return index;
+  endfunction
+
+  task automatic wait_send(int index, int limit, string what);
+    int start;
+    start = cycle;
+    while (!env.sends[index].completed && !env.failed) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        env.report_open_sends();
+        fail($sformatf("%s not finished after %0d cycles", what, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_first_packet(int index);
+    while (env.sends[index].next_packet == 0 && !env.failed)
+      @(posedge core_clk);
+  endtask
+
+  task automatic expect_slot_zero(string what, int messages [$]);
+    string generations;
+    generations = "";
+    foreach (messages[i]) begin
+      if (env.sends[messages[i]].slot != 0)
+        fail($sformatf("%s: send %0d took slot %0d, not slot 0", what, messages[i], env.sends[messages[i]].slot));
+      generations = {generations, $sformatf(" %0d", env.sends[messages[i]].generation)};
+    end
+    $display("%s: slot 0, generations%s", what, generations);
+  endtask
+
+  // A message holds its final ACK back and its probes in the network, then
+  // completes at the sender with the probes still held. The in queue frees the
+  // slot some cycles after the final ACK's transfer, so the next descriptor waits.
+  task automatic send_with_held_probes(int index, int probes, string what);
+    env.sends[index].ack_delay = 2200;
+    env.sends[index].hold_probes = 1'b1;
+    wait_send(index, 8000, what);
+    env.sends[index].ack_delay = -1;
+    wait_core(100);
+    if (env.held_probes.size() < probes)
+      fail($sformatf("%s: %0d probes held, %0d needed", what, env.held_probes.size(), probes));
+  endtask
+
+  task automatic case_m1();
+    int first;
+    int second;
+    int drops;
+    $display("case M1: new message on slot 0 to the context of the completed one");
+    first = queue_bound(0, 1, 600);
+    wait_quiet(6000, "M1 first message");
+    second = queue_bound(1, 24, 600);
+    env.sends[second].drop_first[0] = 1'b1;
+    env.sends[second].drop_first[23] = 1'b1;
+    wait_quiet(12000, "M1 second message");
+    expect_slot_zero("M1", '{first, second});
+    check_counters();
+
+    // The first probe finds the context done and is answered with the old
+    // generation's final ACK, which the sender must drop. The rest arrive after
+    // the new message opened the context and are stale.
+    $display("case M1: probes of the first message delivered after the second starts");
+    first = queue_bound(0, 1, 601);
+    send_with_held_probes(first, 2, "M1 first message");
+    second = queue_bound(1, 24, 601);
+    env.sends[second].drop_first[5] = 1'b1;
+    env.sends[second].drop_first[23] = 1'b1;
+    drops = env.generation_drops;
+    wait_first_packet(second);
+    void'(env.release_probes(1));
+    wait_core(40);
+    void'(env.release_probes(8));
+    wait_quiet(12000, "M1 second message after late probes");
+    expect_slot_zero("M1 late probes", '{first, second});
+    if (env.generation_drops == drops)
+      fail("M1: the old final ACK never reached the sender while the new message held the slot");
+    check_counters();
+  endtask
+
+  // The third message is two generations ahead of the done context and is stale
+  // there. A one-packet message of another slot then takes the context over, so
+  // the third message's next probe opens it and the sweep recovers the rest.
+  task automatic case_m2();
+    int first;
+    int second;
+    int third;
+    $display("case M2: three messages on slot 0, the first and third to one context");
+    first = queue_bound(0, 2, 602);
+    wait_quiet(6000, "M2 first message");
+    second = queue_bound(1, 1, 603);
+    wait_quiet(6000, "M2 second message");
+    third = queue_bound(2, 3, 602);
+    while (env.sends[third].probes < 1 && !env.failed)
+      @(posedge core_clk);
+    wait_core(40);
+    if (env.sends[third].completed || env.contexts[602].generation == env.sends[third].generation)
+      fail("M2: the third message was taken by the context of the first");
+    env.reserve_context(602, 500);
+    env.craft(602, 500, 0, 0, CRAFTED_FIRST, 0, cycle + 1);
+    wait_quiet(12000, "M2 third message");
+    expect_slot_zero("M2", '{first, second, third});
+    check_counters();
+  endtask
+
+  task automatic case_m3();
+    int first;
+    int second;
+    int third;
+    $display("case M3: probe of a completed message after the next message of its slot completed");
+    first = queue_bound(0, 1, 604);
+    send_with_held_probes(first, 1, "M3 first message");
+    second = queue_bound(1, 4, 604);
+    wait_quiet(6000, "M3 second message");
+    void'(env.release_probes(8));
+    wait_quiet(2000, "M3 late probes");
+    third = queue_bound(2, 2, 604);
+    wait_quiet(6000, "M3 third message");
+    expect_slot_zero("M3", '{first, second, third});
+    if (env.contexts[604].owner != third || env.contexts[604].state != CONTEXT_DONE)
+      fail("M3: the third message did not complete on its context");
+    check_counters();
+  endtask
+
+  // Crafted headers with every generation step against an active and a done
+  // context. Each one that the context does not take comes with a gap, so its
+  // empty lossy NACK shows the header's generation bit.
+  task automatic case_generation_rules();
+    int row;
+    int path;
+    int due;
+    int done_steps [4];
+    $display("case generation steps 0 to 3 against active and done contexts");
+    row = 610;
+    path = CRAFTED_FIRST + 4;
+    env.reserve_context(row, 501);
+    due = cycle + 2;
+    env.craft(row, 501, 0, 3, path, 0, due++, 1);
+    env.craft(row, 501, 1, 3, path, 0, due++, 1);
+    for (int step = 1; step < 4; step++) begin
+      env.craft(row, 501, 2, 3, path, 1, due, (1 + step) % 4);
+      due += 3;
+    end
+    env.craft(row, 501, 2, 3, path, 0, due++, 1);
+    env.craft(row, 501, 3, 3, path, 0, due++, 1);
+    wait_quiet(2000, "generations against an active context");
+
+    // Stale steps first, as the next message reopens the context
+    done_steps = '{2, 3, 0, 1};
+    due = cycle + 2;
+    foreach (done_steps[i]) begin
+      env.craft(row, 501, 0, 0, path, done_steps[i] > 1, due, (1 + done_steps[i]) % 4);
+      due += 3;
+    end
+    env.craft(row, 502, 0, 0, path, 0, due++, 3);
+    env.craft(MISROUTED, 503, 0, 0, path, 1, due++, 1);
+    wait_quiet(2000, "generations against a done context");
+    if (env.contexts[row].slot != 502 || env.contexts[row].generation != 3 ||
+        env.contexts[row].state != CONTEXT_DONE)
+      fail("generation rules: the reference ended in the wrong context state");
+    check_counters();
+  endtask
 
   task automatic test_total_loss();
     int lost [3];
@@ -946,6 +1242,12 @@ module gatun_sar_tb;
         fail($sformatf("send %0d recovered without a probe", lost[i]));
     if (env.sends[late_ack].probes == 0 || env.finals_by_slot[env.sends[late_ack].slot] < 2)
       fail("probe of a completed message was not answered with the final ACK again");
+    check_counters();
+
+    case_generation_rules();
+    case_m1();
+    case_m2();
+    case_m3();
     finish_run();
   endtask
 
@@ -961,6 +1263,7 @@ module gatun_sar_tb;
   task automatic test_strip();
     int target;
     int start;
+    int other;
     bring_up();
     env.strip_path = 9;
     configure(12, 0, 32'h10000, 0, path_range(0, 32), 2'b11);
@@ -998,8 +1301,14 @@ module gatun_sar_tb;
       fail($sformatf("only %0d picks seen while refills were checked", env.refill_checks));
     $display("refill: %0d picks of path %0d checked", env.refill_checks, env.strip_path);
 
-    // A lossy NACK for a free slot changes nothing
+    // A lossy NACK for a free slot changes nothing, nor does any kind with the
+    // other generation bit
     env.inject_ack(ACK_NACK_LOSSY, 511, 0, 32'hFFFF_FFFF, env.strip_path);
+    other = env.sends[target].generation ^ 1;
+    env.inject_ack(ACK_NACK_LOSSY, env.sends[target].slot, env.sends[target].acked_base, 32'hFFFF_FFFF,
+                   env.strip_path, other);
+    env.inject_ack(ACK_CUMULATIVE, env.sends[target].slot, 1599, '0, env.strip_path, other);
+    env.inject_ack(ACK_FINAL, env.sends[target].slot, 1599, '0, env.strip_path, other);
     ahb_write(REG_TOKENS, {8'd0, 16'd0, 8'd255});
     wait_quiet(40000, "strip traffic");
     finish_run();
@@ -1036,6 +1345,7 @@ module gatun_sar_tb;
         record.drop_first[119] = 1'b1;
       end
       wait_quiet(30000, $sformatf("sweep batch %0d", batch));
+      check_counters();
     end
     if (env.sweep_nacks == 0)
       fail("no sweep NACK seen although tails were lost");
@@ -1358,6 +1668,7 @@ module gatun_sar_tb;
     env.trace = $test$plusargs("trace");
     bus = new();
     rx_current = '{header: '0, due: 0, owner: -1};
+    ai_current = '{message: '0, due: 0, owner: -1};
     $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
 
     fork

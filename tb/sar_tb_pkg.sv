@@ -16,6 +16,7 @@ package sar_tb_pkg;
   localparam int MAX_PACKETS    = 4096;
   localparam int CRAFTED_FIRST  = 224;          // paths 224..255 carry crafted headers
   localparam int CRAFTED_SIZE   = 32;
+  localparam int MISROUTED      = 2047;         // context index past every bank
 
   localparam int CONTEXT_IDLE   = 0;
   localparam int CONTEXT_ACTIVE = 1;
@@ -48,6 +49,7 @@ package sar_tb_pkg;
   typedef struct {
     logic [63:0]  message;
     int           due;
+    int           owner;
   } ai_item_t;
 
   typedef struct {
@@ -68,6 +70,7 @@ package sar_tb_pkg;
     int           group_first;
     int           group_size;
     int           owner;
+    bit           generation;
   } expected_t;
 
   typedef struct {
@@ -135,7 +138,9 @@ package sar_tb_pkg;
 
     int               slot           = -1;
     int               expected_slot  = -1;
+    int               generation     = -1;
     int               context_index  = -1;
+    int               bound_context  = -1;
     int               next_packet    = 0;
     int               acked_base     = 0;
     int               ack_delay      = -1;
@@ -147,6 +152,8 @@ package sar_tb_pkg;
     bit               completed      = 0;
     bit               abandoned      = 0;
     bit               drop_all_first = 0;
+    bit               misroute_drops = 0;
+    bit               hold_probes    = 0;
 
     int               requests[];
     bit               received[];
@@ -213,6 +220,7 @@ package sar_tb_pkg;
     int         count         = 0;
     int         last          = 0;
     int         slot          = -1;
+    int         generation    = 0;
     int         last_path     = 0;
     int         last_arrival  = -1;
     int         finish_cycle  = -1;
@@ -222,12 +230,13 @@ package sar_tb_pkg;
     int         owner         = -1;
     int         arrival[];
 
-    function void open(int slot, int last, int owner, int group_first, int group_size);
+    function void open(int slot, int generation, int last, int owner, int group_first, int group_size);
       state             = CONTEXT_ACTIVE;
       base              = 0;
       count             = 0;
       this.last         = last;
       this.slot         = slot;
+      this.generation   = generation;
       this.owner        = owner;
       this.loopback     = owner >= 0;
       this.group_first  = group_first;
@@ -302,10 +311,12 @@ package sar_tb_pkg;
     int           send_queue [$];
     int           current_send      = -1;
     int           slot_owner [512];
+    int           slot_generation [512];
     int           slot_last_due [512];
     int           finals_by_slot [512];
     int           accepted_since_reset = 0;
     int           frees_since_reset = 0;
+    int           last_ai_cycle     = -1000;
     int           open_sends        = 0;
     int           message_counter   = 1;
 
@@ -321,6 +332,7 @@ package sar_tb_pkg;
 
     // Channels
     rx_item_t     rx_queue [$];
+    rx_item_t     held_probes [$];
     ai_item_t     ai_queue [$];
 
     // Expected ACK/NACK
@@ -339,6 +351,8 @@ package sar_tb_pkg;
     int           quiet_checks      = 0;
     int           worst_quiet_latency = 0;
     int           sweep_nacks       = 0;
+    int           last_sweep_nack   = -1;
+    int           generation_drops  = 0;
 
     // Event counts since the last core reset
     int           expected_counter [COUNTER_COUNT];
@@ -387,13 +401,14 @@ package sar_tb_pkg;
     function string describe_ack(logic [63:0] bits);
       ack_message_t message;
       message = bits;
-      return $sformatf("kind %0d slot %0d offset %0d mask %08h path %0d", message.kind, message.send_slot,
-                       message.window_offset, message.hole_mask, message.path);
+      return $sformatf("kind %0d slot %0d offset %0d mask %08h path %0d generation bit %0d", message.kind,
+                       message.send_slot, message.window_offset, message.hole_mask, message.path,
+                       message.generation);
     endfunction
 
     function string describe_expected(expected_t entry);
-      return $sformatf("kind %0d slot %0d offset %0d mask %08h path %0d", entry.kind, entry.slot, entry.offset,
-                       entry.mask, entry.path);
+      return $sformatf("kind %0d slot %0d offset %0d mask %08h path %0d generation bit %0d", entry.kind,
+                       entry.slot, entry.offset, entry.mask, entry.path, entry.generation);
     endfunction
 
     function void report_open_sends();
@@ -402,8 +417,8 @@ package sar_tb_pkg;
         record = sends[i];
         if (record.completed || record.abandoned)
           continue;
-        $display("  send %0d slot %0d context %0d: accepted %b, next %0d of %0d, acked base %0d, %0d missing, %0d retransmits pending",
-                 record.index, record.slot, record.context_index, record.accepted, record.next_packet,
+        $display("  send %0d slot %0d generation %0d context %0d: accepted %b, next %0d of %0d, acked base %0d, %0d missing, %0d retransmits pending",
+                 record.index, record.slot, record.generation, record.context_index, record.accepted, record.next_packet,
                  record.last + 1, record.acked_base, record.missing(), record.pending_requests());
       end
       $display("  queues: sends %0d, network %0d, control %0d", send_queue.size(), rx_queue.size(),
@@ -425,12 +440,14 @@ package sar_tb_pkg;
       send_queue.delete();
       current_send = -1;
       rx_queue.delete();
+      held_probes.delete();
       ai_queue.delete();
       for (int bank = 0; bank < BANKS; bank++)
         expected_bank[bank].delete();
       expected_any.delete();
       for (int i = 0; i < 512; i++) begin
         slot_owner[i] = -1;
+        slot_generation[i] = 0;
         slot_last_due[i] = 0;
         finals_by_slot[i] = 0;
       end
@@ -450,6 +467,7 @@ package sar_tb_pkg;
       context_pointer = 0;
       accepted_since_reset = 0;
       frees_since_reset = 0;
+      last_ai_cycle = -1000;
       open_sends = 0;
       control_shadow = 2'b00;
       enable_shadow = '0;
@@ -487,18 +505,21 @@ package sar_tb_pkg;
       rx_queue.insert(position, item);
     endfunction
 
-    function void ai_insert(logic [63:0] message, int due);
+    function void ai_insert(logic [63:0] message, int due, int owner);
       ai_item_t item;
       int position;
       item.message = message;
       item.due = due;
+      item.owner = owner;
       position = ai_queue.size();
       while (position > 0 && ai_queue[position - 1].due > due)
         position--;
       ai_queue.insert(position, item);
     endfunction
 
-    function void inject_ack(logic [1:0] kind, int slot, int offset, logic [31:0] mask, int path);
+    // Carries the slot's current generation unless one is given
+    function void inject_ack(logic [1:0] kind, int slot, int offset, logic [31:0] mask, int path,
+                             int generation = -1);
       ack_message_t message;
       message = '0;
       message.kind = ack_type_t'(kind);
@@ -506,7 +527,21 @@ package sar_tb_pkg;
       message.window_offset = 12'(offset);
       message.hole_mask = mask;
       message.path = 8'(path);
-      ai_insert(message, cycle);
+      message.generation = (generation < 0) ? slot_generation[slot][0] : generation[0];
+      ai_insert(message, cycle, -1);
+    endfunction
+
+    // Held probes go out in the order they were sent
+    function int release_probes(int count);
+      rx_item_t item;
+      int released;
+      released = 0;
+      while (held_probes.size() > 0 && released < count) begin
+        item = held_probes.pop_front();
+        rx_insert(item.header, cycle + 1, item.owner);
+        released++;
+      end
+      return released;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -553,16 +588,43 @@ package sar_tb_pkg;
       record = sends[current_send];
       record.accepted = 1'b1;
       record.accept_cycle = cycle;
-      // Lowest-numbered free slot: exact while no slot has been freed since reset
+      // Lowest-numbered free slot, predicted only while every free is known to have landed
       if (frees_since_reset == 0)
         record.expected_slot = accepted_since_reset;
+      else if (slots_settled(record.index))
+        record.expected_slot = lowest_free_slot();
       accepted_since_reset++;
       expected_counter[EVENT_SEND_ACCEPTED]++;
       current_send = -1;
     endfunction
 
+    // A final ACK frees its slot when the in queue dispatches it, some time after
+    // its transfer, and an accepted send holds a slot the bench learns only from
+    // its first packet. The prediction waits until neither can be in doubt.
+    function bit slots_settled(int accepted);
+      if (cycle - last_ai_cycle < 256)
+        return 1'b0;
+      foreach (sends[i])
+        if (i != accepted && sends[i].accepted && !sends[i].completed && !sends[i].abandoned &&
+            (sends[i].slot < 0 || sends[i].pending_requests() > 0))
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function int lowest_free_slot();
+      for (int slot = 0; slot < 512; slot++)
+        if (slot_owner[slot] < 0)
+          return slot;
+      return -1;
+    endfunction
+
     function void allocate_context(send_record record);
       int candidate;
+      if (record.bound_context >= 0) begin
+        reserve_context(record.bound_context, record.slot);
+        record.context_index = record.bound_context;
+        return;
+      end
       for (int tries = 0; tries < CONTEXTS; tries++) begin
         candidate = context_pointer;
         context_pointer = (context_pointer + 1) % CONTEXTS;
@@ -594,11 +656,15 @@ package sar_tb_pkg;
       int packet;
       int path;
       bit probe;
+      string note;
       packet_out = bits;
+      note = "";
+      if (packet_out.retransmit)
+        note = " retransmit";
       if (trace)
-        $display("[%0d] pd slot %0d packet %0d/%0d path %0d sequence %0d%s", cycle, packet_out.send_slot,
-                 packet_out.packet, packet_out.last_packet, packet_out.path, packet_out.path_sequence,
-                 packet_out.retransmit ? " retransmit" : "");
+        $display("[%0d] pd slot %0d generation %0d packet %0d/%0d path %0d sequence %0d%s", cycle,
+                 packet_out.send_slot, packet_out.generation, packet_out.packet, packet_out.last_packet,
+                 packet_out.path, packet_out.path_sequence, note);
       expected_counter[EVENT_TX_PACKET]++;
       if (packet_out.retransmit)
         expected_counter[EVENT_TX_RETRANSMIT]++;
@@ -651,11 +717,18 @@ package sar_tb_pkg;
                          record.expected_slot));
         record.slot = int'(packet_out.send_slot);
         slot_owner[record.slot] = record.index;
+        slot_generation[record.slot] = (slot_generation[record.slot] + 1) % 4;
+        record.generation = slot_generation[record.slot];
         allocate_context(record);
       end else if (int'(packet_out.send_slot) != record.slot) begin
         fail($sformatf("send %0d packet %0d: slot %0d, expected %0d", record.index, packet,
                        packet_out.send_slot, record.slot));
       end
+
+      // Generation steps once per allocation of the slot
+      if (int'(packet_out.generation) != record.generation)
+        fail($sformatf("send %0d (slot %0d) packet %0d%s: generation %0d, expected %0d", record.index,
+                       record.slot, packet, note, packet_out.generation, record.generation));
 
       // Path and per-path sequence
       if (!record.owns_path(path))
@@ -727,17 +800,25 @@ package sar_tb_pkg;
       int packet;
       int due;
       bit drop;
+      rx_item_t item;
+      int owner;
       packet = int'(packet_out.packet);
       drop = 1'b0;
       if (!packet_out.retransmit && (record.drop_all_first || record.drop_first[packet]))
         drop = 1'b1;
       if (!packet_out.retransmit && loss_per_mille > 0 && random.range(0, 999) < loss_per_mille)
         drop = 1'b1;
-      if (drop)
+      if (drop && !record.misroute_drops)
         return;
 
       header = '0;
       header.context_index = 11'(record.context_index);
+      owner = record.index;
+      // A misrouted packet still passes loss inference, so its path shows no gap
+      if (drop) begin
+        header.context_index = 11'(MISROUTED);
+        owner = -1;
+      end
       header.send_slot = packet_out.send_slot;
       header.packet = packet_out.packet;
       header.last_packet = packet_out.last_packet;
@@ -745,18 +826,29 @@ package sar_tb_pkg;
       header.path_sequence = packet_out.path_sequence;
       header.retransmit = packet_out.retransmit;
       header.probe = probe;
+      header.generation = packet_out.generation;
+
+      if (probe && record.hold_probes) begin
+        item.header = header;
+        item.due = 0;
+        item.owner = owner;
+        held_probes.push_back(item);
+        return;
+      end
 
       // Delivery stays in order on each path and reorders across paths
       due = cycle + random.range(network_delay_min, network_delay_max);
       if (due < path_last_due[packet_out.path])
         due = path_last_due[packet_out.path];
       path_last_due[packet_out.path] = due;
-      rx_insert(header, due, record.index);
+      rx_insert(header, due, owner);
     endfunction
 
-    function void craft(int context_index, int slot, int packet, int last, int path, int skip, int due);
+    function void craft(int context_index, int slot, int packet, int last, int path, int skip, int due,
+                        int generation = 0);
       rx_header_t header;
       header = '0;
+      header.generation = 2'(generation);
       crafted_sequence[path] = crafted_sequence[path] + skip;
       header.context_index = 11'(context_index);
       header.send_slot = 9'(slot);
@@ -774,7 +866,7 @@ package sar_tb_pkg;
 
     function void push_expected(int bank, logic [1:0] kind, context_state entry_context, int slot, int offset,
                                 logic [31:0] mask, int path, bit offset_free, bit first_of_gap, bit quiet,
-                                int gap_id, int context_index);
+                                int gap_id, int context_index, int generation = 0);
       expected_t entry;
       entry.kind = kind;
       entry.slot = slot;
@@ -793,10 +885,12 @@ package sar_tb_pkg;
       entry.group_first = CRAFTED_FIRST;
       entry.group_size = CRAFTED_SIZE;
       entry.owner = -1;
+      entry.generation = generation[0];
       if (entry_context != null) begin
         entry.group_first = entry_context.group_first;
         entry.group_size = entry_context.group_size;
         entry.owner = entry_context.owner;
+        entry.generation = entry_context.generation[0];
       end
       if (bank < 0)
         expected_any.push_back(entry);
@@ -849,6 +943,9 @@ package sar_tb_pkg;
       int bank;
       int delta;
       int old_block;
+      int generation;
+      int step;
+      bit same_slot;
       bit gap;
       bit quiet;
 
@@ -860,6 +957,7 @@ package sar_tb_pkg;
       // Loss inference in arrival order
       path = int'(header.path);
       packet = int'(header.packet);
+      generation = int'(header.generation);
       delta = int'(header.path_sequence - rx_expected[path]);
       gap = 1'b0;
       if (delta > 0) begin
@@ -877,32 +975,41 @@ package sar_tb_pkg;
         if (gap) begin
           gap_serial++;
           push_expected(-1, ACK_NACK_LOSSY, null, int'(header.send_slot), 0, '0, path, 1'b1, 1'b1, quiet,
-                        gap_serial, context_index);
+                        gap_serial, context_index, generation);
         end
         return;
       end
       bank = context_index % BANKS;
       entry_context = contexts[context_index];
 
-      if (entry_context.state == CONTEXT_IDLE ||
-          (entry_context.state == CONTEXT_DONE && entry_context.slot != int'(header.send_slot))) begin
+      // Open on an idle context, a done context of another slot or the next message of the slot
+      step = (generation - entry_context.generation) & 3;
+      same_slot = entry_context.slot == int'(header.send_slot);
+      if (entry_context.state == CONTEXT_IDLE || (entry_context.state == CONTEXT_DONE && !same_slot) ||
+          (entry_context.state == CONTEXT_DONE && step == 1)) begin
         if (owner >= 0) begin
           record = sends[owner];
-          entry_context.open(int'(header.send_slot), int'(header.last_packet), owner, record.group_first,
-                             record.group_size);
+          entry_context.open(int'(header.send_slot), generation, int'(header.last_packet), owner,
+                             record.group_first, record.group_size);
         end else begin
-          entry_context.open(int'(header.send_slot), int'(header.last_packet), -1, CRAFTED_FIRST,
+          entry_context.open(int'(header.send_slot), generation, int'(header.last_packet), -1, CRAFTED_FIRST,
                              CRAFTED_SIZE);
         end
+        step = 0;
+        same_slot = 1'b1;
       end
 
-      // Active for another slot: dropped, a gap still flags the path
-      if (entry_context.state == CONTEXT_ACTIVE && entry_context.slot != int'(header.send_slot)) begin
-        expected_counter[EVENT_RX_DROPPED]++;
+      // Not taken: another slot on an active context, a message ahead of an active
+      // one, or a stale one. A gap still flags the path.
+      if (!same_slot || step != 0) begin
+        if (!same_slot || step == 1)
+          expected_counter[EVENT_RX_DROPPED]++;
+        else
+          expected_counter[EVENT_RX_DUPLICATE]++;
         if (gap) begin
           gap_serial++;
           push_expected(bank, ACK_NACK_LOSSY, null, int'(header.send_slot), 0, '0, path, 1'b1, 1'b1, quiet,
-                        gap_serial, context_index);
+                        gap_serial, context_index, generation);
           if (owner >= 0) begin
             expected_bank[bank][$].group_first = sends[owner].group_first;
             expected_bank[bank][$].group_size = sends[owner].group_size;
@@ -912,7 +1019,7 @@ package sar_tb_pkg;
         return;
       end
 
-      // Done with the same slot: the final ACK goes out again
+      // Done with the same slot and generation: the final ACK goes out again
       if (entry_context.state == CONTEXT_DONE) begin
         expected_counter[EVENT_RX_DUPLICATE]++;
         entry_context.last_path = path;
@@ -965,9 +1072,9 @@ package sar_tb_pkg;
       send_record record;
       header = bits;
       if (trace)
-        $display("[%0d] rx context %0d slot %0d packet %0d/%0d path %0d sequence %0d", cycle,
-                 header.context_index, header.send_slot, header.packet, header.last_packet, header.path,
-                 header.path_sequence);
+        $display("[%0d] rx context %0d slot %0d generation %0d packet %0d/%0d path %0d sequence %0d", cycle,
+                 header.context_index, header.send_slot, header.generation, header.packet, header.last_packet,
+                 header.path, header.path_sequence);
       expected_counter[EVENT_RX_PACKET]++;
       if (cycle >= measure_start && cycle < measure_end)
         measured_rx++;
@@ -997,13 +1104,15 @@ package sar_tb_pkg;
 
     // Sweep NACKs come at times the bench cannot predict, so each one is checked
     // against its context as it stood within hole_slack cycles.
-    function int check_sweep_nack(ack_message_t message);
+    function int check_sweep_nack(ack_message_t message, bit same_generation);
       context_state entry_context;
       int hole;
       bit fits;
       for (int index = 0; index < CONTEXTS; index++) begin
         entry_context = contexts[index];
         if (entry_context.state == CONTEXT_IDLE || entry_context.slot != int'(message.send_slot))
+          continue;
+        if (same_generation && entry_context.generation[0] != message.generation)
           continue;
         if (entry_context.state == CONTEXT_DONE && cycle - entry_context.finish_cycle > hole_slack)
           continue;
@@ -1079,6 +1188,10 @@ package sar_tb_pkg;
         group_size = entry.group_size;
         owner = entry.owner;
 
+        if (entry.generation != message.generation)
+          fail($sformatf("ACK/NACK generation bit %0d, its context holds %0d: %s", message.generation,
+                         entry.generation, describe_ack(bits)));
+
         // First NACK of a gap without contention
         if (entry.first_of_gap && entry.quiet && entry.rx_serial == rx_serial &&
             entry.ao_serial == ao_serial - 1 && entry.ready_low == ready_low_count) begin
@@ -1099,12 +1212,17 @@ package sar_tb_pkg;
         last_match_gap = (entry.gap_id > 0) ? entry.gap_id : -1;
         last_match_cycle = cycle;
       end else if (message.kind == ACK_NACK) begin
-        context_index = check_sweep_nack(message);
+        context_index = check_sweep_nack(message, 1'b1);
+        if (context_index < 0 && check_sweep_nack(message, 1'b0) >= 0) begin
+          fail($sformatf("sweep NACK with the generation bit of no context in progress: %s", describe_ack(bits)));
+          return;
+        end
         if (context_index < 0) begin
           fail($sformatf("sweep NACK matches no context in progress: %s", describe_ack(bits)));
           return;
         end
         entry_context = contexts[context_index];
+        last_sweep_nack = cycle;
         group_first = entry_context.group_first;
         group_size = entry_context.group_size;
         owner = entry_context.owner;
@@ -1135,7 +1253,7 @@ package sar_tb_pkg;
         if (due < slot_last_due[message.send_slot])
           due = slot_last_due[message.send_slot];
         slot_last_due[message.send_slot] = due;
-        ai_insert(bits, due);
+        ai_insert(bits, due, owner);
       end
     endfunction
 
@@ -1143,16 +1261,26 @@ package sar_tb_pkg;
     // ACK/NACK in (sender reference)
     // ------------------------------------------------------------------------
 
-    function void handle_ai(logic [63:0] bits);
+    function void handle_ai(logic [63:0] bits, int origin);
       ack_message_t message;
       send_record record;
       int packet;
       message = bits;
       if (trace)
         $display("[%0d] ai %s", cycle, describe_ack(bits));
+      last_ai_cycle = cycle;
       if (slot_owner[message.send_slot] < 0)
         return;
       record = sends[slot_owner[message.send_slot]];
+
+      // An earlier message of the slot
+      if (message.generation != record.generation[0]) begin
+        generation_drops++;
+        return;
+      end
+      if (origin >= 0 && origin != record.index && message.kind == ACK_FINAL)
+        fail($sformatf("final ACK from the context of send %0d would free slot %0d of send %0d", origin,
+                       record.slot, record.index));
       case (message.kind)
         ACK_CUMULATIVE: begin
           if (int'(message.window_offset) > record.acked_base)
