@@ -2,9 +2,9 @@
 Gatun-SAR design review
 =========================
 
-The plan was reviewed against the requirements before design work, and each
-finding below is fixed in the Gatun-SAR specification and covered by the
-testbench run or flow run named.
+Each finding of the plan review (DR) and of the protocol models (M, P) is
+listed below with its fix in the Gatun-SAR specification and the testbench
+or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ testbench run or flow run named.
      - Loss inference runs in arrival order ahead of the bank FIFOs, writes
        the expected sequence in R1 and forwards it to the next header on
        the same path.
-     - ``reorder``
+     - ``reorder`` (model case P2)
    * - DR-5
      - A strip written while the stripped path is between its table read
        and its write-back is overwritten by the write-back, which also
@@ -117,3 +117,33 @@ testbench run or flow run named.
        its tables, the ACK generator and the out queue.
      - Floorplan runs to legal macro placement at NUM_BANKS 3 and 6, and
        placed timing of every bank loop
+   * - M1
+     - A message on a reused send slot is sent to the context of the
+       slot's completed message. Its first packet, or a late probe of the
+       earlier message, is taken as a duplicate and answered with the final
+       ACK, which frees the slot before the new message is received.
+     - High
+     - Two-bit send-slot generation in the packet descriptor, the RX header
+       and the context, and bit 0 in every ACK/NACK. The receiver takes the
+       same generation as its own message, one ahead as the next and two or
+       three ahead as stale. The sender drops an ACK/NACK of another
+       generation. A one-bit generation fails (cases M2 and M3).
+     - ``total_loss`` (cases M1 to M3)
+   * - P1
+     - Packets to rows X, Y, X of one bank read on consecutive edges. The
+       third reads the macro before the first one's write-back and misses
+       the bypass, which holds only the second result, so the first bit is
+       lost. A sweep read between two packets of one row does the same.
+     - High
+     - A bank reads at most once every second edge and never on a
+       write-back edge, for packets and sweeps alike.
+     - ``bank_conflict`` (case P1) and the pipeline model
+   * - M4
+     - A send stops at its window edge after its first packets are all
+       lost. No context is open, so the sweep has nothing to visit and no
+       NACK is ever sent.
+     - Medium
+     - Slot ages run while the send is active. The probe carries the last
+       packet, which the receiver drops outside its window, but the drop
+       opens the context, and the sweep then sends NACKs for the holes.
+     - ``window`` (case M4)

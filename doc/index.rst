@@ -14,5 +14,6 @@ Document                                           Content
 `Gatun-SAR integration notes <integration.html>`_  Clocks, resets, outline, power, hand-off views,
                                                    programming and rules for the NIC
 `Protocol models <protocol_models.html>`_          Murphi models of the message protocol and bank pipeline
-`Gatun-SAR design review <design_review.html>`_    Findings of the plan review and their coverage
+`Gatun-SAR design review <design_review.html>`_    Findings of the plan review and the models, with
+                                                   their coverage
 =================================================  ==========================================================

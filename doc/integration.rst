@@ -16,8 +16,9 @@ Block
 Gatun-SAR is the segmentation, path-spraying and reassembly engine behind the
 NIC's two 800GbE ports. It is delivered as one hard block, ``gatun_sar``, on
 ASAP7 with the metal stack cut to M1 to M7, closed at 1.0 GHz at the slow
-corner. Its ports and registers are specified in the Gatun-SAR interface
-document, and its design in the Gatun-SAR specification.
+corner. It is built with three reassembly banks and 14 SRAM macros. Its
+ports and registers are specified in the Gatun-SAR interface document, and
+its design in the Gatun-SAR specification.
 
 
 Clocks
@@ -41,6 +42,8 @@ because the registers are reset synchronously.
 The stream ports are timed against ``core_clk`` with the budgets of the
 interface document, counted from the mean clock arrival at the block's port
 registers. The block holds its port registers within 30 ps of that mean.
+The first layout held them within 21.2 ps of a mean insertion of 305 ps at
+the slow corner (flow run on the RTL of commit 7abe13a).
 
 
 Resets
@@ -52,9 +55,11 @@ least 10 ns (four ``fabric_clk`` cycles) with both clocks running, so that
 both domains see it. At power-up both are asserted until both clocks run.
 
 A core reset alone clears every send, context, queue, counter and
-configuration register, and the block's stream ports take no transfer until
-it ends. A fabric reset alone resets the AHB slave, and traffic continues.
-The AHB slave answers with ERROR while the core domain is in reset.
+configuration register. The block's ready and valid outputs fall as soon as
+``core_rst_n`` falls, through a gate from the reset synchronizer, and the
+stream ports take no transfer until the reset ends. A fabric reset alone
+resets the AHB slave, and traffic continues. The AHB slave answers with
+ERROR while the core domain is in reset.
 
 A core reset at one end of a path loses all of that end's state, but the far
 end keeps its contexts for the lost messages active and keeps expecting the
@@ -70,22 +75,25 @@ Outline and pins
 
 The block is an L, 320 um by 160 um until RTL freeze, with its north-east
 corner (from x = 192 um and y = 80 um) notched for the host DMA engine. The
-notch is outside the block and free on every layer. The final W is set at
-RTL freeze, with H = W/2 and the notch at 0.6 W and 0.5 H.
+die is the L polygon itself, so the notch is outside the block and free on
+every layer. The block's rows and grid stay 0.27 um (one row) inside the
+die. The final W is set at RTL freeze, with H = W/2 and the notch at 0.6 W
+and 0.5 H.
 
-The pins are placed on the edges below.
+The pins are placed on the edges below. Positions are from the south-west
+corner of the block at W = 320 um.
 
-===================================  ============================================
-Edge                                 Ports
-===================================  ============================================
-West                                 ``sd_``, ``ai_``
-South, west leg                      ``rx_``
-South, south-east leg                ``ao_``
-Notch, south edge                    ``pd_``
+===================================  ==================================  ==================
+Edge                                 Ports                               Span (um)
+===================================  ==================================  ==================
+West                                 ``ai_``, ``sd_``                    y 10 to 150
+South, west leg                      ``rx_``                             x 10 to 53.68
+South, south-east leg                ``ao_``                             x 290.99 to 310
+Notch, south edge (y = 80 um)        ``pd_``                             x 202 to 310
 Notch, west edge                     None
-North, west leg                      AHB, clocks, resets, scan
+North, west leg                      Clocks, resets, scan, AHB           x 10 to 27.86
 East                                 None
-===================================  ============================================
+===================================  ==================================  ==================
 
 The packet descriptors therefore meet the DMA engine in the notch. The block
 uses every layer of the stack, so chip routing goes around the L and never
@@ -97,9 +105,10 @@ Power
 
 The chip grid feeds the block on M7 only. The block's M7 straps run
 north-south over each leg and are its supply pins, at the pitch and offset
-given in the LEF abstract (a VDD and VSS pair every 7.2 um is planned). The
-chip grid connects by M7 shapes that overlap those pins. The block's own
-grid takes at most 25% of the M7 tracks and 15% of the M6 tracks.
+given in the LEF abstract (0.544 um straps, a VDD and VSS pair every
+11.52 um). The chip grid connects by M7 shapes that overlap those pins. The
+block's own grid takes at most 25% of the M7 tracks and 15% of the M6
+tracks.
 
 The block keeps its static IR drop within 3% per rail, measured from its M7
 pins. The chip grid's drop to those pins adds to it and belongs to the
@@ -193,18 +202,43 @@ Context allocation
 ------------------
 
 The NIC chooses the context index of every RX header. A context index must
-be below ``NUM_BANKS * 256`` (1,024 at four banks). A context may be given to
-a new message only after its previous message has completed, and the new
-message must come from a different send slot number than the previous one,
-whatever its peer. A header of the same slot on a completed context is
-taken as a duplicate and answered with the final ACK again, which is how the
-block answers a probe.
+be below ``NUM_BANKS * 256`` (768 at three banks). The NIC must keep the
+two rules below, on which the send-slot generation relies.
 
-One context takes at most one packet every second cycle, and
-``rx_ready`` drops for every header while one bank's FIFO is full.
-Consecutive context indexes fall in different banks, so the full receive
-rate needs messages in flight on at least two banks, which the NIC gets by
-allocating context indexes in turn.
+* A context index belongs to one sending peer and one send slot at a time,
+  so every message of that slot goes to the same context while the binding
+  lasts.
+* No packet, probe or ACK/NACK of generation g of a slot is still in the
+  network or the control class when generation g + 2 of that slot starts.
+  A slot can be reused one round trip after its final ACK, so this bounds
+  the lifetime of a packet to about two round trips.
+
+A header of the slot's next generation reopens a completed context for the
+new message. A header of the same generation on a completed context is
+answered with the final ACK again, which is how the block answers a probe,
+and a header two or three generations ahead is stale and dropped.
+
+Generation
+----------
+
+The NIC copies the two generation bits of every packet descriptor
+(``pd_data`` bits 191:190) into the RX header that the peer builds from the
+packet (``rx_data`` bits 87:86). ACK/NACK words travel from ``ao_`` at the
+receiver to ``ai_`` at the sender unchanged, bit 63 included.
+
+Receive rate
+------------
+
+One context takes at most one packet every second cycle, and so does one
+bank. Consecutive context indexes fall in different banks, so the full
+receive rate needs messages in flight on at least two banks, which the NIC
+gets by allocating context indexes in turn. The block takes one header per
+cycle as long as no bank receives more than one header every second cycle
+for longer than its eight-entry FIFO absorbs, about a burst of ten headers
+at the full rate. A longer overload of one bank makes ``rx_ready`` fall
+until the bank catches up, and nothing is lost. The workload run at seed 3
+with three banks loads one bank at 5/8 of the header rate for 150 cycles
+and received 2,975 headers in 3,000 cycles (commit 2888683).
 
 Window and control traffic
 --------------------------

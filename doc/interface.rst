@@ -85,8 +85,12 @@ The rules below hold for every stream port (``sd_``, ``ai_``, ``rx_``,
   until the transfer. This binds the NIC on ``sd_``, ``ai_`` and ``rx_``,
   and the block on ``pd_`` and ``ao_``.
 * Valid never waits for ready. Ready may be high without valid.
-* The block's ready outputs come from registers and do not depend on the
-  valid inputs in the same cycle.
+* The block's ready and valid outputs come from registers, each through one
+  gate with the core reset from its synchronizer. They never depend on the
+  valid or ready inputs in the same cycle.
+* No transfer takes place on any port inside a core reset, because the
+  gate holds every ready and valid output low from the fall of
+  ``core_rst_n``.
 * ``pd_ready`` and ``ao_ready`` may be held low for any time. Nothing is
   lost, and the block applies backpressure to its inputs.
 
@@ -94,32 +98,37 @@ Send descriptors in
 -------------------
 
 ``sd_ready`` is high only when ``CONTROL.tx_enable`` is set, the core
-domain is out of reset, ``STATUS.init_done`` is set, a send slot and an
-active-send context are free, and the send table can take the intake's
-write. It can be low for single cycles while the send table serves
-retransmit and probe reads. Each transfer counts ``send_accepted``.
+domain is out of reset, ``STATUS.init_done`` is set, and a send slot and an
+active-send context are free. It is also low for the one cycle after a
+retransmit or probe read of the send table was refused by the intake's
+write. Each transfer counts ``send_accepted``.
 
 ACK/NACK in
 -----------
 
 ``ai_ready`` is high while ``STATUS.init_done`` is set and the 64-entry in
-queue has room. Every accepted
-message is acted on in arrival order by the dispatch rules of the
-specification, section 4.3. A message for a slot that is not outstanding
-is dropped without effect.
+queue has room. Every accepted message is acted on in arrival order by the
+dispatch rules of the specification, section 4.3. A message for a slot that
+is not outstanding, or whose bit 63 differs from bit 0 of the slot's
+current generation, is dropped without effect.
 
 RX headers in
 -------------
 
-``rx_ready`` is high while every bank FIFO has room and the receive tables
-are initialized. Each transfer counts ``rx_packet``. Headers are accepted
-and dropped while ``CONTROL.rx_enable`` is 0.
+``rx_ready`` is high while the receive tables are initialized and every
+bank FIFO of eight entries has room for three more headers after the
+bank's take in this cycle (specification, section 5.3). It stays high at
+one header per cycle while no bank receives more than one header every
+second cycle for longer than its FIFO absorbs (specification, section
+5.9). Each transfer counts ``rx_packet``. Headers are accepted and dropped
+while ``CONTROL.rx_enable`` is 0.
 
 Packet descriptors out
 ----------------------
 
 A ``pd_`` word is offered for every packet of every accepted send, every
-retransmit requested by a NACK and every probe. Each transfer counts
+retransmit requested by a NACK and every probe. Every word carries the
+generation of its send slot in bits 191:190. Each transfer counts
 ``tx_packet``, and each with the retransmit flag also ``tx_retransmit``.
 Retransmits and probes go ahead of new packets. Packets of one send leave
 in packet order, and packets of different sends interleave round-robin.
@@ -162,9 +171,21 @@ every listed outcome is correct and the testbench must accept any of them.
        the packet fills, and the packet then clears the sweep mark. If the
        packet goes first it clears the mark, and the sweep sets it again
        without a NACK
+   * - Bank row
+     - A header one generation ahead of an active context of its slot, or
+       two or three ahead of an active or done one
+     - One ahead is dropped (``rx_dropped``). Two or three ahead is stale,
+       counts ``rx_duplicate`` and sends no ACK. The context is unchanged
+       either way. A gap flag on either sends one lossy NACK with an empty
+       mask and the header's slot, path and generation bit
+   * - Bank row
+     - A header one generation ahead of a done context of its slot
+     - The context is opened for the next message of the slot
    * - Bank
      - Packets for different contexts of one bank
-     - Applied in arrival order, one every second cycle
+     - Applied in arrival order, one every second cycle, never on a
+       write-back edge, and only while the bank's record queue has a free
+       entry
    * - Out queue
      - Entries from different banks
      - Order free between banks. Entries of one bank keep their order
@@ -178,31 +199,50 @@ every listed outcome is correct and the testbench must accept any of them.
    * - Path-table write port
      - Strip or refill of a path not in flight against a pick write-back
        to the same macro
-     - The pick writes first. The strip or refill takes the next cycle in
-       which T3 does not write that macro, and neither is lost
+     - The pick writes first. The strip or refill waits in the side-write
+       lane of that macro for the next cycle in which T3 does not write
+       it, and neither is lost. The lane of the other macro goes on
+   * - Side-write lane
+     - Strip against a waiting refill in the lane of one macro
+     - The strip goes first and the refill waits. The refill walk steps on
+       only when the lane of its next path is free
    * - Eligibility flop
      - Refill against a pick of the same path
      - A refill never sets the flop of a path in T1 to T3. A stripped path
        is not picked again before a refill reaches it. Packets picked
        before the strip still leave
    * - Send-table port
-     - Intake write against a retransmit or probe read
-     - The intake write goes first and the read takes a later cycle, for
-       which ``sd_ready`` may drop for one cycle. Neither is lost. The two
+     - Intake write against a retransmit or probe read of the same macro
+     - The intake write goes first. The refused read drops ``sd_ready`` for
+       the next cycle and gets the macro within two cycles. A read of the
+       other macro goes ahead in the same cycle. Neither is lost. The two
        never address one slot, except when a slot is freed by a final ACK
        and reused before a queued retransmit of it reads. That read then
-       returns the new message, and the retransmit is a valid packet of
-       the new message. Either order is correct
+       returns the new message and its generation, and the retransmit is
+       a valid packet of the new message. Either order is correct
+   * - Send slot
+     - ACK/NACK of an earlier generation against the slot's current
+       message
+     - Dropped when bit 63 differs from bit 0 of the slot's generation,
+       without restarting the age. A dropped NACK with lossy path strips
+       nothing
    * - Active-send context
      - Final ACK against the issue of the send's last packet
      - Order free. The last packet may or may not leave
    * - Send slot
      - Any inbound message against the slot's probe in one cycle
      - Order free. The probe may or may not issue, and the age restarts
+   * - Send slot
+     - Probe of a send that waits at its window edge
+     - The probe carries the last packet even if the segmenter has not
+       issued it. The receiver drops it as outside the window, but it opens
+       the context, and the sweep then sends NACKs for the holes
    * - AHB crossing
      - Back-to-back accesses
-     - Completed in issue order, one at a time. A read after a write to the
-       same register returns the written value
+     - Completed in issue order, one at a time. Each completes when the
+       acknowledge rises, and the next request waits for the acknowledge
+       to fall. A read after a write to the same register returns the
+       written value
 
 Path-table conflicts are seen at the ports as the path, sequence and
 retransmit fields of ``pd_data`` and the ``path_stripped`` count. The
@@ -226,17 +266,20 @@ a transfer that is taken.
   ERROR response and changes nothing. ``ahb_haddr[1:0]`` are ignored.
 * An unmapped address reads 0 and ignores writes, with OKAY.
 * A write to a read-only register is ignored, with OKAY.
-* The data phase is held with ``ahb_hreadyout`` low until the four-phase
-  handshake with the core domain completes. Read data is valid in the cycle
-  in which ``ahb_hreadyout`` rises.
+* The data phase is held with ``ahb_hreadyout`` low until the fabric side
+  sees the core's acknowledge rise. The access then completes with OKAY,
+  and read data is valid in the cycle in which ``ahb_hreadyout`` rises.
+  The request of the next access is raised only after the acknowledge has
+  fallen.
 * An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low
-  and ``ahb_hresp`` high, the second with both high. ``ahb_hrdata`` is 0 in
-  an ERROR response.
+  and ``ahb_hresp`` high, the second with both high.
+* ``ahb_hrdata`` is cleared at every address phase, so it is 0 in an ERROR
+  response and for a write.
 
 The number of wait states depends on the phase of the two clocks. An access
 from idle takes about four ``fabric_clk`` cycles. An access that follows
-another takes about four more, because the handshake of the earlier access
-must return to idle first. The testbench must not depend on the count.
+at once may wait longer, for the acknowledge of the earlier access to
+fall. The testbench must not depend on the count.
 
 Resets
 ------
@@ -343,10 +386,11 @@ TX_PROBE            Probe issued by the slot sweep
 PATH_STRIPPED       Strip applied to a path
 RX_PACKET           ``rx_`` transfer
 RX_DROPPED          Header dropped (``rx_enable`` 0, context out of range, context
-                    active for another slot, outside the window or past the last
-                    packet)
-RX_DUPLICATE        Header for a packet already received, or for a done context of
-                    the same slot
+                    active for another slot or one generation behind the header,
+                    outside the window or past the last packet)
+RX_DUPLICATE        Header for a packet already received, for a done context of
+                    the same slot and generation, or stale (two or three
+                    generations ahead of its context)
 GAP_DETECTED        Header with a path-sequence gap
 ACK_SENT            ``ao_`` transfer of kind 0 or 1
 NACK_SENT           ``ao_`` transfer of kind 2 or 3

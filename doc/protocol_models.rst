@@ -18,9 +18,10 @@ A Python reference model (``model/gatun_sar_model.py``) gives segmentation,
 path pick order within a group, the bank update with its ACK/NACK entries in
 order, the sweep and loss inference. ``python3 model/gatun_sar_model.py
 --self-test`` runs its own short check, and ``tests/test_model.py`` (pytest)
-checks it on hand-written cases. The reference model follows the
-specification as it stands, without the changes of section 5.1, and one of
-its tests keeps case M1 as the specification answers it today.
+checks it on hand-written cases. The reference model has not yet taken
+the send-slot generation of section 5.1. It follows the receive rules as
+first written, and one of its tests keeps case M1 as those rules answer
+it.
 
 2 Message model
 ===============
@@ -280,33 +281,36 @@ the model shows that one stage of forwarding is enough.
 5 Decisions
 ===========
 
-5.1 Proposed specification changes
-----------------------------------
+5.1 Specification changes
+-------------------------
 
 The model passes with the following rules, which change the transfer formats
-and the receive rules. They must be agreed before the RTL of the send intake,
-the ACK/NACK in queue and the reassembly bank is written.
+and the receive rules. They are implemented in the send intake, the ACK/NACK
+in queue and the reassembly bank (commit 6ba7eb0) and stated in the
+Gatun-SAR specification, sections 2.4, 3, 4.3 and 5.4. The testbench checks
+the generation on every packet and ACK/NACK and runs the counterexamples of
+section 7 (commit 1568ea7).
 
 +-----------------------------+------------------------------------------------------------+
 | Item                        | Rule                                                       |
 +=============================+============================================================+
 | Slot generation             | The sender keeps a 2-bit generation per slot and steps it  |
 |                             | at each allocation. The packet descriptor carries it in    |
-|                             | its two spare bits and the RX header in two of its spare   |
-|                             | flag bits. The context stores it in two spare bits.        |
+|                             | bits 191:190 and the RX header in bits 87:86. The context  |
+|                             | stores it in two of its spare bits.                        |
 +-----------------------------+------------------------------------------------------------+
-| ACK/NACK generation         | Every ACK/NACK carries the low generation bit in its spare |
-|                             | bit. The sender drops one whose bit differs from the       |
-|                             | slot's own.                                                |
+| ACK/NACK generation         | Every ACK/NACK carries the low generation bit in bit 63.   |
+|                             | The sender drops one whose bit differs from the slot's     |
+|                             | own, and a lossy NACK dropped this way strips nothing.     |
 +-----------------------------+------------------------------------------------------------+
 | Context binding             | Each context index belongs to one sending peer and one     |
-|                             | send slot. Software assigns the context indices.           |
+|                             | send slot at a time. Software assigns the context indices. |
 +-----------------------------+------------------------------------------------------------+
 | Done context                | Same generation: duplicate, final ACK again. One ahead:    |
-|                             | open. One behind: stale, dropped.                          |
+|                             | open. Two or three ahead: stale, dropped.                  |
 +-----------------------------+------------------------------------------------------------+
-| Active context              | Same generation: update. One behind: stale, dropped.       |
-|                             | Ahead: cannot occur.                                       |
+| Active context              | Same generation: update. One ahead: dropped as an error of |
+|                             | the sender. Two or three ahead: stale, dropped.            |
 +-----------------------------+------------------------------------------------------------+
 | Packet lifetime             | Nothing of generation g of a slot is still in the network  |
 |                             | or the ACK/NACK path when generation g+2 of that slot      |
@@ -316,21 +320,27 @@ the ACK/NACK in queue and the reassembly bank is written.
 |                             | read or on a write-back edge.                              |
 +-----------------------------+------------------------------------------------------------+
 
-The packet lifetime rule is an assumption on the network. With lowest-numbered
-slot allocation a slot can be reused after one round trip, so the bound is
-two round trips. Round-robin slot allocation would stretch it to 512
-allocations and should be considered with the change.
+Under the binding and lifetime rules no header reaches a context two
+generations ahead, or one ahead of an active context, and the model treats
+either as an error (section 2.2). The RTL drops both as the table gives.
+
+The packet lifetime rule is an assumption on the network. The RTL keeps
+lowest-numbered slot allocation, with which a slot can be reused after one
+round trip, so the bound is two round trips. Round-robin allocation would
+stretch it to 512 allocations.
 
 5.2 Other decisions
 -------------------
 
-The following points are not stated in the specification and were decided
-for the models and the reference model:
+The points below were decided for the models and the reference model. The
+specification now states each of them (sections 4.4 and 5.4), and the RTL
+follows them.
 
 * A packet dropped at the window edge keeps the context that it opened (M4).
 * A header with the gap flag that the context does not take (another slot,
   stale or done) still sends one NACK with lossy path and an empty mask, with
-  slot and path from the header, as an out-of-range context does.
+  slot, path and generation bit from the header, as an out-of-range context
+  does.
 * The gap NACK after a window drop covers the holes from the base up to the
   window, in blocks from the base.
 * Slot ages run while a send is still active.
@@ -349,33 +359,37 @@ The models leave out the following:
   counts and path enables. Only stripped and not stripped is modelled.
 * Retransmit priority at T0, the path picker pipeline, the send table port
   arbitration and the out queue. Requests are taken in any order.
-* Bank FIFOs, NUM_BANKS and the ACK generator arbitration. One bank is
-  modelled in the pipeline model.
+* Bank FIFOs, the record queue, NUM_BANKS and the ACK generator
+  arbitration. One bank is modelled in the pipeline model.
 * Context and message reopen after the pipeline model's message completes.
 * Resets and the register file.
 
 7 Testbench cases
 =================
 
-Each counterexample becomes a testbench case, listed in the following table.
+Each counterexample is a labelled case of the testbench run given in the
+following table.
 
-+----+--------------------------------------------------------------------------+
-| Id | Case                                                                     |
-+====+==========================================================================+
-| M1 | One-packet message on slot 0 completes; a new message on slot 0 to the   |
-|    | same context must be received in full before its slot frees. Repeat with |
-|    | a probe of the first message delivered after the second starts.          |
-+----+--------------------------------------------------------------------------+
-| M2 | Three messages on slot 0, the first and third to one context.            |
-+----+--------------------------------------------------------------------------+
-| M3 | A probe of a completed message delivered after the next message of its   |
-|    | slot completed, then a third message on the slot.                        |
-+----+--------------------------------------------------------------------------+
-| M4 | A 200-packet message whose first 128 packets are all lost; it must       |
-|    | complete through a probe and the sweep.                                  |
-+----+--------------------------------------------------------------------------+
-| P1 | Back-to-back headers to rows X, Y, X of one bank, and a sweep forced     |
-|    | between two packets of one row.                                          |
-+----+--------------------------------------------------------------------------+
-| P2 | Same-path headers 1, 2 and 3 cycles apart with no loss; no gap.          |
-+----+--------------------------------------------------------------------------+
++----+-------------------+----------------------------------------------------------------+
+| Id | Run               | Case                                                           |
++====+===================+================================================================+
+| M1 | ``total_loss``    | One-packet message on slot 0 completes; a new message on slot  |
+|    |                   | 0 to the same context must be received in full before its slot |
+|    |                   | frees. Repeat with a probe of the first message delivered      |
+|    |                   | after the second starts.                                       |
++----+-------------------+----------------------------------------------------------------+
+| M2 | ``total_loss``    | Three messages on slot 0, the first and third to one context.  |
++----+-------------------+----------------------------------------------------------------+
+| M3 | ``total_loss``    | A probe of a completed message delivered after the next        |
+|    |                   | message of its slot completed, then a third message on the     |
+|    |                   | slot.                                                          |
++----+-------------------+----------------------------------------------------------------+
+| M4 | ``window``        | A 200-packet message whose first 128 packets are all lost; it  |
+|    |                   | must complete through a probe and the sweep.                   |
++----+-------------------+----------------------------------------------------------------+
+| P1 | ``bank_conflict`` | Back-to-back headers to rows X, Y, X of one bank, and a sweep  |
+|    |                   | forced between two packets of one row.                         |
++----+-------------------+----------------------------------------------------------------+
+| P2 | ``reorder``       | Same-path headers 1, 2 and 3 cycles apart with no loss; no     |
+|    |                   | gap.                                                           |
++----+-------------------+----------------------------------------------------------------+

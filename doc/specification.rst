@@ -25,14 +25,18 @@ and inbound lossy-path flags take tokens from the flagged path.
 
 The block carries one packet per direction per cycle at 1.0 GHz. It keeps
 512 outstanding sends, of which eight are being segmented at a time, sprays
-over 256 paths, and reassembles up to 1,024 messages in four banks. The
-number of banks is the parameter ``NUM_BANKS`` (3 to 6, 4 planned), with
-256 contexts per bank.
+over 256 paths, and reassembles up to 768 messages in three banks. The
+number of banks is the parameter ``NUM_BANKS``, 3 by default
+(``DEFAULT_BANKS`` in ``sar_pkg``) and 3 to 6 accepted, with 256 contexts
+per bank.
 
 The block is hardened flat on ASAP7 as one level, ``gatun_sar``, with the
-metal stack cut to M1 to M7. It holds about 50,000 cells and 16 SRAM macros
-at four banks. The top module, the sign-off configuration and the level
-share the name ``gatun_sar``. Ports and registers are specified in the
+metal stack cut to M1 to M7. The plan was about 50,000 cells. The first
+synthesis gave about 67,100 cells at four banks and about 61,100 at three,
+so three banks were taken as the count nearest the plan (commit c1ddcd9).
+The block then has 14 SRAM macros, against 16 at four banks. The top
+module, the sign-off configuration and the level share the name
+``gatun_sar``. Ports and registers are specified in the
 Gatun-SAR interface document, and the chip team's view is given in the
 Gatun-SAR integration notes.
 
@@ -70,18 +74,20 @@ the macros of section 6.
        sequence and token update, token refill and strip
      - Path table (2 x 128x64 two-port)
    * - ``sar_tx_output``
-     - Merges retransmits and new packets, builds the packet descriptor,
-       output register with skid buffer
+     - Merges retransmits and new packets, holds the picker's credit, builds
+       the packet descriptor, output register with a three-entry skid
+       buffer
      -
    * - ``sar_rx_steering``
-     - Registers RX headers, selects the bank, per-bank input FIFOs
+     - Registers RX headers, selects the bank, eight-entry bank FIFOs and
+       the ``rx_ready`` credit
      -
    * - ``sar_loss_inference``
      - Expected sequence per path in arrival order, gap detection
      - Loss table (2 x 128x64 two-port)
    * - ``sar_reassembly_bank``
      - One per bank. Bitmap and context read-modify-write, same-row bypass,
-       context sweep
+       context sweep, three-entry record queue
      - Bitmap 256x128 and context 256x64
    * - ``sar_ack_generator``
      - Cumulative ACKs, final ACKs and NACKs, round-robin over the banks
@@ -97,8 +103,8 @@ the macros of section 6.
        counters in the core domain
      -
    * - ``sar_clock_reset``
-     - Reset synchronizers for both domains and each reset carried into the
-       other domain
+     - Four reset synchronizers, each reset pin in its own domain and in
+       the other
      -
 
 SRAMs, clock gates, synchronizers and reset synchronizers are instantiated
@@ -148,6 +154,33 @@ ACK again.
 The message protocol and the bank pipeline are model-checked. The models,
 what they leave out and what they found are described in the Gatun-SAR
 protocol models document.
+
+Send-slot generation
+--------------------
+
+A send slot is reused as soon as its final ACK frees it, so a late packet,
+probe or ACK/NACK of an earlier message can meet the next message on the
+same slot. Each slot therefore has a two-bit generation. It is reset to 0
+and stepped (plus one, modulo 4) at every allocation of the slot, and the
+new value belongs to the message. Every packet descriptor of the message
+carries it, retransmits and probes included. The NIC copies it into the RX
+header, and every ACK/NACK carries its bit 0.
+
+The receiver compares the header's generation with the one stored in the
+context (section 5.4). One generation ahead is the next message of the
+slot, and two or three ahead is a stale packet of an earlier message. The
+sender drops every ACK/NACK whose generation bit differs from bit 0 of the
+slot's current generation (section 4.3).
+
+The rules hold only if software keeps the two conditions below. The
+generation together with these conditions is the fix that the protocol
+models checked for findings M1 to M3.
+
+* A context index belongs to one sending peer and one send slot at a time,
+  so every message of that slot goes to the same context while the binding
+  lasts.
+* Nothing of generation g of a slot (packet, probe or ACK/NACK) is still in
+  flight when generation g + 2 of that slot starts.
 
 
 Transfer formats
@@ -199,7 +232,7 @@ Bits       Field             Meaning
 156:149    path              Picked path
 188:157    path_sequence     Sequence of the packet on its path
 189        retransmit        1 for a retransmit or a probe
-191:190    spare             Zero
+191:190    generation        Generation of the send slot for this message
 =========  ================  ===================================================
 
 Packet i has ``address = descriptor address + 4096 * i``, computed to 64
@@ -223,7 +256,8 @@ Bits       Field             Meaning
 83:52      path_sequence     Sequence of the packet on its path
 84         retransmit        Informational, not acted on
 85         probe             Informational, not acted on
-91:86      flags_spare       Must be zero
+87:86      generation        Copied from ``pd_data`` bits 191:190
+91:88      flags_spare       Must be zero
 127:92     reserved          Must be zero
 =========  ================  ===================================================
 
@@ -242,7 +276,7 @@ Bits       Field             Meaning
 22:11      window_offset     See below
 54:23      hole_mask         Bit i set means packet window_offset + i is missing
 62:55      path              A path of the message's peer
-63         spare             Zero
+63         generation        Bit 0 of the message's slot generation
 =========  ================  ===================================================
 
 The ``window_offset`` of a cumulative ACK is the new window base, that of a
@@ -259,9 +293,9 @@ Entry                         Bits   Fields
 ============================  =====  ==================================================
 Send table                    127    queue pair 24, message 16, length 24, address 52,
                                      path group 11
-Reassembly context            57     window base 12, received count 13, last packet 12,
+Reassembly context            59     window base 12, received count 13, last packet 12,
                                      sender slot 9, last arrival path 8, state 2,
-                                     sweep mark 1
+                                     sweep mark 1, generation 2
 Reassembly bitmap             128    bit (packet mod 128) set when received
 Path table                    40     path sequence 32, tokens 8
 Loss table                    33     expected sequence 32, lossy 1
@@ -278,13 +312,21 @@ Send intake
 -----------
 
 A send descriptor is accepted when ``sd_ready`` is high. ``sd_ready`` comes
-from registers and is high only when ``tx_enable`` is set, the core domain
-is out of reset and initialized, a send slot is free, an active-send
-context is free and the intake can write the send table in the next cycle.
-The intake allocates the lowest-numbered free slot and the lowest-numbered
-free active-send context, writes the send table entry for the slot (macro
-``slot[0]``, row ``slot[8:1]``) and loads the active context. The slot stays
-outstanding until its final ACK.
+from a register and is high only when ``tx_enable`` is set, the core domain
+is out of reset and initialized, a send slot is free and an active-send
+context is free. The intake allocates the lowest-numbered free slot and the
+lowest-numbered free active-send context, steps the slot's generation,
+writes the send table entry for the slot (macro ``slot[0]``, row
+``slot[8:1]``) in the next cycle and loads the active context. The slot
+stays outstanding until its final ACK. The generations are held in
+512 x 2 flip-flops in the intake.
+
+The send table's single port serves both the intake write and the reads of
+the retransmit unit. The intake write wins its macro, and a read of the
+other macro goes ahead in the same cycle. A read that is refused drops
+``sd_ready`` for the next cycle, so the read gets the macro within two
+cycles. A read takes the slot's generation on the edge that reads the
+macro, so entry and generation always belong to one send.
 
 Segmenter
 ---------
@@ -302,7 +344,10 @@ Inbound messages enter a 64-entry FIFO and are dispatched one per cycle, in
 arrival order, by the rules below.
 
 * Any kind for a slot that is not outstanding is dropped.
-* Any kind for an outstanding slot restarts the slot's age.
+* Any kind whose generation bit (bit 63) differs from bit 0 of the slot's
+  current generation is dropped in the same way. A NACK with lossy path
+  dropped by this rule strips nothing.
+* Any other message restarts the slot's age.
 * A cumulative ACK for an active send sets ``acked_base`` to the larger of
   itself and ``window_offset``.
 * A final ACK frees the slot (event ``send_completed``) and frees its
@@ -318,10 +363,18 @@ Slot sweep and probe
 --------------------
 
 Every ``sweep_interval`` cycles (one tick) the age of every outstanding slot
-increments, saturating at 15. When the age reaches ``probe_intervals`` the
-slot is probed (event ``tx_probe``). Its last packet is retransmitted with
-the retransmit flag set, and its age restarts at 0. ``probe_intervals`` of 0
-turns probes off.
+increments, saturating at 15, whether its send is still active or not. When
+the age reaches ``probe_intervals`` the slot is probed (event
+``tx_probe``). Its last packet is retransmitted with the retransmit flag
+set and the slot's generation, and its age restarts at 0.
+``probe_intervals`` of 0 turns probes off.
+
+The probe is built from the send table, so it can carry a last packet that
+the segmenter has not yet issued, for example while the send waits at its
+window edge. The receiver drops such a packet as outside its window, but
+the packet opens the context, and the context sweep then sends NACKs for
+its holes (finding M4 of the protocol models). This is how a send whose
+first packets were all lost completes.
 
 Transmit stages
 ---------------
@@ -335,13 +388,19 @@ Stage  Work
 T0     Retransmit or probe request if one waits, else a segmenter request.
        Packet fields are computed
 T1     Rotating first-one from the pointer over eligible, group mask and path
-       enable. The winner's eligibility flop is cleared and the pointer set
-       to winner + 1 in the same cycle
+       enable, taken only with a credit. The winner's eligibility flop is
+       cleared and the pointer set to winner + 1 in the same cycle
 T2     Path table read (macro ``path[0]``, row ``path[7:1]``)
 T3     Sequence and token update merged with any strip or refill for the
        same path, write-back, winner re-armed, descriptor assembled
-T4     ``pd_`` output register with skid buffer
+T4     ``pd_`` output register with a three-entry skid buffer
 =====  =========================================================================
+
+T1 fires only while fewer than four packets are held in T2, T3, the ``pd_``
+register and the skid buffer. A picked packet therefore always has a place
+up to the output, and the stages behind the picker never stall. While
+``pd_ready`` is low the requests wait at T1. With ``pd_ready`` high a
+packet holds its credit for three cycles, so one pick per cycle is kept up.
 
 A picked packet takes the stored path sequence, and the table gets the
 sequence plus one and the tokens minus one. The winner is re-armed in T3
@@ -357,21 +416,30 @@ the integration notes ask for four.
 Tokens, refill and strip
 ------------------------
 
-The refill engine walks paths 0 to 255, one path every
-``refill_interval + 1`` cycles. For each path it sets the tokens to
-``token_max`` with a masked write that leaves the sequence untouched, and
-sets the eligibility flop if the path is enabled and not in flight. A strip
-sets the tokens of a path to 0 (event ``path_stripped``) and clears its
-eligibility flop. The sequence is never changed by a strip or a refill.
+The refill engine walks paths 0 to 255. A step counter counts up each
+cycle and is compared with the current ``refill_interval``. When it reaches
+the interval the engine hands the next path to the lane of its macro and
+the counter restarts at 0, so one path is refilled every
+``refill_interval + 1`` cycles. A change of ``refill_interval`` applies at
+once, and a shorter value makes the next step due at once. For each path
+the refill sets the tokens to ``token_max`` with a masked write that leaves
+the sequence untouched, and sets the eligibility flop if the path is
+enabled and not in flight. A strip sets the tokens of a path to 0 (event
+``path_stripped``) and clears its eligibility flop. The sequence is never
+changed by a strip or a refill.
 
 One path therefore supplies at most ``token_max`` packets per
 ``256 * (refill_interval + 1)`` cycles. With the reset values (16 tokens,
 refill every 256 cycles) a single path supplies one packet every 16 cycles.
 
-T3 owns the path-table write port. A strip or refill for a path in T1 to T3
-is merged into that path's T3 write, and a strip wins over a refill. A strip
-or refill for any other path uses a cycle in which T3 does not write that
-path's macro. Neither ever sets the eligibility flop of a path in flight.
+T3 owns the path-table write ports. A strip or refill for a path in T1 to
+T3 is merged into that path's T3 write, and a strip wins over a refill.
+Strips and refills of any other path go through a side-write lane, one per
+path-table macro, which writes its macro in any cycle in which T3 does not.
+A strip takes its lane ahead of a waiting refill. The walk steps on as soon
+as the lane of the next path is free, so a refill held up on one macro does
+not hold up the other. Neither a strip nor a refill ever sets the
+eligibility flop of a path in flight.
 
 Path-table initialization
 -------------------------
@@ -388,8 +456,8 @@ Receive stages
 --------------
 
 The receive path accepts one RX header per cycle while the headers spread
-over the banks. In the table below, R0 is the cycle after the header's
-transfer edge.
+over the banks (section 5.9). In the table below, R0 is the cycle after the
+header's transfer edge.
 
 =====  =========================================================================
 Stage  Work
@@ -397,7 +465,8 @@ Stage  Work
 R0     ``rx_`` input register, loss-table read issued, bank and row computed
 R1     Expected sequence compared (forwarded from the previous header on the
        same path), expected sequence written, gap flag attached, header
-       enters its bank FIFO, bank read issued
+       enters its bank FIFO or passes around it when it is empty, bank read
+       issued
 R2     Bitmap and context read data registered at the macros
 R3     Bank update with same-row bypass, result registered
 R4     Write-back to both macros, NACK entries prepared
@@ -440,25 +509,41 @@ banks. A header with ``context_index`` of ``NUM_BANKS * 256`` or more is
 dropped (``rx_dropped``). If it carries the gap flag it still produces one
 NACK with lossy path and an empty mask, with slot and path from the header.
 
-``rx_ready`` comes from registers and is low while any bank FIFO lacks room
-for a header, because the bank of the next header is not known before it is
-accepted.
+Each bank has a FIFO of eight entries. ``rx_ready`` comes from a register
+and counts credit for every bank, because the bank of the next header is
+not known before it is accepted. It is high in the next cycle only if, for
+every bank, the FIFO count after this edge, with this cycle's take by the
+bank included, leaves room for three more headers. These are the header in
+R0, the header in transfer now and the one that ``rx_ready`` admits next,
+as all three can go to the same bank. A bank that drains as fast as it
+fills therefore keeps its credit, and five entries remain for waiting
+headers.
 
 Bank update
 -----------
 
-The bank applies the rules below to header h on context c. Every outcome
+The bank applies the rules below to header h on context c. When c holds
+the slot h.send_slot, d is the generation step
+``(h.generation - c.generation) mod 4``. Every outcome of rules 1, 4 and 5
 that is not a drop sets the context's last arrival path to h.path.
 
-#. If c is idle, or done with a slot other than h.send_slot, the context is
-   opened (base 0, count 0, last packet and slot from h, bitmap cleared) and
-   h is then treated as for an active context.
-#. If c is active with another slot, h is dropped (``rx_dropped``).
-#. If c is done with the same slot, h is a duplicate (``rx_duplicate``) and
-   the final ACK is sent again. This answers a probe.
-#. If c is active with the same slot, h is a duplicate (no ACK) when its
-   packet is below the base or its bit is already set, and it is dropped
-   when its packet is at or past base + 128 or past the stored last packet.
+#. If c is idle, done with another slot, or done with the same slot and
+   d = 1 (the next message of the slot), the context is opened (base 0,
+   count 0, last packet, slot and generation from h, bitmap cleared) and h
+   is then treated as in rule 5.
+#. If c is active with another slot, or active with the same slot and
+   d = 1, h is dropped (``rx_dropped``). A header one generation ahead of
+   an open context is an error of the sender.
+#. If c is active or done with the same slot and d is 2 or 3, h is stale.
+   It counts ``rx_duplicate``, sends no ACK and leaves the context
+   unchanged.
+#. If c is done with the same slot and d = 0, h is a duplicate
+   (``rx_duplicate``) and the final ACK is sent again. This answers a
+   probe.
+#. If c is active with the same slot and d = 0, h is a duplicate (no ACK)
+   when its packet is below the base or its bit is already set, and it is
+   dropped when its packet is at or past base + 128 or past the stored last
+   packet. A context that h has just opened stays open after such a drop.
    Otherwise its bit is set, the count rises by one and the sweep mark is
    cleared. The base then advances over the run of set bits from the base,
    and those bits are cleared. When the count reaches last + 1 the state
@@ -466,30 +551,39 @@ that is not a drop sets the context's last arrival path to h.path.
    Otherwise, if base / 32 changed, a cumulative ACK is sent with the new
    base.
 
-A header with the gap flag that reaches its own context (rules 1, 3 and 4)
-also produces NACK-with-lossy-path entries for the holes from the base, as
-it stands after the update, up to but not including the smallest of the
-packet index, last + 1 and base + 128. The range is split into 32-packet blocks from the base.
-Only blocks with holes produce an entry, at most four, nearest the base
-first, on consecutive cycles. If there is no hole, one entry with an empty
-mask flags the path. A header with the gap flag that is dropped by rule 2
-produces one such entry with an empty mask, and with slot and path from the
-header. NACK entries of a packet go
-out before its ACK.
+A header with the gap flag whose context is active after the update (rules
+1 and 5) also produces NACK-with-lossy-path entries for the holes from the
+base, as it stands after the update, up to but not including the smallest
+of the packet index, last + 1 and base + 128. The range is split into
+32-packet blocks from the base. Only blocks with holes produce an entry, at
+most four, nearest the base first, on consecutive cycles. If there is no
+hole, one entry with an empty mask flags the path. Any other header with
+the gap flag (rules 2 to 4, a context that the header completes, or a
+context out of range) produces one NACK with lossy path and an empty mask.
+NACK entries of a packet go out before its ACK.
 
-A lossy NACK carries the flagged path. Every other ACK/NACK carries the
-context's last arrival path. The slot is the context's sender slot.
+An entry caused by a header carries the header's slot, path and bit 0 of
+its generation. Whenever the context takes the header these equal the
+context's own. A sweep entry carries the context's slot, last arrival path
+and bit 0 of its generation.
 
 Bank schedule
 -------------
 
 The bank's macros are single-port. A packet's read is captured on one edge
 and its write-back three edges later. A bank issues at most one read every
-two edges and never on an edge that a write-back takes, so a streaming bank
-reads on one edge parity and writes on the other, one packet every second
-cycle. At most one earlier packet then awaits its write-back when a read
-issues. If that packet is on the same row, the later packet takes the
+second edge and never on an edge that a write-back takes, so a streaming
+bank reads on one edge parity and writes on the other, one packet every
+second cycle. At most one earlier packet then awaits its write-back when a
+read issues. If that packet is on the same row, the later packet takes the
 earlier result through the same-row bypass instead of the read data.
+
+Each bank passes its ACK/NACK work to the ACK generator through a record
+queue of three entries. A read reserves an entry, and the entry is released
+at R4 when the packet turns out to need no ACK or NACK. A read issues only
+while fewer than three entries are reserved. The third entry lets the bank
+keep reading every second cycle while an earlier record waits for the ACK
+generator, so packets with an ACK cost no read slot.
 
 Note that the rule of one read every two edges is stricter than "any edge
 without a write-back". Reads on three edges in a row would leave two
@@ -503,7 +597,9 @@ Each bank visits its rows in order, one row every
 ``max(1, sweep_interval >> 8)`` cycles, so a bank is swept about once per
 sweep interval. A visit is a read and write-back on the bank schedule, in
 an idle slot, and is forced ahead of the next packet when the row is
-overdue. An active context without the sweep mark gets the mark. An active
+overdue. A forced visit hands the next read slot to a waiting header, so
+the sweep takes at most half of a bank's slots. An active context without
+the sweep mark gets the mark. An active
 context with the mark sends NACK (kind 2) entries for the holes in
 ``[base, min(last, base + 127)]``, in 32-packet blocks from the base, at
 most four, and keeps the mark. A new bit set clears the mark, so a context
@@ -526,13 +622,30 @@ into the 64-entry out queue, or around it when the queue is empty. Entries
 of one bank keep their order. Entries of different banks may leave in
 either order.
 
+Receive rate
+------------
+
+The receive path accepts one header per cycle as long as no bank receives
+more than one header every second cycle over a window longer than its FIFO
+absorbs. A bank FIFO absorbs a burst of ten headers to one bank at the full
+rate, or a forced sweep inside a burst of eight. A longer overload of one
+bank makes ``rx_ready`` fall until the bank has caught up, and nothing is
+lost.
+
+This is a known limit of the design. The workload run received 3,000
+headers in 3,000 cycles at three, four and six banks on seeds 1 to 12,
+except seed 3 at three banks (commit 2888683). The contexts of that seed
+load one bank at 5/8 of the header rate for 150 cycles, beyond the bank's
+half rate, and the run received 2,975 of 3,000. The NIC's share of this
+rule is given in the Gatun-SAR integration notes, section 9.4.
+
 
 Memories
 ========
 
-The 16 macros at four banks are the kit's fakeram and fakeregfile views. Their
-Liberty is typical-only, so timing through them carries a 10% derate and
-figures that rest on it are estimates.
+The 14 macros at three banks are the kit's fakeram and fakeregfile views.
+Their Liberty is typical-only, so timing through them carries a 10% derate
+and figures that rest on it are estimates.
 
 ==================  ======================  =========  =============  ===========
 Use                 Macro                   Count      Size (um)      Area (um2)
@@ -543,11 +656,11 @@ Reassembly context  fakeram_256x64          NUM_BANKS  16.72 x 42.0   2,808.96
 Path table          fakeregfile_128x64      2          8.36 x 33.6    561.79
 Loss table          fakeregfile_128x64      2          8.36 x 33.6    561.79
 ACK/NACK queues     fakeregfile_64x64       2          8.36 x 28.0    468.16
-Total at 4 banks                            16                        12,827.58
+Total at 3 banks                            14                        10,720.86
 ==================  ======================  =========  =============  ===========
 
-Each bank adds 2,106.72 um2, so three banks take 10,720.86 um2 and six
-banks 17,041.02 um2.
+Each bank adds two macros and 2,106.72 um2, so four banks take 16 macros
+and 12,827.58 um2, and six banks 20 macros and 17,041.02 um2.
 
 The macro pins are on the west edge of each macro on M4, and the
 obstructions cover M1 to M4. A read is captured on a rising edge and its
@@ -562,9 +675,10 @@ The access rules of each memory are given below.
 Memory              Access
 ==================  ============================================================
 Send table          ``slot[0]`` selects the macro. Intake writes, retransmit and
-                    probe read
+                    probe read, the write wins (section 4.1)
 Bitmap, context     Same row and schedule for both, section 5.5
-Path table          Read at T2, written at T3, refill and strip in free cycles
+Path table          Read at T2, written at T3, refill and strip through one
+                    side-write lane per macro in cycles that T3 leaves free
 Loss table          Read at R0, written at R1
 ACK/NACK queues     One write and one read port each, FIFO order
 ==================  ============================================================
@@ -593,7 +707,9 @@ a held request on a four-phase handshake (request up, acknowledge up,
 request down, acknowledge down), with request and acknowledge each
 synchronized in two stages by ``sar_sync``. The address, write flag and
 write data are held in fabric registers for the whole access, and read data
-is held in core registers until the acknowledge falls. Every crossing is
+is held in core registers until the acknowledge falls. The AHB transfer
+completes when the fabric side sees the acknowledge rise, and the request
+of the next access waits until the acknowledge has fallen. Every crossing is
 constrained by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with
 ``set_false_path -hold``.
 
@@ -610,19 +726,28 @@ Reset scheme
 ------------
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low. Each is asserted
-asynchronously and released through ``sar_reset_sync`` in its own domain,
-whose two flip-flops are the only ones with an asynchronous reset. The reset
-ends on the second rising edge of the domain's clock after the pin rises
-(the release edge). Every other register uses a synchronous reset from the
-synchronizer, because no ASAP7 scan flip-flop has an asynchronous reset.
-Data registers without a functional need for reset have none. Each reset is
-also synchronized into the other domain in ``sar_clock_reset``.
+asynchronously and released through ``sar_reset_sync`` in its own domain.
+The reset ends on the second rising edge of the domain's clock after the
+pin rises (the release edge). Each pin also drives a synchronizer in the
+other domain, so ``sar_clock_reset`` holds four synchronizers, and their
+eight flip-flops are the only ones with an asynchronous reset. Every other
+register uses a synchronous reset from a synchronizer, because no ASAP7
+scan flip-flop has an asynchronous reset. Data registers without a
+functional need for reset have none.
 
-Every ready and valid output of a stream port is forced low by the core
-reset synchronizer output, which asserts as soon as the pin falls. No port
-can then accept a transfer while the logic behind it is in reset. Each reset must be held low
-for at least four ``fabric_clk`` cycles (10 ns) with both clocks running,
-so that the other domain sees it.
+The scan bypass of each synchronizer is an instantiated kit cell,
+``OAI22x1_ASAP7_75t_L``, kept through synthesis. Synthesis had mapped the
+bypass mux with a consensus term through which the raw reset pin reached
+every reset flop in functional mode (commit ea255c5). The cell gives the
+bypass exactly, with ``scan_mode`` selecting between the pin and the
+synchronizer.
+
+Every ready and valid output of a stream port (``sd_ready``, ``ai_ready``,
+``rx_ready``, ``pd_valid`` and ``ao_valid``) is gated by the core reset
+straight from its synchronizer, which asserts as soon as the pin falls. No
+port can then accept a transfer inside a reset. Each reset must be held low
+for at least four ``fabric_clk`` cycles (10 ns) with both clocks running, so
+that the other domain sees it.
 
 Core reset alone
 ----------------
@@ -720,8 +845,23 @@ starts at x = 192 um and y = 80 um. At 52% the L holds 21,299 um2, which
 leaves 8,469 um2 for cells, about 13% above the estimate, for the clock tree
 and hold buffers. This outline is used until RTL freeze.
 
-The outline scales with the number of banks. The figures below use about
-591 um2 of cells per bank.
+The die is the L polygon itself, so rows, straps and routes stay out of the
+notch. The core is the same L drawn one row height (0.27 um) inside the
+die, so that rails and straps at its edge stay inside the outline that the
+neighbours abut.
+
+The latest synthesis of the flow at three banks gave 70,248 cells (cell
+count report of the placement run of commit 287ef87). That placement used
+53.5% of the L, with 11,176 um2 of cells and 10,721 um2 of macros
+(floorplan check report), so 52% at that area would need
+
+   W = sqrt((11,176 + 10,721) / (0.4 * 0.52)) = 324.5 um.
+
+That run predates the send-slot generation, which adds flip-flops to the
+intake and the contexts.
+
+The planned outline scales with the number of banks as below. The figures
+use the planning estimate of about 591 um2 of cells per bank.
 
 =========  ============  ===========  ==============  ===============
 NUM_BANKS  Macros (um2)  Cells (um2)  Utilization at  W for 52% (um)
@@ -736,24 +876,27 @@ NUM_BANKS  Macros (um2)  Cells (um2)  Utilization at  W for 52% (um)
 Pins
 ----
 
-The 838 signal pins are placed by edge as below.
+The 838 signal pins are placed by edge as below, at W = 320 um. Spans run
+west to east or south to north and keep 10 um from every corner. A group is
+either spread evenly over its edge or packed at its pitch from one end.
+Pins on the west edge are on M4, all others on M5, each 0.096 um long and
+centred on a track.
 
-=====================  =====  =========================================  ============
-Edge                   Pins   Ports                                      Length (um)
-=====================  =====  =========================================  ============
-West                   324    ``sd_`` (258), ``ai_`` (66)                160
-South                  196    ``rx_`` (130), ``ao_`` (66)                320
-Notch                  194    ``pd_`` (194)                              128 + 80
-North of the west leg  124    AHB (86), clocks and resets (4),           192
-                              scan (34)
-=====================  =====  =========================================  ============
+=====================  =====  ==========================================  ================  ===========
+Edge                   Pins   Ports                                       Span (um)         Pitch (um)
+=====================  =====  ==========================================  ================  ===========
+West                   324    ``ai_`` (66), ``sd_`` (258)                 y 10 to 150       0.432
+North of the west leg  124    Clocks and resets (4), scan (34), AHB (86)  x 10 to 27.86     0.144
+South, west leg        130    ``rx_``                                     x 10 to 53.68     0.336
+South, south-east leg  66     ``ao_``                                     x 290.99 to 310   0.288
+Notch, south edge      194    ``pd_``                                     x 202 to 310      0.557
+=====================  =====  ==========================================  ================  ===========
 
-The ``rx_`` pins take the south edge of the west leg west of the bank
-columns, and the ``ao_`` pins the south edge of the south-east leg. The
-``pd_`` pins take the notch's south edge, over the picker, and the notch's
-west edge carries none. The north pins take the north edge from the west
-corner to the east side of the send tables. The south edge under the bank
-columns and the north edge above them carry no pins.
+Every ``pd_`` pin is on the notch's south edge (y = 80 um), over the
+picker, and the notch's west edge carries none. The ``rx_`` pins end well
+west of the bank columns, and the north pins end west of the send tables,
+so the south edge under the bank columns and the north edge above the
+send tables and banks carry no pins.
 
 Keep-outs and channels
 ----------------------
@@ -774,42 +917,77 @@ and room for the pins to escape to M5, about 5 um per facing macro.
 Macro placement
 ---------------
 
-The six 84 um macros are taller than half of H, so all of them stand in the
-west leg. Each reassembly bank is one column with its bitmap flush with the
-pin-free south edge and its context above it, 126 um in all. The column
-leaves 34 um of H above it, and at least a 10 um channel must remain there,
-so H must be at least 136 um. The columns stand in facing pairs at the east
-end of the west leg, with each pair's logic in the channel between its pin
-edges, so the one-cycle bank loop stays within about 60 um.
+The 84 um macros (bitmaps and send tables) are taller than half of H, so all
+of them stand in the west leg. Each reassembly bank is one column with its
+bitmap flush with the pin-free south edge and its context above it, 126 um
+in all. The column leaves 34 um of H above it, and at least a 10 um channel
+must remain there, so H must be at least 136 um. The columns stand in facing
+pairs at the east end of the west leg, with each pair's logic in the channel
+between its pin edges, so the one-cycle bank loop stays within about 60 um.
 
-The send-table pair stands back to back 14 um below the north edge at the
-west end of the leg. Its west pin edge faces the intake in the west band
-and its east pin edge faces the segmenter and retransmit logic. RX
-steering, the loss tables and the ACK/NACK in queue fill the south-west
-corner behind the ``rx_`` and ``ai_`` pins, so loss inference reads its
-table one stage after the pin register.
+The ACK/NACK in queue and the two loss tables stand in the south-west
+corner, 14 um from the west and south edges and 10 um apart, with their
+pin edges facing west, behind the ``ai_`` and ``rx_`` pins. Loss inference
+therefore reads its table one stage after the pin register. The send-table
+pair stands back to back, flush with the pin-free part of the north edge,
+directly west of the banks across a 14 um segmenter channel. Its west pin
+edge faces the intake, and its east pin edge faces the segmenter and
+retransmit logic.
 
-The width of the west leg (0.6 W = 192 um) is divided as below. A facing
-pair takes 43.44 um, a single column 26.72 um and the send tables with
-their west band and east channel 57.44 um.
+The width of the west leg is divided from west to east as below. The send
+side takes the 14 um keep-out, the two send tables (33.44 um) and the
+segmenter channel. The banks take 16.72 um per column and one channel per
+pair or single column, and a corner gap of 14 um keeps them clear of the
+notch. Spare width goes to the intake band west of the send tables. Where
+the leg is too narrow, the script drops the corner gap and then narrows
+every channel to 10 um, and any remainder under 10 um widens the bank
+channels. The figures below follow from that rule at W = 320 um, where the
+rows end at x = 191.73 um.
 
-=========  ============  ===========  ===========
-NUM_BANKS  Bank columns  Width (um)   Spare (um)
-=========  ============  ===========  ===========
-3          1 pair + 1    127.60       64.40
-4          2 pairs       144.32       47.68
-5          2 pairs + 1   171.04       20.96
-6          3 pairs       187.76       4.24
-=========  ============  ===========  ===========
+=========  ============  =============  ===========  ===========
+NUM_BANKS  Bank columns  Channels (um)  Corner (um)  Spare (um)
+=========  ============  =============  ===========  ===========
+3          1 pair + 1    14             14           38.13
+4          2 pairs       14             14           21.41
+5          2 pairs + 1   15.56          0            0
+6          3 pairs       10.76          0            0
+=========  ============  =============  ===========  ===========
+
+The macros of the placement run of commit 287ef87 (three banks) are placed
+as below. Positions are the lower-left corner in um, on the 0.048 um grid
+of the M4 and M5 tracks. A mirrored macro (MY) has its pins on its east
+edge.
+
+===================  ========  ========  ===========
+Macro                x         y         Orientation
+===================  ========  ========  ===========
+ACK/NACK in queue    14.016    14.016    R0
+Loss table 0         32.400    14.016    R0
+Loss table 1         50.784    14.016    R0
+Send table 0         51.984    75.552    R0
+Send table 1         68.744    75.552    MY
+Bank 0 bitmap        99.464    0.288     MY
+Bank 0 context       99.464    84.288    MY
+Bank 1 bitmap        130.224   0.288     R0
+Bank 1 context       130.224   84.288    R0
+Bank 2 bitmap        160.944   0.288     R0
+Bank 2 context       160.944   84.288    R0
+Path table 0         266.560   32.304    MY
+Path table 1         288.960   32.304    R0
+ACK/NACK out queue   311.280   14.016    R0
+===================  ========  ========  ===========
 
 The south-east leg is 80 um tall and carries pins on both long sides, so 52
 um of height remain between the keep-outs (80 - 2 x 14). It holds the path
 picker, its two tables (33.6 um), the eligibility flip-flops and the
 transmit output along the notch's south edge, and the ACK generator and the
-out queue (28 um) by the ``ao_`` pins. Both macro groups fit side by side
-in the 52 um. The packet request crosses from the segmenter to the picker
-as a registered transfer with a full cycle for the wire, and the bank
-outputs meet the ACK generator at the inner corner.
+out queue (28 um) by the ``ao_`` pins. The out queue stands in the
+south-east corner, flush with the pin-free east edge. The path tables face
+each other across a 14 um channel under the notch edge's keep-out, and stand
+a queue width plus 14 um west of the east edge, because their lower edge is
+below the queue's keep-out. The packet request crosses from the segmenter to
+the picker as a registered transfer with a full cycle for the wire, and the
+bank outputs meet the ACK generator at the inner corner.
 
 The scripts find macros by master and instance pattern and place them from
 the outline's dimensions, so one script serves every W and NUM_BANKS.
@@ -835,14 +1013,17 @@ tracks taken by one VDD and VSS pair is
    share = 2 * (strap width + spacing) / (strap pitch)
 
 for a pair pitch counted from VDD to VDD. The limits are 25% of M7 tracks
-and 15% of M6 tracks (both at 64 nm pitch). The first pitch takes about
-half of each. For example, 0.416 um M7 straps block seven tracks each, so a
-pair every 7.2 um takes 12.4% of M7, and 0.288 um M6 straps block five
-tracks each, so a pair every 8.64 um (32 rows) takes 7.4% of M6.
+and 15% of M6 tracks (both at 64 nm pitch). The grid takes about half of
+each. The M7 straps are 0.544 um wide with a pair every 11.52 um, which
+blocks about 22 of the 180 tracks under the pitch (12%). The M6 straps are
+0.288 um wide with a pair every 12.0 um, which blocks about 14 of 188
+tracks (8%). The M5 straps are 0.12 um wide at a 5.4 um pitch. On the
+placed design at three banks the straps took 13.3% of the M7 and 7.8% of
+the M6 track length (floorplan check report, commit 287ef87).
 
 Static IR drop must stay within 3% of the supply on each rail, measured
 from the M7 pins, with the SRAMs at 2.5 mW (256x128), 1.8 mW (256x64) and
-1.2 mW (two-port). At four banks the macros take 29.4 mW (15.0, 7.2 and
+1.2 mW (two-port). At three banks the macros take 25.1 mW (12.5, 5.4 and
 7.2 mW), and the cells take the power of the workload run's activity.
 
 
@@ -898,10 +1079,10 @@ Port paths
 Port budgets are the external delay that the SDC assumes, counted from the
 mean clock arrival at the registers. Every input goes to a register in the
 port band with no logic between, and every output comes from a register
-(ready outputs pass one gate for the reset). The internal share of each
-budget is below. It is what remains of the period after the budget,
-uncertainty, setup and scan mux (inputs) or clock-to-Q (outputs), 30 ps of
-port-register skew and 5% OCV.
+(ready and valid outputs pass one gate for the core reset, section 8.1). The
+internal share of each budget is below. It is what remains of the period
+after the budget, uncertainty, setup and scan mux (inputs) or clock-to-Q
+(outputs), 30 ps of port-register skew and 5% OCV.
 
 =================  ==========  ====================  =====================
 Ports              Budget      Inputs internal (ps)  Outputs internal (ps)
@@ -942,6 +1123,30 @@ corner give about 300 ps. A skew of 30 ps is then 10% of the insertion.
 Port budgets count from the mean arrival, so the insertion does not reduce
 them.
 
+The project's clock tree check measures every register clock pin on the
+extracted layout at the slow and fast corners. It takes the skew from the
+earliest to the latest register, the largest offset of a port register
+from the mean, and the insertion delay, which may reach 20% over the value
+above (360 ps for ``core_clk`` and 180 ps for ``fabric_clk``). Macro clock
+pins are reported but are not part of the skew.
+
+The first layout misses the skew target over all registers. The flow run on
+the RTL of commit 7abe13a gave the figures below. The 30 ps target stays as
+stated, because the timing budget reserves it.
+
+=====================================  ===========  =========  ======
+Figure (slow corner unless stated)     Measured     Target     Result
+=====================================  ===========  =========  ======
+``core_clk`` skew, all registers       45.8 ps      30 ps      Fail
+``core_clk`` skew at the fast corner   42.1 ps      30 ps      Fail
+``core_clk`` port registers from mean  21.2 ps      30 ps      Pass
+``core_clk`` insertion, min to max     282.8 to     360 ps     Pass
+                                       328.6 ps
+``core_clk`` insertion, mean           305.2 ps     about 300
+``fabric_clk`` skew                    5.0 ps       30 ps      Pass
+``fabric_clk`` insertion, mean         122.8 ps     about 150
+=====================================  ===========  =========  ======
+
 
 Verification
 ============
@@ -969,18 +1174,24 @@ runs below make up the bench, at most 12 runs and under 40 s together.
        edges. Every ACK/NACK path belongs to its message's peer
    * - ``reorder``
      - Same-path headers 1, 2 and 3 cycles apart through busy and idle
-       banks, with no false gap, and reordering across paths
+       banks, with no false gap, and reordering across paths (model case
+       P2)
    * - ``bank_conflict``
-     - Back-to-back packets to one row and to one bank at full rate, and a
-       sweep visit against a packet on one row
+     - Back-to-back packets to one row and to one bank at full rate, rows
+       X, Y, X of one bank back to back, and sweeps forced between packets
+       of one row (model case P1)
    * - ``backpressure``
      - ``pd_ready`` and ``ao_ready`` held low for random periods, stable
        valid and data, ``rx_ready`` credit, no loss
    * - ``window``
      - A message of 16,777,215 bytes (4,096 packets) with window stalls,
-       and one whose last packet is lost
+       one whose last packet is lost, and a 200-packet message whose first
+       128 packets are lost, recovered through a probe and the sweep (model
+       case M4)
    * - ``total_loss``
-     - Every packet of a message dropped, recovered by a probe
+     - Every packet of a message dropped, recovered by a probe. Reuse of a
+       send slot on the same context, with late probes of the earlier
+       message (model cases M1 to M3)
    * - ``strip``
      - Strip and refill of a path in each of T1, T2 and T3, strip against
        refill, and a group with no eligible path
@@ -997,11 +1208,17 @@ runs below make up the bench, at most 12 runs and under 40 s together.
      - Fabric reset alone in mid-access with traffic running, an access in
        the first cycle after it ends
 
+Every run checks that each packet descriptor carries its message's
+generation and each ACK/NACK bit 0 of its context's generation, and its
+receive reference applies the rules of section 5.4. Each model case is
+labelled in the printout, and the counters are read after every case.
+
 The ``workload`` run prints ``FIGURE tx_packets_per_cycle`` and
 ``FIGURE rx_packets_per_cycle``, each measured over a steady window with
 the sinks ready, as packet transfers divided by cycles. Both must be at
-least 1.0, and 1.0 is the planned value. The measured figures are recorded
-in the run table when the run has been made.
+least 1.0, and 1.0 is the planned value. The receive figure holds only
+while the traffic keeps the bank rule of section 5.9. The measured figures
+are recorded in the run table when the run has been made.
 
 The message model and the pipeline model are written in Murphi at the
 smallest size at which requests collide. The message model has two peers,
@@ -1026,7 +1243,7 @@ RTL freeze
 ==========
 
 RTL freeze is not yet declared. Until it is, the outline stays at
-W = 320 um and H = 160 um with four banks. At freeze W is set from the
+W = 320 um and H = 160 um with three banks. At freeze W is set from the
 synthesized cell area and the macro area of the chosen NUM_BANKS for 52%
 utilization, H follows as W/2 and must be at least 136 um, and the outline
 joins the sign-off limits.
