@@ -1,0 +1,266 @@
+# ----------------------------------------------------------------------
+# backend_config.tcl
+# Clock tree, routing and finishing settings
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] config.tcl]
+
+# ======================================================================
+# Tool hooks
+# ======================================================================
+
+# Steps that only the installed layout tool offers are kept with the tools
+# and sourced, in the caller's scope, where a stage names them
+set hook_dir [file normalize [file join [file dirname [info script]] .. tools hooks]]
+
+proc run_hook {name} {
+    global hook_dir
+    set path [file join $hook_dir $name.tcl]
+    if {[file exists $path]} {
+        uplevel 1 [list source $path]
+    }
+}
+
+# ======================================================================
+# Corners and modes
+# ======================================================================
+
+# Each stage from the clock tree on repairs both modes at the slow and the
+# fast corner. The SRAM views are typical only and serve both corners with
+# the derate of the SDC. SLVT is loaded for the repairs, which swap only
+# cells on failing paths.
+set lib_dir         $platform_dir/lib/NLDM
+set vt_flavours     [setting BACKEND_VT_FLAVOURS {LVT SLVT}]
+set vt_cell_tags    {LVT L RVT R SLVT SL}
+set shift_sdc       [setting SHIFT_SDC constraints/shift.sdc]
+set corner_tags     {slow SS fast FF}
+set scene_modes     {func shift}
+
+proc corner_libraries {tag} {
+    global lib_dir vt_flavours
+    set files {}
+    foreach vt $vt_flavours {
+        foreach family {AO INVBUF OA SEQ SIMPLE} {
+            lappend files {*}[glob $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_2*.lib*]
+        }
+    }
+    return $files
+}
+
+proc macro_libraries {} {
+    global lib_dir macro_masters
+    return [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+}
+
+proc cell_views {kind} {
+    global platform_dir vt_flavours vt_cell_tags
+    set files {}
+    foreach vt $vt_flavours {
+        set tag [dict get $vt_cell_tags $vt]
+        switch $kind {
+            lef { lappend files $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }
+            gds { lappend files $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds }
+        }
+    }
+    return $files
+}
+
+proc load_corners {} {
+    global tech_lef platform_dir macro_masters corner_tags
+    read_lef $tech_lef
+    foreach lef [cell_views lef] {
+        read_lef $lef
+    }
+    foreach master $macro_masters {
+        read_lef $platform_dir/lef/$master.lef
+    }
+    foreach {corner tag} $corner_tags {
+        foreach lib [corner_libraries $tag] {
+            read_liberty $lib
+        }
+    }
+    foreach lib [macro_libraries] {
+        read_liberty $lib
+    }
+}
+
+# Reads both modes and makes a scene of each mode at each corner. Sourced
+# again once the tree is built, so that port budgets follow it.
+proc read_modes {} {
+    global func_sdc shift_sdc corner_tags scene_modes kit_dir
+    read_sdc -mode func  $func_sdc
+    read_sdc -mode shift $shift_sdc
+    if {![info exists ::scenes_defined]} {
+        set ::scenes_defined 1
+        foreach mode $scene_modes {
+            foreach {corner tag} $corner_tags {
+                define_scene ${mode}_$corner -mode $mode \
+                    -liberty [concat [corner_libraries $tag] [macro_libraries]]
+            }
+        }
+    }
+    source $kit_dir/setRC.tcl
+}
+
+proc open_backend_stage {name {from ""}} {
+    global build_dir threads
+    if {$from eq ""} {
+        set from $build_dir
+    }
+    set_thread_count $threads
+    load_corners
+    read_db $from/$name.odb
+}
+
+# ======================================================================
+# Timing and checks
+# ======================================================================
+
+# Router markers of a check written to a file
+proc count_markers {path} {
+    set count 0
+    set report [open $path]
+    while {[gets $report line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $report
+    return $count
+}
+
+# Parasitics of the routed wires, handed to the timer through SPEF
+proc extract_routed {spef} {
+    global kit_dir
+    set extract_options {}
+    run_hook extract
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules {*}$extract_options
+    write_spef $spef
+    read_spef $spef
+}
+
+# Worst slack, total negative slack and failing endpoints of each scene,
+# written to reports/STAGE_timing.rpt and the log
+proc report_scenes {stage} {
+    global build_dir corner_tags scene_modes
+    set lines [list [format "%-12s %9s %10s %6s %9s %10s %6s" \
+        scene setup_wns setup_tns fails hold_wns hold_tns fails]]
+    foreach mode $scene_modes {
+        foreach {corner tag} $corner_tags {
+            set scene ${mode}_$corner
+            set row [list $scene]
+            foreach delay {max min} {
+                set worst ""
+                set total 0.0
+                set failing 0
+                foreach path [find_timing_paths -scenes $scene -path_delay $delay \
+                        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+                    set slack [get_property $path slack]
+                    set total [expr {$total + $slack}]
+                    incr failing
+                }
+                foreach path [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1] {
+                    set slack [get_property $path slack]
+                    if {$worst eq "" || $slack < $worst} {
+                        set worst $slack
+                    }
+                }
+                lappend row [format %.1f $worst] [format %.1f $total] $failing
+            }
+            lappend lines [format "%-12s %9s %10s %6s %9s %10s %6s" {*}$row]
+        }
+    }
+    set report [open $build_dir/reports/${stage}_timing.rpt w]
+    foreach line $lines {
+        puts $report $line
+        puts "$stage: $line"
+    }
+    close $report
+}
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# The platform prices clock wires at 51 ohm/um. The tree is routed on M4 to
+# M7, and M5 (19 ohm/um) stands for those layers.
+set clock_wire_layer    M5
+set clock_root_buffer   BUFx24_ASAP7_75t_L
+set clock_tree_buffer   BUFx12_ASAP7_75t_L
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_sink_buffer   BUFx8_ASAP7_75t_L
+set clock_max_skew      20
+set clock_cluster_size  16
+set clock_cluster_span  25
+
+# SRAM clock buffers
+set clock_macro_pins    {clk rclk wclk}
+set clock_gate_cells    ICG*
+set clock_macro_buffers {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_macro_offset  2.0
+set clock_macro_lead    20
+set clock_macro_reach   250
+set clock_macro_delay   55
+set clock_macro_wire    0.2
+set clock_macro_tries   10
+
+# ======================================================================
+# Repair
+# ======================================================================
+
+# Every SRAM address and data pin asks about 50 ps of hold, 63 ps with the
+# derate. The margin covers the gap between the flow's estimate and the
+# sign-off extraction at the fast corner.
+set setup_margin        10
+set hold_margin         10
+set max_utilization     70
+set repair_rounds       3
+set routed_setup_margin 0
+set routed_hold_margin  5
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+# M2 and M3 carry the pin access of dense rows. The M6 and M7 capacity
+# already excludes the straps. Lower values clear the global router's count
+# of edges over the adjusted capacity, but then the detailed route does not
+# close at the notch's inner corner.
+set layer_adjustments {
+    M2  0.50
+    M3  0.30
+    M4  0.20
+    M5  0.20
+    M6  0.10
+    M7  0.10
+}
+
+# The SRAM views put signal pins 24 nm from the ends of their M4 supply
+# bars, so a via dropped onto such a pin breaks M4 spacing. An M5 blockage
+# over each pin edge makes the router enter the pins on M4 from outside.
+# It keeps the wide-metal spacing clear of the M5 straps, which cover
+# their own part of the edge.
+set pin_edge_depth      0.060
+set pin_edge_outside    0.012
+set pin_edge_spacing    0.100
+
+# ======================================================================
+# Finish
+# ======================================================================
+
+# Decap cells fill most of the gaps, which keeps the instance count low
+set filler_cells        {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                         DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
+                         FILLERxp5_ASAP7_75t_L}
+set picture_width       800
+
+# ======================================================================
+# ECO
+# ======================================================================
+
+# The ECO reads the routed database of the frozen flow and writes its own
+# final files into a folder of its own
+set eco_source_dir      [setting ECO_SOURCE_DIR build/$design]
+set eco_spef            [setting ECO_SPEF ""]
+set eco_setup_margin    5
+set eco_hold_margin     5
