@@ -1,0 +1,424 @@
+=====================
+Gatun-SAR run records
+=====================
+
+.. sectnum::
+   :depth: 2
+
+Gatun-SAR is hardened flat on ASAP7 with the stack cut to M1 to M7 and is
+closed at 1.0 GHz at the slow corner. This folder records the synthesis,
+layout and sign-off runs of 2026-12-19 and 2026-12-20 that decided how the
+block is built, together with the runs that failed on the way.
+
+
+Runs
+====
+
+The table gives one row per run. Slack is in ps, setup at SS (func mode) and
+hold at the worst of SS and FF, as reported at the last stage the run
+reached. Overflow is the count of global-route gcell edges over the adjusted
+capacity. Markers are the router's DRC markers on the last routed database.
+A dash means the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 14 5 14 7 8 7 10 8 12
+
+   * - Run
+     - Date
+     - Commit or RTL
+     - Banks
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Markers
+     - Area or utilization
+   * - units alone
+     - 12-19
+     - unit RTL before the top level (71be1bc)
+     - 3, 4
+     - synthesis, per unit
+     - not recorded
+     - not recorded
+     - not recorded
+     - \-
+     - \-
+     - about 61,100 cells (3), 67,100 (4)
+   * - ``gatun_sar_banks3``
+     - 12-19
+     - stand-in netlist
+     - 3
+     - floorplan, DR-11 PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 40,932 cells
+   * - ``gatun_sar_banks6``
+     - 12-19
+     - stand-in netlist
+     - 6
+     - floorplan, DR-11 PASS at the third attempt
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 53,880 cells
+   * - synthesis, 4 banks
+     - 12-19
+     - RTL before c1ddcd9
+     - 4
+     - synthesis
+     - met by 3
+     - not recorded
+     - \-
+     - \-
+     - \-
+     - 66,941 cells, 16 macros
+   * - synthesis, 3 banks
+     - 12-19
+     - c1ddcd9
+     - 3
+     - synthesis
+     - not recorded
+     - not recorded
+     - \-
+     - \-
+     - \-
+     - 60,871 cells, 14 macros
+   * - ``gatun_sar`` placement
+     - 12-19
+     - real RTL at three banks
+     - 3
+     - placement
+     - +33.3
+     - 0
+     - not recorded
+     - \-
+     - \-
+     - 49.1 % of the L
+   * - ``gatun_sar`` DR-11
+     - 12-20
+     - real RTL, commit not recorded
+     - 3, 6
+     - floorplan check, PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 81,177 cells at 6 banks
+   * - ``ci-place``
+     - 12-20
+     - not recorded
+     - 3
+     - placement and early sign-off, PARTIAL
+     - not recorded
+     - not recorded
+     - \-
+     - \-
+     - \-
+     - not recorded
+   * - ``gatun_sar`` rerun
+     - 12-20
+     - RTL of 00:40 (figures in 287ef87)
+     - 3
+     - placement
+     - +59.6
+     - 0
+     - not recorded
+     - \-
+     - \-
+     - 53.5 % of the L, 70,248 cells
+   * - ``synth-units``, 4 banks
+     - 12-20
+     - RTL of 00:40
+     - 4
+     - synthesis, per unit
+     - not recorded
+     - not recorded
+     - \-
+     - \-
+     - \-
+     - 77,922 cells
+   * - ``run1``
+     - 12-19
+     - placed database of 23:11 (``gatun_sar_try``)
+     - 4
+     - detailed route
+     - -38.0
+     - -697.0
+     - +10.0
+     - 5
+     - 1,781
+     - 21,375 um2, 42 %
+   * - ``run2``
+     - 12-19
+     - as run1
+     - 4
+     - finish and GDS
+     - +1.6
+     - 0
+     - +11.0
+     - 11
+     - 422
+     - 21,463 um2, 42 %
+   * - ``run3``
+     - 12-19
+     - as run1
+     - 4
+     - finish
+     - +1.6
+     - 0
+     - +11.0
+     - as run2
+     - 421
+     - 21,463 um2, 42 %
+   * - ``run4``
+     - 12-20
+     - placed database of 23:21 (c1ddcd9)
+     - 3
+     - finish
+     - +16.8
+     - 0
+     - +8.1
+     - 419
+     - 419
+     - 21,386 um2, 42 %
+   * - ``run4_eco``
+     - 12-20
+     - as run4
+     - 3
+     - ECO on run4
+     - +16.7
+     - 0
+     - +10.2
+     - \-
+     - 419
+     - 21,419 um2, 42 %
+   * - ``run5``
+     - 12-20
+     - as run4
+     - 3
+     - detailed route, not closed
+     - -33.6
+     - -206.5
+     - +10.0
+     - 174
+     - 2,442
+     - 21,311 um2, 42 %
+   * - ``run6``
+     - 12-20
+     - as run4
+     - 3
+     - finish, route not closed
+     - -8.6
+     - -16.4
+     - +8.3
+     - as run4
+     - 2,070
+     - 21,386 um2, 42 %
+   * - ``run7``
+     - 12-20
+     - as run4
+     - 3
+     - finish
+     - +26.6
+     - 0
+     - +9.3
+     - 579
+     - 416
+     - 21,447 um2, 42 %
+   * - ``gatun_sar_backend``
+     - 12-20
+     - 7abe13a
+     - 3
+     - GDS and picture
+     - +24.2
+     - 0
+     - +10.5
+     - 2
+     - 416
+     - 21,285 um2, 42 %
+   * - clock tree check
+     - 12-20
+     - 7abe13a
+     - 3
+     - check on the final DEF, FAIL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``run8``
+     - 12-20
+     - as run4
+     - 3
+     - clock tree only
+     - +22.6
+     - 0
+     - +10.0
+     - \-
+     - \-
+     - 21,205 um2, 42 %
+   * - ``run9``
+     - 12-20
+     - 7abe13a
+     - 3
+     - routed tree repair, undone
+     - +24.2
+     - 0
+     - +10.5
+     - \-
+     - not recorded
+     - not recorded
+   * - ``run10``
+     - 12-20
+     - as run4
+     - 3
+     - finish
+     - +43.2
+     - 0
+     - +8.2
+     - not recorded
+     - 416
+     - 21,605 um2, 42 %
+   * - ``run11``
+     - 12-20
+     - not recorded
+     - not recorded
+     - detailed route
+     - +55.7
+     - 0
+     - +8.9
+     - not recorded
+     - 416
+     - not recorded
+   * - ``sdc/so_full``
+     - 12-19
+     - before synthesis
+     - 3
+     - sign-off, every layout check OPEN
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``sdc/probe_crossings``
+     - 12-20
+     - placed DEF before ea255c5
+     - 3
+     - sign-off crossings, FAIL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``sdc/so_size``
+     - 12-20
+     - not recorded
+     - 3
+     - sign-off size, FAIL on its pending row
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 60,618 cells
+   * - ``sdc/early_synth``
+     - 12-20
+     - synthesized netlist of 00:15
+     - 3
+     - early sign-off, PARTIAL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``sdc/early_placed``
+     - 12-20
+     - placed DEF of 00:15
+     - 3
+     - early sign-off, PARTIAL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``backend/so_timing``
+     - 12-20
+     - build/gatun_sar of 00:34
+     - 3
+     - sign-off slack and electrical
+     - +11.9
+     - not recorded
+     - +10.1
+     - \-
+     - \-
+     - \-
+   * - ``so_layout_early``
+     - 12-20
+     - first routed database of the early tree
+     - 3
+     - layout sign-off, in progress
+     - \-
+     - \-
+     - \-
+     - \-
+     - not recorded
+     - \-
+
+The markers of run1, run5 and run6 are the router's own count after the
+route. The others are from the DRC check on the final database.
+
+
+Naming and logs
+===============
+
+Back-end runs are numbered in the order they were started and keep their
+databases, logs and reports in ``build/backend/<run>/`` (``logs/`` and
+``reports/``). A stage rerun on an earlier run's result takes a suffix
+(``run4_eco``). Flow runs through the make rules are named by their result
+folder, ``build/gatun_sar`` for the default of three banks,
+``build/gatun_sar_banks<N>`` for another bank count and
+``build/gatun_sar_backend`` for the back-end variant, with logs in
+``logs/`` and reports in ``reports/`` below it. Sign-off runs write to the
+folder given to ``--out`` and leave a summary log beside it.
+
+Everything under ``build/`` is a build product and is never committed. The
+tools behind each step and their versions are given in ``tools/README.rst``.
+The sign-off tool writes ``runs/signoff.csv`` itself when it is run with
+``--record``.
+
+
+Records
+=======
+
+Each record below covers a run or group of runs that decided something.
+
+==================================  ==========================================
+Record                              Runs
+==================================  ==========================================
+``synthesis_banks.rst``             units alone, synthesis at 4 and 3 banks,
+                                    ``synth-units`` of 00:40
+``floorplan_banks.rst``             ``gatun_sar_banks3``, ``gatun_sar_banks6``,
+                                    DR-11 on the real RTL
+``placement_first.rst``             ``gatun_sar`` placement and its rerun
+``equivalence.rst``                 equivalence trials on ``synth.v`` and
+                                    ``placed.v``
+``crossings_reset_bypass.rst``      ``sdc/probe_crossings``
+``route_first.rst``                 ``run1`` to ``run3``, ``run7``
+``route_repair.rst``                ``run4`` to ``run7``, ``run4_eco``
+``clock_tree_skew.rst``             clock tree check, ``run8`` to ``run10``
+``signoff_early.rst``               early sign-off, ``so_timing``,
+                                    ``so_layout_early``
+==================================  ==========================================
