@@ -57,6 +57,10 @@ set channel_pair    14.0
 set channel_send    14.0
 set corner_gap      14.0
 
+# The context SRAM's lowest M4 pin stood 48 nm above the bitmap's M4
+# obstruction when the two abutted, against 72 nm of wide-metal spacing
+set column_gap      0.27
+
 # Groups are found by master and by a pattern on the instance name
 set macro_groups {
     send_table  fakeram_256x128     {*send*}

@@ -210,8 +210,9 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
     set bitmap  [lindex $macros(bitmap) $bank]
     set context [lindex $macros(context) $bank]
     set position($bitmap)  [list $x $y $orientation]
-    set position($context) [list $x [expr {$y + $height(bitmap)}] $orientation]
-    if {$y + $height(bitmap) + $height(context) > $core_top - [edge_margin north $x $right] + 1e-6} {
+    set context_y [snap_up [expr {$y + $height(bitmap) + $column_gap}]]
+    set position($context) [list $x $context_y $orientation]
+    if {$context_y + $height(context) > $core_top - [edge_margin north $x $right] + 1e-6} {
         error "macros: bank column $bank is taller than the west leg"
     }
     set exact_x [expr {$exact_x + $column}]

@@ -20,6 +20,9 @@ PIN_KEEPOUT = 14.0
 CHANNEL_MIN = 10.0
 PIN_MARGIN = 2.0
 ABUT = 0.1
+# Macros stacked in one column, with no pin edge between them, may stand up
+# to two rows apart to keep wide-metal spacing between their M4 shapes
+STACK_GAP = 0.54
 EDGE_FLUSH = 0.6
 SCAN_CHAINS = 16
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
@@ -429,6 +432,9 @@ def check_macros(design, sizes, master_pin_sides, edges, misses, report):
                     continue
                 if direction == side and gap < CHANNEL_MIN - 0.05:
                     misses.add("channels", "pin edge of %s faces %s across %.2f um" % (name, other, gap))
+                elif (direction in ("north", "south") and side in ("west", "east")
+                      and gap <= STACK_GAP + 1e-3):
+                    continue
                 elif ABUT < gap < CHANNEL_MIN - 0.05 and name < other:
                     misses.add("channels", "%s and %s stand %.2f um apart" % (name, other, gap))
 
