@@ -66,10 +66,10 @@ export LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS PNR_THREADS
 # Goals
 # ======================================================================
 
-.PHONY: all stack synth synth-units floorplan place ci ci-place check-placed check-floorplan \
+.PHONY: all signoff stack synth synth-units floorplan place ci ci-place check-placed check-floorplan \
         check-floorplan-bad check-banks eqcheck early model bench clean FORCE
 
-all: place check-placed check-floorplan eqcheck
+all: place check-placed check-floorplan eqcheck gds picture
 
 stack: $(TECH_LEF)
 synth: $(RESULTS)/synth.v
@@ -233,8 +233,21 @@ ci:
 model:
 	$(MAKE) -C protocol
 
-bench:
-	$(MAKE) -C tb
+bench: stack
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# ======================================================================
+# Whole sign-off
+# ======================================================================
+
+# The command's verdict and the project's own checks both decide; each runs
+# to its end so that every miss is listed
+signoff: gds picture
+	signoff run signoff/$(DESIGN).toml -j $(PNR_THREADS); \
+	verdict=$$?; \
+	RESULTS=$(RESULTS) TECH_LEF=$(TECH_LEF) bash scripts/own_checks.sh; \
+	own=$$?; \
+	test $$verdict -eq 0 -a $$own -eq 0
 
 clean:
 	rm -rf $(RESULTS) $(KIT) $(BUILD)/stamps

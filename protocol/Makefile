@@ -3,7 +3,7 @@
 # Murphi protocol and pipeline model checks
 # ============================================================================
 
-BUILD   ?= /var/cache/gatun_build/protocol
+BUILD   ?= ../build/protocol
 RUMUR   ?= rumur
 CC      ?= gcc
 CFLAGS  ?= -O2 -mcx16

@@ -198,8 +198,11 @@ def read_def(path):
         connections = [(unescape(component), pin) for component, pin
                        in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])]
         design.nets[name] = connections
-        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry):
-            design.net_layers[layer] += 1
+        # A statement with one point and a via name is a via whose lower
+        # layer is named, not a wire on that layer
+        for layer, statement in re.findall(r"(?:ROUTED|NEW)\s+(\S+)(.*?)(?=\bNEW\b|$)", entry, re.S):
+            if statement.count("(") >= 2 or "RECT" in statement:
+                design.net_layers[layer] += 1
 
     section = re.search(r"\nBLOCKAGES\s+\d+\s*;(.*?)\nEND BLOCKAGES", text, re.S)
     if section:
@@ -284,6 +287,8 @@ def check_utilization(design, sizes, misses, report, tolerance):
             macro_area += width * height
         elif component["master"].startswith("TAPCELL"):
             tap_area += width * height
+        elif component["master"].startswith(("FILLER", "DECAP")):
+            continue
         else:
             cell_area += width * height
     utilization = 100.0 * (cell_area + macro_area) / die_area
