@@ -7,7 +7,7 @@ DESIGN       := gatun_sar
 # Three banks bring the synthesized netlist nearest the planned 50,000
 # cells: 66,900 cells at four banks, some 5,800 for each bank
 NUM_BANKS    ?= 3
-OUTLINE_W    ?= 320
+OUTLINE_W    ?= 324
 FLOW_VARIANT ?=
 
 BUILD        := build

@@ -38,7 +38,7 @@ set site            asap7sc7p5t
 
 # The outline is an L, a W by W/2 box whose north-east corner (0.4 W by
 # 0.5 H) is notched for the neighbouring block
-set outline_width   [setting OUTLINE_W 320]
+set outline_width   [setting OUTLINE_W 324]
 set outline_height  [expr {$outline_width / 2.0}]
 set notch_x         [expr {0.6 * $outline_width}]
 set notch_y         [expr {0.5 * $outline_height}]
