@@ -6,7 +6,7 @@
 SHIFT_SDC           ?= constraints/shift.sdc
 BACKEND_VT_FLAVOURS ?= LVT SLVT
 GDS_ALLOW_EMPTY     ?= fake.*
-ECO_RESULTS         := $(BUILD)/$(DESIGN)_eco
+ECO_RESULTS         := $(RESULTS)_eco
 ECO_SPEF            ?=
 
 export SHIFT_SDC BACKEND_VT_FLAVOURS ECO_SPEF
@@ -18,7 +18,7 @@ BACKEND_LEFS    := $(TECH_LEF) \
 BACKEND_GDS     := $(foreach vt,$(BACKEND_VT_FLAVOURS),$(PLATFORM)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 # Inputs that every back-end stage reads
-BACKEND_INPUTS  := flow/backend_config.tcl $(FUNC_SDC) $(SHIFT_SDC) $(TECH_LEF) \
+BACKEND_INPUTS  := $(FUNC_SDC) $(SHIFT_SDC) $(TECH_LEF) \
                    $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(wildcard tools/hooks/*.tcl)
 BACKEND_VARS    := --var "VT=$(BACKEND_VT_FLAVOURS)" --var "DONT_USE=$(DONT_USE_CELLS)"
 BACKEND_COMMON  := Tool\ hooks,Corners\ and\ modes,Timing\ and\ checks
@@ -55,7 +55,6 @@ $(eval $(call backend_stage,5_1_global_route,global_route,$(RESULTS)/4_cts.odb,R
 $(eval $(call backend_stage,5_2_route,detail_route,$(RESULTS)/5_1_global_route.odb,Repair$(comma)Routing))
 $(eval $(call backend_stage,final,finish,$(RESULTS)/5_2_route.odb,Routing$(comma)Finish))
 
-$(RESULTS)/route.guide: $(RESULTS)/5_1_global_route.odb
 $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.spef: $(RESULTS)/final.odb
 
 # ======================================================================

@@ -100,7 +100,6 @@ puts "droute: $blockages M5 blockages over SRAM pin edges"
 # Routing
 # ======================================================================
 
-read_guides $build_dir/route.guide
 detailed_route \
     -bottom_routing_layer $bottom_layer \
     -top_routing_layer    $top_layer \

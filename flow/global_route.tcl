@@ -66,5 +66,4 @@ report_clock_skew -hold               >> $reports/groute_skew.rpt
 report_design_area                     > $reports/groute_area.rpt
 
 global_connect
-write_guides $build_dir/route.guide
 save_stage 5_1_global_route
