@@ -133,12 +133,14 @@ module gatun_sar_tb;
   int           sd_valid_percent  = 100;
   int           rx_valid_percent  = 100;
   int           pd_stall_cycles   = 0;
+  int           ao_stall_cycles   = 0;
   int           watchdog_limit    = 400000;
 
   int           cycle             = 0;
   realtime      core_rise_time    = -1.0;
   realtime      fabric_rise_time  = -1.0;
   realtime      core_reset_time   = 0.0;
+  realtime      core_release_time = 0.0;
   realtime      fabric_reset_time = 0.0;
   int           core_low_edges    = 0;
   int           core_high_edges   = 0;
@@ -195,6 +197,8 @@ module gatun_sar_tb;
   // The change time is noted first, so monitors woken by the pin already see it
   task automatic drive_core_reset(logic value);
     core_reset_time = $realtime;
+    if (value === 1'b1)
+      core_release_time = $realtime;
     core_rst_n = value;
   endtask
 
@@ -248,7 +252,12 @@ module gatun_sar_tb;
     end else begin
       pd_ready = env.random.percent(pd_ready_percent);
     end
-    ao_ready = env.random.percent(ao_ready_percent);
+    if (ao_stall_cycles > 0) begin
+      ao_ready = 1'b0;
+      ao_stall_cycles--;
+    end else begin
+      ao_ready = env.random.percent(ao_ready_percent);
+    end
   end
 
   // ==========================================================================
@@ -337,6 +346,8 @@ module gatun_sar_tb;
 
     if (cycle % 256 == 0)
       void'(env.entries_overdue());
+    if (env.window_watch && pd_ready)
+      env.check_window_use();
     if (cycle > watchdog_limit)
       fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_limit));
   end
@@ -518,10 +529,19 @@ module gatun_sar_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
+  // Initialization makes one pass over 256 rows after the release edge, so
+  // init_done reads 0 in every read that ends within 256 cycles of the pin
+  task automatic read_status(output logic [31:0] status);
+    ahb_read(REG_STATUS, status);
+    if (status[0] === 1'b1 && $realtime - core_release_time < 256.0 * core_period)
+      fail($sformatf("STATUS.init_done set %0.1f ns after the core reset pin rose, 256 cycles needed",
+                     $realtime - core_release_time));
+  endtask
+
   task automatic wait_init_done();
     logic [31:0] status;
     for (int tries = 0; tries < 300; tries++) begin
-      ahb_read(REG_STATUS, status);
+      read_status(status);
       if (status[0] === 1'b1)
         return;
     end
@@ -964,10 +984,44 @@ module gatun_sar_tb;
   // Run: backpressure
   // ==========================================================================
 
+  // ao_ready is held low until the out queue, the record queues and the bank
+  // FIFOs are full. The FIFOs then hold duplicates, which the banks drain
+  // faster than one per cycle once ao_ready rises.
+  task automatic case_out_queue_full();
+    int due;
+    int finals;
+    int duplicate_row [BANKS];
+    $display("case: out queue filled with ao_ready low, then duplicates from every bank");
+    finals = 90;
+    ao_stall_cycles = 1000000;
+    due = cycle + 2;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      duplicate_row[bank] = context_at(130, bank);
+      env.reserve_context(duplicate_row[bank], 340 + bank);
+      env.craft(duplicate_row[bank], 340 + bank, 0, 1, CRAFTED_FIRST + 16 + bank, 0, due++);
+    end
+    for (int index = 0; index < finals; index++) begin
+      env.reserve_context(300 + index, 350 + index);
+      env.craft(300 + index, 350 + index, 0, 0, CRAFTED_FIRST + index % 16, 0, due++);
+    end
+    for (int copy = 0; copy < 40; copy++)
+      for (int bank = 0; bank < BANKS; bank++)
+        env.craft(duplicate_row[bank], 340 + bank, 0, 1, CRAFTED_FIRST + 16 + bank, 0, due++);
+    for (int bank = 0; bank < BANKS; bank++)
+      env.craft(duplicate_row[bank], 340 + bank, 1, 1, CRAFTED_FIRST + 16 + bank, 0, due++);
+    wait_core(500);
+    if (rx_ready !== 1'b0)
+      fail("rx_ready still high with the out queue held full");
+    ao_stall_cycles = 0;
+    wait_quiet(8000, "out queue drain");
+    check_counters();
+  endtask
+
   task automatic test_backpressure();
     bring_up();
     configure(255, 0, 32'h10000, 4, path_range(0, 96), 2'b11);
     env.expect_no_nack = 1'b1;
+    case_out_queue_full();
     pd_ready_percent = 60;
     ao_ready_percent = 50;
     sd_valid_percent = 40;
@@ -1006,6 +1060,7 @@ module gatun_sar_tb;
     for (int packet = 0; packet < WINDOW_PACKETS; packet++)
       record.drop_first[packet] = 1'b1;
     wait_quiet(40000, "M4 message");
+    $display("earliest probe %0d cycles after the age restarted", env.earliest_probe);
     $display("M4: %0d probes, %0d sweep NACKs, completed at cycle %0d", record.probes, env.sweep_nacks - sweeps,
              record.finish_cycle);
     if (!record.completed || record.probes == 0 || env.sweep_nacks - sweeps < 4)
@@ -1027,7 +1082,10 @@ module gatun_sar_tb;
     tail_lost = env.queue_send(1, 300, group_code(64, 5), 1'b0);
     env.sends[tail_lost].drop_first[env.sends[tail_lost].last] = 1'b1;
     void'(env.queue_send_bytes(2, 129 * 4096, group_code(96, 5), 1'b0));
+    env.window_watch = 1'b1;
     wait_quiet(60000, "window traffic");
+    env.window_watch = 1'b0;
+    $display("window use: longest idle inside the window %0d cycles", env.longest_window_idle);
 
     if (env.sends[longest].last != 4095 || !env.sends[longest].completed)
       fail("maximum-length message did not complete");
@@ -1218,17 +1276,47 @@ module gatun_sar_tb;
     check_counters();
   endtask
 
+  // Every slot outstanding at once, final ACKs held back, then the slots
+  // freed and taken again
+  task automatic case_all_slots();
+    int index [$];
+    int reuse [$];
+    int start;
+    $display("case: all 512 slots outstanding, then reused");
+    ahb_write(REG_PROBE, 32'd0);
+    for (int i = 0; i < 512; i++) begin
+      index.push_back(env.queue_send(i % 3, 1, group_code(16 * (i % 3), 4), 1'b0));
+      env.sends[index[$]].ack_delay = 1500 + 2 * i;
+    end
+    for (int i = 0; i < 8; i++)
+      reuse.push_back(env.queue_send(i % 3, 2, group_code(16 * (i % 3), 4), 1'b0));
+    start = cycle;
+    while (env.sends[index[511]].slot < 0 && !env.failed && cycle - start < 20000)
+      @(posedge core_clk);
+    if (env.sends[index[511]].slot != 511 || env.sends[reuse[0]].accepted)
+      fail("the 512th send did not take slot 511 with every lower slot outstanding");
+    wait_quiet(40000, "all slots");
+    foreach (index[i])
+      if (env.sends[index[i]].slot != i)
+        fail($sformatf("send %0d of the full set took slot %0d", i, env.sends[index[i]].slot));
+    ahb_write(REG_PROBE, 32'd2);
+    check_counters();
+  endtask
+
   task automatic test_total_loss();
-    int lost [3];
+    int lost [9];
     int late_ack;
     bring_up();
     configure(255, 0, 256, 2, path_range(0, 48), 2'b11);
     env.network_delay_min = 5;
     env.network_delay_max = 5;
 
+    // Slots 0 to 8 all go silent
     lost[0] = env.queue_send(0, 1, group_code(0, 4), 1'b0);
     lost[1] = env.queue_send(1, 20, group_code(16, 4), 1'b0);
     lost[2] = env.queue_send(2, 3, group_code(32, 4), 1'b0);
+    for (int i = 3; i < 9; i++)
+      lost[i] = env.queue_send(i % 3, 1 + i % 4, group_code(16 * (i % 3), 4), 1'b0);
     foreach (lost[i])
       env.sends[lost[i]].drop_all_first = 1'b1;
 
@@ -1248,6 +1336,7 @@ module gatun_sar_tb;
     case_m1();
     case_m2();
     case_m3();
+    case_all_slots();
     finish_run();
   endtask
 
@@ -1318,6 +1407,29 @@ module gatun_sar_tb;
   // Run: sweep
   // ==========================================================================
 
+  // NACKs for several slots wait in the in queue behind the retransmit unit,
+  // and every one asks for a short last packet
+  task automatic case_nack_burst();
+    int index [4];
+    send_record record;
+    $display("case: NACK burst for four slots with ACKs held back");
+    foreach (index[i]) begin
+      index[i] = env.queue_send_bytes(i % 3, 19 * 4096 + 1000 + 517 * i, group_code(16 * (i % 3), 4), 1'b0);
+      env.sends[index[i]].ack_delay = 2500;
+    end
+    foreach (index[i])
+      while (env.sends[index[i]].next_packet <= env.sends[index[i]].last && !env.failed)
+        @(posedge core_clk);
+    wait_core(20);
+    for (int round = 0; round < 6; round++)
+      foreach (index[i]) begin
+        record = env.sends[index[i]];
+        env.inject_ack(ACK_NACK, record.slot, 12 - round, 32'hFFFF_FFFF, record.group_first + round);
+      end
+    wait_quiet(30000, "NACK burst");
+    check_counters();
+  endtask
+
   task automatic test_sweep();
     int index;
     int tail;
@@ -1349,6 +1461,7 @@ module gatun_sar_tb;
     end
     if (env.sweep_nacks == 0)
       fail("no sweep NACK seen although tails were lost");
+    case_nack_burst();
     finish_run();
   endtask
 
@@ -1560,6 +1673,7 @@ module gatun_sar_tb;
 
     drive_core_reset(1'b1);
     first_access_after_core_reset(REG_CONTROL, 32'd0);
+    read_status(data);
     expect_register(REG_TOKENS, TOKENS_RESET);
     expect_register(REG_SWEEP, SWEEP_RESET);
     expect_register(REG_PROBE, PROBE_RESET);

@@ -147,6 +147,8 @@ package sar_tb_pkg;
     int               probes         = 0;
     int               window_closed  = 0;
     int               accept_cycle   = -1;
+    int               age_restart    = -1;
+    int               last_progress  = -1;
     int               finish_cycle   = -1;
     bit               accepted       = 0;
     bit               completed      = 0;
@@ -379,6 +381,13 @@ package sar_tb_pkg;
     int           stall_at_pick     = 0;
     int           refill_checks     = 0;
 
+    // Probe timing and window use
+    int           probe_config_cycle = 0;
+    int           earliest_probe    = -1;
+    bit           window_watch      = 1'b0;
+    int           window_idle_limit = 60;
+    int           longest_window_idle = 0;
+
     function new(int unsigned seed);
       random = new(seed);
       flush();
@@ -481,8 +490,14 @@ package sar_tb_pkg;
       case (address & 12'hFFC)
         12'h004: control_shadow = data[1:0];
         12'h008: tokens_shadow = data & 32'h00FF_FFFF;
-        12'h00C: sweep_shadow = data & 32'h000F_FFFF;
-        12'h010: probe_shadow = data & 32'h0000_000F;
+        12'h00C: begin
+          sweep_shadow = data & 32'h000F_FFFF;
+          probe_config_cycle = cycle;
+        end
+        12'h010: begin
+          probe_shadow = data & 32'h0000_000F;
+          probe_config_cycle = cycle;
+        end
         default:
           if (address >= 12'h020 && address < 12'h040)
             enable_shadow[32 * ((address[5:0] - 6'h20) >> 2) +: 32] = data;
@@ -588,6 +603,8 @@ package sar_tb_pkg;
       record = sends[current_send];
       record.accepted = 1'b1;
       record.accept_cycle = cycle;
+      record.age_restart = cycle;
+      record.last_progress = cycle;
       // Lowest-numbered free slot, predicted only while every free is known to have landed
       if (frees_since_reset == 0)
         record.expected_slot = accepted_since_reset;
@@ -750,6 +767,7 @@ package sar_tb_pkg;
           fail($sformatf("send %0d: packet %0d issued past acknowledged base %0d plus the window",
                          record.index, packet, record.acked_base));
         record.next_packet = packet + 1;
+        record.last_progress = cycle;
         if (record.next_packet >= record.acked_base + WINDOW_PACKETS)
           record.window_closed++;
       end else if (record.requests[packet] > 0) begin
@@ -760,6 +778,7 @@ package sar_tb_pkg;
         probe = 1'b1;
         record.probes++;
         expected_counter[EVENT_TX_PROBE]++;
+        check_probe_time(record);
       end else begin
         fail($sformatf("send %0d (slot %0d): retransmit of packet %0d that no NACK asked for", record.index,
                        record.slot, packet));
@@ -770,6 +789,41 @@ package sar_tb_pkg;
 
       if (loopback)
         network_send(record, packet_out, probe);
+    endfunction
+
+    // The age restarts no earlier than the descriptor or ACK/NACK transfer, and
+    // the first tick after it can come on the next edge. A probe is therefore
+    // at least probe_intervals - 1 whole intervals after that transfer.
+    function void check_probe_time(send_record record);
+      int interval;
+      int bound;
+      if (probe_shadow == 0 || record.age_restart < probe_config_cycle)
+        return;
+      interval = (sweep_shadow == 0) ? 1 : int'(sweep_shadow);
+      bound = (int'(probe_shadow) - 1) * interval;
+      if (earliest_probe < 0 || cycle - record.age_restart < earliest_probe)
+        earliest_probe = cycle - record.age_restart;
+      if (cycle - record.age_restart < bound)
+        fail($sformatf("send %0d (slot %0d) probed %0d cycles after its last ACK/NACK or descriptor, %0d intervals of %0d cycles need at least %0d",
+                       record.index, record.slot, cycle - record.age_restart, probe_shadow, interval, bound));
+    endfunction
+
+    // A send inside its window must keep issuing while pd_ready stays high
+    function void check_window_use();
+      int idle;
+      foreach (sends[i]) begin
+        if (!sends[i].accepted || sends[i].completed || sends[i].abandoned || sends[i].slot < 0)
+          continue;
+        if (sends[i].next_packet > sends[i].last ||
+            sends[i].next_packet >= sends[i].acked_base + WINDOW_PACKETS)
+          continue;
+        idle = cycle - sends[i].last_progress;
+        if (idle > longest_window_idle)
+          longest_window_idle = idle;
+        if (idle > window_idle_limit)
+          fail($sformatf("send %0d (slot %0d) idle for %0d cycles at packet %0d with acknowledged base %0d",
+                         i, sends[i].slot, idle, sends[i].next_packet, sends[i].acked_base));
+      end
     endfunction
 
     function int sends_at_window_edge();
@@ -1278,13 +1332,16 @@ package sar_tb_pkg;
         generation_drops++;
         return;
       end
+      record.age_restart = cycle;
       if (origin >= 0 && origin != record.index && message.kind == ACK_FINAL)
         fail($sformatf("final ACK from the context of send %0d would free slot %0d of send %0d", origin,
                        record.slot, record.index));
       case (message.kind)
         ACK_CUMULATIVE: begin
-          if (int'(message.window_offset) > record.acked_base)
+          if (int'(message.window_offset) > record.acked_base) begin
             record.acked_base = int'(message.window_offset);
+            record.last_progress = cycle;
+          end
         end
         ACK_FINAL: begin
           if (record.missing() > 0)
