@@ -1017,11 +1017,32 @@ module gatun_sar_tb;
     check_counters();
   endtask
 
+  // Single-packet messages to bank 2 alone, with ao_ready high half the time.
+  // The out queue stays full, so bank 2 stops and restarts with its FIFO near
+  // full while headers keep arriving, and every header opens its context.
+  task automatic case_bank_restarts();
+    int due;
+    int bank;
+    $display("case: opening headers into one bank while the out queue throttles it");
+    bank = 2 % BANKS;
+    ao_ready_percent = 50;
+    due = cycle + 2;
+    for (int round = 0; round < 4; round++)
+      for (int row = 0; row < 100; row++) begin
+        env.reserve_context(context_at(row, bank), 440 + round);
+        env.craft(context_at(row, bank), 440 + round, 0, 0, CRAFTED_FIRST + row % 16, 0, due++);
+      end
+    wait_quiet(8000, "bank restarts");
+    ao_ready_percent = 100;
+    check_counters();
+  endtask
+
   task automatic test_backpressure();
     bring_up();
     configure(255, 0, 32'h10000, 4, path_range(0, 96), 2'b11);
     env.expect_no_nack = 1'b1;
     case_out_queue_full();
+    case_bank_restarts();
     pd_ready_percent = 60;
     ao_ready_percent = 50;
     sd_valid_percent = 40;
@@ -1068,6 +1089,52 @@ module gatun_sar_tb;
     check_counters();
   endtask
 
+  // Every send of the list must stand exactly at its window edge
+  task automatic expect_window_edges(int sends [$], int bases [$], string what);
+    foreach (sends[i])
+      if (env.sends[sends[i]].next_packet != bases[i] + WINDOW_PACKETS)
+        fail($sformatf("%s: send %0d issued up to packet %0d with window base %0d, packet %0d expected", what,
+                       sends[i], env.sends[sends[i]].next_packet - 1, bases[i], bases[i] + WINDOW_PACKETS - 1));
+  endtask
+
+  // Eight sends fill every segmenter context and stop at their window edges,
+  // the receiver's ACKs held back. A cumulative ACK is then injected for one
+  // send at a time, and only that send may move on. With packets delivered in
+  // order the receiver's ACKs carry bases at block boundaries, so the injected
+  // bases 5 and 10 give base + 127 low bits that those ACKs never give.
+  task automatic case_window_edges();
+    int sends [$];
+    int bases [$];
+    int start;
+    $display("case: eight sends at their window edges, ACKs injected for one at a time");
+    for (int index = 0; index < ACTIVE_SENDS; index++) begin
+      sends.push_back(env.queue_send(index % 3, 180, group_code(16 * index, 4), 1'b0));
+      bases.push_back(0);
+      env.sends[sends[index]].ack_delay = 3000;
+    end
+    start = cycle;
+    foreach (sends[i])
+      while (env.sends[sends[i]].next_packet < WINDOW_PACKETS && cycle - start < 3000 && !env.failed)
+        @(posedge core_clk);
+    wait_core(50);
+    expect_window_edges(sends, bases, "window base 0");
+
+    foreach (sends[i]) begin
+      bases[i] = (i % 2 == 0) ? 5 : 10;
+      env.inject_ack(ACK_CUMULATIVE, env.sends[sends[i]].slot, bases[i], '0, 16 * i);
+      start = cycle;
+      while (env.sends[sends[i]].next_packet < bases[i] + WINDOW_PACKETS && cycle - start < 200 && !env.failed)
+        @(posedge core_clk);
+      wait_core(30);
+      expect_window_edges(sends, bases, $sformatf("ACK for send %0d", sends[i]));
+    end
+
+    foreach (sends[i])
+      env.sends[sends[i]].ack_delay = -1;
+    wait_quiet(20000, "window edge sends");
+    check_counters();
+  endtask
+
   task automatic test_window();
     int longest;
     int tail_lost;
@@ -1097,6 +1164,7 @@ module gatun_sar_tb;
     check_counters();
 
     case_m4();
+    case_window_edges();
     finish_run();
   endtask
 
