@@ -73,15 +73,17 @@ In functional mode ``scan_en`` and ``scan_mode`` are tied low.
 Outline and pins
 ================
 
-The block is an L, 320 um by 160 um until RTL freeze, with its north-east
-corner (from x = 192 um and y = 80 um) notched for the host DMA engine. The
+The block is an L, 324 um by 162 um as frozen at commit 62d98c2, with its
+north-east corner (from x = 194.4 um and y = 81 um) notched for the host DMA
+engine. The
 die is the L polygon itself, so the notch is outside the block and free on
 every layer. The block's rows and grid stay 0.27 um (one row) inside the
-die. The final W is set at RTL freeze, with H = W/2 and the notch at 0.6 W
-and 0.5 H.
+die. H = W/2 and the notch stands at 0.6 W and 0.5 H.
 
 The pins are placed on the edges below. Positions are from the south-west
-corner of the block at W = 320 um.
+corner of the block and were taken at W = 320 um, before freeze; the
+layout script places them from the outline's dimensions, so at W = 324 um
+they shift with the edges.
 
 ===================================  ==================================  ==================
 Edge                                 Ports                               Span (um)

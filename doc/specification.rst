@@ -1242,8 +1242,18 @@ drop.
 RTL freeze
 ==========
 
-RTL freeze is not yet declared. Until it is, the outline stays at
-W = 320 um and H = 160 um with three banks. At freeze W is set from the
-synthesized cell area and the macro area of the chosen NUM_BANKS for 52%
-utilization, H follows as W/2 and must be at least 136 um, and the outline
-joins the sign-off limits.
+RTL freeze is declared at commit 62d98c2, with three banks. The placed
+design at W = 320 um (commit e250b9a) used 11,044 um2 of cells and
+10,721 um2 of macros, 53.1% of the L, so 52% gives
+
+   W = sqrt((11,044 + 10,721) / (0.4 * 0.52)) = 323.5 um,
+
+rounded up to W = 324 um. The frozen outline is therefore W = 324 um and
+H = 162 um (at least the 136 um that a bank column needs), with the notch
+from x = 194.4 um and y = 81 um and an L of 41,990 um2. Placed at that
+outline the design uses 52.2% of the L, and 54.5% once the clock trees and
+hold buffers are in (floorplan check of the freeze run).
+
+From freeze on, an RTL change needs a reason from a report, a review or a
+failing test. Changes to the bench, the constraints and the layout scripts
+go on.
