@@ -369,12 +369,89 @@ A dash means the run did not reach the stage that gives the figure.
      - 12-20
      - first routed database of the early tree
      - 3
-     - layout sign-off, in progress
+     - layout sign-off: routing 3 markers (M4 at the bank columns), the rest pass
      - \-
      - \-
      - \-
      - \-
      - not recorded
+     - \-
+   * - ``wt_main``
+     - 12-20
+     - e250b9a
+     - 3
+     - GDS, W = 320 um
+     - +55.0
+     - 0
+     - +7.4
+     - not recorded
+     - 413
+     - 56.0 % routed
+   * - ``so_full1``
+     - 12-20
+     - e250b9a
+     - 3
+     - whole sign-off, stopped after 18 checks (memory)
+     - pass
+     - 0
+     - pass
+     - \-
+     - \-
+     - \-
+   * - ``so_func``, ``so_mut``
+     - 12-20
+     - b10b26b, 7fa8902
+     - 3
+     - function checks with mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants 19/30 then 24/30; control 11/20 then 15/20
+   * - freeze flow
+     - 12-20
+     - 62d98c2
+     - 3
+     - GDS, W = 324 um
+     - +59.5
+     - 0
+     - +8.3
+     - not recorded
+     - 389
+     - 52.2 % placed, 54.5 % routed
+   * - ``so_final``
+     - 12-20
+     - 62d98c2
+     - 3
+     - whole sign-off
+     - pass
+     - 0
+     - pass
+     - \-
+     - see record
+     - VSS drop 5.11 %
+   * - ECO with sign-off parasitics
+     - 12-20
+     - 62d98c2
+     - 3
+     - ECO stage, not taken
+     - +59.4
+     - 0
+     - +10.2
+     - \-
+     - 389
+     - no pin over slew in its own session
+   * - ``check-banks``
+     - 12-20
+     - 62d98c2
+     - 3, 6
+     - floorplan, DR-11 PASS at W = 324 um
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - \-
 
 The markers of run1, run5 and run6 are the router's own count after the
@@ -421,4 +498,7 @@ Record                              Runs
 ``clock_tree_skew.rst``             clock tree check, ``run8`` to ``run10``
 ``signoff_early.rst``               early sign-off, ``so_timing``,
                                     ``so_layout_early``
+``signoff_full.rst``                ``so_full1``, ``so_final``, the ECO with
+                                    sign-off parasitics
+``bank_loops.rst``                  freeze flow placement, ``check-banks``
 ==================================  ==========================================

@@ -1,0 +1,100 @@
+=====================
+Whole sign-off runs
+=====================
+
+.. sectnum::
+
+Two whole sign-off runs were made on routed layouts. The first was on the
+outline of W = 320 um before RTL freeze, the second on the frozen RTL and
+outline.
+
+
+First run, before freeze
+========================
+
+``so_full1`` ran on the layout of commit e250b9a (W = 320 um, setup
++55.0 ps at SS and hold +7.4 ps at FF by the flow's own timing) with six
+parallel jobs. It was stopped after 18 checks, because the RTL check's read
+of the design grew to 14.7 GB while other jobs ran, and the kernel stopped
+it for lack of memory:
+
+::
+
+    OPEN  rtl   0 of 1 items passed, 923 s
+          error run: read_slang: ... exited with -9: no output
+
+Up to then, antenna, placement, grid, crossings, LVS, equivalence, slack,
+electrical, parasitics, corners, design, size and coverage passed but for
+stale pending rows. Structure found 174 unread inputs, all reserved bits of
+the send descriptor and the RX header and the ignored AHB address and
+transfer bits, which commit a3407f6 lists under ``[[allow]]`` with their
+reasons. Crossings passed after the reset bypass fix of ea255c5.
+
+The table compares the two runs on the items that decided the next step.
+
+===================  ==================  ===================================
+Item                 ``so_full1``        ``so_final``
+===================  ==================  ===================================
+Outline W            320 um              324 um
+Parallel jobs        6 (others running)  3 (alone)
+structure            174 unread inputs   pass
+rtl                  stopped, memory     pass (1 point on random cycles)
+ir                   not reached         VDD 2.96 %, VSS 5.11 %
+electrical           pass                8 pins over slew at SS
+===================  ==================  ===================================
+
+
+Run on the frozen design
+========================
+
+``so_final`` ran on the layout of commit 62d98c2 (RTL freeze, W = 324 um)
+with three parallel jobs and nothing else on the machine, and recorded its
+figures with ``--record``. Timing passes in both modes at SS, TT and FF.
+The RTL check proved all but one of 45,155 compare points, and that one
+(``u_rx_steering.r1_select[0]``) rests on 20,000 random cycles. Gate-level
+simulation passed every bench run on the synthesized and the final netlist
+from three random starts and from all ones.
+
+Two items failed. The static drop on VSS is 5.11 % (35.8 mV) against 3 %,
+worst at the ACK/NACK out-queue macro at the east end of the south-east
+leg, while VDD reads 2.96 %:
+
+::
+
+    fail drop/VSS: 5.1136 % (at most 3), 35.8 mV at
+         u_ack_out_queue.u_queue.g_64x64.u_macro (319.54, 27.936)
+
+The M5 straps alternate every 5.4 um, so the 8.36 um wide register file is
+crossed by one VSS strap (x = 319.17 um) and two VDD straps (316.47 and
+321.87 um). The fix is a macro grid, or a finer M5 pitch, over the
+south-east leg's register files; it needs a new layout and was not made in
+this session.
+
+Eight pins at SS exceed Liberty's 0.32 ns slew limit, worst 0.394 ns at
+``rebuffer304/A``. The flow's own extraction reports none, and the ECO
+stage, given sign-off's SS parasitics (``make eco ECO_SPEF=...``), also
+found none to repair, so the difference between the two timing sessions is
+not yet traced.
+
+The table gives the timing and power figures of ``so_final``.
+
+========================  ==========================================
+Figure                    Value
+========================  ==========================================
+Setup, func SS            +67.5 ps (flow's own: +59.5 ps)
+Setup, func TT and FF     +198.3 ps and +259.7 ps
+Hold, func FF             +8.1 ps (flow's own: +8.3 ps)
+Hold, func SS             +26.0 ps
+Shift mode                the same endpoints pass at 10 ns
+Power at the workload     107 mW, an estimate on typical-only SRAMs
+Static drop               VDD 2.96 %, VSS 5.11 %
+========================  ==========================================
+
+
+Not run
+=======
+
+The mutation check of ``so_final`` used the bench of commit 62d98c2. The
+bench was strengthened after that (commits 7fa8902 and 7550323) without any
+RTL change, and its mutation figures come from the runs named in the
+README's table.
