@@ -95,8 +95,8 @@ $(RESULTS)/layout.png: $(STAMPS)/picture.sum
 # The ECO edits a copy of the routed database in a folder of its own, so
 # that the frozen flow still rebuilds its own
 $(ECO_RESULTS)/stamps/eco.sum: FORCE $(RESULTS)/final.odb
-	@$(STAMP) $@ flow/eco.tcl $(RESULTS)/final.odb $(BACKEND_INPUTS) $(BACKEND_VARS) \
-	    $(if $(ECO_SPEF),$(ECO_SPEF)) \
+	@$(STAMP) $@ flow/eco.tcl $(RESULTS)/final.odb $(BACKEND_INPUTS) $(if $(ECO_SPEF),$(ECO_SPEF)) \
+	    $(BACKEND_VARS) \
 	    --section flow/config.tcl:Design,Scan,Placement,Loading\ and\ saving \
 	    --section flow/backend_config.tcl:$(BACKEND_COMMON),Routing,Finish,ECO
 
