@@ -16,7 +16,7 @@ RESULTS      := $(BUILD)/$(DESIGN)$(if $(FLOW_VARIANT),_$(FLOW_VARIANT))
 STAMPS       := $(RESULTS)/stamps
 LOGS         := $(RESULTS)/logs
 REPORTS      := $(RESULTS)/reports
-EQ_DIR       := $(RESULTS)/eqcheck
+EQ_DIR       := $(RESULTS)/equivalence
 
 PLATFORM     := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM)/lib/NLDM
@@ -67,9 +67,9 @@ export LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS PNR_THREADS
 # ======================================================================
 
 .PHONY: all signoff stack synth synth-units floorplan place ci ci-place check-placed check-floorplan \
-        check-floorplan-bad check-banks eqcheck early model bench clean FORCE
+        check-floorplan-bad check-banks equivalence early model bench clean FORCE
 
-all: place check-placed check-floorplan eqcheck gds picture
+all: place check-placed check-floorplan equivalence gds picture
 
 stack: $(TECH_LEF)
 synth: $(RESULTS)/synth.v
@@ -195,13 +195,13 @@ check-banks:
 
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real folder with its inputs one level down
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 
-$(STAMPS)/eqcheck.sum: FORCE $(RESULTS)/placed.v
+$(STAMPS)/equivalence.sum: FORCE $(RESULTS)/placed.v
 	@$(STAMP) $@ $(RTL_FILES) $(RESULTS)/placed.v $(RESULTS)/synth/stages/hints.lec \
 	    $(EQ_TEMPLATE) scripts/drop_ports.py --var NUM_BANKS=$(NUM_BANKS)
 
-$(EQ_DIR)/passed: $(STAMPS)/eqcheck.sum
+$(EQ_DIR)/passed: $(STAMPS)/equivalence.sum
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net
 	$(SYNTH_REF) -o $(EQ_DIR)/ref/reference.v $(RTL_FILES) > $(LOGS)/reference.log 2>&1 \
@@ -213,7 +213,7 @@ $(EQ_DIR)/passed: $(STAMPS)/eqcheck.sum
 	    -e "s|@LIBS@|$(foreach lib,$(LIB_FILES) $(MACRO_LIB_FILES),'$(lib)',)|" \
 	    -e 's|,]|]|' -e 's|@THREADS@|$(CHECK_THREADS)|' -e 's|@BUDGET@|$(EQ_BUDGET)|' \
 	    $(EQ_TEMPLATE) > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) job.yaml > run.log 2>&1 \
+	cd $$(realpath $(EQ_DIR)) && $(EQUIV_CHECK) job.yaml > run.log 2>&1 \
 	    || (tail -30 run.log; exit 1)
 	@tail -3 $(EQ_DIR)/run.log
 	touch $@
@@ -225,7 +225,7 @@ $(EQ_DIR)/passed: $(STAMPS)/eqcheck.sum
 early: $(RESULTS)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
-ci-place: check-placed check-floorplan check-floorplan-bad eqcheck early
+ci-place: check-placed check-floorplan check-floorplan-bad equivalence early
 
 ci:
 	bash scripts/ci_steps.sh
