@@ -27,7 +27,7 @@ PNR_SDC_MISSES  := STA-03(49|5[0-9]|6[0-9])|STA-047[0-9]
 # Equivalence
 # ======================================================================
 
-EQCHECK          = eqcheck --config
+EQUIV_CHECK      = eqcheck --config
 EQ_TEMPLATE     := tools/eqcheck.job
 
 # ======================================================================
