@@ -398,9 +398,9 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - \-
-   * - ``so_func``, ``so_mut``
+   * - ``so_func``, ``so_mut``, ``so_mut2``
      - 12-20
-     - b10b26b, 7fa8902
+     - b10b26b, 7fa8902, fe2b607
      - 3
      - function checks with mutants
      - \-
@@ -408,7 +408,7 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - \-
-     - mutants 19/30 then 24/30; control 11/20 then 15/20
+     - mutants 19/30, 24/30, then 26/30; control 11/20, 15/20, then 16/20
    * - freeze flow
      - 12-20
      - 62d98c2

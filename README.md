@@ -32,7 +32,8 @@ its figure and cause:
   by the project's own check.
 
 That run used the bench of the freeze commit, so its mutation figure (19 of
-30) predates the stronger bench that CI now runs; see the table. The
+30) predates the stronger bench that CI now runs, which passes the mutation
+check (run `so_mut2`, see the table). The
 router's own check also leaves 389 markers where the `pd_` pins and some
 supply shapes end on the notch edge, which sign-off's routing check does
 not count. The project's own checks (`scripts/own_checks.sh`) pass on the
@@ -70,7 +71,7 @@ against the measured result, with the run and commit that produced it.
 | Throughput | 1.0 packet per cycle each way | tx 1.0, rx 1.0 | bench workload run |
 | First NACK after its header | at most 8 cycles | 7 cycles | bench loss run |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.3% branches | `so_mut`, 7fa8902 |
-| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 and 15 of 20; the bench of 7550323 also catches mutants 20, 28 and 107 in hand-built mutant netlists, which makes 26 of 30 and 16 of 20 | `so_mut`, 7fa8902; CI for 7550323 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 16 of 20 (80%), pass | `so_mut2`, fe2b607 (bench of 7550323) |
 | Cells | about 50,000 | 69,283 synthesized, 14,356 flops (3 banks) | flow, 62d98c2 |
 | Macros | 16 at four banks | 14 at three banks | flow, 62d98c2 |
 | Power at the workload | none set | 107 mW (estimate: typical-only SRAM views) | `so_final`, 62d98c2 |
