@@ -68,8 +68,8 @@ against the measured result, with the run and commit that produced it.
 | Clock skew | 30 ps (timing budget) | **39.9 ps** at SS, 29.0 ps at FF | own check, 62d98c2 |
 | Port-register skew | within 30 ps of the mean | 14.2 ps at SS | own check, 62d98c2 |
 | DRC, LVS | kit deck clean, LVS clean | DRC clean on the 113 windows sign-off draws, LVS clean | `so_final`, 62d98c2 |
-| Throughput | 1.0 packet per cycle each way | tx 1.0, rx 1.0 | bench workload run |
-| First NACK after its header | at most 8 cycles | 7 cycles | bench loss run |
+| Throughput | 1.0 packet per cycle each way | tx 1.0, rx 1.0 | bench workload run in `so_mut2`, fe2b607 |
+| First NACK after its header | at most 8 cycles | 7 cycles (bench assertion) | bench loss run in `so_mut2`, fe2b607 |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.3% branches | `so_mut`, 7fa8902 |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 16 of 20 (80%), pass | `so_mut2`, fe2b607 (bench of 7550323) |
 | Cells | about 50,000 | 69,283 synthesized, 14,356 flops (3 banks) | flow, 62d98c2 |
