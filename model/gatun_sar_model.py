@@ -36,7 +36,7 @@ def last_packet(length):
     return (max(length, 1) - 1) >> 12
 
 
-def segment(length, address, slot=0, queue_pair=0, message=0):
+def segment(length, address, slot=0, queue_pair=0, message=0, generation=0):
     length = max(length, 1)
     base = address & ((1 << 52) - 1)
     last = last_packet(length)
@@ -54,6 +54,7 @@ def segment(length, address, slot=0, queue_pair=0, message=0):
             "last_packet": last,
             "length_minus_one": length_minus_one,
             "address": base + index * PACKET_BYTES,
+            "generation": generation,
         })
     return packets
 
@@ -135,9 +136,16 @@ class LossInference:
 # Receive side
 # ----------------------------------------------------------------------------
 
-def entry(kind, slot, offset, mask, path):
+def entry(kind, slot, offset, mask, path, generation=0):
     return {"kind": kind, "send_slot": slot, "window_offset": offset,
-            "hole_mask": mask, "path": path}
+            "hole_mask": mask, "path": path, "generation": generation & 1}
+
+
+# Lossy flag for a header whose holes are not listed. Its offset is the
+# packet index, as in the bank RTL.
+def lossy_flag(header):
+    return entry(NACK_LOSSY, header["send_slot"], header["packet"], 0,
+                 header["path"], header["generation"])
 
 
 class Context:
@@ -148,6 +156,7 @@ class Context:
         self.count = 0
         self.last = 0
         self.slot = 0
+        self.generation = 0
         self.path = 0
         self.mark = False
         self.received = set()
@@ -158,6 +167,7 @@ class Context:
         self.count = 0
         self.last = header["last_packet"]
         self.slot = header["send_slot"]
+        self.generation = header["generation"]
         self.path = header["path"]
         self.mark = False
         self.received = set()
@@ -172,7 +182,8 @@ class Context:
                 if index < limit and index not in self.received:
                     mask |= 1 << bit
             if mask:
-                entries.append(entry(kind, self.slot, start, mask, path))
+                entries.append(entry(kind, self.slot, start, mask, path,
+                                     self.generation))
         return entries
 
 
@@ -199,31 +210,39 @@ class Receiver:
         gap = self.loss.observe(header["path"], header["path_sequence"])
         if gap:
             self.events["gap_detected"] += 1
+        flag = [lossy_flag(header)] if gap else []
 
         index = header["context_index"]
         if index >= len(self.contexts):
             self.events["rx_dropped"] += 1
-            if gap:
-                return [entry(NACK_LOSSY, header["send_slot"], 0, 0, header["path"])]
-            return []
+            return flag
 
         context = self.contexts[index]
+        same_slot = context.slot == header["send_slot"]
+        step = (header["generation"] - context.generation) % 4
+
+        # Idle, done with another slot, or next message of the slot
         if context.state == IDLE or (context.state == DONE
-                                     and context.slot != header["send_slot"]):
+                                     and (not same_slot or step == 1)):
             context.open(header)
+            return self.update(context, header, gap)
 
-        flag = []
-        if gap:
-            flag = [entry(NACK_LOSSY, header["send_slot"], 0, 0, header["path"])]
-
-        if context.slot != header["send_slot"]:
+        # Open context of another message
+        if not same_slot or step == 1:
             self.events["rx_dropped"] += 1
             return flag
 
+        # Stale generation
+        if step != 0:
+            self.events["rx_duplicate"] += 1
+            return flag
+
+        # Probe of a completed message
         if context.state == DONE:
             self.events["rx_duplicate"] += 1
             context.path = header["path"]
-            return flag + [entry(FINAL, context.slot, context.last, 0, context.path)]
+            return flag + [entry(FINAL, context.slot, context.last, 0,
+                                 context.path, context.generation)]
 
         return self.update(context, header, gap)
 
@@ -244,19 +263,26 @@ class Receiver:
             context.path = header["path"]
             while context.base in context.received:
                 context.base += 1
+            if context.count == context.last + 1:
+                context.state = DONE
 
-        if gap:
+        # Lossy NACKs ahead of the ACK
+        if gap and context.state == ACTIVE:
             limit = min(packet, context.last + 1)
             holes = context.hole_entries(NACK_LOSSY, context.base, limit, header["path"])
             if not holes:
-                holes = [entry(NACK_LOSSY, context.slot, context.base, 0, header["path"])]
+                holes = [entry(NACK_LOSSY, context.slot, context.base, 0,
+                               header["path"], context.generation)]
             entries.extend(holes)
+        elif gap:
+            entries.append(lossy_flag(header))
 
-        if context.count == context.last + 1:
-            context.state = DONE
-            entries.append(entry(FINAL, context.slot, context.last, 0, context.path))
+        if context.state == DONE:
+            entries.append(entry(FINAL, context.slot, context.last, 0,
+                                 context.path, context.generation))
         elif context.base // HOLE_MASK_BITS != old_base // HOLE_MASK_BITS:
-            entries.append(entry(CUMULATIVE, context.slot, context.base, 0, context.path))
+            entries.append(entry(CUMULATIVE, context.slot, context.base, 0,
+                                 context.path, context.generation))
         return entries
 
     # One sweep visit of a context.
@@ -284,13 +310,59 @@ def retransmit_requests(nack, last):
     return requests
 
 
+class Sender:
+
+    def __init__(self, slots=512, token_max=16):
+        self.generation = [0] * slots
+        self.last = [None] * slots
+        self.acked_base = [0] * slots
+        self.picker = PathPicker(token_max)
+        self.events = {"send_completed": 0, "path_stripped": 0}
+
+    def outstanding(self, slot):
+        return self.last[slot] is not None
+
+    # Lowest free slot, generation stepped. None means the send waits.
+    def allocate(self, last):
+        if None not in self.last:
+            return None
+        slot = self.last.index(None)
+        self.generation[slot] = (self.generation[slot] + 1) % 4
+        self.last[slot] = last
+        self.acked_base[slot] = 0
+        return slot
+
+    # One inbound ACK/NACK, returning the packets to retransmit
+    def dispatch(self, message):
+        slot = message["send_slot"]
+        if not self.outstanding(slot):
+            return []
+        if message["generation"] != self.generation[slot] & 1:
+            return []
+
+        kind = message["kind"]
+        if kind == CUMULATIVE:
+            self.acked_base[slot] = max(self.acked_base[slot], message["window_offset"])
+            return []
+        if kind == FINAL:
+            self.last[slot] = None
+            self.events["send_completed"] += 1
+            return []
+
+        if kind == NACK_LOSSY:
+            self.picker.strip(message["path"])
+            self.events["path_stripped"] += 1
+        return retransmit_requests(message, self.last[slot])
+
+
 # ----------------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------------
 
-def header(context_index, slot, packet, last, path, sequence):
+def header(context_index, slot, packet, last, path, sequence, generation=0):
     return {"context_index": context_index, "send_slot": slot, "packet": packet,
-            "last_packet": last, "path": path, "path_sequence": sequence}
+            "last_packet": last, "path": path, "path_sequence": sequence,
+            "generation": generation}
 
 
 def self_test():
@@ -309,6 +381,13 @@ def self_test():
     for packet in range(3):
         out += receiver.receive(header(5, 7, packet, 2, 3, packet))
     assert out == [entry(FINAL, 7, 2, 0, 3)], out
+
+    sender = Sender()
+    slot = sender.allocate(0)
+    reply = receiver.receive(header(6, slot, 0, 0, 3, 3, sender.generation[slot]))
+    assert sender.dispatch(reply[0]) == [] and not sender.outstanding(slot)
+    slot = sender.allocate(0)
+    assert sender.dispatch(reply[0]) == [] and sender.outstanding(slot)
     return True
 
 

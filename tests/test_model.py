@@ -3,6 +3,7 @@
 # Reference model checks on hand-written cases
 # ============================================================================
 
+import copy
 import os
 import sys
 
@@ -12,8 +13,8 @@ import gatun_sar_model as sar
 from gatun_sar_model import CUMULATIVE, FINAL, NACK, NACK_LOSSY
 
 
-def header(context_index, slot, packet, last, path, sequence):
-    return sar.header(context_index, slot, packet, last, path, sequence)
+def header(context_index, slot, packet, last, path, sequence, generation=0):
+    return sar.header(context_index, slot, packet, last, path, sequence, generation)
 
 
 # ----------------------------------------------------------------------------
@@ -99,6 +100,25 @@ def test_sequence_wraps():
     assert loss.observe(0, 0) is False
 
 
+def test_late_packet_flags_one_gap_and_far_behind_counts_as_gap():
+    receiver = sar.Receiver()
+    receiver.loss.expected[3] = 10
+    gaps = []
+    out = []
+    for packet, sequence in ((1, 11), (0, 10), (2, 12)):
+        before = receiver.events["gap_detected"]
+        out += receiver.receive(header(3, 2, packet, 9, 3, sequence))
+        gaps.append(receiver.events["gap_detected"] > before)
+    assert gaps == [True, False, False]
+    assert receiver.loss.expected[3] == 13
+    assert out == [sar.entry(NACK_LOSSY, 2, 0, 1, 3)]
+
+    # Signed 32-bit difference, so this far back reads as ahead
+    behind = (13 - (2**31 + 5)) & 0xFFFFFFFF
+    assert receiver.loss.observe(3, behind) is True
+    assert receiver.loss.expected[3] == behind + 1
+
+
 # ----------------------------------------------------------------------------
 # Bank update
 # ----------------------------------------------------------------------------
@@ -162,6 +182,31 @@ def test_out_of_range_context_with_gap():
     assert out == [sar.entry(NACK_LOSSY, 5, 0, 0, 9)]
 
 
+def test_lossy_path_without_older_holes_strips_and_retransmits_nothing():
+    for last, kinds in ((0, [NACK_LOSSY, FINAL]), (5, [NACK_LOSSY])):
+        sender = sar.Sender()
+        sender.picker.enable([7])
+        sender.picker.refill(7)
+        slot = sender.allocate(last)
+        generation = sender.generation[slot]
+
+        receiver = sar.Receiver()
+        receiver.loss.expected[7] = 10
+        out = receiver.receive(header(30, slot, 0, last, 7, 11, generation))
+        assert receiver.events["gap_detected"] == 1
+        assert [e["kind"] for e in out] == kinds
+
+        flag = out[0]
+        assert flag["hole_mask"] == 0
+        assert (flag["send_slot"], flag["path"]) == (slot, 7)
+        assert flag["generation"] == generation & 1
+
+        assert sender.dispatch(flag) == []
+        assert sender.picker.tokens[7] == 0 and not sender.picker.eligible[7]
+        assert sender.events["path_stripped"] == 1
+        assert sender.outstanding(slot)
+
+
 def test_rx_disabled_drops():
     receiver = sar.Receiver(rx_enable=False)
     assert receiver.receive(header(0, 0, 0, 0, 0, 0)) == []
@@ -177,23 +222,132 @@ def test_sweep_marks_then_nacks_tail():
     assert receiver.sweep(1) == out
 
 
+# The probe arrives in order on its path, so only the sweep names the holes
+def test_probe_outside_window_opens_context_and_sweep_nacks_first_window():
+    receiver = sar.Receiver()
+    out = receiver.receive(header(40, 2, 299, 299, 6, 0, generation=3))
+    assert out == []
+    assert receiver.events["rx_dropped"] == 1
+    context = receiver.contexts[40]
+    assert context.state == sar.ACTIVE
+    assert (context.base, context.last, context.generation) == (0, 299, 3)
+
+    assert receiver.sweep(40) == []
+    out = receiver.sweep(40)
+    assert out == [sar.entry(NACK, 2, offset, 0xFFFFFFFF, 6, 3)
+                   for offset in (0, 32, 64, 96)]
+    requests = [p for e in out for p in sar.retransmit_requests(e, 299)]
+    assert requests == list(range(128))
+
+
 def test_retransmit_skips_bits_past_last():
     nack = sar.entry(NACK, 0, 30, 0b1111, 0)
     assert sar.retransmit_requests(nack, 31) == [30, 31]
 
 
 # ----------------------------------------------------------------------------
-# Model counterexamples, as the rules stand
+# Send-slot generation
 # ----------------------------------------------------------------------------
 
-# Slot 0 completes on context 0, is freed and reused for a new message on
-# the same context. Its first packet is taken as a duplicate and answered
-# with a final ACK, which frees the new message's slot.
-def test_reused_slot_is_answered_with_final_ack():
+def done_context(generation):
     receiver = sar.Receiver()
-    receiver.receive(header(0, 0, 0, 0, 0, 0))
-    out = receiver.receive(header(0, 0, 0, 1, 1, 0))
-    assert out == [sar.entry(FINAL, 0, 0, 0, 1)]
+    receiver.receive(header(0, 4, 0, 0, 1, 0, generation))
+    return receiver
+
+
+def test_done_context_answers_same_generation_with_final_ack():
+    receiver = done_context(2)
+    out = receiver.receive(header(0, 4, 0, 0, 5, 0, 2))
+    assert out == [sar.entry(FINAL, 4, 0, 0, 5, 2)]
+    assert receiver.events["rx_duplicate"] == 1
+
+
+def test_done_context_opens_for_next_generation():
+    receiver = done_context(3)
+    out = receiver.receive(header(0, 4, 0, 1, 5, 0, 0))
+    assert out == []
+    context = receiver.contexts[0]
+    assert context.state == sar.ACTIVE
+    assert (context.generation, context.last, context.base) == (0, 1, 1)
+
+
+def test_done_context_ignores_stale_generations():
+    for step in (2, 3):
+        receiver = done_context(3)
+        before = copy.deepcopy(vars(receiver.contexts[0]))
+        out = receiver.receive(header(0, 4, 0, 0, 5, 0, (3 + step) % 4))
+        assert out == []
+        assert vars(receiver.contexts[0]) == before
+        assert receiver.events["rx_duplicate"] == 1
+
+
+def test_active_context_drops_next_generation():
+    receiver = sar.Receiver()
+    receiver.receive(header(0, 4, 0, 1, 1, 0, 1))
+    assert receiver.receive(header(0, 4, 1, 1, 1, 1, 2)) == []
+    assert receiver.events["rx_dropped"] == 1
+    assert receiver.contexts[0].state == sar.ACTIVE
+
+
+def test_late_final_ack_is_dropped_after_slot_reuse():
+    sender = sar.Sender()
+    for _ in range(5):
+        sender.allocate(0)
+    slot = sender.allocate(3)
+    generation = sender.generation[slot]
+    assert slot == 5
+
+    receiver = sar.Receiver()
+    out = []
+    for packet in range(4):
+        out += receiver.receive(header(17, slot, packet, 3, 2, packet, generation))
+    final = sar.entry(FINAL, slot, 3, 0, 2, generation)
+    assert out == [final]
+    assert sender.dispatch(final) == []
+    assert not sender.outstanding(slot)
+
+    assert sender.allocate(9) == slot
+    assert sender.generation[slot] == (generation + 1) % 4
+    late = receiver.receive(header(17, slot, 3, 3, 2, 4, generation))
+    assert late == [final]
+    assert sender.dispatch(late[0]) == []
+    assert sender.outstanding(slot) and sender.last[slot] == 9
+    assert sender.events["send_completed"] == 1
+
+
+def test_reused_context_opens_for_next_message_and_ignores_late_probe():
+    receiver = sar.Receiver()
+    out = []
+    for packet in range(4):
+        out += receiver.receive(header(17, 5, packet, 3, 2, packet, 3))
+    assert out == [sar.entry(FINAL, 5, 3, 0, 2, 3)]
+
+    out = receiver.receive(header(17, 5, 7, 9, 2, 4, 0))
+    assert out == []
+    context = receiver.contexts[17]
+    assert context.state == sar.ACTIVE
+    assert (context.generation, context.last, context.received) == (0, 9, {7})
+
+    before = copy.deepcopy(vars(context))
+    duplicates = receiver.events["rx_duplicate"]
+    out = receiver.receive(header(17, 5, 3, 3, 2, 5, 3))
+    assert out == []
+    assert vars(context) == before
+    assert receiver.events["rx_duplicate"] == duplicates + 1
+
+
+def test_sender_drops_nack_of_other_generation_without_strip():
+    sender = sar.Sender()
+    sender.picker.enable([3])
+    sender.picker.refill(3)
+    slot = sender.allocate(40)
+    stale = sar.entry(NACK_LOSSY, slot, 0, 0b11, 3, sender.generation[slot] + 1)
+    assert sender.dispatch(stale) == []
+    assert sender.picker.tokens[3] == 16
+    assert sender.dispatch(sar.entry(NACK, 9, 0, 1, 3)) == []
+
+    nack = sar.entry(NACK, slot, 32, 0b101, 3, sender.generation[slot])
+    assert sender.dispatch(nack) == [32, 34]
 
 
 def test_self_test():
