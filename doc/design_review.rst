@@ -2,9 +2,9 @@
 Gatun-SAR design review
 =========================
 
-Each finding of the plan review (DR) and of the protocol models (M, P) is
-listed below with its fix in the Gatun-SAR specification and the testbench
-or flow run that covers it.
+Each finding of the plan review (DR), of the protocol models (M, P) and of
+a second review of the plan (SR) is listed below with its fix in the
+Gatun-SAR specification and the testbench or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,59 @@ or flow run that covers it.
        packet, which the receiver drops outside its window, but the drop
        opens the context, and the sweep then sends NACKs for the holes.
      - ``window`` (case M4)
+   * - SR-1
+     - Slot 5 completes message A, but its final ACK is delayed. The slot
+       probes, the first final ACK frees it, message B takes it, and the
+       probe's repeated final ACK, which names only slot 5, then frees B
+       with packets outstanding.
+     - High
+     - Already handled by the fix of M1. The repeated final ACK carries
+       A's generation bit, which differs from B's, so the sender drops it.
+       The fix rests on the condition that nothing of generation g is in
+       flight once generation g + 2 of the slot starts.
+     - ``total_loss`` (case M1, final ACK and probes held back) and the
+       model test of the late final ACK
+   * - SR-2
+     - A context that completed A from slot 5 is given to B from the same
+       reused slot. B's first arrival, of any packet index, looks like a
+       probe of A, or a late probe of A reopens the context.
+     - High
+     - Already handled by the generation step at the bank: one ahead
+       opens the context for the next message, equal is a probe, two or
+       three ahead is stale and changes nothing. A context index belongs to
+       one peer's slot while the binding lasts.
+     - ``total_loss`` (case M1, third part: packet 0 lost, the context
+       opened by packet 1, then the late probes) and the model test of the
+       reused context
+   * - SR-3
+     - A 300-packet message loses packets 0 to 127. Its probe, packet 299,
+       lies outside the window of an unopened context and is dropped, so
+       the send never finishes.
+     - High
+     - Already handled by the fix of M4. The dropped probe still opens the
+       context, and the context sweep then NACKs the first window.
+     - ``window`` (case M4, now with 300 packets, the probe beyond the
+       window) and the model test with 300 packets
+   * - SR-4
+     - Rows X, Y, X read on three consecutive edges, or a sweep read
+       between two packets of one row, miss the bypass and lose an update.
+     - High
+     - Already handled as P1: one read every second edge, sweeps included.
+     - ``bank_conflict`` (case P1) and the pipeline model, which has two
+       rows and the sweep
+   * - SR-5
+     - A gap revealed by packet 0 of another message finds no older hole,
+       so no NACK carries the lossy path and the sender keeps using it.
+     - Medium
+     - Already handled. A gap with no hole to list sends one NACK with
+       lossy path and an empty mask, which strips the path and requests no
+       retransmit.
+     - ``loss`` (case SR-5) and the model test of the lossy path
+   * - SR-6
+     - Arrivals 11, 10, 12 on a path expecting 10. If the late packet 10
+       wrote its sequence plus one, packet 12 would flag a false gap.
+     - High
+     - Already handled. Loss inference takes the signed 32-bit difference,
+       and a late packet leaves the expected sequence as it is and flags no
+       gap, also when forwarded.
+     - ``reorder`` (case SR-6) and the model test of the late packet

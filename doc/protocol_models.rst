@@ -18,10 +18,11 @@ A Python reference model (``model/gatun_sar_model.py``) gives segmentation,
 path pick order within a group, the bank update with its ACK/NACK entries in
 order, the sweep and loss inference. ``python3 model/gatun_sar_model.py
 --self-test`` runs its own short check, and ``tests/test_model.py`` (pytest)
-checks it on hand-written cases. The reference model has not yet taken
-the send-slot generation of section 5.1. It follows the receive rules as
-first written, and one of its tests keeps case M1 as those rules answer
-it.
+checks it on hand-written cases. It applies the send-slot generation of
+section 5.1 at both ends: the bank update rules with the generation step,
+and a small sender that drops an ACK/NACK of another generation. Pipeline
+timing, slot ages and the cumulative ACK's effect on the segmenter are not
+modelled.
 
 2 Message model
 ===============
@@ -384,7 +385,7 @@ following table.
 |    |                   | message of its slot completed, then a third message on the     |
 |    |                   | slot.                                                          |
 +----+-------------------+----------------------------------------------------------------+
-| M4 | ``window``        | A 200-packet message whose first 128 packets are all lost; it  |
+| M4 | ``window``        | A 300-packet message whose first 128 packets are all lost; it  |
 |    |                   | must complete through a probe and the sweep.                   |
 +----+-------------------+----------------------------------------------------------------+
 | P1 | ``bank_conflict`` | Back-to-back headers to rows X, Y, X of one bank, and a sweep  |

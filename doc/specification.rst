@@ -529,8 +529,8 @@ that is not a drop sets the context's last arrival path to h.path.
 
 #. If c is idle, done with another slot, or done with the same slot and
    d = 1 (the next message of the slot), the context is opened (base 0,
-   count 0, last packet, slot and generation from h, bitmap cleared) and h
-   is then treated as in rule 5.
+   count 0, last packet, slot, generation and last arrival path from h,
+   bitmap cleared) and h is then treated as in rule 5.
 #. If c is active with another slot, or active with the same slot and
    d = 1, h is dropped (``rx_dropped``). A header one generation ahead of
    an open context is an error of the sender.
@@ -560,7 +560,9 @@ most four, nearest the base first, on consecutive cycles. If there is no
 hole, one entry with an empty mask flags the path. Any other header with
 the gap flag (rules 2 to 4, a context that the header completes, or a
 context out of range) produces one NACK with lossy path and an empty mask.
-NACK entries of a packet go out before its ACK.
+The ``window_offset`` of an empty entry is the base after the update when
+the context stays active, and the header's packet index otherwise. NACK
+entries of a packet go out before its ACK.
 
 An entry caused by a header carries the header's slot, path and bit 0 of
 its generation. Whenever the context takes the header these equal the
@@ -1171,11 +1173,14 @@ runs below make up the bench, at most 12 runs and under 40 s together.
    * - ``loss``
      - Dropped packets with holes in three 32-packet blocks. All NACK
        entries, their order and the first entry's latency of at most 8
-       edges. Every ACK/NACK path belongs to its message's peer
+       edges. A gap revealed by packet 0 of the next message on the path
+       gives one empty lossy NACK, a strip and no retransmit (case SR-5).
+       Every ACK/NACK path belongs to its message's peer
    * - ``reorder``
      - Same-path headers 1, 2 and 3 cycles apart through busy and idle
-       banks, with no false gap, and reordering across paths (model case
-       P2)
+       banks, with no false gap, sequences 11, 10 and 12 on a path that
+       expects 10, 1 to 6 cycles apart, with exactly one gap (case SR-6),
+       and reordering across paths (model case P2)
    * - ``bank_conflict``
      - Back-to-back packets to one row and to one bank at full rate, rows
        X, Y, X of one bank back to back, and sweeps forced between packets
@@ -1185,13 +1190,14 @@ runs below make up the bench, at most 12 runs and under 40 s together.
        valid and data, ``rx_ready`` credit, no loss
    * - ``window``
      - A message of 16,777,215 bytes (4,096 packets) with window stalls,
-       one whose last packet is lost, and a 200-packet message whose first
+       one whose last packet is lost, and a 300-packet message whose first
        128 packets are lost, recovered through a probe and the sweep (model
        case M4)
    * - ``total_loss``
      - Every packet of a message dropped, recovered by a probe. Reuse of a
-       send slot on the same context, with late probes of the earlier
-       message (model cases M1 to M3)
+       send slot on the same context, with a late final ACK and late probes
+       of the earlier message, also after the next message opened the
+       context without its packet 0 (model cases M1 to M3)
    * - ``strip``
      - Strip and refill of a path in each of T1, T2 and T3, strip against
        refill, and a group with no eligible path

@@ -729,11 +729,81 @@ module gatun_sar_tb;
     check_counters();
   endtask
 
+  // Case SR-5: path 12 carries sequence 10 for message A and 11 for packet 0 of
+  // message B. A's packet is lost, so B's first packet shows the gap with no
+  // hole of its own below it. Both groups are path 12 alone, so the order on
+  // the path is the order of the picks.
+  task automatic case_sr5();
+    int path;
+    int first;
+    int second;
+    int gaps;
+    logic [31:0] stripped_before;
+    logic [31:0] stripped_after;
+    ack_message_t entry;
+    send_record record;
+    $display("case SR-5: lossy path with no older holes, sequence 10 lost and 11 opening the next message");
+    path = 12;
+    ahb_write(REG_SWEEP, 32'd512);
+    ahb_write(REG_PROBE, 32'd2);
+
+    // Sequences 0 to 9 delivered
+    void'(env.queue_send(0, 10, group_code(path, 0), 1'b0));
+    wait_quiet(4000, "SR-5 sequences 0 to 9");
+    if (env.tx_sequence[path] != 10)
+      fail($sformatf("SR-5: path %0d at sequence %0d before message A, 10 expected", path, env.tx_sequence[path]));
+    ahb_read(REG_COUNTERS + 12'(4 * EVENT_PATH_STRIPPED), stripped_before);
+    gaps = env.expected_counter[EVENT_GAP_DETECTED];
+    env.lossy_out.delete();
+
+    // A takes sequence 10 and loses it, B's packet 0 takes 11
+    first = env.queue_send(0, 1, group_code(path, 0), 1'b0);
+    env.sends[first].drop_first[0] = 1'b1;
+    wait_first_packet(first);
+    if (env.tx_sequence[path] != 11)
+      fail($sformatf("SR-5: message A's packet left path %0d at sequence %0d, 11 expected", path,
+                     env.tx_sequence[path]));
+    second = env.queue_send(0, 6, group_code(path, 0), 1'b0);
+    wait_quiet(6000, "SR-5 messages");
+    record = env.sends[second];
+
+    // One empty lossy NACK for B at its base after packet 0, one strip, no
+    // retransmit for B
+    if (env.expected_counter[EVENT_GAP_DETECTED] != gaps + 1)
+      fail($sformatf("SR-5: %0d gaps in the reference, exactly one expected",
+                     env.expected_counter[EVENT_GAP_DETECTED] - gaps));
+    if (env.lossy_out.size() != 1) begin
+      fail($sformatf("SR-5: %0d lossy NACKs on ao_, exactly one expected", env.lossy_out.size()));
+    end else begin
+      entry = env.lossy_out[0];
+      $display("SR-5: lossy NACK on ao_: %s", env.describe_ack(entry));
+      if (entry.hole_mask !== '0 || entry.window_offset != 12'd1 || int'(entry.send_slot) != record.slot ||
+          int'(entry.path) != path || entry.generation != record.generation[0])
+        fail($sformatf("SR-5: lossy NACK %s, expected an empty mask at base 1 for slot %0d on path %0d",
+                       env.describe_ack(entry), record.slot, path));
+    end
+    if (record.retransmits != 0 || record.pending_requests() != 0)
+      fail($sformatf("SR-5: message B got %0d retransmits and %0d requests after an empty lossy NACK",
+                     record.retransmits, record.pending_requests()));
+    if (!env.sends[first].completed || env.sends[first].probes == 0)
+      fail("SR-5: message A was not recovered by its probe");
+    ahb_read(REG_COUNTERS + 12'(4 * EVENT_PATH_STRIPPED), stripped_after);
+    $display("SR-5: path_stripped %0d before, %0d after, message B retransmits %0d", stripped_before, stripped_after,
+             record.retransmits);
+    if (stripped_after != stripped_before + 1)
+      fail($sformatf("SR-5: path_stripped rose by %0d, the looped-back NACK must strip path %0d once",
+                     stripped_after - stripped_before, path));
+    check_counters();
+    ahb_write(REG_SWEEP, 32'h10000);
+    ahb_write(REG_PROBE, 32'd4);
+  endtask
+
   task automatic test_loss();
     bring_up();
 
     // Banks idle apart from rare sweep visits while the gap is timed
     configure(255, 0, 32'h10000, 4, path_range(0, 48), 2'b11);
+    case_sr5();
     crafted_three_blocks();
     ahb_write(REG_SWEEP, 32'd512);
 
@@ -755,6 +825,69 @@ module gatun_sar_tb;
   // ==========================================================================
   // Run: reorder
   // ==========================================================================
+
+  // Case SR-6: sequences 11, 10 and 12 on a path that expects 10. Each round
+  // uses its own path and context, and spaces the three headers 1 to 6 cycles
+  // apart, so the late header meets both the forwarded expected sequence and
+  // the table's.
+  task automatic case_sr6();
+    int spacing [5];
+    logic [31:0] order [3];
+    int context_index;
+    int slot;
+    int path;
+    int due;
+    int gaps;
+    logic [31:0] gaps_before;
+    logic [31:0] gaps_after;
+    ack_message_t entry;
+    $display("case SR-6: late packet, sequences 11, 10 and 12 on a path that expects 10");
+    env.expect_no_nack = 1'b0;
+    spacing = '{1, 2, 3, 4, 6};
+    order = '{11, 10, 12};
+    foreach (spacing[round]) begin
+      context_index = 80 * BANKS + round;
+      slot = 360 + round;
+      path = CRAFTED_FIRST + 20 + round;
+      env.reserve_context(context_index, slot);
+      due = cycle + 2;
+      for (int packet = 0; packet < 10; packet++)
+        env.craft(context_index, slot, packet, 12, path, 0, due++);
+      wait_quiet(2000, "SR-6 sequences 0 to 9");
+      ahb_read(REG_COUNTERS + 12'(4 * EVENT_GAP_DETECTED), gaps_before);
+      gaps = env.expected_counter[EVENT_GAP_DETECTED];
+      env.lossy_out.delete();
+
+      // Packet index equals sequence, so the gap at 11 NACKs packet 10 alone
+      due = cycle + 2;
+      foreach (order[i]) begin
+        env.craft_sequence(context_index, slot, int'(order[i]), 12, path, order[i], due);
+        due += spacing[round];
+      end
+      env.crafted_sequence[path] = 13;
+      wait_quiet(2000, $sformatf("SR-6 headers at a spacing of %0d cycles", spacing[round]));
+
+      ahb_read(REG_COUNTERS + 12'(4 * EVENT_GAP_DETECTED), gaps_after);
+      $display("SR-6: spacing %0d cycles, gap_detected %0d to %0d", spacing[round], gaps_before, gaps_after);
+      if (gaps_after != gaps_before + 1)
+        fail($sformatf("SR-6: %0d gaps for sequences 11, 10 and 12 at a spacing of %0d cycles, exactly one expected",
+                       gaps_after - gaps_before, spacing[round]));
+      if (env.expected_counter[EVENT_GAP_DETECTED] != gaps + 1 || env.rx_expected[path] != 13)
+        fail($sformatf("SR-6: reference gave %0d gaps and expected sequence %0d",
+                       env.expected_counter[EVENT_GAP_DETECTED] - gaps, env.rx_expected[path]));
+      if (env.lossy_out.size() != 1) begin
+        fail($sformatf("SR-6: %0d lossy NACKs on ao_, exactly one expected", env.lossy_out.size()));
+      end else begin
+        entry = env.lossy_out[0];
+        if (entry.window_offset != 12'd10 || entry.hole_mask !== 32'h1 || int'(entry.path) != path)
+          fail($sformatf("SR-6: lossy NACK %s, expected packet 10 alone on path %0d", env.describe_ack(entry), path));
+      end
+      if (env.contexts[context_index].state != CONTEXT_DONE)
+        fail("SR-6: message did not complete in the reference");
+    end
+    check_counters();
+    env.expect_no_nack = 1'b1;
+  endtask
 
   task automatic test_reorder();
     int start;
@@ -797,6 +930,7 @@ module gatun_sar_tb;
     if (env.expected_counter[EVENT_GAP_DETECTED] != 0)
       fail("P2 headers were crafted with a gap");
     check_counters();
+    case_sr6();
 
     // Loopback reordered across paths
     env.network_delay_min = 2;
@@ -1073,9 +1207,9 @@ module gatun_sar_tb;
     int index;
     int sweeps;
     send_record record;
-    $display("case M4: first 128 packets of 200 lost, recovered through a probe and the sweep");
+    $display("case M4: first 128 packets of 300 lost, recovered through a probe and the sweep");
     sweeps = env.sweep_nacks;
-    index = env.queue_send(0, 200, group_code(0, 6), 1'b0);
+    index = env.queue_send(0, 300, group_code(0, 6), 1'b0);
     record = env.sends[index];
     record.misroute_drops = 1'b1;
     for (int packet = 0; packet < WINDOW_PACKETS; packet++)
@@ -1230,6 +1364,9 @@ module gatun_sar_tb;
     int first;
     int second;
     int drops;
+    int start;
+    int duplicates;
+    int released;
     $display("case M1: new message on slot 0 to the context of the completed one");
     first = queue_bound(0, 1, 600);
     wait_quiet(6000, "M1 first message");
@@ -1243,7 +1380,7 @@ module gatun_sar_tb;
     // The first probe finds the context done and is answered with the old
     // generation's final ACK, which the sender must drop. The rest arrive after
     // the new message opened the context and are stale.
-    $display("case M1: probes of the first message delivered after the second starts");
+    $display("case M1: late final ACK, slot 0 reused, then the old probe answered with the final ACK again");
     first = queue_bound(0, 1, 601);
     send_with_held_probes(first, 2, "M1 first message");
     second = queue_bound(1, 24, 601);
@@ -1256,8 +1393,38 @@ module gatun_sar_tb;
     void'(env.release_probes(8));
     wait_quiet(12000, "M1 second message after late probes");
     expect_slot_zero("M1 late probes", '{first, second});
+    $display("M1 late final ACK: %0d ACK/NACK of the earlier generation dropped at the sender",
+             env.generation_drops - drops);
     if (env.generation_drops == drops)
       fail("M1: the old final ACK never reached the sender while the new message held the slot");
+    check_counters();
+
+    // The next message loses packet 0 and opens the context with packet 1. A
+    // probe of the earlier message taken there would stand in for packet 0.
+    $display("case M1: late probe after the next message opened the context without its packet 0");
+    first = queue_bound(0, 1, 605);
+    send_with_held_probes(first, 1, "M1 first message");
+    second = queue_bound(1, 24, 605);
+    env.sends[second].misroute_drops = 1'b1;
+    env.sends[second].drop_first[0] = 1'b1;
+    start = cycle;
+    while (env.contexts[605].owner != second && !env.failed && cycle - start < 2000)
+      @(posedge core_clk);
+    if (env.contexts[605].owner != second || env.contexts[605].has(0))
+      fail("M1: the next message did not open the context without its packet 0");
+    duplicates = env.expected_counter[EVENT_RX_DUPLICATE];
+    released = env.release_probes(8);
+    start = cycle;
+    while (env.expected_counter[EVENT_RX_DUPLICATE] - duplicates < released && !env.failed && cycle - start < 40)
+      @(posedge core_clk);
+    if (env.expected_counter[EVENT_RX_DUPLICATE] - duplicates != released)
+      fail($sformatf("M1: %0d of %0d late probes taken as stale", env.expected_counter[EVENT_RX_DUPLICATE] - duplicates,
+                     released));
+    if (env.contexts[605].owner != second || env.contexts[605].state != CONTEXT_ACTIVE || env.contexts[605].has(0))
+      fail("M1: a late probe changed the context of the next message");
+    $display("M1 stale probe: %0d late probes on the active context, packet 0 still missing", released);
+    wait_quiet(12000, "M1 second message after a stale probe");
+    expect_slot_zero("M1 stale probe", '{first, second});
     check_counters();
   endtask
 

@@ -145,6 +145,7 @@ package sar_tb_pkg;
     int               acked_base     = 0;
     int               ack_delay      = -1;
     int               probes         = 0;
+    int               retransmits    = 0;
     int               window_closed  = 0;
     int               accept_cycle   = -1;
     int               age_restart    = -1;
@@ -355,6 +356,7 @@ package sar_tb_pkg;
     int           sweep_nacks       = 0;
     int           last_sweep_nack   = -1;
     int           generation_drops  = 0;
+    ack_message_t lossy_out [$];
 
     // Event counts since the last core reset
     int           expected_counter [COUNTER_COUNT];
@@ -454,6 +456,7 @@ package sar_tb_pkg;
       for (int bank = 0; bank < BANKS; bank++)
         expected_bank[bank].delete();
       expected_any.delete();
+      lossy_out.delete();
       for (int i = 0; i < 512; i++) begin
         slot_owner[i] = -1;
         slot_generation[i] = 0;
@@ -704,6 +707,8 @@ package sar_tb_pkg;
                        record.index, packet_out.send_slot));
         return;
       end
+      if (packet_out.retransmit)
+        record.retransmits++;
       if (!record.accepted) begin
         fail($sformatf("packet of send %0d before its descriptor was accepted", record.index));
         return;
@@ -900,17 +905,23 @@ package sar_tb_pkg;
 
     function void craft(int context_index, int slot, int packet, int last, int path, int skip, int due,
                         int generation = 0);
+      crafted_sequence[path] = crafted_sequence[path] + skip;
+      craft_sequence(context_index, slot, packet, last, path, crafted_sequence[path], due, generation);
+      crafted_sequence[path] = crafted_sequence[path] + 1;
+    endfunction
+
+    // Sequence given outright, for headers out of order on their path
+    function void craft_sequence(int context_index, int slot, int packet, int last, int path,
+                                 logic [31:0] path_sequence, int due, int generation = 0);
       rx_header_t header;
       header = '0;
       header.generation = 2'(generation);
-      crafted_sequence[path] = crafted_sequence[path] + skip;
       header.context_index = 11'(context_index);
       header.send_slot = 9'(slot);
       header.packet = 12'(packet);
       header.last_packet = 12'(last);
       header.path = 8'(path);
-      header.path_sequence = crafted_sequence[path];
-      crafted_sequence[path] = crafted_sequence[path] + 1;
+      header.path_sequence = path_sequence;
       rx_insert(header, due, -1);
     endfunction
 
@@ -965,6 +976,7 @@ package sar_tb_pkg;
       logic [31:0] mask;
       int hole;
       int entries;
+      int offset;
       entries = 0;
       gap_serial++;
       for (int block = 0; block < 4; block++) begin
@@ -982,9 +994,14 @@ package sar_tb_pkg;
           entries++;
         end
       end
-      if (entries == 0)
-        push_expected(bank, ACK_NACK_LOSSY, entry_context, entry_context.slot, entry_context.base, '0, path,
-                      1'b1, 1'b1, quiet, gap_serial, context_index);
+      // An empty entry carries the base while the context stays active, else the packet
+      if (entries == 0) begin
+        offset = packet;
+        if (entry_context.state == CONTEXT_ACTIVE && entry_context.count <= entry_context.last)
+          offset = entry_context.base;
+        push_expected(bank, ACK_NACK_LOSSY, entry_context, entry_context.slot, offset, '0, path, 1'b0, 1'b1,
+                      quiet, gap_serial, context_index);
+      end
       return entries;
     endfunction
 
@@ -1028,7 +1045,7 @@ package sar_tb_pkg;
         expected_counter[EVENT_RX_DROPPED]++;
         if (gap) begin
           gap_serial++;
-          push_expected(-1, ACK_NACK_LOSSY, null, int'(header.send_slot), 0, '0, path, 1'b1, 1'b1, quiet,
+          push_expected(-1, ACK_NACK_LOSSY, null, int'(header.send_slot), packet, '0, path, 1'b0, 1'b1, quiet,
                         gap_serial, context_index, generation);
         end
         return;
@@ -1062,7 +1079,7 @@ package sar_tb_pkg;
           expected_counter[EVENT_RX_DUPLICATE]++;
         if (gap) begin
           gap_serial++;
-          push_expected(bank, ACK_NACK_LOSSY, null, int'(header.send_slot), 0, '0, path, 1'b1, 1'b1, quiet,
+          push_expected(bank, ACK_NACK_LOSSY, null, int'(header.send_slot), packet, '0, path, 1'b0, 1'b1, quiet,
                         gap_serial, context_index, generation);
           if (owner >= 0) begin
             expected_bank[bank][$].group_first = sends[owner].group_first;
@@ -1209,6 +1226,8 @@ package sar_tb_pkg;
         expected_counter[EVENT_ACK_SENT]++;
       else
         expected_counter[EVENT_NACK_SENT]++;
+      if (message.kind == ACK_NACK_LOSSY)
+        lossy_out.push_back(message);
 
       if (expect_no_nack && (message.kind == ACK_NACK || message.kind == ACK_NACK_LOSSY)) begin
         fail($sformatf("NACK with no packet lost: %s", describe_ack(bits)));
