@@ -69,7 +69,7 @@ export LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS PNR_THREADS
 .PHONY: all signoff stack synth synth-units floorplan place ci ci-place check-placed check-floorplan \
         check-floorplan-bad check-banks equivalence early model bench clean FORCE
 
-all: place check-placed check-floorplan equivalence gds picture
+all: place check-placed check-floorplan equivalence gds picture views check-views
 
 stack: $(TECH_LEF)
 synth: $(RESULTS)/synth.v
@@ -123,7 +123,7 @@ synth-units: $(STAMPS)/synth.sum
 define stage
 $(STAMPS)/$(1).sum: FORCE $(3)
 	@$$(STAMP) $$@ flow/$(2).tcl $(3) $(5) \
-	    --section flow/config.tcl:Design,$(4),Loading\ and\ saving
+	    --section flow/config.tcl:Design,Tool\ hooks,$(4),Loading\ and\ saving
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -139,11 +139,14 @@ $(eval $(call stage,2_5_grid,grid,$(RESULTS)/2_4_taps.odb,Floorplan$(comma)Grid,
 $(eval $(call stage,2_6_scan_swap,scan_swap,$(RESULTS)/2_5_grid.odb,Scan,))
 $(eval $(call stage,3_1_global_place,global_place,$(RESULTS)/2_6_scan_swap.odb,Placement,$(FUNC_SDC)))
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,$(RESULTS)/3_1_global_place.odb,Scan,))
-$(eval $(call stage,placed,detail_place,$(RESULTS)/3_2_scan_stitch.odb,Placement,$(FUNC_SDC)))
+$(eval $(call stage,placed,detail_place,$(RESULTS)/3_2_scan_stitch.odb,Placement,$(FUNC_SDC) $(wildcard tools/hooks/*.tcl)))
 
 # Clock tree, routing, GDS and ECO stages: 4_cts, 5_1_global_route,
 # 5_2_route and final (.odb, .def, .gds)
 -include flow/backend.mk
+
+# Abstract, timing models by corner, netlist, parasitics and constraints
+include flow/views.mk
 
 $(RESULTS)/placed.def $(RESULTS)/placed.v: $(RESULTS)/placed.odb
 

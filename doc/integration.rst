@@ -108,7 +108,7 @@ Power
 The chip grid feeds the block on M7 only. The block's M7 straps run
 north-south over each leg and are its supply pins, at the pitch and offset
 given in the LEF abstract (0.544 um straps, a VDD and VSS pair every
-11.52 um). The chip grid connects by M7 shapes that overlap those pins. The
+8.64 um). The chip grid connects by M7 shapes that overlap those pins. The
 block's own grid takes at most 25% of the M7 tracks and 15% of the M6
 tracks.
 

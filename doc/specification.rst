@@ -1015,18 +1015,25 @@ tracks taken by one VDD and VSS pair is
    share = 2 * (strap width + spacing) / (strap pitch)
 
 for a pair pitch counted from VDD to VDD. The limits are 25% of M7 tracks
-and 15% of M6 tracks (both at 64 nm pitch). The grid takes about half of
-each. The M7 straps are 0.544 um wide with a pair every 11.52 um, which
-blocks about 22 of the 180 tracks under the pitch (12%). The M6 straps are
-0.288 um wide with a pair every 12.0 um, which blocks about 14 of 188
-tracks (8%). The M5 straps are 0.12 um wide at a 5.4 um pitch. On the
-placed design at three banks the straps took 13.3% of the M7 and 7.8% of
-the M6 track length (floorplan check report, commit 287ef87).
+and 15% of M6 tracks (both at 64 nm pitch). The M7 straps are 0.544 um
+wide with a pair every 8.64 um, so that every point lies within 4.3 um of a
+strap of each net, and they block about 22 of the 135 tracks under the
+pitch (16%). The M6 straps are 0.288 um wide with a pair every 12.0 um,
+which blocks about 14 of 188 tracks (8%). The M5 straps are 0.12 um wide at
+a 5.4 um pitch. Over the register files, whose supply bars on M4 are only
+0.096 um wide, a macro grid adds M5 straps 0.216 um wide at a 1.08 um
+pitch, so that no point of a bar lies more than 0.54 um from a strap of its
+net. On the final layout the straps take 16.3% of the M7 and 7.7% of the
+M6 track length (own strap check, run grid3).
 
 Static IR drop must stay within 3% of the supply on each rail, measured
 from the M7 pins, with the SRAMs at 2.5 mW (256x128), 1.8 mW (256x64) and
 1.2 mW (two-port). At three banks the macros take 25.1 mW (12.5, 5.4 and
 7.2 mW), and the cells take the power of the workload run's activity.
+Sign-off adds these figures to each SRAM's own power from its Liberty view
+(2.9 mW for a single-port and 5.5 mW for a two-port macro on the workload),
+so its drop is computed with 81 mW of macro power instead of 25 mW and is
+an upper bound.
 
 
 Timing budget

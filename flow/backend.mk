@@ -21,7 +21,7 @@ BACKEND_GDS     := $(foreach vt,$(BACKEND_VT_FLAVOURS),$(PLATFORM)/gds/asap7sc7p
 BACKEND_INPUTS  := $(FUNC_SDC) $(SHIFT_SDC) $(TECH_LEF) \
                    $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(wildcard tools/hooks/*.tcl)
 BACKEND_VARS    := --var "VT=$(BACKEND_VT_FLAVOURS)" --var "DONT_USE=$(DONT_USE_CELLS)"
-BACKEND_COMMON  := Tool\ hooks,Corners\ and\ modes,Timing\ and\ checks
+BACKEND_COMMON  := Corners\ and\ modes,Timing\ and\ checks
 
 .PHONY: cts groute droute finish gds picture eco
 
@@ -41,7 +41,7 @@ eco:     $(ECO_RESULTS)/final.gds
 define backend_stage
 $(STAMPS)/$(1).sum: FORCE $(3)
 	@$$(STAMP) $$@ flow/$(2).tcl $(3) $(BACKEND_INPUTS) $(BACKEND_VARS) \
-	    --section flow/config.tcl:Design,Scan,Placement,Loading\ and\ saving \
+	    --section flow/config.tcl:Design,Tool\ hooks,Scan,Placement,Loading\ and\ saving \
 	    --section flow/backend_config.tcl:$(BACKEND_COMMON),$(4)
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum
@@ -97,7 +97,7 @@ $(RESULTS)/layout.png: $(STAMPS)/picture.sum
 $(ECO_RESULTS)/stamps/eco.sum: FORCE $(RESULTS)/final.odb
 	@$(STAMP) $@ flow/eco.tcl $(RESULTS)/final.odb $(BACKEND_INPUTS) $(if $(ECO_SPEF),$(ECO_SPEF)) \
 	    $(BACKEND_VARS) \
-	    --section flow/config.tcl:Design,Scan,Placement,Loading\ and\ saving \
+	    --section flow/config.tcl:Design,Tool\ hooks,Scan,Placement,Loading\ and\ saving \
 	    --section flow/backend_config.tcl:$(BACKEND_COMMON),Routing,Finish,ECO
 
 $(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/stamps/eco.sum

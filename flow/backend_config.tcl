@@ -6,22 +6,6 @@
 source [file join [file dirname [info script]] config.tcl]
 
 # ======================================================================
-# Tool hooks
-# ======================================================================
-
-# Steps that only the installed layout tool offers are kept with the tools
-# and sourced, in the caller's scope, where a stage names them
-set hook_dir [file normalize [file join [file dirname [info script]] .. tools hooks]]
-
-proc run_hook {name} {
-    global hook_dir
-    set path [file join $hook_dir $name.tcl]
-    if {[file exists $path]} {
-        uplevel 1 [list source $path]
-    }
-}
-
-# ======================================================================
 # Corners and modes
 # ======================================================================
 
@@ -264,3 +248,14 @@ set eco_source_dir      [setting ECO_SOURCE_DIR build/$design]
 set eco_spef            [setting ECO_SPEF ""]
 set eco_setup_margin    5
 set eco_hold_margin     5
+
+# ======================================================================
+# Views
+# ======================================================================
+
+# A session writes the abstract when no corner is named, and otherwise
+# the timing model of that one corner
+set view_dir            [setting VIEW_DIR $build_dir/views]
+set view_corner         [setting VIEW_CORNER ""]
+set view_corners        [setting VIEW_CORNERS {SS TT FF}]
+set view_sdc            [setting VIEW_SDC $view_dir/work/func.sdc]

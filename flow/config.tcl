@@ -33,6 +33,33 @@ set ground_net      VSS
 set site            asap7sc7p5t
 
 # ======================================================================
+# Tool hooks
+# ======================================================================
+
+# Steps that only the installed layout tool offers are kept with the tools
+# and sourced, in the caller's scope, where a stage names them
+set hook_dir [file normalize [file join [file dirname [info script]] .. tools hooks]]
+
+proc run_hook {name} {
+    global hook_dir
+    set path [file join $hook_dir $name.tcl]
+    if {![file exists $path]} {
+        return 0
+    }
+    uplevel 1 [list source $path]
+    return 1
+}
+
+# Design repair that also covers the nets of ports under case analysis,
+# where the tool offers it. scan_en is held in both modes, so its buffer
+# tree would otherwise keep the slews of placement once it is routed.
+proc repair_all_nets {} {
+    if {![uplevel 1 [list run_hook repair_case_ports]]} {
+        uplevel 1 repair_design
+    }
+}
+
+# ======================================================================
 # Floorplan
 # ======================================================================
 
@@ -152,8 +179,11 @@ set row_halo        1.0
 # Grid
 # ======================================================================
 
-# Each pair of straps blocks about 22 of the 180 M7 tracks under its pitch
-# (12 %) and 14 of the 188 M6 tracks (8 %), half of the limits.
+# The M7 pitch keeps every point within 4.3 um of a strap of each net. At
+# 11.52 um the out queue, flush with the east edge, lay 10 um from the
+# nearest VSS strap. Straps take about 16 % of the M7 tracks (limit 25 %)
+# and 8 % of the M6 tracks (limit 15 %). Wider M6 straps cut the drop a
+# little further but took the clock tree's horizontal tracks.
 set rail_width      0.018
 set m5_width        0.12
 set m5_pitch        5.4
@@ -162,13 +192,21 @@ set m6_width        0.288
 set m6_pitch        12.0
 set m6_offset       1.0
 set m7_width        0.544
-set m7_pitch        11.52
+set m7_pitch        8.64
 set m7_offset       2.0
 
 # V6 cuts stand 0.046 um apart at this pitch, as the deck's spacing rule
 # needs. The generated default leaves them closer.
 set v6_cut_pitch    {0.078 0.078}
 set grid_halo       1.0
+
+# The register files draw their current through M4 bars 0.096 um wide, so
+# the drop along a bar to the next M5 strap of its net set the block's
+# worst drop. Their own M5 straps stand at a fifth of the core pitch.
+set regfile_masters  {fakeregfile_128x64 fakeregfile_64x64}
+set regfile_m5_width 0.216
+set regfile_m5_pitch 1.08
+set regfile_m5_offset 0.3
 
 # ======================================================================
 # Scan

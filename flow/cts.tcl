@@ -24,7 +24,7 @@ set scan_enable_loads [llength [$scan_enable_net getITerms]]
 if {$scan_enable_loads > $scan_enable_fanout} {
     puts "cts: scan_en drives $scan_enable_loads pins, buffering it"
     estimate_parasitics -placement
-    run_hook scan_enable
+    repair_all_nets
 }
 
 # ======================================================================
@@ -252,7 +252,7 @@ report_scenes cts_unrepaired
 # Repair
 # ======================================================================
 
-repair_design
+repair_all_nets
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose

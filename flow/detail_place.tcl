@@ -18,9 +18,7 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 buffer_ports
 
-# scan_en is held by case analysis in the functional mode and would keep
-# all its loads, so -case_ports builds its buffer tree
-repair_design -case_ports
+repair_all_nets
 repair_timing -setup
 
 detailed_placement

@@ -62,7 +62,7 @@ set pins_before  [net_pins $block]
 # ======================================================================
 
 global_route -start_incremental
-repair_design
+repair_all_nets
 repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -skip_pin_swap -skip_gate_cloning
 

@@ -35,7 +35,7 @@ report_scenes groute_unrepaired
 proc repair_on_routes {round} {
     global setup_margin hold_margin max_utilization reports
     global_route -start_incremental
-    repair_design
+    repair_all_nets
     repair_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -max_utilization $max_utilization
     detailed_placement

@@ -36,11 +36,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # ======================================================================
-# Macro grid
+# Macro grids
 # ======================================================================
 
-# The core's M5 straps run over the macros and drop onto their M4 supply
-# bars
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfile_masters \
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+add_pdn_stripe -grid regfiles -layer M5 -width $regfile_m5_width -pitch $regfile_m5_pitch \
+    -offset $regfile_m5_offset
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+
+# Over the other macros the core's M5 straps drop onto their M4 supply bars
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid macros -layers {M4 M5}

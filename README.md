@@ -89,9 +89,11 @@ placement with its floorplan, constraint and supply checks, the
 equivalence check of the placed netlist and `signoff run --early`, and the
 scan shift simulation on the placed netlist. It ends with a pass count.
 
-`make` builds every result from the committed files, through the GDS and
-the layout picture. `make signoff` rebuilds the level from a clean checkout
-and runs the whole sign-off and the project's own checks
+`make` builds every result from the committed files, through the GDS, the
+layout picture and the hand-off views of the block (`make views`: abstract,
+timing models at SS, TT and FF, netlist, parasitics and constraints, in
+`build/gatun_sar/views/`). `make signoff` rebuilds the level from a clean
+checkout and runs the whole sign-off and the project's own checks
 (`scripts/own_checks.sh`). `make model` runs the Murphi models (Debian's
 rumur). Build results go to `build/`, which is best made a link to a
 folder outside the checkout.
