@@ -1139,21 +1139,21 @@ from the mean, and the insertion delay, which may reach 20% over the value
 above (360 ps for ``core_clk`` and 180 ps for ``fabric_clk``). Macro clock
 pins are reported but are not part of the skew.
 
-The first layout misses the skew target over all registers. The flow run on
-the RTL of commit 7abe13a gave the figures below. The 30 ps target stays as
-stated, because the timing budget reserves it.
+The layout misses the skew target over all registers and the insertion
+limit. Run grid3 (commit 02cb59b) gave the figures below. The 30 ps target
+stays as stated, because the timing budget reserves it.
 
 =====================================  ===========  =========  ======
 Figure (slow corner unless stated)     Measured     Target     Result
 =====================================  ===========  =========  ======
-``core_clk`` skew, all registers       45.8 ps      30 ps      Fail
-``core_clk`` skew at the fast corner   42.1 ps      30 ps      Fail
-``core_clk`` port registers from mean  21.2 ps      30 ps      Pass
-``core_clk`` insertion, min to max     282.8 to     360 ps     Pass
-                                       328.6 ps
-``core_clk`` insertion, mean           305.2 ps     about 300
-``fabric_clk`` skew                    5.0 ps       30 ps      Pass
-``fabric_clk`` insertion, mean         122.8 ps     about 150
+``core_clk`` skew, all registers       41.1 ps      30 ps      Fail
+``core_clk`` skew at the fast corner   29.7 ps      30 ps      Pass
+``core_clk`` port registers from mean  19.6 ps      30 ps      Pass
+``core_clk`` insertion, min to max     353.9 to     \-
+                                       395.0 ps
+``core_clk`` insertion, mean           371.7 ps     360 ps     Fail
+``fabric_clk`` skew                    5.6 ps       30 ps      Pass
+``fabric_clk`` insertion, mean         107.6 ps     180 ps     Pass
 =====================================  ===========  =========  ======
 
 

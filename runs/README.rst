@@ -453,6 +453,61 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - \-
+   * - ``q1``
+     - 12-20
+     - grid1 layout (uncommitted)
+     - 3
+     - sign-off slack, electrical
+     - pass
+     - 0
+     - pass
+     - \-
+     - \-
+     - slew pending row cleared
+   * - ``grid1``
+     - 12-20
+     - 02cb59b with M6 0.576 um, M7 11.52 um
+     - 3
+     - finish and GDS
+     - +56.5
+     - 0
+     - +8.5
+     - not recorded
+     - 389
+     - not recorded
+   * - ``grid2``
+     - 12-20
+     - 02cb59b with M6 0.576 um
+     - 3
+     - finish and GDS
+     - +43.7
+     - 0
+     - +9.6
+     - not recorded
+     - 389
+     - not recorded
+   * - ``grid_ndr``
+     - 12-20
+     - 02cb59b with ``-apply_ndr full``
+     - 3
+     - finish and GDS
+     - +52.9
+     - 0
+     - +10.1
+     - not recorded
+     - 389
+     - not recorded
+   * - ``grid3``
+     - 12-20
+     - 02cb59b
+     - 3
+     - finish, GDS and views
+     - +50.3
+     - 0
+     - +7.1
+     - 12
+     - 389
+     - 23,240 um2, 54.8 % of the L
 
 The markers of run1, run5 and run6 are the router's own count after the
 route. The others are from the DRC check on the final database.
@@ -495,10 +550,13 @@ Record                              Runs
 ``crossings_reset_bypass.rst``      ``sdc/probe_crossings``
 ``route_first.rst``                 ``run1`` to ``run3``, ``run7``
 ``route_repair.rst``                ``run4`` to ``run7``, ``run4_eco``
-``clock_tree_skew.rst``             clock tree check, ``run8`` to ``run10``
+``clock_tree_skew.rst``             clock tree check, ``run8`` to ``run10``,
+                                    ``grid1`` to ``grid3``, ``grid_ndr``
 ``signoff_early.rst``               early sign-off, ``so_timing``,
                                     ``so_layout_early``
 ``signoff_full.rst``                ``so_full1``, ``so_final``, the ECO with
                                     sign-off parasitics
 ``bank_loops.rst``                  freeze flow placement, ``check-banks``
+``grid_ir.rst``                     ``grid1``, ``grid2``, ``grid3``
+``scan_enable_slew.rst``            ``q1``
 ==================================  ==========================================

@@ -63,8 +63,44 @@ The fabric_clk tree had 5.0 ps of skew at SS, and the 14 macro clock pins
 of core_clk arrived between 269.9 and 348.4 ps (outside the skew figure).
 
 
+Trials on the grid of 2026-12-20
+================================
+
+Run grid3 (commit 02cb59b) builds the tree with ``-max_skew`` 20 as run10
+did. The tree builder counted 18.9 ps of skew and warned that routing may
+add 22.0 ps, and the routed tree read 41.1 ps of skew at SS and 29.7 ps at
+FF, with port registers within 19.6 ps of the mean and a mean insertion of
+371.7 ps, over the 360 ps limit.
+
+Run grid_ndr gave every tree level above the registers the double-width
+rule (``-apply_ndr full``), to take the routing reserve down. The tree
+came out the same before routing, but the routed skew rose to 55.5 ps at
+SS and 41.1 ps at FF, and the insertion was 369.9 ps. It was not taken.
+
+Clock arrivals on grid3, grouped by the net that drives each leaf, show
+where the skew sits. The ungated tree (8,324 registers) spans 33 ps by
+itself, and the gated branches have means from 385 to 406 ps (with the
+SDC's 5 % derate), so both the tree's own spread and the balance of the
+gated branches add to the figure.
+
+============  ========  ========  ===============  ========
+Run           Skew SS   Skew FF   Port offset SS   Mean SS
+============  ========  ========  ===============  ========
+grid1         62.2      44.4      25.2             366.4
+grid2         65.0      41.7      29.7             359.5
+grid3         41.1      29.7      19.6             371.7
+grid_ndr      55.5      41.1      22.5             369.9
+============  ========  ========  ===============  ========
+
+
 Open points
 ===========
+
+Four settings of the tree have missed the 30 ps over all registers
+(``-max_skew`` 12, routed repair, the clustering of run10 and the full
+double-width rule). The row stays in ``signoff/pending`` with grid3's
+figure. The mean insertion at SS also lies 12 ps over its limit on grid3.
+
 
 Run10 brings the port registers within the 30 ps that the sign-off clock
 check allows, which run7 did not. The specification's 30 ps over all

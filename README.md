@@ -19,27 +19,27 @@ design review is in [doc/design_review.rst](doc/design_review.rst).
 
 The RTL is frozen (commit 62d98c2) and the block is laid out at the frozen
 outline, W = 324 um, to a routed database and a GDS with nothing above M7.
-It is **not signed off**. The whole sign-off run on that layout (run
-`so_final`) passes timing in both modes at SS, TT and FF, the clock, SDC
-and constraint checks, equivalence, the RTL check, gate-level simulation of
-every bench run, crossings, structure, placement, grid, DRC, LVS and
-coverage, and it leaves these open, each listed in `signoff/pending` with
-its figure and cause:
+It is **not signed off**. The whole sign-off run on the layout of commit
+02cb59b (run `so_grid3`) passes every check of the command: timing in both
+modes at SS, TT and FF, slew and capacitance, the clock, SDC and constraint
+checks, equivalence, the RTL check, gate-level simulation of every bench
+run, crossings, structure, placement, grid, routing, static IR drop
+(1.18% on VDD, 1.05% on VSS), DRC, LVS, the bench, coverage and mutants.
+Its only failing item was the pending row of the VSS drop, which was
+listed when the run started and has since been removed because the drop
+now passes. One target stays open, listed in `signoff/pending` with its
+figure and cause:
 
-- static IR drop on VSS, 5.11% against 3%, at the ACK/NACK out-queue macro;
-- slew on 8 pins at SS, 0.394 ns against 0.32 ns;
-- the specification's 30 ps clock skew over all registers, 39.9 ps measured
-  by the project's own check.
+- the specification's 30 ps clock skew over all registers, 41.1 ps at SS
+  measured by the project's own check, whose mean insertion of 371.7 ps
+  is also 12 ps over its 360 ps limit.
 
-That run used the bench of the freeze commit, so its mutation figure (19 of
-30) predates the stronger bench that CI now runs, which passes the mutation
-check (run `so_mut2`, see the table). The
-router's own check also leaves 389 markers where the `pd_` pins and some
-supply shapes end on the notch edge, which sign-off's routing check does
-not count. The project's own checks (`scripts/own_checks.sh`) pass on the
-frozen layout except the clock skew: floorplan and utilization, strap
-shares, layers, Vt share, scan shift through all 16 chains and the
-four-state reset check.
+The project's own checks (`scripts/own_checks.sh`) pass on that layout
+except the clock tree check: floorplan and utilization, strap shares,
+layers, Vt share, scan shift through all 16 chains and the four-state reset
+check. The router's own check also leaves 389 markers where the `pd_` pins
+and some supply shapes end on the notch edge, which sign-off's routing
+check does not count.
 
 Three reassembly banks are built (NUM_BANKS = 3, 14 macros), because
 three banks came nearest the planned 50,000 cells at the first synthesis
@@ -55,26 +55,33 @@ against the measured result, with the run and commit that produced it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | met, worst setup slack +67.5 ps (func) | `so_final`, 62d98c2 |
-| Hold at FF | 8 ps uncertainty | met, worst hold slack +8.1 ps (func FF), +26.0 ps at SS | `so_final`, 62d98c2 |
-| Scan shift mode | 100 MHz | met | `so_final`, 62d98c2 |
-| Port budgets | per interface, 350 to 1,100 ps | met (sdc and constrained checks) | `so_final`, 62d98c2 |
-| Utilization of the L | 52% at RTL freeze | 52.2% placed, 54.5% routed | freeze flow, 62d98c2 |
-| SLVT share | at most 32% of cells | 0% (LVT only) | own check, 62d98c2 |
-| Signal layers | M2 to M7, nothing above M7 | met in DEF and GDS | own check and `so_final`, 62d98c2 |
-| Strap tracks | M7 at most 25%, M6 at most 15% | M7 12.2%, M6 7.8% | own check, 62d98c2 |
-| Static IR drop | 3% per rail | VDD 2.96%, **VSS 5.11%** | `so_final`, 62d98c2 |
-| Slew, capacitance | Liberty limits | **8 pins over slew** at SS | `so_final`, 62d98c2 |
-| Clock skew | 30 ps (timing budget) | **39.9 ps** at SS, 29.0 ps at FF | own check, 62d98c2 |
-| Port-register skew | within 30 ps of the mean | 14.2 ps at SS | own check, 62d98c2 |
-| DRC, LVS | kit deck clean, LVS clean | DRC clean on the 113 windows sign-off draws, LVS clean | `so_final`, 62d98c2 |
-| Throughput | 1.0 packet per cycle each way | tx 1.0, rx 1.0 | bench workload run in `so_mut2`, fe2b607 |
-| First NACK after its header | at most 8 cycles | 7 cycles (bench assertion) | bench loss run in `so_mut2`, fe2b607 |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.3% branches | `so_mut`, 7fa8902 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 16 of 20 (80%), pass | `so_mut2`, fe2b607 (bench of 7550323) |
-| Cells | about 50,000 | 69,283 synthesized, 14,356 flops (3 banks) | flow, 62d98c2 |
+| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | met, worst setup slack +59.6 ps (func) | `so_grid3`, 02cb59b |
+| Hold at FF | 8 ps uncertainty | met, worst hold slack +7.2 ps (func FF), +23.4 ps at SS | `so_grid3`, 02cb59b |
+| Scan shift mode | 100 MHz | met | `so_grid3`, 02cb59b |
+| Port budgets | per interface, 350 to 1,100 ps | met (sdc and constrained checks) | `so_grid3`, 02cb59b |
+| Utilization of the L | 52% at RTL freeze | 52.2% placed at freeze, 54.8% routed | freeze flow, 62d98c2; own check, `grid3`, 02cb59b |
+| SLVT share | at most 32% of cells | 0% (LVT only) | own check, `grid3`, 02cb59b |
+| Signal layers | M2 to M7, nothing above M7 | met in DEF and GDS | own check and `so_grid3`, 02cb59b |
+| Strap tracks | M7 at most 25%, M6 at most 15% | M7 16.3%, M6 7.7% | own check, `grid3`, 02cb59b |
+| Static IR drop | 3% per rail | VDD 1.18%, VSS 1.05% (SRAM power counted twice, see below) | `so_grid3`, 02cb59b |
+| Slew, capacitance | Liberty limits | met | `so_grid3`, 02cb59b |
+| Clock skew | 30 ps (timing budget) | **41.1 ps** at SS, 29.7 ps at FF | own check, `grid3`, 02cb59b |
+| Clock insertion | about 300 ps, at most 360 ps | **371.7 ps** mean at SS | own check, `grid3`, 02cb59b |
+| Port-register skew | within 30 ps of the mean | 18.6 ps at SS | `so_grid3`, 02cb59b |
+| DRC, LVS | kit deck clean, LVS clean | DRC clean on the windows sign-off draws, LVS clean | `so_grid3`, 02cb59b |
+| Throughput | 1.0 packet per cycle each way | tx 1.0, rx 1.0 | bench workload run in `so_grid3`, 02cb59b |
+| First NACK after its header | at most 8 cycles | 7 cycles (bench assertion) | bench loss run in `so_grid3`, 02cb59b |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.5% branches | `so_grid3`, 02cb59b |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%) and 15 of 20 (75%), pass | `so_grid3`, 02cb59b |
+| Cells | about 50,000 | 69,283 synthesized, 14,356 flops (3 banks) | `so_grid3`, 02cb59b |
 | Macros | 16 at four banks | 14 at three banks | flow, 62d98c2 |
-| Power at the workload | none set | 107 mW (estimate: typical-only SRAM views) | `so_final`, 62d98c2 |
+| Power at the workload | none set | 106.8 mW (estimate: typical-only SRAM views) | `so_grid3`, 02cb59b |
+
+Sign-off computes the static drop with 81 mW of SRAM power, because it adds
+the specification's SRAM figures (25.1 mW in all) to each macro's own
+power from its Liberty view. The drop meets its limit at that power too.
+The hand-off views (abstract, timing models, netlist, parasitics and
+constraints) come from the same layout through `make views`.
 
 ## Building and testing
 
