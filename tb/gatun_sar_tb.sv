@@ -889,6 +889,32 @@ module gatun_sar_tb;
     env.expect_no_nack = 1'b1;
   endtask
 
+  // Case: a bank 1 row whose bitmap fills completely with the base off a block
+  // boundary. Packet 40 comes after 41 to 167, so the search finds no zero and
+  // the base must step to 168, not to the next block. The message runs to 299
+  // so that any bit left set below the base would hold back its completion.
+  task automatic case_full_row();
+    int context_index;
+    int slot;
+    int due;
+    $display("case: full bitmap row with the base at packet 40");
+    context_index = 90 * BANKS + 1;
+    slot = 370;
+    env.reserve_context(context_index, slot);
+    due = cycle + 2;
+    for (int packet = 0; packet < 40; packet++)
+      env.craft(context_index, slot, packet, 299, CRAFTED_FIRST + packet % 8, 0, due++);
+    for (int packet = 41; packet < 168; packet++)
+      env.craft(context_index, slot, packet, 299, CRAFTED_FIRST + packet % 8, 0, due++);
+    env.craft(context_index, slot, 40, 299, CRAFTED_FIRST + 8, 0, due++);
+    for (int packet = 168; packet < 300; packet++)
+      env.craft(context_index, slot, packet, 299, CRAFTED_FIRST + packet % 8, 0, due++);
+    wait_quiet(4000, "full row");
+    if (env.contexts[context_index].state != CONTEXT_DONE)
+      fail("full-row message did not complete in the reference");
+    check_counters();
+  endtask
+
   task automatic test_reorder();
     int start;
     int spacing [6];
@@ -931,6 +957,7 @@ module gatun_sar_tb;
       fail("P2 headers were crafted with a gap");
     check_counters();
     case_sr6();
+    case_full_row();
 
     // Loopback reordered across paths
     env.network_delay_min = 2;
@@ -1584,6 +1611,43 @@ module gatun_sar_tb;
       @(posedge core_clk);
   endtask
 
+  // Odd paths only, so every T3 write lands in macro 1 and a refill of another
+  // path must wait for a cycle with that macro free. Every refill still lands,
+  // so each path gives token_max picks per walk of the refill engine.
+  task automatic case_refill_lanes();
+    int tokens;
+    int walks;
+    int picks;
+    int picks_at_start [16];
+    logic [255:0] enables;
+    $display("case: refills of odd paths while T3 writes their macro");
+    tokens = 4;
+    walks = 6;
+    enables = '0;
+    for (int path = 1; path < 16; path += 2)
+      enables[path] = 1'b1;
+    for (int word = 0; word < 8; word++)
+      ahb_write(REG_PATH_ENABLE + 12'(4 * word), enables[32 * word +: 32]);
+    ahb_write(REG_TOKENS, {8'd0, 16'd0, 8'(tokens)});
+    wait_core(300);
+    void'(env.queue_send(0, 400, group_code(0, 4), 1'b0));
+    wait_core(300);
+
+    for (int path = 0; path < 16; path++)
+      picks_at_start[path] = env.path_picks[path];
+    wait_core(256 * walks);
+    for (int path = 1; path < 16; path += 2) begin
+      picks = env.path_picks[path] - picks_at_start[path];
+      $display("refill lanes: path %0d picked %0d times in %0d walks", path, picks, walks);
+      if (picks < tokens * (walks - 2) || picks > tokens * (walks + 1))
+        fail($sformatf("path %0d picked %0d times in %0d cycles, %0d tokens per walk of %0d cycles", path, picks,
+                       256 * walks, tokens, 256));
+    end
+
+    ahb_write(REG_TOKENS, {8'd0, 16'd0, 8'd255});
+    wait_quiet(20000, "refill lanes");
+  endtask
+
   task automatic test_strip();
     int target;
     int start;
@@ -1635,6 +1699,7 @@ module gatun_sar_tb;
     env.inject_ack(ACK_FINAL, env.sends[target].slot, 1599, '0, env.strip_path, other);
     ahb_write(REG_TOKENS, {8'd0, 16'd0, 8'd255});
     wait_quiet(40000, "strip traffic");
+    case_refill_lanes();
     finish_run();
   endtask
 
@@ -1703,6 +1768,23 @@ module gatun_sar_tb;
   // ==========================================================================
   // Run: ahb
   // ==========================================================================
+
+  // Messages for a free slot are dropped at dispatch, one per cycle, so the in
+  // queue never fills and ai_ready stays high through the burst
+  task automatic case_ack_burst();
+    int messages;
+    int start;
+    messages = 256;
+    $display("case: %0d ACKs for a free slot back to back", messages);
+    start = cycle;
+    for (int i = 0; i < messages; i++)
+      env.inject_ack(ACK_CUMULATIVE, 511, i % 128, '0, 0);
+    while ((env.ai_queue.size() > 0 || ai_valid) && !env.failed && cycle - start < 4 * messages)
+      @(posedge core_clk);
+    $display("ACK burst: %0d messages taken in %0d cycles", messages, cycle - start);
+    if (cycle - start > messages + 8)
+      fail($sformatf("%0d ACKs took %0d cycles on ai_, one per cycle required", messages, cycle - start));
+  endtask
 
   task automatic test_ahb();
     logic [31:0] data;
@@ -1817,7 +1899,9 @@ module gatun_sar_tb;
       fail($sformatf("pipelined reads %08h %08h %08h %08h %08h", bus.ops[1].read_data, bus.ops[3].read_data,
                      bus.ops[5].read_data, bus.ops[6].read_data, bus.ops[8].read_data));
     env.sweep_shadow = 32'h1234;
+    env.sweep_config_cycle = cycle;
     env.probe_shadow = 32'h7;
+    case_ack_burst();
 
     // Transmit off: no descriptor is taken
     configure(255, 0, 32'h10000, 4, path_range(0, 32) | path_range(255, 1), 2'b00);

@@ -226,6 +226,7 @@ package sar_tb_pkg;
     int         generation    = 0;
     int         last_path     = 0;
     int         last_arrival  = -1;
+    int         last_progress = -1;
     int         finish_cycle  = -1;
     int         group_first   = 0;
     int         group_size    = 0;
@@ -382,9 +383,11 @@ package sar_tb_pkg;
     int           stall_total       = 0;
     int           stall_at_pick     = 0;
     int           refill_checks     = 0;
+    int           path_picks [256];
 
     // Probe timing and window use
     int           probe_config_cycle = 0;
+    int           sweep_config_cycle = 0;
     int           earliest_probe    = -1;
     bit           window_watch      = 1'b0;
     int           window_idle_limit = 60;
@@ -486,6 +489,7 @@ package sar_tb_pkg;
       tokens_shadow = 32'h0000_0010;
       sweep_shadow = 32'h0001_0000;
       probe_shadow = 32'h0000_0004;
+      sweep_config_cycle = cycle;
     endfunction
 
     // Register values the design should hold after a write
@@ -496,6 +500,7 @@ package sar_tb_pkg;
         12'h00C: begin
           sweep_shadow = data & 32'h000F_FFFF;
           probe_config_cycle = cycle;
+          sweep_config_cycle = cycle;
         end
         12'h010: begin
           probe_shadow = data & 32'h0000_000F;
@@ -702,6 +707,7 @@ package sar_tb_pkg;
       record = sends[send_index_by_key[key]];
       packet = int'(packet_out.packet);
       path = int'(packet_out.path);
+      path_picks[path]++;
       if (record.abandoned) begin
         fail($sformatf("packet %0d of send %0d (slot %0d) from before the core reset left after it", packet,
                        record.index, packet_out.send_slot));
@@ -1066,6 +1072,7 @@ package sar_tb_pkg;
           entry_context.open(int'(header.send_slot), generation, int'(header.last_packet), -1, CRAFTED_FIRST,
                              CRAFTED_SIZE);
         end
+        entry_context.last_progress = cycle;
         step = 0;
         same_slot = 1'b1;
       end
@@ -1119,6 +1126,7 @@ package sar_tb_pkg;
       end
 
       entry_context.arrival[packet] = cycle;
+      entry_context.last_progress = cycle;
       entry_context.count++;
       entry_context.last_path = path;
       entry_context.last_arrival = cycle;
@@ -1203,6 +1211,20 @@ package sar_tb_pkg;
           return index;
       end
       return -1;
+    endfunction
+
+    // The mark set on one visit is needed before the next visit can NACK, so a
+    // sweep NACK comes at least one pass of the bank after the last new packet.
+    // Half a pass is allowed for visits held back by headers, and a pass under
+    // an earlier sweep_interval is not judged.
+    function void check_sweep_delay(ack_message_t message, context_state entry_context);
+      int pass;
+      pass = 256 * ((sweep_shadow >> 8) == 0 ? 1 : int'(sweep_shadow >> 8));
+      if (entry_context.last_progress <= sweep_config_cycle)
+        return;
+      if (cycle - entry_context.last_progress < pass / 2)
+        fail($sformatf("sweep NACK %0d cycles after the last new packet of its context, a pass takes %0d: %s",
+                       cycle - entry_context.last_progress, pass, describe_ack(message)));
     endfunction
 
     function void handle_ao(logic [63:0] bits);
@@ -1295,6 +1317,7 @@ package sar_tb_pkg;
           return;
         end
         entry_context = contexts[context_index];
+        check_sweep_delay(message, entry_context);
         last_sweep_nack = cycle;
         group_first = entry_context.group_first;
         group_size = entry_context.group_size;
