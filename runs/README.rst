@@ -508,6 +508,28 @@ A dash means the run did not reach the stage that gives the figure.
      - 12
      - 389
      - 23,240 um2, 54.8 % of the L
+   * - ``so_grid3``
+     - 12-20
+     - 02cb59b
+     - 3
+     - whole sign-off
+     - +59.6
+     - 0
+     - +7.2
+     - \-
+     - DRC clean
+     - IR 1.18 %, every check passes
+   * - ``ci_function``
+     - 12-20
+     - e754155, clean clone, empty HOME
+     - 3
+     - sign-off lock, design, bench, coverage, mutants (-j 4)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants 30/30 and 17/20, 993 s
 
 The markers of run1, run5 and run6 are the router's own count after the
 route. The others are from the DRC check on the final database.
@@ -555,7 +577,7 @@ Record                              Runs
 ``signoff_early.rst``               early sign-off, ``so_timing``,
                                     ``so_layout_early``
 ``signoff_full.rst``                ``so_full1``, ``so_final``, the ECO with
-                                    sign-off parasitics
+                                    sign-off parasitics, ``so_grid3``
 ``bank_loops.rst``                  freeze flow placement, ``check-banks``
 ``grid_ir.rst``                     ``grid1``, ``grid2``, ``grid3``
 ``scan_enable_slew.rst``            ``q1``

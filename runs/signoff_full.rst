@@ -98,3 +98,39 @@ The mutation check of ``so_final`` used the bench of commit 62d98c2. The
 bench was strengthened after that (commits 7fa8902 and 7550323) without any
 RTL change, and its mutation figures come from the runs named in the
 README's table.
+
+
+Run so_grid3
+============
+
+Run ``so_grid3`` (2026-12-20, commit 02cb59b, ``-j 3 --record``) took the
+layout of run grid3, with the register-file grid and the scan-enable
+repair. Every check of the command passed. The verdict line read::
+
+   SIGNOFF FAIL gatun_sar (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The one failing item of ``ir`` was the pending row of the VSS drop, which
+was still listed when the run started and which the new drop no longer
+needed (``nothing fails under the pending row gatun_sar:ir:drop/VSS``). The
+row was removed after the run. The run took 2 h 23 min.
+
+========================  ==========================================
+Figure                    Value
+========================  ==========================================
+Setup, func SS            +59.6 ps (flow's own: +50.3 ps)
+Setup, func TT            +182.7 ps
+Hold, func FF             +7.2 ps (flow's own: +7.1 ps)
+Hold, func SS             +23.4 ps
+Static drop               VDD 1.18 % (8.3 mV), VSS 1.05 % (7.4 mV)
+Slew                      no pin over the limit
+Port-register skew, SS    18.6 ps
+Clock skew, SS            41.1 ps
+Power at the workload     106.8 mW, an estimate on typical-only SRAMs
+Mutants                   28 of 30 and 15 of 20
+Coverage                  99.5 % of lines, 98.5 % of branches
+DRC                       0 violations on the windows drawn
+========================  ==========================================
+
+The seven mutants that survived led to the bench checks of commit
+e754155; its mutation figures come from the function run named in the
+README's table.

@@ -71,8 +71,8 @@ against the measured result, with the run and commit that produced it.
 | DRC, LVS | kit deck clean, LVS clean | DRC clean on the windows sign-off draws, LVS clean | `so_grid3`, 02cb59b |
 | Throughput | 1.0 packet per cycle each way | tx 1.0, rx 1.0 | bench workload run in `so_grid3`, 02cb59b |
 | First NACK after its header | at most 8 cycles | 7 cycles (bench assertion) | bench loss run in `so_grid3`, 02cb59b |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.5% branches | `so_grid3`, 02cb59b |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%) and 15 of 20 (75%), pass | `so_grid3`, 02cb59b |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.7% branches | CI function step run `ci_function`, e754155 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 (85%), pass; the 3 survivors are equivalent to the design | CI function step run `ci_function`, e754155 |
 | Cells | about 50,000 | 69,283 synthesized, 14,356 flops (3 banks) | `so_grid3`, 02cb59b |
 | Macros | 16 at four banks | 14 at three banks | flow, 62d98c2 |
 | Power at the workload | none set | 106.8 mW (estimate: typical-only SRAM views) | `so_grid3`, 02cb59b |
