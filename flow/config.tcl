@@ -182,8 +182,9 @@ set row_halo        1.0
 # The M7 pitch keeps every point within 4.3 um of a strap of each net. At
 # 11.52 um the out queue, flush with the east edge, lay 10 um from the
 # nearest VSS strap. Straps take about 16 % of the M7 tracks (limit 25 %)
-# and 8 % of the M6 tracks (limit 15 %). Wider M6 straps cut the drop a
-# little further but took the clock tree's horizontal tracks.
+# and 8 % of the M6 tracks (limit 15 %). Straps of twice this width on M6
+# cut the drop a little further, but the routed clock skew rose from 41 to
+# 62 ps with them.
 set rail_width      0.018
 set m5_width        0.12
 set m5_pitch        5.4
