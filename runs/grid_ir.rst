@@ -60,8 +60,9 @@ VSS strap once the placement had changed. A pitch of 8.64 um keeps every
 point within 4.3 um of a strap of each net. Run grid2 added it.
 
 Runs grid1 and grid2 had a routed clock skew of 62 and 65 ps (own clock
-tree check), against 41 ps at the frozen grid. The wide M6 straps take
-horizontal tracks that the clock tree uses on M4 to M7, so run grid3 went
+tree check), against 40 ps at the frozen grid. The wide M6 straps were
+the change that the two runs shared (they may take horizontal tracks that
+the clock tree uses on M4 to M7, which was not traced), so run grid3 went
 back to 0.288 um on M6. It reads 1.83 % on VDD and 1.56 % on VSS, and its
 skew came back to 41 ps.
 
