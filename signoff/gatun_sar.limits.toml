@@ -130,3 +130,12 @@ min    = 1.0
 [[goal]]
 figure = "bench_rx_packets_per_cycle"
 min    = 1.0
+
+# ======================================================================
+# Outline at RTL freeze
+# ======================================================================
+
+# W = 324 um, H = 162 um: the 2:1 box that holds the L at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 52488.0
