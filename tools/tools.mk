@@ -13,6 +13,9 @@ SYNTH_REF        = gatesyn ref --top $(DESIGN) -G NUM_BANKS=$(NUM_BANKS) \
                    $(addprefix --lib ,$(LIB_FILES) $(MACRO_LIB_FILES)) \
                    --remove-port scan_out --findings $(EQ_DIR)/reference.findings
 
+# Reads past an array end, one bank count a call
+INDEX_LINT       = tools/run_index_lint.sh
+
 # ======================================================================
 # Layout
 # ======================================================================
