@@ -67,7 +67,7 @@ export LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS PNR_THREADS
 # ======================================================================
 
 .PHONY: all signoff stack synth synth-units floorplan place ci ci-place check-placed check-floorplan \
-        check-floorplan-bad check-banks equivalence early model bench clean FORCE
+        check-floorplan-bad check-banks lint equivalence early model bench clean FORCE
 
 all: place check-placed check-floorplan equivalence gds picture views check-views
 
@@ -191,6 +191,18 @@ check-banks:
 	        --def $(BUILD)/$(DESIGN)_banks$$banks/2_6_scan_swap.def \
 	        --report $(BUILD)/$(DESIGN)_banks$$banks/reports/floorplan_check.txt || exit 1; \
 	done
+
+# Every bank count that the RTL accepts. Verilator stops on constant
+# selects past an end, the synthesis reader on indexes that can pass one.
+LINT_BANKS ?= 3 4 5 6
+
+lint:
+	@status=0; \
+	for banks in $(LINT_BANKS); do \
+	    verilator --lint-only --quiet --top-module $(DESIGN) -GNUM_BANKS=$$banks -y tb/models $(RTL_FILES) || status=1; \
+	    $(INDEX_LINT) $(DESIGN) $$banks $(sort $(wildcard tb/models/*.v)) $(RTL_FILES) || status=1; \
+	done; \
+	exit $$status
 
 # ======================================================================
 # Equivalence

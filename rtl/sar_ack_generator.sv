@@ -55,22 +55,74 @@ module sar_ack_generator
   logic [SOURCE_BITS-1:0] source;
   logic [SOURCE_BITS-1:0] source_next;
 
+  // The first valid bank from the pointer on wins, else the first below it.
+  // Banks are walked by constant index so that no read passes the last bank.
   always_comb begin
     winner = pointer;
-    for (int i = NUM_BANKS - 1; i >= 0; i--) begin
-      int index;
-      index = int'(pointer) + i;
-      if (index >= NUM_BANKS) begin
-        index = index - NUM_BANKS;
+    for (int b = NUM_BANKS - 1; b >= 0; b--) begin
+      if (record_valid[b] && b < int'(pointer)) begin
+        winner = SOURCE_BITS'(b);
       end
-      if (record_valid[index]) begin
-        winner = SOURCE_BITS'(index);
+    end
+    for (int b = NUM_BANKS - 1; b >= 0; b--) begin
+      if (record_valid[b] && b >= int'(pointer)) begin
+        winner = SOURCE_BITS'(b);
       end
     end
   end
 
   assign source      = locked ? lock_source : winner;
   assign source_next = (int'(source) == NUM_BANKS - 1) ? '0 : source + 1'b1;
+
+  // ==========================================================================
+  // Record of the source bank
+  // ==========================================================================
+
+  logic            selected_nack;
+  logic            selected_lossy;
+  logic [3:0]      selected_blocks;
+  logic [127:0]    selected_masks;
+  logic [3:0][6:0] selected_block_high;
+  logic [4:0]      selected_offset_low;
+  logic            selected_ack;
+  logic            selected_final;
+  logic [11:0]     selected_ack_offset;
+  logic [8:0]      selected_slot;
+  logic            selected_generation;
+  logic [7:0]      selected_path;
+
+  // Picked by compare so that no source reads past the last bank. A source
+  // past it reads the last bank.
+  always_comb begin
+    selected_nack       = record_nack[NUM_BANKS - 1];
+    selected_lossy      = record_lossy[NUM_BANKS - 1];
+    selected_blocks     = record_blocks[NUM_BANKS - 1];
+    selected_masks      = record_masks[NUM_BANKS - 1];
+    selected_block_high = record_block_high[NUM_BANKS - 1];
+    selected_offset_low = record_offset_low[NUM_BANKS - 1];
+    selected_ack        = record_ack[NUM_BANKS - 1];
+    selected_final      = record_final[NUM_BANKS - 1];
+    selected_ack_offset = record_ack_offset[NUM_BANKS - 1];
+    selected_slot       = record_slot[NUM_BANKS - 1];
+    selected_generation = record_generation[NUM_BANKS - 1];
+    selected_path       = record_path[NUM_BANKS - 1];
+    for (int b = 0; b < NUM_BANKS - 1; b++) begin
+      if (int'(source) == b) begin
+        selected_nack       = record_nack[b];
+        selected_lossy      = record_lossy[b];
+        selected_blocks     = record_blocks[b];
+        selected_masks      = record_masks[b];
+        selected_block_high = record_block_high[b];
+        selected_offset_low = record_offset_low[b];
+        selected_ack        = record_ack[b];
+        selected_final      = record_final[b];
+        selected_ack_offset = record_ack_offset[b];
+        selected_slot       = record_slot[b];
+        selected_generation = record_generation[b];
+        selected_path       = record_path[b];
+      end
+    end
+  end
 
   // ==========================================================================
   // Entry selection
@@ -87,31 +139,31 @@ module sar_ack_generator
   logic         accepted;
   ack_message_t entry;
 
-  assign remaining     = record_blocks[source] & ~emitted;
+  assign remaining     = selected_blocks & ~emitted;
   assign has_block     = remaining != '0;
   assign block         = remaining[0] ? 2'd0 :
                          remaining[1] ? 2'd1 :
                          remaining[2] ? 2'd2 : 2'd3;
   assign block_bit     = 4'b0001 << block;
-  assign empty_pending = record_nack[source] & (record_blocks[source] == '0) & ~empty_sent;
+  assign empty_pending = selected_nack & (selected_blocks == '0) & ~empty_sent;
 
   always_comb begin
-    entry.generation = record_generation[source];
-    entry.path       = record_path[source];
-    entry.send_slot  = record_slot[source];
+    entry.generation = selected_generation;
+    entry.path       = selected_path;
+    entry.send_slot  = selected_slot;
     if (has_block) begin
-      entry.kind          = record_lossy[source] ? ACK_NACK_LOSSY : ACK_NACK;
-      entry.window_offset = {record_block_high[source][block], record_offset_low[source]};
-      entry.hole_mask     = record_masks[source][32 * block +: 32];
-      last_entry          = ((remaining & ~block_bit) == '0) & ~record_ack[source];
+      entry.kind          = selected_lossy ? ACK_NACK_LOSSY : ACK_NACK;
+      entry.window_offset = {selected_block_high[block], selected_offset_low};
+      entry.hole_mask     = selected_masks[32 * block +: 32];
+      last_entry          = ((remaining & ~block_bit) == '0) & ~selected_ack;
     end else if (empty_pending) begin
       entry.kind          = ACK_NACK_LOSSY;
-      entry.window_offset = {record_block_high[source][0], record_offset_low[source]};
+      entry.window_offset = {selected_block_high[0], selected_offset_low};
       entry.hole_mask     = '0;
-      last_entry          = ~record_ack[source];
+      last_entry          = ~selected_ack;
     end else begin
-      entry.kind          = record_final[source] ? ACK_FINAL : ACK_CUMULATIVE;
-      entry.window_offset = record_ack_offset[source];
+      entry.kind          = selected_final ? ACK_FINAL : ACK_CUMULATIVE;
+      entry.window_offset = selected_ack_offset;
       entry.hole_mask     = '0;
       last_entry          = 1'b1;
     end
@@ -122,8 +174,9 @@ module sar_ack_generator
   assign accepted    = entry_valid & entry_ready;
 
   always_comb begin
-    record_pop = '0;
-    record_pop[source] = accepted & last_entry;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      record_pop[b] = accepted & last_entry & (int'(source) == b);
+    end
   end
 
   // ==========================================================================

@@ -702,7 +702,17 @@ module sar_reassembly_bank (
     assign record_store[e] = entry;
   end
 
-  assign record_head       = record_store[read_pointer];
+  // Picked by compare so that no pointer value reads past the end. A pointer
+  // past the last entry reads the last entry.
+  always_comb begin
+    record_head = record_store[RECORD_DEPTH - 1];
+    for (int i = 0; i < RECORD_DEPTH - 1; i++) begin
+      if (read_pointer == 2'(i)) begin
+        record_head = record_store[i];
+      end
+    end
+  end
+
   assign record_valid      = record_count != '0;
   assign record_nack       = record_head.nack;
   assign record_lossy      = record_head.lossy;

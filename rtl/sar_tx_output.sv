@@ -106,6 +106,7 @@ module sar_tx_output
   logic [1:0]         skid_write;
   logic [1:0]         skid_read;
   packet_descriptor_t skid_entry [SKID_DEPTH];
+  packet_descriptor_t skid_head;
   packet_descriptor_t output_next;
 
   logic [2:0]         occupancy;
@@ -265,7 +266,18 @@ module sar_tx_output
   assign skid_pop    = output_free & (skid_count != 2'd0);
   assign output_load = output_free & ((skid_count != 2'd0) | t3_valid);
   assign skid_push   = t3_valid & ~(output_free & (skid_count == 2'd0));
-  assign output_next = (skid_count != 2'd0) ? skid_entry[skid_read] : t3_descriptor;
+  assign output_next = (skid_count != 2'd0) ? skid_head : t3_descriptor;
+
+  // Picked by compare so that no pointer value reads past the end. A pointer
+  // past the last entry reads the last entry.
+  always_comb begin
+    skid_head = skid_entry[SKID_DEPTH - 1];
+    for (int i = 0; i < SKID_DEPTH - 1; i++) begin
+      if (skid_read == 2'(i)) begin
+        skid_head = skid_entry[i];
+      end
+    end
+  end
 
   sar_clock_gate u_gate_output (
     .clk         (clk),

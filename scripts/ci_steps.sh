@@ -41,6 +41,7 @@ step stack make stack
 # Function
 # ======================================================================
 
+step lint make lint
 step function signoff run "$CONFIG" --only lock,design,bench,coverage,mutants -j 4 --out "$CI_OUT/function"
 step model python3 -m pytest -q tests
 step reset_xcheck tools/run_reset_xcheck.sh

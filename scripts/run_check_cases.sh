@@ -64,6 +64,14 @@ wanted layers_m1 && run layers_m1 "signal wire on M1" \
 wanted layers_gds && run layers_gds "GDS shape on M8" \
     "$python_gds" scripts/check_layers.py --gds $cases/layers/above_m7.gds.txt
 
+wanted views_lef && run views_lef "on M8, above M7" \
+    python3 scripts/check_views.py --only lef --views $cases/views --design gatun_sar \
+    --def $cases/views/small_l.def --abstract $cases/views/above_m7.lef
+
+wanted views_sdc && run views_sdc "pd_valid setup slack 121.00 ps, the project's SDC gives 101.00 ps" \
+    python3 scripts/check_views.py --only sdc --views $cases/views --design gatun_sar \
+    --def $cases/views/small_l.def --modes func
+
 # ======================================================================
 # Netlist and timing
 # ======================================================================
@@ -75,6 +83,13 @@ wanted clock_tree && run clock_tree "core_clk: skew" \
     python3 scripts/check_clock_tree.py --def $cases/clock_tree/skewed.def \
     --sdc $cases/clock_tree/skewed.sdc --lef "$kit/lef/asap7_tech_1x_201209.lef" \
     --rc "$kit/setRC.tcl" --out "$build/clock_tree"
+
+# ======================================================================
+# RTL
+# ======================================================================
+
+wanted index_range && run index_range "reads past an array end" \
+    env CHECKS_BUILD="$build" tools/run_index_lint.sh round_robin 3 $cases/index_range/round_robin.sv
 
 # ======================================================================
 # Simulation
