@@ -1,14 +1,7 @@
 # ----------------------------------------------------------------------
 # backend_tools.mk
-# Command lines of the picture and stream tools
+# Command line of the stream tool
 # ----------------------------------------------------------------------
-
-# ======================================================================
-# Pictures
-# ======================================================================
-
-# OpenROAD draws the layout without a display
-VIEWER           = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # ======================================================================
 # Stream
