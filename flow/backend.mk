@@ -30,7 +30,7 @@ groute:  $(RESULTS)/5_1_global_route.odb
 droute:  $(RESULTS)/5_2_route.odb
 finish:  $(RESULTS)/final.odb
 gds:     $(RESULTS)/final.gds
-picture: $(RESULTS)/layout.png
+picture: $(RESULTS)/layout.png $(if $(FLOW_VARIANT),,doc/layout.png)
 eco:     $(ECO_RESULTS)/final.gds
 
 # ======================================================================
@@ -80,13 +80,21 @@ $(eval $(call stream_rules,$(RESULTS)))
 # Picture
 # ======================================================================
 
+PICTURE_WIDTH   ?= 1000
+
 $(STAMPS)/picture.sum: FORCE $(RESULTS)/final.def
-	@$(STAMP) $@ flow/picture.tcl $(RESULTS)/final.def \
-	    --section flow/config.tcl:Design --section flow/backend_config.tcl:Finish
+	@$(STAMP) $@ scripts/layout_picture.py scripts/def_reader.py $(RESULTS)/final.def \
+	    $(BACKEND_LEFS) --var PICTURE_WIDTH=$(PICTURE_WIDTH)
 
 $(RESULTS)/layout.png: $(STAMPS)/picture.sum
-	$(VIEWER) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	$(PYTHON) scripts/layout_picture.py --def $(RESULTS)/final.def --lef $(BACKEND_LEFS) \
+	    --width $(PICTURE_WIDTH) --out $@ > $(LOGS)/picture.log 2>&1 \
 	    || (tail -20 $(LOGS)/picture.log; exit 1)
+	@cat $(LOGS)/picture.log
+
+# The picture of the main build is committed with the documents
+doc/layout.png: $(RESULTS)/layout.png
+	cp $< $@
 
 # ======================================================================
 # ECO
