@@ -177,6 +177,10 @@ set clock_max_skew      20
 set clock_cluster_size  16
 set clock_cluster_span  25
 
+# Clock gate copies
+set clock_gate_span          60
+set clock_gate_min_registers 16
+
 # SRAM clock buffers
 set clock_macro_pins    {clk rclk wclk}
 set clock_gate_cells    ICG*
@@ -187,6 +191,91 @@ set clock_macro_reach   250
 set clock_macro_delay   55
 set clock_macro_wire    0.2
 set clock_macro_tries   10
+
+# Clock arrivals by leaf net
+# The timer gives a pin's late arrival over every scene loaded, which is
+# the slow corner's with the late derate. Arrivals are grouped by the net
+# on each clock pin and by the clock gate above that net.
+proc clock_branch {inst} {
+    global clock_gate_cells
+    while {1} {
+        if {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set driver ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isOutputSignal]} {
+                        set driver [$load getInst]
+                    }
+                }
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return root
+        }
+        set inst $driver
+    }
+}
+
+proc report_clock_leaves {path {clock core_clk}} {
+    set leaves {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set late [get_property $pin arrival_max_rise]
+        if {$late eq ""} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        dict lappend leaves [[$iterm getNet] getName] $late
+    }
+
+    set report [open $path w]
+    set all {}
+    set branches {}
+    puts $report [format "%-40s %-56s %5s %8s %8s %8s" net branch sinks mean min max]
+    foreach net [lsort [dict keys $leaves]] {
+        set arrivals [dict get $leaves $net]
+        set driver ""
+        foreach load [[[ord::get_db_block] findNet $net] getITerms] {
+            if {[$load isOutputSignal]} {
+                set driver [$load getInst]
+            }
+        }
+        set branch [expr {$driver eq "" ? "root" : [clock_branch $driver]}]
+        set count [llength $arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+        puts $report [format "%-40s %-56s %5d %8.1f %8.1f %8.1f" $net $branch $count $mean \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+        dict lappend branches $branch {*}$arrivals
+        lappend all {*}$arrivals
+    }
+
+    puts $report ""
+    puts $report [format "%-56s %6s %8s %8s %8s" branch sinks mean min max]
+    dict for {branch arrivals} $branches {
+        set count [llength $arrivals]
+        puts $report [format "%-56s %6d %8.1f %8.1f %8.1f" $branch $count \
+            [expr {[tcl::mathop::+ {*}$arrivals] / $count}] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+
+    set sorted [lsort -real $all]
+    set count [llength $sorted]
+    set mean [expr {[tcl::mathop::+ {*}$sorted] / $count}]
+    set skew [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+    set summary [format "late clock arrivals %s: %d registers, mean %.1f, min %.1f, max %.1f, skew %.1f, 5%%-95%% %.1f-%.1f" \
+        $clock $count $mean [lindex $sorted 0] [lindex $sorted end] $skew \
+        [lindex $sorted [expr {int(0.05 * $count)}]] [lindex $sorted [expr {int(0.95 * $count)}]]]
+    puts $report ""
+    puts $report $summary
+    close $report
+    puts $summary
+}
 
 # ======================================================================
 # Repair
@@ -236,7 +325,6 @@ set pin_edge_spacing    0.100
 set filler_cells        {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
                          DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
                          FILLERxp5_ASAP7_75t_L}
-set picture_width       800
 
 # ======================================================================
 # ECO

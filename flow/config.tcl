@@ -105,18 +105,25 @@ set macro_groups {
 
 # Edges run west to east or south to north. The notch edge is the notch's
 # south side, over the south-east leg. Each group is spread evenly over its
-# span, or packed at its pitch from one end of the edge.
+# span, packed at its pitch from one end of the edge, or centred on
+# pin_centre.
 set pin_corner      10.0
 set pin_layer_h     M5
 set pin_layer_v     M4
 set pin_track       0.048
 set pin_groups {
     west   spread  0       {ai_* sd_*}
-    north  start   0.144   {core_clk core_rst_n fabric_clk fabric_rst_n scan_* ahb_*}
+    north  centre  0.144   {core_clk}
+    north  start   0.144   {core_rst_n fabric_clk fabric_rst_n scan_* ahb_*}
     south  start   0.336   {rx_*}
     south  end     0.288   {ao_*}
     notch  spread  0       {pd_*}
 }
+
+# The core clock enters above the centroid of its registers (x = 130 um at
+# placement), so the trunk runs straight down to the tree's first branch
+# and the insertion delay loses the run along the north edge.
+set pin_centre      130.0
 
 # Ports of each group in edge order, bus bits by index
 proc pin_group_ports {block patterns} {
@@ -136,7 +143,7 @@ proc pin_group_ports {block patterns} {
 
 # Spans {edge low high ports} along each edge, from the outline
 proc pin_spans {block} {
-    global pin_groups pin_corner pin_track outline_width outline_height notch_x
+    global pin_groups pin_corner pin_track outline_width outline_height notch_x pin_centre
     set spans {}
     foreach {edge mode pitch patterns} $pin_groups {
         set ports [pin_group_ports $block $patterns]
@@ -150,6 +157,10 @@ proc pin_spans {block} {
         switch $mode {
             start   { set high [expr {$low + $length}] }
             end     { set low [expr {$high - $length}] }
+            centre  {
+                set low  [expr {$pin_centre - $length / 2.0}]
+                set high [expr {$pin_centre + $length / 2.0}]
+            }
         }
         lappend spans [list $edge $low $high $ports]
     }

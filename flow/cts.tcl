@@ -10,6 +10,7 @@ read_modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $clock_wire_layer
+run_hook estimate_rules
 set block   [ord::get_db_block]
 set reports $build_dir/reports
 
@@ -28,13 +29,9 @@ if {$scan_enable_loads > $scan_enable_fanout} {
 }
 
 # ======================================================================
-# SRAM clock pins
+# Clock gate copies
 # ======================================================================
 
-# The tree builder clocks the SRAMs from a tree of their own, well ahead of
-# the flops. Their clock pins come off the clock nets here and are hung on
-# the register tree once it stands. The registers left on each old net
-# later give the target arrival.
 proc iterm_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
@@ -43,6 +40,121 @@ proc iterm_xy {iterm} {
     return [list $x $y]
 }
 
+# A gate whose registers spread over more than clock_gate_span gets a copy
+# for each cluster of them, and every gate moves to the centroid of its
+# own registers. A gated branch then reaches its registers through about
+# as much wire as the free tree does, so the tree builder can balance the
+# two above the leaves. Clusters come from k-means on the register
+# locations, seeded at quantiles along the wider axis.
+proc cluster_points {points count} {
+    set spread_x [expr {[tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]] -
+                        [tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]] -
+                        [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]}]
+    set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+    set sorted [lsort -real -index $axis $points]
+    set centres {}
+    for {set k 0} {$k < $count} {incr k} {
+        lappend centres [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        set members [lrepeat $count {}]
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set best_distance -1
+            for {set k 0} {$k < $count} {incr k} {
+                lassign [lindex $centres $k] centre_x centre_y
+                set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $k
+                    set best_distance $distance
+                }
+            }
+            lset members $best [concat [lindex $members $best] [list $point]]
+        }
+        set centres {}
+        set clusters {}
+        foreach group $members {
+            if {![llength $group]} {
+                continue
+            }
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach point $group {
+                set sum_x [expr {$sum_x + [lindex $point 0]}]
+                set sum_y [expr {$sum_y + [lindex $point 1]}]
+            }
+            set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+            lappend centres $centre
+            lappend clusters [list $centre $group]
+        }
+        set count [llength $centres]
+    }
+    return $clusters
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set gate_copies 0
+foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match $clock_gate_cells [$master getName]]} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach load [$gated_net getITerms] {
+        if {[$load isInputSignal]} {
+            lassign [iterm_xy $load] x y
+            lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $load]
+        }
+    }
+    set xs [lsort -real [lmap point $points {lindex $point 0}]]
+    set ys [lsort -real [lmap point $points {lindex $point 1}]]
+    set low  [expr {int(0.05 * [llength $points])}]
+    set high [expr {int(0.95 * [llength $points])}]
+    set spread [expr {max([lindex $xs $high] - [lindex $xs $low], [lindex $ys $high] - [lindex $ys $low])}]
+    set count [expr {min(int(ceil($spread / $clock_gate_span)), [llength $points] / $clock_gate_min_registers)}]
+    set clusters [cluster_points $points [expr {max($count, 1)}]]
+
+    set index 0
+    foreach cluster $clusters {
+        lassign $cluster centre members
+        lassign $centre x y
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
+            set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $copy_net
+            foreach member $members {
+                set load [lindex $member 2]
+                $load disconnect
+                $load connect $copy_net
+            }
+            incr gate_copies
+        }
+        $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $copy setPlacementStatus PLACED
+        puts [format "cts: %-48s %4d registers at (%6.1f, %6.1f)" [$copy getName] [llength $members] $x $y]
+        incr index
+    }
+}
+puts "cts: $gate_copies clock gate copies"
+detailed_placement
+check_placement -verbose
+
+# ======================================================================
+# SRAM clock pins
+# ======================================================================
+
+# The tree builder clocks the SRAMs from a tree of their own, well ahead of
+# the flops. Their clock pins come off the clock nets here and are hung on
+# the register tree once it stands. The registers left on each old net
+# later give the target arrival.
 proc is_register_clock {iterm} {
     global clock_gate_cells
     set master [[$iterm getInst] getMaster]
@@ -265,6 +377,7 @@ estimate_parasitics -placement
 report_clock_skew                      > $reports/cts_skew.rpt
 report_clock_skew -hold               >> $reports/cts_skew.rpt
 report_clock_latency                  >> $reports/cts_skew.rpt
+report_clock_leaves $reports/cts_clock_leaves.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
     -digits 1                          > $reports/cts_paths.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 >> $reports/cts_paths.rpt

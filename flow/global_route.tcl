@@ -57,6 +57,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
 # ======================================================================
 
 report_scenes groute
+report_clock_leaves $reports/groute_clock_leaves.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
     -digits 1                          > $reports/groute_paths.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 >> $reports/groute_paths.rpt
