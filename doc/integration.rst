@@ -20,6 +20,121 @@ corner. It is built with three reassembly banks and 14 SRAM macros. Its
 ports and registers are specified in the Gatun-SAR interface document, and
 its design in the Gatun-SAR specification.
 
+Unless a figure names another source, it comes from the baseline build of
+the flow at commit ed70f49 (``build/gatun_sar``), whose layout reproduces
+that of the last whole sign-off run, ``so_grid3`` (commit 02cb59b). The
+baseline meets setup at SS by 50.3 ps and hold at FF by 7.1 ps in the
+``func`` mode (``reports/final_timing.rpt``).
+
+
+Outline and pins
+================
+
+Outline
+-------
+
+The block is an L, a 324 um by 162 um box whose north-east corner is
+notched for the host DMA engine. The die is the L polygon itself. Its
+corners are given below, in um from the block's south-west corner.
+
+======  ===========  =======  ================================
+Corner  x            y        Note
+======  ===========  =======  ================================
+1       0            0        South-west
+2       324          0        South-east
+3       324          81       Notch, south-east corner
+4       194.4        81       Notch, inner corner
+5       194.4        162      Notch, north-west corner
+6       0            162      North-west
+======  ===========  =======  ================================
+
+The notch spans x = 194.4 to 324 um and y = 81 to 162 um (0.4 W by 0.5 H).
+It is outside the block and free on every layer. The block's rows
+and rails stay 0.27 um (one row) inside the die, and its M7 straps end
+0.261 um inside it.
+
+Keep-outs
+---------
+
+Neighbours must respect the rules below.
+
+* Nothing of the chip may lie on M1 to M7 over the L. The abstract
+  obstructs the whole L on each of these layers and leaves the notch open.
+* A neighbour that abuts a pin edge keeps the pin layer (M4 on the west
+  edge, M5 on the others) free in front of the pin span, so that the chip's
+  wires can reach the pins at the die edge.
+* The block has no shape above M7, so the chip may route M8 and M9 over it.
+  Its SPEF was extracted with nothing above M7, and coupling from chip
+  wires over the block is therefore not in the views.
+
+Pins
+----
+
+The 838 signal pins are placed by interface as below. Each pin is 0.096 um
+long and centred on a track, with one end on the die edge. The spans give
+the first and last pin centre in um.
+
+===========================  =====  ====================  =====  =================================
+Interface                    Pins   Edge                  Layer  Span (um)
+===========================  =====  ====================  =====  =================================
+``sd_`` send descriptors     258    West                  M4     y 39.132 to 151.788
+``ai_`` ACK/NACK in          66     West                  M4     y 10.236 to 38.700
+``rx_`` RX headers           130    South, west leg       M5     x 10.188 to 53.532
+``ao_`` ACK/NACK out         66     South, south-east     M5     x 295.116 to 313.836
+``pd_`` packet descriptors   194    Notch, south edge     M5     x 204.684 to 313.740 at y = 81
+Clocks and resets            4      North, west leg       M5     x 10.092 to 10.524
+Scan                         34     North, west leg       M5     x 10.668 to 15.420
+AHB-Lite                     86     North, west leg       M5     x 15.564 to 27.804
+===========================  =====  ====================  =====  =================================
+
+The notch's west edge, the east edge and the north edge east of x = 28 um
+carry no pins. The packet descriptors meet the DMA engine on the notch's
+south edge.
+
+
+Power and metal stack
+=====================
+
+Chip grid
+---------
+
+The chip grid feeds the block on M7 only. The block's M7 straps run
+north-south and are its supply pins, 0.544 um wide with a VDD and VSS pair
+every 8.64 um. Their centres are listed below, in um from the block's
+south-west corner, with k counting from 0.
+
+======  ================  ===========  ============  ==================
+Net     Centre x (um)     Straps       Leg           y span (um)
+======  ================  ===========  ============  ==================
+VSS     2.27 + 8.64 k     k 0 to 22    West          0.261 to 161.739
+VSS     2.27 + 8.64 k     k 23 to 37   South-east    0.261 to 80.928
+VDD     6.59 + 8.64 k     k 0 to 21    West          0.261 to 161.739
+VDD     6.59 + 8.64 k     k 22 to 36   South-east    0.261 to 80.928
+======  ================  ===========  ============  ==================
+
+The chip grid connects by V7 vias from its own M8 straps, or by M7 shapes
+that overlap these pins. The block's straps take 16.3% of the M7 tracks
+and 7.7% of the M6 tracks (own strap check, run grid3).
+
+Static drop
+-----------
+
+The chip's supply budget allows 3% of static drop per rail. The last whole
+sign-off run, ``so_grid3`` (commit 02cb59b), measured the block's own drop
+from its M7 pins as 1.18% on VDD and 1.05% on VSS (``runs/grid_ir.rst``).
+That leaves 1.82% on VDD and 1.95% on VSS for the chip grid's drop to the
+pins. Sign-off counts 81 mW of SRAM power against the specification's
+25.1 mW, so the block's figures are an upper bound. The drop was not
+measured again on the baseline.
+
+Metal stack
+-----------
+
+The block is built on the kit's stack with M8, M9, V7 and V8 removed from
+the technology LEF, the RC set and the extraction rules by
+``scripts/derive_stack.py``. The GDS, the DEF and the abstract hold no
+shape above M7. The kit's DRC and LVS decks apply unchanged.
+
 
 Clocks
 ======
@@ -39,110 +154,125 @@ forwarded clock. Every crossing between them is inside the block and is
 synchronized there. Both clocks must run while either reset is asserted,
 because the registers are reset synchronously.
 
-The stream ports are timed against ``core_clk`` with the budgets of the
-interface document, counted from the mean clock arrival at the block's port
-registers. The block holds its port registers within 30 ps of that mean.
-The first layout held them within 21.2 ps of a mean insertion of 305 ps at
-the slow corner (flow run on the RTL of commit 7abe13a).
+The chip's clock tree must balance against the insertion of the block's
+routed tree, given below in ps from the clock pin. The mean is taken over
+the registers, each midway between its early and late arrival. The
+reference register is the one nearest that mean at SS, from which the
+hand-off SDC counts the port budgets, and its early and late arrivals
+include the 5% derates.
+
+======  ===========  ================  ===========  ================
+Corner  core_clk     core_clk          fabric_clk   fabric_clk
+        mean         reference         mean         reference
+======  ===========  ================  ===========  ================
+SS      371.6        346.7 to 396.5    107.6        101.4 to 116.6
+TT      277.4        259.7 to 296.4    79.0         74.8 to 85.8
+FF      223.3        209.5 to 238.8    62.3         59.2 to 67.9
+======  ===========  ================  ===========  ================
+
+The ``core_clk`` reference register is
+``u_tx_output.g_skid[2].entry_register[182]$_DFF_P_`` and the
+``fabric_clk`` one ``u_ahb_registers.u_slave.hrdata[13]$_SDFFE_PP0P_``.
+The core insertion is 11.6 ps over the specification's 360 ps limit and
+its skew over all registers misses the 30 ps target (41.1 ps at SS in run
+grid3). The port registers stay within 30 ps of the mean (19.6 ps in run
+grid3).
+
+
+Port timing
+===========
+
+Every input goes to a register in the port band with no logic between, and
+every output comes from a register, except that the ready and valid outputs
+pass one gate for the core reset. Port budgets are the external delay that
+the SDC assumes, counted from the reference register's clock arrival. The
+internal share is what the specification leaves to the block after the
+budget, uncertainty, setup, scan mux or clock-to-Q, port-register skew and
+OCV. The table gives both with the worst port slack at SS of the baseline
+in the ``func`` mode, timed with the hand-off SDC on the hand-off netlist
+and SPEF.
+
+=================  =======  ==========  ===========  ===========  ==========
+Interface          Budget   Internal,   Internal,    Setup        Hold
+                   (ps)     in (ps)     out (ps)     slack (ps)   slack (ps)
+=================  =======  ==========  ===========  ===========  ==========
+``sd_``            400      470         455          81.5         74.2
+``ai_``            450      425         410          104.6        76.7
+``rx_``            500      375         360          67.7         88.3
+``ao_``            500      375         360          55.0         65.3
+``pd_``            350      520         505          101.0        64.1
+AHB-Lite           1,100    1,190       1,175        916.7        36.2
+Scan (``func``)    200      \-          \-           277.3        40.0
+=================  =======  ==========  ===========  ===========  ==========
+
+Every budget has a minimum of 0. Every input is driven by
+``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF. A tool that
+cannot read ``-reference_pin`` counts the budgets from the clock pin
+instead, with the reference arrivals of section 4 at the corner. It adds
+the late arrival to an input's maximum delay and the early arrival to its
+minimum, and subtracts the early arrival from an output's maximum delay
+and the late arrival from its minimum.
 
 
 Resets
 ======
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted and
-released independently and in either order. Each must be held low for at
-least 10 ns (four ``fabric_clk`` cycles) with both clocks running, so that
-both domains see it. At power-up both are asserted until both clocks run.
+released independently and in either order. Each is asserted
+asynchronously and released through a synchronizer in each clock domain,
+on the second rising edge of the domain's clock after the pin rises (the
+release edge). Each must be held low for at least 10 ns (four
+``fabric_clk`` cycles) with both clocks running, so that both domains see
+it. At power-up both are asserted until both clocks run. The reset pins are
+bounded to one core period to the synchronizers and have no hold check.
 
-A core reset alone clears every send, context, queue, counter and
-configuration register. The block's ready and valid outputs fall as soon as
-``core_rst_n`` falls, through a gate from the reset synchronizer, and the
-stream ports take no transfer until the reset ends. A fabric reset alone
-resets the AHB slave, and traffic continues. The AHB slave answers with
-ERROR while the core domain is in reset.
+The ports behave as below while one domain alone is in reset.
 
-A core reset at one end of a path loses all of that end's state, but the far
-end keeps its contexts for the lost messages active and keeps expecting the
-old path sequences, which restart at 0 after reset. A core reset at one end
-must therefore be followed by a core reset at the other end before traffic
-between the two resumes.
+=================  ==================================================  ============================================
+Port               Core reset alone                                    Fabric reset alone
+=================  ==================================================  ============================================
+``sd_ready``,      Low from the fall of ``core_rst_n`` until after      Unchanged, traffic continues
+``ai_ready``,      the release edge, then low until ``init_done``
+``rx_ready``       (``sd_ready`` also until ``tx_enable``)
+``pd_valid``,      Low from the fall of ``core_rst_n``, then low        Unchanged, traffic continues
+``ao_valid``       until a send is accepted (``pd_valid``) or a
+                   header produces an ACK/NACK (``ao_valid``)
+AHB-Lite           ERROR on every access until the fabric side sees    ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY,
+                   the release, then reset values with                 no transfer taken. An access in the first
+                   ``STATUS.init_done`` at 0 until initialization      cycle after the release is held until the
+                   ends (about 260 cycles)                             core side has seen the release
+=================  ==================================================  ============================================
 
-In functional mode ``scan_en`` and ``scan_mode`` are tied low.
-
-
-Outline and pins
-================
-
-The block is an L, 324 um by 162 um as frozen at commit 62d98c2, with its
-north-east corner (from x = 194.4 um and y = 81 um) notched for the host DMA
-engine. The
-die is the L polygon itself, so the notch is outside the block and free on
-every layer. The block's rows and grid stay 0.27 um (one row) inside the
-die. H = W/2 and the notch stands at 0.6 W and 0.5 H.
-
-The pins are placed on the edges below. Positions are from the south-west
-corner of the block and were taken at W = 320 um, before freeze; the
-layout script places them from the outline's dimensions, so at W = 324 um
-they shift with the edges.
-
-===================================  ==================================  ==================
-Edge                                 Ports                               Span (um)
-===================================  ==================================  ==================
-West                                 ``ai_``, ``sd_``                    y 10 to 150
-South, west leg                      ``rx_``                             x 10 to 53.68
-South, south-east leg                ``ao_``                             x 290.99 to 310
-Notch, south edge (y = 80 um)        ``pd_``                             x 202 to 310
-Notch, west edge                     None
-North, west leg                      Clocks, resets, scan, AHB           x 10 to 27.86
-East                                 None
-===================================  ==================================  ==================
-
-The packet descriptors therefore meet the DMA engine in the notch. The block
-uses every layer of the stack, so chip routing goes around the L and never
-over it.
+A core reset clears every send, context, queue, counter and configuration
+register. A core reset at one end of a path loses all of that end's state,
+but the far end keeps its contexts for the lost messages active and keeps
+expecting the old path sequences, which restart at 0 after reset. A core
+reset at one end must therefore be followed by a core reset at the other
+end before traffic between the two resumes.
 
 
-Power
-=====
+Scan
+====
 
-The chip grid feeds the block on M7 only. The block's M7 straps run
-north-south over each leg and are its supply pins, at the pitch and offset
-given in the LEF abstract (0.544 um straps, a VDD and VSS pair every
-8.64 um). The chip grid connects by M7 shapes that overlap those pins. The
-block's own grid takes at most 25% of the M7 tracks and 15% of the M6
-tracks.
+The block has full scan on 16 chains with no lockup latch, because no chain
+mixes clock domains. Chains 0 to 14 hold the ``core_clk`` flip-flops (950 or
+951 each) and chain 15 the 93 ``fabric_clk`` flip-flops, counted on the
+baseline's stitched chains.
 
-The block keeps its static IR drop within 3% per rail, measured from its M7
-pins. The chip grid's drop to those pins adds to it and belongs to the
-chip's own share of the supply budget.
+==============  ===========  ===================================================
+Port            Direction    Use
+==============  ===========  ===================================================
+``scan_en``     in           1 shifts the chains and opens every clock gate
+``scan_mode``   in           1 makes each reset synchronizer follow its pin
+``scan_in``     in, 16       Chain inputs, ``scan_in[15]`` on ``fabric_clk``
+``scan_out``    out, 16      Chain outputs, ``scan_out[15]`` on ``fabric_clk``
+==============  ===========  ===================================================
 
-
-Metal stack
-===========
-
-The block is built on the kit's stack with M8, M9, V7 and V8 removed from
-the technology LEF, the RC set and the extraction rules, by a script of the
-block's build. The GDS and the DEF hold no shape on those layers. The kit's
-DRC and LVS decks apply unchanged.
-
-
-Hand-off views
-==============
-
-The build produces the views below.
-
-==================  ==============================================================
-View                Content
-==================  ==============================================================
-GDS                 Merged layout on M1 to M7, cells and macros included
-LEF abstract        L-shaped outline with the notch, signal pins on their edges,
-                    M7 supply pins, obstructions on M1 to M7 over the L only
-Liberty             Interface timing of the block at SS, TT and FF. Figures that
-                    rest on the typical-only SRAM models are estimates
-Netlist             Verilog of the routed block, with scan chains
-SPEF                Parasitics extracted on the derived stack
-SDC                 One file each for the ``func`` and ``shift`` modes
-==================  ==============================================================
+The tester shifts at 100 MHz on both clock pins with ``scan_en`` and
+``scan_mode`` at 1 and both resets held high, which is the ``shift`` mode of
+the SDC. Every scan port has 20% of the shift period (2 ns) for its input or
+output delay. In functional mode ``scan_en`` and ``scan_mode`` must be held
+at 0.
 
 
 Programming
@@ -249,3 +379,121 @@ A send has at most 128 packets outstanding beyond its acknowledged base, so
 one send moves at most 128 packets per round trip. The ACK/NACK messages
 must travel on the lossless control class, to the path given in their
 ``path`` field.
+
+Hand-off views
+==============
+
+View list
+---------
+
+``make views`` writes the views below into ``build/gatun_sar/views`` from
+the routed database ``build/gatun_sar/final.odb`` and its SPEF. The
+figures of this document come from views written on the baseline database
+of commit ed70f49.
+
+=======================  ===========================================  =======================================
+View                     File                                         Source
+=======================  ===========================================  =======================================
+Abstract                 ``gatun_sar.lef``                            ``final.odb``, flow commit ed70f49
+Timing models            ``gatun_sar_SS.lib``, ``_TT``, ``_FF``       ``final.odb`` and ``final.spef``,
+                                                                      one session for each corner
+Netlist                  ``gatun_sar.v``                              ``final.v`` of the finish stage,
+                                                                      flow commit ed70f49
+Parasitics               ``gatun_sar.spef``                           ``final.spef`` of the finish stage,
+                                                                      flow commit ed70f49
+Constraints              ``gatun_sar_func.sdc``, ``_shift.sdc``       ``constraints/*.sdc`` evaluated on
+                                                                      ``final.odb`` and ``final.spef``
+Stack script             ``derive_stack.py``                          ``scripts/derive_stack.py`` as built
+GDS                      ``build/gatun_sar/final.gds``                ``final.def``, flow commit ed70f49
+=======================  ===========================================  =======================================
+
+The header of each generated Liberty and SDC file names the commit of the
+scripts that wrote it. The GDS holds the four SRAM masters as empty cells,
+because the kit's SRAM views have no layout. The stack script derives the
+seven-layer technology LEF, RC set and extraction rules from the installed
+ASAP7 kit, and the abstract is read with that technology LEF.
+
+Abstract
+--------
+
+The abstract's size is the 324 um by 162 um box. Its obstructions cover the
+L on M1 to M7 and are cut back out of the notch, so that the L stands for
+the outline. Obstructions on the wells, implants and base layers are left
+out. Each signal pin has one shape on the layer and at the position of the
+DEF, and the VDD and VSS pins are the M7 straps of section 3.1.
+
+Timing models
+-------------
+
+Each model is written in a session with its own corner alone, because with
+several corners loaded the models took the slow corner's minimum period and
+the typical supply. The
+models are written without ``set_driving_cell``, so that the chip adds its
+own driver. Their arcs include the propagated insertion of the routed tree.
+The clock-to-output of ``pd_valid`` at 10 fF, for example, is given below
+beside the tree's mean insertion.
+
+======  ================  ===============  ================  ==============
+Corner  pd_valid early    pd_valid late    core_clk mean     ``pd_ready``
+        (ps)              (ps)             insertion (ps)    setup (ps)
+======  ================  ===============  ================  ==============
+SS      540.6             681.4            371.6             129.8
+TT      396.3             496.4            277.4             77.0
+FF      313.2             396.6            223.3             53.5
+======  ================  ===============  ================  ==============
+
+The hold arcs of the inputs are positive (for ``sd_valid`` at SS, 213 to
+215 ps), which they are only with the insertion in them. The SRAM views
+are typical only and carry a 10% derate at every corner. The minimum
+period of the models (949.7 ps at SS, 721.1 ps at TT and 630.6 ps at FF)
+and the SRAM clock pins' load on the tree rest on those views and are
+estimates. Each Liberty header says so.
+
+Constraints
+-----------
+
+The hand-off SDC of each mode holds plain constraints, with nothing
+sourced. It is generated by ``flow/handoff_sdc.tcl``, which reads the
+project's SDC command by command on the routed database and writes each
+constraint with its values as evaluated there, keeping the comments that
+give the reasons for the case analysis and for the crossing and reset
+exceptions. The port delays that the project's SDC counts from the mean
+clock arrival are written with ``-reference_pin`` on the clock pin of the
+reference register of section 4. It is chosen as the project's SDC
+chooses it in a session with SS alone, which is how sign-off times the
+slow corner, on the flow's own SPEF.
+
+Sign-off extracts its parasitics afresh, and on the baseline its SS session
+chose ``u_tx_output.spare_fields[79]$_DFFE_PP_`` for ``core_clk``. That is
+the constraint set as read by a run of its ``sdc`` check on the baseline,
+which was stopped after 25 minutes, before its verdict. Its ``fabric_clk`` register
+is the same as the hand-off file's. Timed with that ``core_clk`` register in
+place of the hand-off one, the worst slack of each interface at SS moved by
+at most 6.1 ps (``ai_`` setup) and that of a single port by up to 17.3 ps
+(``sd_ready`` hold), through the clock path that the register shares with
+the port registers. A comment ahead of each clock's port delays
+gives that register's arrival and the mean at SS, TT and FF.
+
+Checks
+------
+
+``make check-views`` reads every view back and fails on any of the misses
+below.
+
+* The abstract has a shape above M7, an obstruction outside the L or off
+  M1 to M7, a signal pin whose name, edge or layer differs from the DEF, or
+  a supply pin shape that is not one of the DEF's M7 straps.
+* The models' ports differ from the abstract's, an output's clock-to-output
+  is below the reference register's early insertion, an input's hold arc
+  is not positive, or a header does not mark the SRAM-based figures as
+  estimates.
+* A hand-off SDC sources a file, draws a warning or error from the timer
+  while it is read on the hand-off netlist and SPEF, or gives any port a
+  setup or hold slack at SS more than 0.05 ps from that of the project's
+  SDC on the same netlist and SPEF.
+
+On the baseline every check passed. Both modes read back with no warning,
+and the 662 timed ports of ``func`` and 660 of ``shift`` had the same
+slack within 0.001 ps with either SDC. The abstract and constraint checks fail
+on the bad cases in ``tests/cases/views``, which
+``scripts/run_check_cases.sh`` runs.

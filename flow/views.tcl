@@ -14,6 +14,7 @@ if {$view_corner eq ""} {
 } else {
     set corner_tags [list $view_corner $view_corner]
 }
+set view_origin [setting VIEW_ORIGIN "the working tree"]
 open_backend_stage final
 set block [ord::get_db_block]
 file mkdir $view_dir
@@ -78,16 +79,31 @@ if {$view_corner eq ""} {
 
     # The abstract closes the box on every layer it blocks, notch included.
     # The notch holds the host's DMA engine, so each obstruction is cut
-    # back to the L, which then stands for the outline.
+    # back to the L, which then stands for the outline. Obstructions on
+    # the wells, implants and base layers are left out, because the chip
+    # sees the block on M1 to M7 only.
+    set routing_layers {M1 M2 M3 M4 M5 M6 M7}
     set source [open $raw_abstract]
     set target [open $abstract w]
     set in_obstruction 0
+    set skipping 0
     set cut_count 0
+    set dropped_layers {}
     while {[gets $source line] >= 0} {
         if {[regexp {^\s*OBS\s*$} $line]} {
             set in_obstruction 1
         } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
             set in_obstruction 0
+            set skipping 0
+        }
+        if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set skipping [expr {$layer ni $routing_layers}]
+            if {$skipping} {
+                lappend dropped_layers $layer
+            }
+        }
+        if {$skipping} {
+            continue
         }
         if {$in_obstruction && [regexp {^\s*POLYGON} $line]} {
             error "views: obstruction polygon in $raw_abstract, which the cut to the L does not take"
@@ -108,6 +124,7 @@ if {$view_corner eq ""} {
     close $source
     close $target
     puts "views: notch [join $notch " "] um cleared from $cut_count obstructions in $abstract"
+    puts "views: obstructions left out on [join [lsort -unique $dropped_layers] " "]"
 }
 
 # ======================================================================
@@ -123,5 +140,20 @@ if {$view_corner ne ""} {
 
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
-    write_timing_model -library_name ${design}_$view_corner $view_dir/${design}_$view_corner.lib
+    set model $view_dir/${design}_$view_corner.lib
+    write_timing_model -library_name ${design}_$view_corner $model
+
+    # Header ahead of the library group
+    set source [open $model]
+    set text [read $source]
+    close $source
+    set target [open $model w]
+    puts $target "/* [file tail $model]: interface timing of the routed $design at $view_corner,"
+    puts $target "   with the clock insertion of its routed tree in every arc."
+    puts $target "   The SRAM views are typical only and carry a 10 % derate at every corner,"
+    puts $target "   so the minimum period and the SRAM clock pins' load on the tree are"
+    puts $target "   estimates here. Written by flow/views.tcl from $build_dir/final.odb"
+    puts $target "   and its SPEF, from $view_origin. */"
+    puts -nonewline $target $text
+    close $target
 }

@@ -11,10 +11,22 @@ import os
 import re
 import sys
 
-from check_floorplan import PIN_SIDES, SIGNAL_LAYERS, die_edges, edge_name, inside_polygon, pin_edge
+from check_floorplan import PIN_SIDES, SIGNAL_LAYERS, STACK_LAYERS, die_edges, edge_name, inside_polygon, pin_edge
 
 SUPPLY_PINS = ("VDD", "VSS")
+SUPPLY_LAYER = "M7"
 MISSES_SHOWN = 12
+SLACK_TOLERANCE = 0.05
+PORT_GROUPS = [
+    ("sd_", re.compile(r"^sd_")),
+    ("ai_", re.compile(r"^ai_")),
+    ("rx_", re.compile(r"^rx_")),
+    ("ao_", re.compile(r"^ao_")),
+    ("pd_", re.compile(r"^pd_")),
+    ("ahb_", re.compile(r"^ahb_")),
+    ("scan", re.compile(r"^scan_")),
+    ("clock, reset", re.compile(r"^(core|fabric)_(clk|rst_n)$")),
+]
 VERILOG_WORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
 
 
@@ -35,15 +47,48 @@ class Outline:
         self.dbu = 1000.0
         self.die = []
         self.pins = {}
+        self.straps = []
+
+
+STRIPE = re.compile(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+"
+                    r"\(\s*(\S+)\s+(\S+)\s*(?:\S+\s*)?\)\s+\(\s*(\S+)\s+(\S+)\s*(?:\S+\s*)?\)")
+
+
+def stripe_rect(words, dbu):
+    """Rectangle of a two-point stripe, whose '*' repeats the first point."""
+    layer, width, x0, y0, x1, y1 = words
+    x0, y0 = float(x0), float(y0)
+    x1 = x0 if x1 == "*" else float(x1)
+    y1 = y0 if y1 == "*" else float(y1)
+    half = float(width) / 2
+    if x0 == x1:
+        rect = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+    else:
+        rect = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+    return layer, tuple(value / dbu for value in rect)
 
 
 def read_def_pins(path):
-    """Die outline and each pin's layers and location; stops after the pins."""
+    """Die outline, each pin's layers and location, and the supply straps
+    on the top layer; stops after the special nets."""
     outline = Outline()
     in_pins = False
+    in_special = False
+    special_net = None
     pin = None
     with open(path) as handle:
         for line in handle:
+            if in_special:
+                if line.startswith("END SPECIALNETS"):
+                    break
+                words = line.split()
+                if words[:1] == ["-"]:
+                    special_net = words[1]
+                for found in STRIPE.finditer(line):
+                    layer, rect = stripe_rect(found.groups(), outline.dbu)
+                    if layer == SUPPLY_LAYER and special_net in SUPPLY_PINS:
+                        outline.straps.append((special_net, rect))
+                continue
             if line.startswith("UNITS DISTANCE MICRONS"):
                 outline.dbu = float(line.split()[3])
             elif line.startswith("DIEAREA"):
@@ -55,7 +100,9 @@ def read_def_pins(path):
             elif line.startswith("PINS"):
                 in_pins = True
             elif line.startswith("END PINS"):
-                break
+                in_pins = False
+            elif line.startswith("SPECIALNETS"):
+                in_special = True
             elif in_pins:
                 words = line.split()
                 if words[:1] == ["-"]:
@@ -120,12 +167,59 @@ def area_outside(rect, die):
     return outside
 
 
+def above_top(layer):
+    """Metal and cut layers over M7, and the pad layers."""
+    found = re.match(r"^(M|V)(\d+)$", layer)
+    if found:
+        return int(found.group(2)) > 7 or (found.group(1) == "V" and int(found.group(2)) >= 7)
+    return layer.lower() in ("pad", "rdl", "ap")
+
+
+def same_rect(first, second, tolerance=1e-3):
+    return all(abs(a - b) <= tolerance for a, b in zip(first, second))
+
+
+def check_supply_pins(abstract, outline, misses):
+    """Supply pins lie on the top layer, exactly over the DEF's straps."""
+    for net in SUPPLY_PINS:
+        pin = abstract["pins"].get(net)
+        straps = [rect for strap_net, rect in outline.straps if strap_net == net]
+        if pin is None:
+            misses.add("lef", "no supply pin %s" % net)
+            continue
+        if not straps:
+            misses.add("lef", "the DEF has no %s strap on %s" % (net, SUPPLY_LAYER))
+        for layer, rect in pin["shapes"]:
+            if layer != SUPPLY_LAYER:
+                if layer in STACK_LAYERS:
+                    misses.add("lef", "%s shape on %s at (%.3f, %.3f), the chip grid joins on %s only"
+                               % (net, layer, rect[0], rect[1], SUPPLY_LAYER))
+                continue
+            if not any(same_rect(rect, strap) for strap in straps):
+                misses.add("lef", "%s shape at x %.3f to %.3f, y %.3f to %.3f is on no %s strap of the DEF"
+                           % (net, rect[0], rect[2], rect[1], rect[3], SUPPLY_LAYER))
+        pin_rects = [rect for layer, rect in pin["shapes"] if layer == SUPPLY_LAYER]
+        for strap in straps:
+            if not any(same_rect(strap, rect) for rect in pin_rects):
+                misses.add("lef", "%s strap at x %.3f to %.3f has no pin shape" % (net, strap[0], strap[2]))
+
+
 def check_abstract(abstract, outline, misses):
     xs = [x for x, _ in outline.die]
     ys = [y for _, y in outline.die]
     width, height = max(xs) - min(xs), max(ys) - min(ys)
     if abs(abstract["size"][0] - width) > 1e-3 or abs(abstract["size"][1] - height) > 1e-3:
         misses.add("lef", "size %g x %g against the die's %g x %g" % (abstract["size"] + (width, height)))
+
+    # Nothing above the top layer, and obstructions on routing layers only
+    shapes = [(layer, "obstruction") for layer, _ in abstract["obstructions"]]
+    shapes += [(layer, name) for name, pin in abstract["pins"].items() for layer, _ in pin["shapes"]]
+    above = collections.Counter(layer for layer, _ in shapes if above_top(layer))
+    for layer, count in sorted(above.items()):
+        owners = sorted({owner for shape_layer, owner in shapes if shape_layer == layer})
+        misses.add("lef", "%d shapes on %s, above M7 (%s)" % (count, layer, " ".join(owners[:4])))
+    for layer in sorted({layer for layer, _ in shapes} - set(STACK_LAYERS) - set(above)):
+        misses.add("lef", "shapes on %s, which is not one of M1 to M7" % layer)
 
     outside = collections.Counter()
     layers = set()
@@ -135,6 +229,10 @@ def check_abstract(abstract, outline, misses):
     for layer, area in sorted(outside.items()):
         if area > 1e-6:
             misses.add("lef", "%s obstructions cover %.1f um2 outside the die" % (layer, area))
+
+    check_supply_pins(abstract, outline, misses)
+    for name in sorted(set(outline.pins) - set(abstract["pins"]) - set(SUPPLY_PINS)):
+        misses.add("lef", "%s of the DEF is no pin of the abstract" % name)
 
     edges = die_edges(outline.die)
     sides = collections.Counter()
@@ -201,7 +299,8 @@ def numbers(text):
 
 def read_liberty(path):
     text = open(path).read()
-    library = {"name": re.search(r"library\s*\(\s*\"?([^\s\")]+)", text).group(1), "templates": {}, "pins": {}}
+    library = {"name": re.search(r"library\s*\(\s*\"?([^\s\")]+)", text).group(1), "templates": {}, "pins": {},
+               "header": " ".join(re.findall(r"/\*(.*?)\*/", text[:text.index("library")], re.S))}
     for match in re.finditer(r"lu_table_template\s*\(\s*(\S+?)\s*\)", text):
         body = group_body(text, match.end())
         library["templates"][match.group(1)] = {
@@ -318,15 +417,172 @@ def sdc_summary(path):
 
 
 # ======================================================================
+# Constraints
+# ======================================================================
+
+def read_slacks(path):
+    """Setup and hold slack of each port, and an output's late arrival."""
+    slacks = {}
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        values = []
+        for word in words[1:4]:
+            try:
+                value = float(word)
+            except ValueError:
+                value = None
+            values.append(value if value is not None and abs(value) < 1e20 else None)
+        values += [None] * (3 - len(values))
+        slacks[words[0]] = values
+    return slacks
+
+
+def port_group(port):
+    return next((name for name, pattern in PORT_GROUPS if pattern.search(port)), "other")
+
+
+def read_warnings(path):
+    """Warnings and errors that the timer printed while it read the SDC."""
+    found = []
+    reading = False
+    for line in open(path, errors="replace"):
+        if line.startswith("check-views: reading "):
+            reading = True
+        elif line.startswith("check-views: read "):
+            reading = False
+        elif reading and re.match(r"\s*\[(WARNING|ERROR)", line):
+            found.append(line.strip())
+    return found
+
+
+def check_constraints(work, mode, misses, report):
+    project = read_slacks(os.path.join(work, "slack_%s_project.txt" % mode))
+    handoff = read_slacks(os.path.join(work, "slack_%s_handoff.txt" % mode))
+    warnings = read_warnings(os.path.join(work, "check_%s_handoff.txt" % mode))
+    for line in warnings[:MISSES_SHOWN]:
+        misses.add("sdc", "%s: %s" % (mode, line))
+    if len(warnings) > MISSES_SHOWN:
+        misses.add("sdc", "%s: %d more warnings" % (mode, len(warnings) - MISSES_SHOWN))
+
+    if set(project) != set(handoff):
+        misses.add("sdc", "%s ports differ: %s" % (mode, " ".join(sorted(set(project) ^ set(handoff))[:8])))
+    worst = collections.OrderedDict((name, [None, None, None, None]) for name, _ in PORT_GROUPS)
+    largest = 0.0
+    for port in sorted(set(project) & set(handoff)):
+        group = worst.setdefault(port_group(port), [None, None, None, None])
+        for index, check in ((0, "setup"), (1, "hold")):
+            ours, theirs = handoff[port][index], project[port][index]
+            if (ours is None) != (theirs is None):
+                misses.add("sdc", "%s %s %s is %s with the hand-off SDC and %s with the project's"
+                           % (mode, port, check, "unconstrained" if ours is None else "timed",
+                              "unconstrained" if theirs is None else "timed"))
+                continue
+            if ours is None:
+                continue
+            difference = abs(ours - theirs)
+            largest = max(largest, difference)
+            if difference > SLACK_TOLERANCE:
+                misses.add("sdc", "%s %s %s slack %.2f ps, the project's SDC gives %.2f ps"
+                           % (mode, port, check, ours, theirs))
+            for offset, value in ((0, theirs), (2, ours)):
+                slot = offset + index
+                if group[slot] is None or value < group[slot]:
+                    group[slot] = value
+    report.append("sdc     %s: %d ports at SS, %d timed, %d warnings while reading, largest slack "
+                  "difference %.3f ps" % (mode, len(handoff), sum(1 for values in handoff.values()
+                                                                  if values[0] is not None),
+                                          len(warnings), largest))
+    report.append("        %-14s %12s %12s %12s %12s" % ("worst slack", "setup proj", "hold proj",
+                                                         "setup ours", "hold ours"))
+    for name, values in worst.items():
+        if all(value is None for value in values):
+            continue
+        report.append("        %-14s %12s %12s %12s %12s" % ((name,) + tuple(
+            "-" if value is None else "%.1f" % value for value in values)))
+    return handoff
+
+
+def read_arrivals(path):
+    arrivals = {}
+    if os.path.isfile(path):
+        for line in open(path):
+            clock, corner, early, late, mean = line.split()
+            arrivals[(clock, corner)] = (float(early), float(late), float(mean))
+    return arrivals
+
+
+def check_insertion(libraries, slacks, arrivals, clock, load, misses, report):
+    """The models' arcs carry the routed tree's insertion. Every output's
+    late clock-to-output exceeds the early arrival at the reference
+    register, and every input's hold arc is above zero. At SS the gap to
+    the arrival that the hand-off constraints time is reported."""
+    for corner, library in libraries.items():
+        reference = arrivals.get((clock, corner))
+        outputs = [name for name, pin in library["pins"].items() if pin["direction"] == "output"]
+        short = []
+        differences = []
+        for port in outputs:
+            found = clock_to_output(library, port, clock, load)
+            if found is None:
+                continue
+            if reference and found[1] < reference[0]:
+                short.append(port)
+            if corner == "SS" and slacks and port in slacks and slacks[port][2] is not None:
+                differences.append((abs(found[1] - slacks[port][2]), port, found[1], slacks[port][2]))
+        if short:
+            misses.add("lib", "%s: %d outputs of %s with a clock-to-output below the %.1f ps insertion, "
+                       "first %s" % (corner, len(short), clock, reference[0], short[0]))
+
+        # An input register's hold check, seen from the port, is its clock
+        # insertion less the input path, and without the insertion it falls
+        # below zero
+        negative = [name for name, pin in library["pins"].items() if pin["direction"] == "input"
+                    and any(arc["related"] == clock and arc["type"].startswith("hold_")
+                            and max(table["values"][0][0] for table in arc["tables"].values()) <= 0
+                            for arc in pin["arcs"])]
+        if negative:
+            misses.add("lib", "%s: %d inputs of %s with a hold arc at or below zero, first %s"
+                       % (corner, len(negative), clock, negative[0]))
+        if differences:
+            difference, port, model, timed = max(differences)
+            report.append("lib %s  %s outputs: largest gap to the timed arrival %.1f ps (%s %.1f in the model, "
+                          "%.1f timed), insertion at the reference register %.1f early, %.1f late"
+                          % (corner, clock, difference, port, model, timed, reference[0], reference[1]))
+        elif reference:
+            report.append("lib %s  %s insertion at the reference register %.1f early, %.1f late"
+                          % (corner, clock, reference[0], reference[1]))
+
+
+# ======================================================================
 # Main
 # ======================================================================
+
+def show(misses, report):
+    """The first misses of each view, which usually share a cause."""
+    by_view = collections.OrderedDict()
+    for view, text in misses.items:
+        by_view.setdefault(view, []).append(text)
+    for view, texts in by_view.items():
+        report.extend("MISS %-5s %s" % (view, text) for text in texts[:MISSES_SHOWN])
+        if len(texts) > MISSES_SHOWN:
+            report.append("MISS %-5s %d more" % (view, len(texts) - MISSES_SHOWN))
+    report.append("views check: %s" % ("FAIL, %d misses" % len(misses.items) if misses.items else "PASS"))
+    print("\n".join(report))
+    sys.exit(1 if misses.items else 0)
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--abstract", help="abstract to check, by default the one among the views")
+    parser.add_argument("--only", choices=["all", "lef", "sdc"], default="all",
+                        help="lef checks the abstract alone, sdc compares the slack files in VIEWS/work alone")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--output-port", default="pd_valid")
     parser.add_argument("--input-port", default="pd_ready")
@@ -336,16 +592,24 @@ def main():
     misses = Misses()
     report = []
     stem = os.path.join(args.views, args.design)
+    work = os.path.join(args.views, "work")
+    if args.only == "sdc":
+        for mode in args.modes:
+            check_constraints(work, mode, misses, report)
+        show(misses, report)
     outline = read_def_pins(args.def_path)
 
-    abstract = read_abstract(stem + ".lef", args.design)
+    abstract_path = args.abstract or stem + ".lef"
+    abstract = read_abstract(abstract_path, args.design)
     if abstract is None:
         misses.add("lef", "no macro %s" % args.design)
         lef_ports = set()
     else:
-        abstract["path"] = stem + ".lef"
+        abstract["path"] = abstract_path
         report.append(check_abstract(abstract, outline, misses))
         lef_ports = {name for name, pin in abstract["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    if args.only == "lef":
+        show(misses, report)
 
     libraries = {}
     for corner in args.corners:
@@ -368,6 +632,8 @@ def main():
                          args.clock, "%.1f" % period if period is not None else "-"))
         if output is None:
             misses.add("lib", "%s has no clock-to-output at %s" % (corner, args.output_port))
+        if "estimate" not in library["header"]:
+            misses.add("lib", "%s does not mark the SRAM-based figures as estimates" % corner)
 
     # Supply, clock period and every output's late clock-to-output follow
     # the corners from slow to fast
@@ -410,26 +676,23 @@ def main():
         misses.add("spef", "design %s" % design)
     report.append("spef    %s: %d nets" % (design, nets))
 
-    for mode in ("func", "shift"):
-        commands = sdc_summary("%s_%s.sdc" % (stem, mode))
+    slacks = {}
+    for mode in args.modes:
+        path = "%s_%s.sdc" % (stem, mode)
+        commands = sdc_summary(path)
         report.append("sdc     %s: %d clocks, %d input and %d output delay commands, %d driving cells"
                       % (mode, commands["create_clock"], commands["set_input_delay"],
                          commands["set_output_delay"], commands["set_driving_cell"]))
-    model_sdc = os.path.join(args.views, "work", "func.sdc")
+        if commands["source"]:
+            misses.add("sdc", "%s sources %d files" % (os.path.basename(path), commands["source"]))
+        slacks[mode] = check_constraints(work, mode, misses, report)
+    model_sdc = os.path.join(work, "func.sdc")
     if os.path.isfile(model_sdc) and sdc_summary(model_sdc)["set_driving_cell"]:
         misses.add("sdc", "%s still sets a driving cell" % model_sdc)
 
-    # The first misses of each view, which usually share a cause
-    by_view = collections.OrderedDict()
-    for view, text in misses.items:
-        by_view.setdefault(view, []).append(text)
-    for view, texts in by_view.items():
-        report.extend("MISS %-5s %s" % (view, text) for text in texts[:MISSES_SHOWN])
-        if len(texts) > MISSES_SHOWN:
-            report.append("MISS %-5s %d more" % (view, len(texts) - MISSES_SHOWN))
-    report.append("views check: %s" % ("FAIL, %d misses" % len(misses.items) if misses.items else "PASS"))
-    print("\n".join(report))
-    sys.exit(1 if misses.items else 0)
+    check_insertion(libraries, slacks.get("func"), read_arrivals(os.path.join(work, "arrival_func.txt")),
+                    args.clock, args.load, misses, report)
+    show(misses, report)
 
 
 if __name__ == "__main__":
