@@ -176,7 +176,12 @@ if {$extra >= $channel_min} {
 }
 set send_east_x [snap_down [expr {$bank_x - $channel_send_try - $width(send_table)}] \
     [track_offset MY $width(send_table)]]
-set send_x [snap_down [expr {$send_east_x - $width(send_table)}]]
+
+# The send tables carry M4 up to their facing edges. The pair is kept apart
+# by M4's wide-metal spacing, because snapping alone left them 0.04 um apart.
+set m4           [[ord::get_db_tech] findLayer M4]
+set pair_spacing [expr {double([$m4 getSpacing [expr {round($height(send_table) * $dbu)}] 0]) / $dbu}]
+set send_x [snap_down [expr {$send_east_x - $width(send_table) - $pair_spacing}]]
 if {$send_x < $west_margin - 1e-6} {
     error "macros: the send tables do not fit west of the banks"
 }

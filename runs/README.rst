@@ -530,6 +530,39 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - mutants 30/30 and 17/20, 993 s
+   * - ``gatun_sar`` rebuild
+     - 12-20
+     - ed70f49
+     - 3
+     - finish and GDS
+     - +50.3
+     - 0
+     - +7.1
+     - 12
+     - 389
+     - 23,240 um2
+   * - ``markers``
+     - 12-20
+     - ed70f49 with the pin and macro scripts changed
+     - 3
+     - finish and GDS
+     - +52.3
+     - 0
+     - +8.6
+     - 16
+     - 0
+     - 23,106 um2
+   * - ``pins_only``
+     - 12-20
+     - ed70f49 with the pin script changed
+     - 3
+     - finish and GDS
+     - +33.7
+     - 0
+     - +9.3
+     - 10
+     - 1
+     - 23,137 um2
 
 The markers of run1, run5 and run6 are the router's own count after the
 route. The others are from the DRC check on the final database.
@@ -581,4 +614,6 @@ Record                              Runs
 ``bank_loops.rst``                  freeze flow placement, ``check-banks``
 ``grid_ir.rst``                     ``grid1``, ``grid2``, ``grid3``
 ``scan_enable_slew.rst``            ``q1``
+``route_markers.rst``               ``gatun_sar`` rebuild, ``markers``,
+                                    ``pins_only``
 ==================================  ==========================================
