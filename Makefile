@@ -256,9 +256,13 @@ bench: stack
 # ======================================================================
 
 # The command's verdict and the project's own checks both decide; each runs
-# to its end so that every miss is listed
+# to its end so that every miss is listed. A whole run takes about 40 GB at
+# three jobs.
+SIGNOFF_JOBS  ?= 3
+SIGNOFF_FLAGS ?= --record
+
 signoff: gds picture
-	signoff run signoff/$(DESIGN).toml -j $(PNR_THREADS); \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	verdict=$$?; \
 	RESULTS=$(RESULTS) TECH_LEF=$(TECH_LEF) bash scripts/own_checks.sh; \
 	own=$$?; \

@@ -173,7 +173,11 @@ set clock_root_buffer   BUFx24_ASAP7_75t_L
 set clock_tree_buffer   BUFx12_ASAP7_75t_L
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_sink_buffer   BUFx8_ASAP7_75t_L
-set clock_max_skew      20
+
+# A skew limit of zero asks for a tree without skew on purpose, which the
+# repairs after the tree then leave as built. With a limit of 20 ps the
+# tree kept 36 ps back for skew spent on data paths.
+set clock_max_skew      0
 set clock_cluster_size  16
 set clock_cluster_span  25
 
