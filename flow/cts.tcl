@@ -278,7 +278,11 @@ foreach entry $macro_clock_pins {
     }
 }
 
+# Each tree net takes one SRAM buffer at most, and only from near its
+# driver. Three SRAM buffers up to 120 um from one inner net had made its
+# whole subtree 30 ps late after routing.
 set index 0
+set macro_taken {}
 dict for {name entries} $macro_groups {
     lassign [lindex $entries 0] first_pin old_net registers
     lassign [iterm_xy $first_pin] pin_x pin_y
@@ -298,7 +302,7 @@ dict for {name entries} $macro_groups {
     foreach candidate [dict get $candidates [$old_net getName]] {
         lassign $candidate net x y arrival
         set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-        if {$distance <= $clock_macro_reach} {
+        if {$distance <= $clock_macro_reach && ![dict exists $macro_taken [$net getName]]} {
             set estimate [expr {$arrival + $clock_macro_delay + $clock_macro_wire * $distance}]
             lappend ranked [list [expr {abs($estimate - $target)}] $net]
         }
@@ -342,6 +346,7 @@ dict for {name entries} $macro_groups {
     }
     $buffer_input connect $best_net
     $buffer swapMaster [[ord::get_db] findMaster $best_size]
+    dict set macro_taken [$best_net getName] 1
     puts [format "cts: %-44s %-18s from %-26s %5.1f ps off the target" \
         $name $best_size [$best_net getName] $best_error]
     incr index
