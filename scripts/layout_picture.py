@@ -288,6 +288,8 @@ def macro_label(name):
 
 
 def pin_group(name):
+    if name == "core_clk":
+        return name
     for prefix, _ in PIN_GROUPS:
         if name.startswith(prefix):
             return prefix
