@@ -20,11 +20,13 @@ corner. It is built with three reassembly banks and 14 SRAM macros. Its
 ports and registers are specified in the Gatun-SAR interface document, and
 its design in the Gatun-SAR specification.
 
-Unless a figure names another source, it comes from the baseline build of
-the flow at commit ed70f49 (``build/gatun_sar``), whose layout reproduces
-that of the last whole sign-off run, ``so_grid3`` (commit 02cb59b). The
-baseline meets setup at SS by 50.3 ps and hold at FF by 7.1 ps in the
-``func`` mode (``reports/final_timing.rpt``).
+Unless a figure names another source, it comes from run ``so_clean``, the
+layout that ``make signoff`` built from a clean checkout of commit fd81158
+(``build/gatun_sar``), and from the hand-off views written on it. The
+layout meets setup at SS by 58.7 ps and hold at FF by 9.2 ps in the
+``func`` mode (``reports/final_timing.rpt``). The IR drop, DRC, LVS and
+sign-off timing of this run come from its whole sign-off and are recorded
+in ``runs/signoff_full.rst`` and the project README.
 
 
 Outline and pins
@@ -82,14 +84,18 @@ Interface                    Pins   Edge                  Layer  Span (um)
 ``rx_`` RX headers           130    South, west leg       M5     x 10.188 to 53.532
 ``ao_`` ACK/NACK out         66     South, south-east     M5     x 295.116 to 313.836
 ``pd_`` packet descriptors   194    Notch, south edge     M5     x 204.684 to 313.740 at y = 81
-Clocks and resets            4      North, west leg       M5     x 10.092 to 10.524
-Scan                         34     North, west leg       M5     x 10.668 to 15.420
-AHB-Lite                     86     North, west leg       M5     x 15.564 to 27.804
+``core_clk``                 1      North, west leg       M5     x 129.996
+Resets and ``fabric_clk``    3      North, west leg       M5     x 10.092 to 10.380
+Scan                         34     North, west leg       M5     x 10.524 to 15.276
+AHB-Lite                     86     North, west leg       M5     x 15.420 to 27.660
 ===========================  =====  ====================  =====  =================================
 
-The notch's west edge, the east edge and the north edge east of x = 28 um
-carry no pins. The packet descriptors meet the DMA engine on the notch's
-south edge.
+``core_clk`` stands near the centroid of the block's registers, and the
+other north pins are ``core_rst_n``, ``fabric_clk`` and ``fabric_rst_n``
+from the west, followed by the scan and AHB-Lite pins. The notch's west
+edge and the east edge carry no pins, and the north edge carries none east
+of x = 28 um apart from ``core_clk``. The packet descriptors meet the DMA
+engine on the notch's south edge.
 
 
 Power and metal stack
@@ -114,18 +120,19 @@ VDD     6.59 + 8.64 k     k 22 to 36   South-east    0.261 to 80.928
 
 The chip grid connects by V7 vias from its own M8 straps, or by M7 shapes
 that overlap these pins. The block's straps take 16.3% of the M7 tracks
-and 7.7% of the M6 tracks (own strap check, run grid3).
+and 7.7% of the M6 tracks (own strap check on run ``so_clean``).
 
 Static drop
 -----------
 
-The chip's supply budget allows 3% of static drop per rail. The last whole
-sign-off run, ``so_grid3`` (commit 02cb59b), measured the block's own drop
-from its M7 pins as 1.18% on VDD and 1.05% on VSS (``runs/grid_ir.rst``).
-That leaves 1.82% on VDD and 1.95% on VSS for the chip grid's drop to the
-pins. Sign-off counts 81 mW of SRAM power against the specification's
-25.1 mW, so the block's figures are an upper bound. The drop was not
-measured again on the baseline.
+The chip's supply budget allows 3% of static drop per rail. The block's
+own drop from its M7 pins on run ``so_clean`` is measured by the whole
+sign-off of that run and recorded in ``runs/signoff_full.rst``. The
+earlier whole sign-off run ``so_grid3`` (commit 02cb59b) measured 1.18% on
+VDD and 1.05% on VSS (``runs/grid_ir.rst``), which leaves 1.82% on VDD and
+1.95% on VSS for the chip grid's drop to the pins. Sign-off counts 81 mW of
+SRAM power against the specification's 25.1 mW, so the block's figures are
+an upper bound.
 
 Metal stack
 -----------
@@ -139,7 +146,8 @@ shape above M7. The kit's DRC and LVS decks apply unchanged.
 Clocks
 ======
 
-The block takes two clocks on the north edge of its west leg.
+The block takes two clocks on the north edge of its west leg, at the
+positions of section 2.3.
 
 ==============  ==========  ==================================================
 Clock           Frequency   Relation
@@ -165,18 +173,18 @@ include the 5% derates.
 Corner  core_clk     core_clk          fabric_clk   fabric_clk
         mean         reference         mean         reference
 ======  ===========  ================  ===========  ================
-SS      371.6        346.7 to 396.5    107.6        101.4 to 116.6
-TT      277.4        259.7 to 296.4    79.0         74.8 to 85.8
-FF      223.3        209.5 to 238.8    62.3         59.2 to 67.9
+SS      273.3        253.8 to 292.8    106.9        98.4 to 112.9
+TT      201.0        186.5 to 214.6    78.3         72.1 to 82.6
+FF      160.3        148.5 to 170.6    61.6         56.8 to 65.0
 ======  ===========  ================  ===========  ================
 
 The ``core_clk`` reference register is
-``u_tx_output.g_skid[2].entry_register[182]$_DFF_P_`` and the
-``fabric_clk`` one ``u_ahb_registers.u_slave.hrdata[13]$_SDFFE_PP0P_``.
-The core insertion is 11.6 ps over the specification's 360 ps limit and
-its skew over all registers misses the 30 ps target (41.1 ps at SS in run
-grid3). The port registers stay within 30 ps of the mean (19.6 ps in run
-grid3).
+``u_send_intake.age[118][1]$_DFFE_PP_`` and the ``fabric_clk`` one
+``u_ahb_registers.u_slave.transfer_address[6]$_DFFE_PP_``. The core
+insertion is within the specification's 360 ps limit. Its skew over all
+registers meets the 30 ps target (19.1 ps at SS and 17.4 ps at FF by the
+project's clock tree check), and the port registers stay within 7.8 ps of
+the mean at SS.
 
 
 Port timing
@@ -188,21 +196,21 @@ pass one gate for the core reset. Port budgets are the external delay that
 the SDC assumes, counted from the reference register's clock arrival. The
 internal share is what the specification leaves to the block after the
 budget, uncertainty, setup, scan mux or clock-to-Q, port-register skew and
-OCV. The table gives both with the worst port slack at SS of the baseline
-in the ``func`` mode, timed with the hand-off SDC on the hand-off netlist
-and SPEF.
+OCV. The table gives both with the worst port slack at SS of run
+``so_clean`` in the ``func`` mode, timed with the hand-off SDC on the
+hand-off netlist and SPEF.
 
 =================  =======  ==========  ===========  ===========  ==========
 Interface          Budget   Internal,   Internal,    Setup        Hold
                    (ps)     in (ps)     out (ps)     slack (ps)   slack (ps)
 =================  =======  ==========  ===========  ===========  ==========
-``sd_``            400      470         455          81.5         74.2
-``ai_``            450      425         410          104.6        76.7
-``rx_``            500      375         360          67.7         88.3
-``ao_``            500      375         360          55.0         65.3
-``pd_``            350      520         505          101.0        64.1
-AHB-Lite           1,100    1,190       1,175        916.7        36.2
-Scan (``func``)    200      \-          \-           277.3        40.0
+``sd_``            400      470         455          95.8         37.7
+``ai_``            450      425         410          162.3        74.7
+``rx_``            500      375         360          98.8         92.9
+``ao_``            500      375         360          66.7         77.2
+``pd_``            350      520         505          163.2        64.7
+AHB-Lite           1,100    1,190       1,175        968.1        33.8
+Scan (``func``)    200      \-          \-           256.1        35.3
 =================  =======  ==========  ===========  ===========  ==========
 
 Every budget has a minimum of 0. Every input is driven by
@@ -257,7 +265,7 @@ Scan
 The block has full scan on 16 chains with no lockup latch, because no chain
 mixes clock domains. Chains 0 to 14 hold the ``core_clk`` flip-flops (950 or
 951 each) and chain 15 the 93 ``fabric_clk`` flip-flops, counted on the
-baseline's stitched chains.
+stitched chains of run ``so_clean``.
 
 ==============  ===========  ===================================================
 Port            Direction    Use
@@ -388,23 +396,25 @@ View list
 
 ``make views`` writes the views below into ``build/gatun_sar/views`` from
 the routed database ``build/gatun_sar/final.odb`` and its SPEF. The
-figures of this document come from views written on the baseline database
-of commit ed70f49.
+figures of this document come from views written on the routed database
+of run ``so_clean`` (commit fd81158).
 
 =======================  ===========================================  =======================================
 View                     File                                         Source
 =======================  ===========================================  =======================================
-Abstract                 ``gatun_sar.lef``                            ``final.odb``, flow commit ed70f49
+Abstract                 ``gatun_sar.lef``                            ``final.odb`` of run ``so_clean``,
+                                                                      commit fd81158
 Timing models            ``gatun_sar_SS.lib``, ``_TT``, ``_FF``       ``final.odb`` and ``final.spef``,
                                                                       one session for each corner
 Netlist                  ``gatun_sar.v``                              ``final.v`` of the finish stage,
-                                                                      flow commit ed70f49
+                                                                      run ``so_clean``, commit fd81158
 Parasitics               ``gatun_sar.spef``                           ``final.spef`` of the finish stage,
-                                                                      flow commit ed70f49
+                                                                      run ``so_clean``, commit fd81158
 Constraints              ``gatun_sar_func.sdc``, ``_shift.sdc``       ``constraints/*.sdc`` evaluated on
                                                                       ``final.odb`` and ``final.spef``
 Stack script             ``derive_stack.py``                          ``scripts/derive_stack.py`` as built
-GDS                      ``build/gatun_sar/final.gds``                ``final.def``, flow commit ed70f49
+GDS                      ``build/gatun_sar/final.gds``                ``final.def`` of run ``so_clean``,
+                                                                      commit fd81158
 =======================  ===========================================  =======================================
 
 The header of each generated Liberty and SDC file names the commit of the
@@ -437,15 +447,15 @@ beside the tree's mean insertion.
 Corner  pd_valid early    pd_valid late    core_clk mean     ``pd_ready``
         (ps)              (ps)             insertion (ps)    setup (ps)
 ======  ================  ===============  ================  ==============
-SS      540.6             681.4            371.6             129.8
-TT      396.3             496.4            277.4             77.0
-FF      313.2             396.6            223.3             53.5
+SS      380.2             634.8            273.3             176.7
+TT      279.4             460.0            201.0             114.6
+FF      221.2             360.3            160.3             81.0
 ======  ================  ===============  ================  ==============
 
-The hold arcs of the inputs are positive (for ``sd_valid`` at SS, 213 to
-215 ps), which they are only with the insertion in them. The SRAM views
+The hold arcs of the inputs are positive (for ``sd_valid`` at SS, 88 to
+98 ps), which they are only with the insertion in them. The SRAM views
 are typical only and carry a 10% derate at every corner. The minimum
-period of the models (949.7 ps at SS, 721.1 ps at TT and 630.6 ps at FF)
+period of the models (941.4 ps at SS, 707.9 ps at TT and 624.0 ps at FF)
 and the SRAM clock pins' load on the tree rest on those views and are
 estimates. Each Liberty header says so.
 
@@ -461,18 +471,19 @@ exceptions. The port delays that the project's SDC counts from the mean
 clock arrival are written with ``-reference_pin`` on the clock pin of the
 reference register of section 4. It is chosen as the project's SDC
 chooses it in a session with SS alone, which is how sign-off times the
-slow corner, on the flow's own SPEF.
+slow corner, on the flow's own SPEF. A comment ahead of each clock's port
+delays gives that register's arrival and the mean at SS, TT and FF.
 
-Sign-off extracts its parasitics afresh, and on the baseline its SS session
-chose ``u_tx_output.spare_fields[79]$_DFFE_PP_`` for ``core_clk``. That is
-the constraint set as read by a run of its ``sdc`` check on the baseline,
-which was stopped after 25 minutes, before its verdict. Its ``fabric_clk`` register
-is the same as the hand-off file's. Timed with that ``core_clk`` register in
-place of the hand-off one, the worst slack of each interface at SS moved by
-at most 6.1 ps (``ai_`` setup) and that of a single port by up to 17.3 ps
-(``sd_ready`` hold), through the clock path that the register shares with
-the port registers. A comment ahead of each clock's port delays
-gives that register's arrival and the mean at SS, TT and FF.
+Sign-off extracts its parasitics afresh and can choose another register.
+On the layout of commit ed70f49 its SS session chose
+``u_tx_output.spare_fields[79]$_DFFE_PP_`` for ``core_clk``, as read by a
+run of its ``sdc`` check that was stopped before its verdict. Timed with
+that register in place of the hand-off one, the worst slack of each
+interface at SS moved by at most 6.1 ps (``ai_`` setup) and that of a
+single port by up to 17.3 ps (``sd_ready`` hold), through the clock path
+that the register shares with the port registers. Sign-off's choice on run
+``so_clean`` is recorded with its timing results in
+``runs/signoff_full.rst``.
 
 Checks
 ------
@@ -492,8 +503,8 @@ below.
   setup or hold slack at SS more than 0.05 ps from that of the project's
   SDC on the same netlist and SPEF.
 
-On the baseline every check passed. Both modes read back with no warning,
-and the 662 timed ports of ``func`` and 660 of ``shift`` had the same
-slack within 0.001 ps with either SDC. The abstract and constraint checks fail
-on the bad cases in ``tests/cases/views``, which
+On run ``so_clean`` every check passed. Both modes read back with no
+warning, and the 662 timed ports of ``func`` and 660 of ``shift`` had the
+same slack within 0.001 ps with either SDC. The abstract and constraint
+checks fail on the bad cases in ``tests/cases/views``, which
 ``scripts/run_check_cases.sh`` runs.

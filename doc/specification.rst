@@ -830,75 +830,98 @@ Floorplan
 Outline
 -------
 
-The outline is an L, a box of width W and height H = W/2 with its
-north-east corner notched for the host DMA engine. The notch is 0.4 W wide
-and 0.5 H tall. The area of the L is
+The block is one L-shaped level. Its outline is a box of width W and height
+H = W/2 with the north-east corner notched for the host DMA engine. The
+notch is 0.4 W wide and 0.5 H tall, so the area of the L is
 
    W * W/2 - 0.4 W * W/4 = 0.4 W^2.
 
-Utilization counts standard cells and macros over the area of the L, and
-52% sets W. The first estimate is 12,830 um2 of macros at four banks and
-about 7,500 um2 of cells (44,400 cells), which gives
-
-   W = sqrt((12,830 + 7,500) / (0.4 * 0.52)) = 312.6 um.
-
-W is rounded up to 320 um, so H = 160 um, the L has 40,960 um2 and the notch
-starts at x = 192 um and y = 80 um. At 52% the L holds 21,299 um2, which
-leaves 8,469 um2 for cells, about 13% above the estimate, for the clock tree
-and hold buffers. This outline is used until RTL freeze.
+Utilization counts standard cells and macros over the area of the L. It is
+set to 52% at RTL freeze, which gives W = 324 um (section 14). The frozen
+outline is H = 162 um with an L of 41,990 um2. The west leg is 194.4 um
+wide and 162 um tall, and the south-east leg is 129.6 um wide and 81 um
+tall.
 
 The die is the L polygon itself, so rows, straps and routes stay out of the
-notch. The core is the same L drawn one row height (0.27 um) inside the
-die, so that rails and straps at its edge stay inside the outline that the
-neighbours abut.
+notch. Its corners are listed below, counter-clockwise from the origin.
 
-The latest synthesis of the flow at three banks gave 70,248 cells (cell
-count report of the placement run of commit 287ef87). That placement used
-53.5% of the L, with 11,176 um2 of cells and 10,721 um2 of macros
-(floorplan check report), so 52% at that area would need
+=====  ======  ======  ===========================================
+Point  x (um)  y (um)  Corner
+=====  ======  ======  ===========================================
+1      0       0       South-west corner of the block
+2      324.0   0       South-east corner
+3      324.0   81.0    North-east corner of the south-east leg
+4      194.4   81.0    Inner corner of the notch
+5      194.4   162.0   North-east corner of the west leg
+6      0       162.0   North-west corner
+=====  ======  ======  ===========================================
 
-   W = sqrt((11,176 + 10,721) / (0.4 * 0.52)) = 324.5 um.
+The core is the same L drawn one row height (0.27 um) inside the die, so
+that rails and straps at its edge stay inside the outline that the
+neighbours abut. Its 598 rows of 0.27 um run from y = 0.27 um to
+161.73 um. The lower 298 rows span x = 0.27 um to 323.73 um and the upper
+300 end at x = 194.13 um under the notch.
 
-That run predates the send-slot generation, which adds flip-flops to the
-intake and the contexts.
+The figures of this section come from run ``so_clean``, the layout that
+``make signoff`` built from a clean checkout of commit fd81158. The RTL of
+that commit guards every read past an array end and synthesizes to 69,824
+cells, 14,356 of them registers. Placed, the design uses 52.3% of the L,
+with 11,251 um2 of cells and 10,721 um2 of macros. Routed, with the clock
+trees and hold buffers, it uses 54.5% with 12,162 um2 of cells (floorplan
+check on the placed and the final DEF of run ``so_clean``). The IR drop,
+DRC, LVS and sign-off timing of the run come from its whole sign-off and
+are recorded in ``runs/signoff_full.rst`` and the project README.
 
-The planned outline scales with the number of banks as below. The figures
-use the planning estimate of about 591 um2 of cells per bank.
+The outline scales with the number of banks as below. The figures use the
+planning estimate of about 591 um2 of cells per bank and are not measured.
 
 =========  ============  ===========  ==============  ===============
 NUM_BANKS  Macros (um2)  Cells (um2)  Utilization at  W for 52% (um)
-                                      W = 320 um
+                                      W = 324 um
 =========  ============  ===========  ==============  ===============
-3          10,721        6,909        43.0%           291
-4          12,828        7,500        49.6%           313
-5          14,934        8,091        56.2%           333
-6          17,041        8,682        62.8%           352
+3          10,721        6,909        42.0%           291
+4          12,828        7,500        48.4%           313
+5          14,934        8,091        54.8%           333
+6          17,041        8,682        61.3%           352
 =========  ============  ===========  ==============  ===============
 
 Pins
 ----
 
-The 838 signal pins are placed by edge as below, at W = 320 um. Spans run
-west to east or south to north and keep 10 um from every corner. A group is
-either spread evenly over its edge or packed at its pitch from one end.
-Pins on the west edge are on M4, all others on M5, each 0.096 um long and
-centred on a track.
+The 838 signal pins are placed by edge as below (run ``so_clean``). Spans
+run west to east or south to north and keep 10 um from every corner. A
+group is spread evenly over its edge, packed at its pitch from one end, or
+centred on a given point. Every pin is 0.096 um long into the die and
+0.024 um wide, centred on a track of its layer. The spans give the centres
+of the first and last pin.
 
-=====================  =====  ==========================================  ================  ===========
-Edge                   Pins   Ports                                       Span (um)         Pitch (um)
-=====================  =====  ==========================================  ================  ===========
-West                   324    ``ai_`` (66), ``sd_`` (258)                 y 10 to 150       0.432
-North of the west leg  124    Clocks and resets (4), scan (34), AHB (86)  x 10 to 27.86     0.144
-South, west leg        130    ``rx_``                                     x 10 to 53.68     0.336
-South, south-east leg  66     ``ao_``                                     x 290.99 to 310   0.288
-Notch, south edge      194    ``pd_``                                     x 202 to 310      0.557
-=====================  =====  ==========================================  ================  ===========
+================  ======  ====================  ======  ===================  ==========
+Edge              Layer   Ports                 Pins    Span (um)            Pitch (um)
+================  ======  ====================  ======  ===================  ==========
+West, x = 0       M4      ``ai_``               66      y 10.24 to 38.70     0.438
+West, x = 0       M4      ``sd_``               258     y 39.13 to 151.79    0.438
+North, y = 162    M5      ``core_clk``          1       x 130.00             \-
+North, y = 162    M5      Resets, fabric clock  3       x 10.09 to 10.38     0.144
+North, y = 162    M5      ``scan_``             34      x 10.52 to 15.28     0.144
+North, y = 162    M5      ``ahb_``              86      x 15.42 to 27.66     0.144
+South, y = 0      M5      ``rx_``               130     x 10.19 to 53.53     0.336
+South, y = 0      M5      ``ao_``               66      x 295.12 to 313.84   0.288
+Notch, y = 81     M5      ``pd_``               194     x 204.68 to 313.74   0.565
+================  ======  ====================  ======  ===================  ==========
 
-Every ``pd_`` pin is on the notch's south edge (y = 80 um), over the
-picker, and the notch's west edge carries none. The ``rx_`` pins end well
-west of the bank columns, and the north pins end west of the send tables,
-so the south edge under the bank columns and the north edge above the
-send tables and banks carry no pins.
+``core_clk`` is placed over the centroid of its registers (section 10.7)
+and stands above the channel between banks 0 and 1, 35 um north of their
+contexts. The
+other north pins are ``core_rst_n``, ``fabric_clk`` and ``fabric_rst_n``,
+in that order from the west, followed by the scan and AHB pins. The east
+edge and the notch's west edge carry no pins. Apart from ``core_clk``, the
+north edge carries none east of x = 28 um, and the south edge has none
+under the bank columns, so macros can stand flush with those parts.
+
+The notch is blocked on every layer. On M5 the blockage starts 0.072 um
+(M5's wide-metal spacing) above the notch edge, and the strip below it is
+blocked only between the ``pd_`` pins, with 0.072 um kept clear on each
+side of every pin, so that no pin end touches the blockage.
 
 Keep-outs and channels
 ----------------------
@@ -907,8 +930,8 @@ Macros keep at least 14 um from every pin segment and stand flush with an
 edge that has none, so that no short row is left without taps. The 14 um
 band holds the port registers and skid buffers of the edge and the first
 logic behind them. On the west edge this is the send intake and the
-``ai_`` port logic, about 1,100 um2 of cells, which fill the 160 um by
-14 um band (2,240 um2) at about the design's utilization.
+``ai_`` port logic, about 1,100 um2 of cells, which fill the 162 um by
+14 um band (2,268 um2) at about the design's utilization.
 
 Back-to-back macro pairs abut, and every macro pin edge faces a channel of
 at least 10 um. A channel between two facing macros holds a column of
@@ -922,7 +945,7 @@ Macro placement
 The 84 um macros (bitmaps and send tables) are taller than half of H, so all
 of them stand in the west leg. Each reassembly bank is one column with its
 bitmap flush with the pin-free south edge and its context above it, 126 um
-in all. The column leaves 34 um of H above it, and at least a 10 um channel
+in all. The column leaves 36 um of H above it, and at least a 10 um channel
 must remain there, so H must be at least 136 um. The columns stand in facing
 pairs at the east end of the west leg, with each pair's logic in the channel
 between its pin edges, so the one-cycle bank loop stays within about 60 um.
@@ -938,52 +961,34 @@ retransmit logic.
 
 The width of the west leg is divided from west to east as below. The send
 side takes the 14 um keep-out, the two send tables (33.44 um) and the
-segmenter channel. The banks take 16.72 um per column and one channel per
-pair or single column, and a corner gap of 14 um keeps them clear of the
-notch. Spare width goes to the intake band west of the send tables. Where
-the leg is too narrow, the script drops the corner gap and then narrows
-every channel to 10 um, and any remainder under 10 um widens the bank
-channels. The figures below follow from that rule at W = 320 um, where the
-rows end at x = 191.73 um.
+segmenter channel. The send tables carry M4 up to their facing edges, so
+they stand apart by M4's wide-metal spacing, which leaves 0.088 um between
+them on the 0.048 um grid. The banks take 16.72 um per column and one
+channel per pair or single column, and a corner gap of 14 um keeps them
+clear of the notch. The banks stand clear of the south-west macros by at
+least 10 um or abut them. Spare width goes to the intake band west of the
+send tables. Where the leg is too narrow, the script drops the corner gap
+and then narrows every channel to 10 um, and any remainder under 10 um
+widens the bank channels.
+
+The table gives the split of the west leg at W = 324 um, where the upper
+rows end at x = 194.13 um. Only the row for three banks is built. The other
+rows are worked out from the same rule.
 
 =========  ============  =============  ===========  ===========
 NUM_BANKS  Bank columns  Channels (um)  Corner (um)  Spare (um)
 =========  ============  =============  ===========  ===========
-3          1 pair + 1    14             14           38.13
-4          2 pairs       14             14           21.41
-5          2 pairs + 1   15.56          0            0
-6          3 pairs       10.76          0            0
+3          1 pair + 1    14             14           40.38
+4          2 pairs       14             14           23.76
+5          2 pairs + 1   10             0            23.04
+6          3 pairs       11.56          0            1.65
 =========  ============  =============  ===========  ===========
 
-The macros of the placement run of commit 287ef87 (three banks) are placed
-as below. Positions are the lower-left corner in um, on the 0.048 um grid
-of the M4 and M5 tracks. A mirrored macro (MY) has its pins on its east
-edge.
-
-===================  ========  ========  ===========
-Macro                x         y         Orientation
-===================  ========  ========  ===========
-ACK/NACK in queue    14.016    14.016    R0
-Loss table 0         32.400    14.016    R0
-Loss table 1         50.784    14.016    R0
-Send table 0         51.984    75.552    R0
-Send table 1         68.744    75.552    MY
-Bank 0 bitmap        99.464    0.288     MY
-Bank 0 context       99.464    84.288    MY
-Bank 1 bitmap        130.224   0.288     R0
-Bank 1 context       130.224   84.288    R0
-Bank 2 bitmap        160.944   0.288     R0
-Bank 2 context       160.944   84.288    R0
-Path table 0         266.560   32.304    MY
-Path table 1         288.960   32.304    R0
-ACK/NACK out queue   311.280   14.016    R0
-===================  ========  ========  ===========
-
-The south-east leg is 80 um tall and carries pins on both long sides, so 52
-um of height remain between the keep-outs (80 - 2 x 14). It holds the path
-picker, its two tables (33.6 um), the eligibility flip-flops and the
-transmit output along the notch's south edge, and the ACK generator and the
-out queue (28 um) by the ``ao_`` pins. The out queue stands in the
+The south-east leg is 81 um tall and carries pins on both long sides, so
+53 um of height remain between the keep-outs (81 - 2 x 14). It is planned
+to hold the path picker's two tables (33.6 um), the eligibility flip-flops
+and the transmit output along the notch's south edge, and the ACK generator
+and the out queue (28 um) by the ``ao_`` pins. The out queue stands in the
 south-east corner, flush with the pin-free east edge. The path tables face
 each other across a 14 um channel under the notch edge's keep-out, and stand
 a queue width plus 14 um west of the east edge, because their lower edge is
@@ -991,8 +996,79 @@ below the queue's keep-out. The packet request crosses from the segmenter to
 the picker as a registered transfer with a full cycle for the wire, and the
 bank outputs meet the ACK generator at the inner corner.
 
+The placement of run ``so_clean`` departs from this plan for the path
+picker. Its 256 eligibility and 256 pointer-mask flip-flops stand in the
+north-east corner of the west leg, around x = 167 to 187 um and
+y = 142 um, about 200 um of route from the path tables. The receive
+steering FIFO (1,272 flip-flops around x = 250 um, y = 54 um) fills most of
+the south-east leg instead. The ``pd_`` output registers stand along the
+notch edge as planned, around y = 79 um. Positions are the medians of each
+register group in the final DEF.
+
 The scripts find macros by master and instance pattern and place them from
 the outline's dimensions, so one script serves every W and NUM_BANKS.
+
+The macros of run ``so_clean`` are placed as below. Positions are the
+lower-left corner in um, on the 0.048 um grid of the M4 and M5 tracks. A
+macro in R0 has its pins on its west edge, and a mirrored macro (MY) has
+them on its east edge.
+
+===================  ===================  ========  ========  ===========
+Macro                Master               x         y         Orientation
+===================  ===================  ========  ========  ===========
+ACK/NACK in queue    fakeregfile_64x64    14.016    14.016    R0
+Loss table 0         fakeregfile_128x64   32.400    14.016    R0
+Loss table 1         fakeregfile_128x64   50.784    14.016    R0
+Send table 0         fakeram_256x128      54.384    77.712    R0
+Send table 1         fakeram_256x128      71.192    77.712    MY
+Bank 0 bitmap        fakeram_256x128      101.912   0.288     MY
+Bank 0 context       fakeram_256x64       101.912   84.576    MY
+Bank 1 bitmap        fakeram_256x128      132.672   0.288     R0
+Bank 1 context       fakeram_256x64       132.672   84.576    R0
+Bank 2 bitmap        fakeram_256x128      163.392   0.288     R0
+Bank 2 context       fakeram_256x64       163.392   84.576    R0
+Path table 0         fakeregfile_128x64   270.592   33.120    MY
+Path table 1         fakeregfile_128x64   292.992   33.120    R0
+ACK/NACK out queue   fakeregfile_64x64    315.360   14.016    R0
+===================  ===================  ========  ========  ===========
+
+The channels and gaps between the macros of run ``so_clean`` are listed
+below, measured between macro edges (or to the row edge) in um. A pin edge
+is named where it faces the channel.
+
+=============================================  =======  =====================================
+Between                                        Width    Pin edges facing it
+=============================================  =======  =====================================
+West edge and send table 0                     54.38    Send table 0, ``sd_`` pins
+Send tables 0 and 1                            0.088    None (back to back)
+Send table 1 and bank 0 (segmenter channel)    14.00    Send table 1
+Banks 0 and 1                                  14.04    Bank 0 and bank 1
+Banks 1 and 2                                  14.00    Bank 2
+Bank 2 and the inner corner rows               14.02    None (corner gap)
+Bitmap and context of a bank                   0.288    None
+Contexts and the north row edge                35.15    None
+In queue and loss table 0                      10.02    Loss table 0
+Loss tables 0 and 1                            10.02    Loss table 1
+Loss table 1 and send table 0 (vertical)       30.10    None
+Path tables 0 and 1                            14.04    Path table 0 and path table 1
+Path table 1 and the out queue                 14.01    Out queue
+Path tables and the notch edge (vertical)      14.28    None, ``pd_`` pins above
+=============================================  =======  =====================================
+
+The bitmaps stand on the lowest row (y = 0.288 um after the grid), the send
+tables end 0.018 um under the top row edge and the out queue 0.01 um inside
+the east row edge.
+
+The floorplan of run ``so_clean`` is shown below. Most logic cells lose
+their unit's name in synthesis, so each small area of cells is shaded by
+the unit that owns most of the named cells (registers and kept cells)
+around it.
+
+.. figure:: layout.png
+   :width: 100%
+
+   Floorplan of run ``so_clean``, with macros, cells by unit and pins by
+   interface
 
 Metal stack
 -----------
@@ -1008,23 +1084,42 @@ Power grid
 ----------
 
 The grid has M1 and M2 followpins, M5 straps that also reach the macros'
-M4 pins, and M6 and M7 straps. The M7 straps are the block's supply pins,
-because the chip grid feeds the block on M7 only. The share of a layer's
-tracks taken by one VDD and VSS pair is
+M4 supply bars, and M6 and M7 straps. The M7 straps are the block's supply
+pins, because the chip grid feeds the block on M7 only. The straps of each
+layer are listed below. The pitch is counted from one VDD strap to the
+next, and the offset places the first strap from the core edge.
+
+======  ==========================  ==========  ==========  ===========
+Layer   Use                         Width (um)  Pitch (um)  Offset (um)
+======  ==========================  ==========  ==========  ===========
+M1, M2  Followpins on every row     0.018       0.54        \-
+M5      Core straps                 0.12        5.4         0.3
+M5      Over the register files     0.216       1.08        0.3
+M6      Core straps                 0.288       12.0        1.0
+M7      Core straps, supply pins    0.544       8.64        2.0
+======  ==========================  ==========  ==========  ===========
+
+Vias join M1 to M2, M2 to M5, M5 to M6 and M6 to M7. The V6 cuts stand at
+a 0.078 um pitch in both directions, which leaves the 0.046 um between
+cuts that the deck's spacing rule needs. Over every macro the M5 straps
+drop onto the macro's M4 supply bars, and over the register files M5 also
+connects to M6. The macro grids keep a 1.0 um halo around each macro.
+
+The share of a layer's tracks taken by one VDD and VSS pair is
 
    share = 2 * (strap width + spacing) / (strap pitch)
 
 for a pair pitch counted from VDD to VDD. The limits are 25% of M7 tracks
-and 15% of M6 tracks (both at 64 nm pitch). The M7 straps are 0.544 um
-wide with a pair every 8.64 um, so that every point lies within 4.3 um of a
-strap of each net, and they block about 22 of the 135 tracks under the
-pitch (16%). The M6 straps are 0.288 um wide with a pair every 12.0 um,
-which blocks about 14 of 188 tracks (8%). The M5 straps are 0.12 um wide at
-a 5.4 um pitch. Over the register files, whose supply bars on M4 are only
-0.096 um wide, a macro grid adds M5 straps 0.216 um wide at a 1.08 um
-pitch, so that no point of a bar lies more than 0.54 um from a strap of its
-net. On the final layout the straps take 16.3% of the M7 and 7.7% of the
-M6 track length (own strap check, run grid3).
+and 15% of M6 tracks (both at 64 nm pitch). The M7 pitch keeps every point
+within 4.3 um of a strap of each net, and the straps block about 22 of the
+135 tracks under the pitch (16%). The M6 straps block about 14 of the 188
+tracks under theirs (8%). The register files draw their current through M4
+bars only 0.096 um wide, so their own M5 straps stand at a fifth of the
+core pitch, and no point of a bar lies more than 0.54 um from a strap of
+its net. The global router takes 10% of the remaining M6 and M7 capacity,
+because the straps are already left out of it. On the final layout of run
+``so_clean`` the straps take 16.3% of the M7 and 7.7% of the M6 track
+length (own strap check).
 
 Static IR drop must stay within 3% of the supply on each rail, measured
 from the M7 pins, with the SRAMs at 2.5 mW (256x128), 1.8 mW (256x64) and
@@ -1034,6 +1129,88 @@ Sign-off adds these figures to each SRAM's own power from its Liberty view
 (2.9 mW for a single-port and 5.5 mW for a two-port macro on the workload),
 so its drop is computed with 81 mW of macro power instead of 25 mW and is
 an upper bound.
+
+Clock tree
+----------
+
+``core_clk`` enters the north edge at x = 130.00 um, over the centroid of
+its registers, so the trunk runs straight down to the first branch. The
+position is fixed in the pin settings. On run ``so_clean`` the placed
+registers have their centroid at x = 139 um and y = 72 um, 9 um east of
+the pin. ``fabric_clk`` enters at x = 10.24 um, beside the AHB pins and its
+own registers in the north-west corner.
+
+The netlist holds 42 clock gates (``ICGx2_ASAP7_75t_L``). Before the tree
+is built, each gate is moved to the centroid of its registers. A gate whose
+registers spread over more than 60 um (5th to 95th percentile) is copied
+once for each cluster of them, found by k-means, with at most one copy per
+16 registers. A gated branch then reaches its registers through about as
+much wire as the free tree, and the tree builder can balance the two above
+the leaves. Run ``so_clean`` has 23 copies, 11 in the segmenter, 7 in the
+transmit output, 4 in the banks and 1 in the send intake, for 65 gates in
+all.
+
+The trees are built after placement on M4 to M7 with a BUFx24 root,
+BUFx12 tree buffers and leaf clusters of at most 16 registers within
+25 um, each driven by a BUFx8. The skew limit of the tree builder is 0 ps,
+so the tree is built without skew on purpose. With a limit of 20 ps the
+builder kept 36 ps back for skew spent on data paths. With a limit of zero
+it spends none, and the repairs after the tree leave the tree as built.
+
+The 20 SRAM clock pins (one per single-port macro, a read and a write
+clock per register file) are taken off the nets before the tree is built.
+Each of the 14 SRAMs then gets one buffer 2 um outside its pin edge. Its
+input goes on the inner tree net whose timing brings the SRAM clock nearest
+to 20 ps ahead of the registers closest to its pins. The early SRAM clock
+eases the hold at the SRAM inputs. Only nets whose driver lies within 60 um
+of the SRAM clock pin are candidates, and each tree net takes at most one
+SRAM buffer, because three SRAM buffers hung up to 120 um from one inner
+net made its whole subtree about 30 ps late after routing. The targets are
+given in section 12.
+
+The trees of run ``so_clean`` before routing are summarized below, as the
+tree builder reported them.
+
+==================================  ===================  ===================
+Figure                              ``core_clk``         ``fabric_clk``
+==================================  ===================  ===================
+Register sinks                      14,259               97
+Clock gates                         65 (23 copies)       None
+Clock buffers                       1,232                10
+Leaf buffers                        1,141                9
+Buffer levels                       5 to 7               2
+Clock wire (um)                     24,703               234
+Insertion (ps)                      253.3 to 267.2       86.9 to 93.0
+Skew (ps)                           13.9                 6.1
+==================================  ===================  ===================
+
+After routing, the project's clock tree check
+(``scripts/check_clock_tree.py``) on the final DEF and SPEF of run
+``so_clean`` reports the figures below, in ps, at the slow (SS) and fast
+(FF) corners.
+
+::
+
+   corner clock       registers  ports   min ps  mean ps   max ps    skew  port off  insert max
+   slow   core_clk        14259   4318    263.9    273.4    282.9    19.1       7.8         360
+   slow   fabric_clk         97     79    104.1    106.9    110.3     6.2       3.4         180
+   fast   core_clk        14259   4318    153.0    160.3    170.4    17.4       6.7           -
+   fast   fabric_clk         97     79     59.0     61.6     64.1     5.1       2.6           -
+   slow core_clk: 14 macro clock pins from 232.0 to 295.7 ps (not in the skew)
+   fast core_clk: 14 macro clock pins from 126.7 to 172.1 ps (not in the skew)
+
+The check passes. The skew of ``core_clk`` over all registers is 19.1 ps
+at SS and 17.4 ps at FF, within the 30 ps budget, and at SS the 5th to
+95th percentile of the register arrivals spans 8.9 ps (268.7 to 277.6 ps).
+The mean insertion and the port registers meet their limits. The check
+lists one clock pin per SRAM (the read clock of a register file), and
+these pins are not counted in the skew.
+
+The 60 um reach leaves fewer nets to choose from, so the SRAM buffers land
+5 to 48 ps from their targets before routing. After routing, 4 of the 14
+SRAM clock pins arrive ahead of the register mean at SS and 10 arrive up
+to 22 ps after it. Hold at the SRAM inputs is still met, as everywhere
+else (worst hold +9.2 ps at FF in the flow's timing report).
 
 
 Timing budget
@@ -1111,8 +1288,9 @@ by swapping only cells on failing paths.
 Clock tree targets
 ==================
 
-The core clock enters at the north edge of the west leg. The tree is built
-on M4 to M7 to the targets below.
+The core clock enters at the north edge of the west leg, above the centroid
+of its registers (section 10.7). The tree is built on M4 to M7 to the
+targets below.
 
 ================================  ==================  ================================
 Target                            Value               Reason
@@ -1125,12 +1303,13 @@ Clock pin slew at typical         60 ps               Sign-off limit for ASAP7
 ================================  ==================  ================================
 
 The farthest core sink is at the south-east corner of the south-east leg,
-about 440 um of Manhattan route from the clock pin. Buffered at about one
-stage per 55 um, that is eight stages, and one more stage drives the leaf
-clusters of about 25 registers. Nine stages of about 33 ps at the slow
-corner give about 300 ps. A skew of 30 ps is then 10% of the insertion.
-Port budgets count from the mean arrival, so the insertion does not reduce
-them.
+about 356 um of Manhattan route from the clock pin at x = 130 um (194 um
+east and 162 um south). Buffered at about one stage per 55 um, that is
+seven stages. One more stage drives the leaf clusters of at most 16
+registers, and a register behind a clock gate has the gate as a further
+stage. Nine stages of about 33 ps at the slow corner give about 300 ps. A
+skew of 30 ps is then 10% of the insertion. Port budgets count from the
+mean arrival, so the insertion does not reduce them.
 
 The project's clock tree check measures every register clock pin on the
 extracted layout at the slow and fast corners. It takes the skew from the
@@ -1139,21 +1318,20 @@ from the mean, and the insertion delay, which may reach 20% over the value
 above (360 ps for ``core_clk`` and 180 ps for ``fabric_clk``). Macro clock
 pins are reported but are not part of the skew.
 
-The layout misses the skew target over all registers and the insertion
-limit. Run grid3 (commit 02cb59b) gave the figures below. The 30 ps target
-stays as stated, because the timing budget reserves it.
+Run ``so_clean`` (commit fd81158) meets every target of the check, as
+listed below.
 
 =====================================  ===========  =========  ======
 Figure (slow corner unless stated)     Measured     Target     Result
 =====================================  ===========  =========  ======
-``core_clk`` skew, all registers       41.1 ps      30 ps      Fail
-``core_clk`` skew at the fast corner   29.7 ps      30 ps      Pass
-``core_clk`` port registers from mean  19.6 ps      30 ps      Pass
-``core_clk`` insertion, min to max     353.9 to     \-
-                                       395.0 ps
-``core_clk`` insertion, mean           371.7 ps     360 ps     Fail
-``fabric_clk`` skew                    5.6 ps       30 ps      Pass
-``fabric_clk`` insertion, mean         107.6 ps     180 ps     Pass
+``core_clk`` skew, all registers       19.1 ps      30 ps      Pass
+``core_clk`` skew at the fast corner   17.4 ps      30 ps      Pass
+``core_clk`` port registers from mean  7.8 ps       30 ps      Pass
+``core_clk`` insertion, min to max     263.9 to     \-
+                                       282.9 ps
+``core_clk`` insertion, mean           273.4 ps     360 ps     Pass
+``fabric_clk`` skew                    6.2 ps       30 ps      Pass
+``fabric_clk`` insertion, mean         106.9 ps     180 ps     Pass
 =====================================  ===========  =========  ======
 
 

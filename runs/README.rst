@@ -563,6 +563,105 @@ A dash means the run did not reach the stage that gives the figure.
      - 10
      - 1
      - 23,137 um2
+   * - ``ck1``
+     - 12-20
+     - ed70f49, clock pin at x = 130 um
+     - 3
+     - finish and GDS
+     - +50.7
+     - 0
+     - +8.6
+     - not recorded
+     - 389
+     - not recorded
+   * - ``ck2``
+     - 12-20
+     - ck1 with clock gate copies
+     - 3
+     - finish and GDS
+     - +33.2
+     - 0
+     - +8.3
+     - not recorded
+     - 389
+     - not recorded
+   * - ``ck3``
+     - 12-20
+     - ck2 with estimates from the extraction rules
+     - 3
+     - finish and GDS
+     - +59.2
+     - 0
+     - +9.2
+     - not recorded
+     - 389
+     - not recorded
+   * - ``ck3b``
+     - 12-20
+     - ck3 without gate copies
+     - 3
+     - finish and GDS
+     - +59.2
+     - 0
+     - +6.7
+     - not recorded
+     - 389
+     - not recorded
+   * - ``ck4``
+     - 12-20
+     - ck3 on the guarded RTL, d720eb1
+     - 3
+     - finish and GDS
+     - +53.7
+     - 0
+     - +8.2
+     - not recorded
+     - 389
+     - not recorded
+   * - ``ck6``
+     - 12-20
+     - ck4 with gate inputs moved by timing and the marker fixes
+     - 3
+     - finish and GDS
+     - +51.2
+     - 0
+     - +10.2
+     - not recorded
+     - 0
+     - not recorded
+   * - ``ck7``
+     - 12-20
+     - 3d28bc0
+     - 3
+     - finish and GDS
+     - +49.4
+     - 0
+     - +10.2
+     - not recorded
+     - 0
+     - not recorded
+   * - ``ck8``
+     - 12-20
+     - 986f313
+     - 3
+     - finish and GDS
+     - +63.6
+     - 0
+     - +9.1
+     - not recorded
+     - 0
+     - not recorded
+   * - ``ck9``
+     - 12-20
+     - fd81158
+     - 3
+     - finish and GDS
+     - +58.7
+     - 0
+     - +9.2
+     - not recorded
+     - 0
+     - not recorded
 
 The markers of run1, run5 and run6 are the router's own count after the
 route. The others are from the DRC check on the final database.
@@ -606,7 +705,8 @@ Record                              Runs
 ``route_first.rst``                 ``run1`` to ``run3``, ``run7``
 ``route_repair.rst``                ``run4`` to ``run7``, ``run4_eco``
 ``clock_tree_skew.rst``             clock tree check, ``run8`` to ``run10``,
-                                    ``grid1`` to ``grid3``, ``grid_ndr``
+                                    ``grid1`` to ``grid3``, ``grid_ndr``,
+                                    ``ck1`` to ``ck9``
 ``signoff_early.rst``               early sign-off, ``so_timing``,
                                     ``so_layout_early``
 ``signoff_full.rst``                ``so_full1``, ``so_final``, the ECO with
@@ -616,4 +716,5 @@ Record                              Runs
 ``scan_enable_slew.rst``            ``q1``
 ``route_markers.rst``               ``gatun_sar`` rebuild, ``markers``,
                                     ``pins_only``
+``mutants_survivors.rst``           ``so_grid3``, CI function step of e754155
 ==================================  ==========================================

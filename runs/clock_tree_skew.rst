@@ -93,17 +93,101 @@ grid_ndr      55.5      41.1      22.5             369.9
 ============  ========  ========  ===============  ========
 
 
+Structure trials of 2026-12-20
+==============================
+
+The arrival table by leaf net and clock gate (``report_clock_leaves``, now
+written at the tree and after global route) showed on the baseline rebuild
+of ed70f49 that the gated branches were not late as a group. Their late
+arrivals at SS, SPEF of the final layout, lay between 361.8 and 380.6 ps
+against 374.1 ps for the free tree. The spread sat inside the transmit
+output's gated branches, whose registers stretched from x = 41 to 299 um
+under one gate (``u_gate_t3``: 362 to 395 ps), and in the free tree itself
+(360 to 391 ps). The builder's own tree was 8 to 10 buffers deep, with
+pairs of buffers at one spot that only padded delay, and started from a
+clock pin at x = 10 um on the north edge, 120 um from the registers'
+centroid at (130, 67) um.
+
+Three changes went in for that structure:
+
+* the ``core_clk`` pin moved to x = 130 um on the north edge of the west
+  leg, over the register centroid, so the trunk runs straight down;
+* each clock gate moves to the centroid of its registers, and a gate whose
+  registers spread over more than 60 um is copied for each k-means cluster
+  of them (23 to 30 copies, mostly of the transmit output's gates);
+* the tree is built on estimates that follow the extraction rules. With
+  them the estimate at the tree tracked the routed arrival of each leaf
+  net to a standard deviation of 3.8 ps, against 11.0 ps without.
+
+Two further trials were taken back. A step that moved each gate's clock
+input to another net of the free tree, chosen by timing at the tree,
+spread the branches further (run ``ck5``, killed after the tree, and
+``ck6``, 54.9 ps), because the moved gates loaded their new nets. The
+router's own ``repair_clock_tree`` on the routed layout of ``ck4`` undid
+every round (its skew figure rose from 50.0 to 56.8 ps).
+
+The table gives the clock tree check after routing, in ps. All runs use
+the same flow apart from the change named.
+
+=========  ===========================================  =======  =======  =========  =======  ======
+Run        Change                                       Skew SS  Skew FF  Port off.  Mean SS  Setup
+=========  ===========================================  =======  =======  =========  =======  ======
+baseline   ed70f49 as frozen                            41.1     29.7     19.6       371.7    +50.3
+ck1        clock pin at x = 130 um                      44.8     42.3     16.1       329.8    +50.7
+ck2        ck1, gates at centroids with copies          47.7     41.3     20.5       298.7    +33.2
+ck3        ck2, estimates from the extraction rules     28.1     21.0     14.1       314.4    +59.2
+ck3b       ck3 without copies                           38.2     33.7     17.1       285.9    +59.2
+ck4        ck3 on the guarded RTL (d720eb1)             31.6     19.3     13.5       305.4    +53.7
+ck6        ck4, gate inputs moved by timing, markers    54.9     33.8     27.2       287.7    +51.2
+ck7        ck4 with the marker fixes (3d28bc0)          60.3     31.4     24.8       285.6    +49.4
+ck8        ck7 with ``-max_skew`` 0 (986f313)           55.8     36.7     12.8       286.4    +63.6
+ck9        ck8, one SRAM buffer per net within 60 um    19.1     17.4     7.8        273.4    +58.7
+=========  ===========================================  =======  =======  =========  =======  ======
+
+The mean insertion at SS fell from 371.7 ps to 286 to 314 ps in every run
+with the new pin and the gate copies, inside the 360 ps limit. The skew
+did not settle: ck3 passed at 28.1 ps, but the same settings gave 31.6 ps
+on the guarded RTL and 60.3 ps once the pin and macro fixes for the
+router's markers had moved the placement slightly. In ck7 and ck8 the 5th
+to 95th percentile of the arrivals spans only 20 ps. The maximum is set by
+one subtree under the north trunk (14 leaf nets, about 200 registers)
+that arrives about 30 ps after the rest. Its path has two stages of about
+60 ps each (``clkbuf_3_0__f`` and ``clkbuf_5_14_0``, fanout 7 each, which
+run north and back south), so the builder's balance did not hold there
+after routing.
+
+With a skew limit of 20 ps the builder reported that it kept 36 ps back
+for skew spent on data paths, and the repairs after the tree may change
+such a tree. A limit of zero asks for none and the repairs keep the tree,
+so ck8's settings were taken.
+
+The late subtree of ck8 hung on the inner net ``clknet_3_0__f_core_clk``,
+which also fed three SRAM clock buffers at (30.0, 45.9), (48.4, 45.9) and
+(51.9, 161.2) um, up to 120 um from its driver at (126.6, 116.6) um. The
+SRAM step had picked that net for each SRAM's own arrival alone, within a
+reach of 250 um, and the added wire made every other load of the net
+late. The report lines of the net in ck8 read::
+
+   drv    clkbuf_3_0__f_core_clk    BUFx12_ASAP7_75t_L  ( 126.6, 116.6)
+   load   clkbuf_leaf_10_core_clk   BUFx12_ASAP7_75t_L  ( 122.4,  94.2)
+   load   clkbuf_5_14_0_core_clk    BUFx12_ASAP7_75t_L  ( 109.7, 150.4)
+   load   clkbuf_macro_416984       BUFx4_ASAP7_75t_L   ( 161.2,  83.7)
+   load   clkbuf_macro_816988       BUFx12_ASAP7_75t_L  (  30.0,  45.9)
+   load   clkbuf_macro_916989       BUFx12_ASAP7_75t_L  (  48.4,  45.9)
+   load   clkbuf_macro_1216992      BUFx8_ASAP7_75t_L   (  51.9, 161.2)
+
+Each tree net now takes at most one SRAM buffer, from within 60 um of its
+driver. Run ck9 then passed the clock tree check with 19.1 ps of skew at
+SS and a mean insertion of 273.4 ps. The SRAM clock pins arrive 232.0 to
+295.7 ps at SS, so some lie further from their target lead than before,
+and hold repair at their inputs covers that. The same step may also have
+caused the spread of the earlier runs, which was not traced run by run.
+
+
 Open points
 ===========
 
-Four settings of the tree have missed the 30 ps over all registers
-(``-max_skew`` 12, routed repair, the clustering of run10 and the full
-double-width rule). The row stays in ``signoff/pending`` with grid3's
-figure. The mean insertion at SS also lies 12 ps over its limit on grid3.
-
-
-Run10 brings the port registers within the 30 ps that the sign-off clock
-check allows, which run7 did not. The specification's 30 ps over all
-registers is still missed, since the 5th to 95th percentile of the SS
-latencies spans 306 to 345 ps. Run10's tree was not run through sign-off,
-and the specification figure has not been changed.
+The clean-checkout run of the final commit gives the figures in the
+README. The skew of the earlier runs (ck1 to ck8) was not traced to the
+SRAM step one by one, and the sensitivity of the tree to small placement
+changes that those runs showed is not measured on the final settings.
