@@ -662,6 +662,17 @@ A dash means the run did not reach the stage that gives the figure.
      - not recorded
      - 0
      - not recorded
+   * - ``so_clean``
+     - 12-20
+     - fd81158, clean checkout, ``make signoff``
+     - 3
+     - whole sign-off, SIGNOFF PASS, own checks pass
+     - +64.1
+     - 0
+     - +8.7
+     - not recorded
+     - 0
+     - 12,162 um2 cells, 54.5% routed
 
 The markers of run1, run5 and run6 are the router's own count after the
 route. The others are from the DRC check on the final database.
@@ -710,7 +721,8 @@ Record                              Runs
 ``signoff_early.rst``               early sign-off, ``so_timing``,
                                     ``so_layout_early``
 ``signoff_full.rst``                ``so_full1``, ``so_final``, the ECO with
-                                    sign-off parasitics, ``so_grid3``
+                                    sign-off parasitics, ``so_grid3``,
+                                    ``so_clean``
 ``bank_loops.rst``                  freeze flow placement, ``check-banks``
 ``grid_ir.rst``                     ``grid1``, ``grid2``, ``grid3``
 ``scan_enable_slew.rst``            ``q1``

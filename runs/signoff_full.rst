@@ -4,9 +4,9 @@ Whole sign-off runs
 
 .. sectnum::
 
-Two whole sign-off runs were made on routed layouts. The first was on the
-outline of W = 320 um before RTL freeze, the second on the frozen RTL and
-outline.
+The whole sign-off runs on routed layouts are recorded below: the first
+on the outline of W = 320 um before RTL freeze, the later ones on the
+frozen outline, and last the clean-checkout run that signs the block off.
 
 
 First run, before freeze
@@ -134,3 +134,69 @@ DRC                       0 violations on the windows drawn
 The seven mutants that survived led to the bench checks of commit
 e754155; its mutation figures come from the function run named in the
 README's table.
+
+
+Clean-checkout run
+==================
+
+``so_clean`` ran ``make signoff`` on a fresh clone of commit fd81158, with
+``build/`` linked to a new empty folder and an empty HOME: synthesis,
+floorplan, placement, tree, routing, GDS and picture from the committed
+files, then the sign-off command with ``--record`` at three jobs, then the
+project's own checks. It took 122 min 48 s in all. An earlier clean run on
+986f313 was stopped during sign-off once ck8's late clock subtree had been
+traced to the SRAM clock step, and is not counted.
+
+The verdict and the lines that decided it read::
+
+   SIGNOFF PASS gatun_sar: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        39 of 39 items passed, 2561 s
+   PASS  ir           2 of 2 items passed, 2875 s
+         drop/VDD   1.181 % (at most 3), 8.27 mV at u_ack_out_queue.u_queue.g_64x64.u_macro
+         drop/VSS   1.0774 % (at most 3), 7.54 mV at clkbuf_macro_1116991
+   PASS  electrical   13 of 13 items passed, 2551 s
+         slew/func/SS   0 pins over; worst rebuffer380/A 0.3007 ns (at most 0.32)
+   PASS  clocks       16 of 16 items passed, 6498 s
+         port_skew/func/SS/core_clk   0.0081103 ns (at most 0.05)
+   PASS  drc          3 of 3 items passed, 5899 s
+   PASS  lvs          7 of 7 items passed, 438 s
+   PASS  equiv        6 of 6 items passed, 1517 s
+   PASS  rtl          6 of 6 items passed, 2379 s
+   PASS  gatesim      24 of 24 items passed, 4022 s
+   PASS  mutants      2 of 2 items passed, 6356 s
+   PASS  routing      6 of 6 items passed, 6677 s
+   PASS  goals        3 of 3 items passed, 0 s
+         die_area_um2   52488 (at most 52488)
+
+The own checks that followed all passed (7 passed, 0 failed): floorplan
+and utilization, straps (M7 16.29%, M6 7.73%), layers, Vt share (LVT only),
+clock tree (skew 19.1 ps at SS and 17.4 ps at FF, mean insertion 273.4 ps),
+scan shift through all 16 chains and the four-state reset check.
+
+The table compares the figures of ``so_grid3`` and ``so_clean`` as
+recorded in ``runs/signoff.csv``.
+
+===========================  ==============  ==============
+Figure                       ``so_grid3``    ``so_clean``
+===========================  ==============  ==============
+Setup slack, func SS         +59.6 ps        +64.1 ps
+Hold slack, func FF          +7.2 ps         +8.7 ps
+Static drop VDD / VSS        1.18 / 1.05 %   1.18 / 1.08 %
+Clock skew, own check SS     41.1 ps         19.1 ps
+Mean insertion, own check    371.7 ps        273.4 ps
+Router markers               389             0
+Synthesized cells            69,283          69,810
+Cell area                    12,299.7 um2    12,161.5 um2
+Wire length                  720,369 um      761,627 um
+Power at the workload        106.8 mW        106.0 mW
+Coverage, lines / branches   99.5 / 98.5 %   99.6 / 98.8 %
+Mutants, all / control       28/30, 15/20    29/30, 17/20
+===========================  ==============  ==============
+
+The lock check was not applicable in the clone, which has no lock folder
+beside it. The lock check of the working copy passes with the outline goal
+(``signoff run --only lock``). DRC ran on 113 of the die's 561 windows,
+as the command draws them, and 58,443 markers in 14 rules that stock
+blocks also break were not judged. One mutant of the 30 drawn over the
+whole design survived that had not survived before: bit 1 of the constant
+slot index in the send intake's generation read (survivor 30).
