@@ -8,7 +8,10 @@ The sign-off mutation check draws 30 mutants from the whole design and 20
 from its control logic, and the bench must kill 85% and 70% of them. On
 run ``so_grid3`` (commit 02cb59b) seven mutants survived. Four of them
 were then killed by new bench checks (commit e754155), and the function
-step of CI on that commit killed 30 of 30 and 17 of 20.
+step of CI on that commit killed 30 of 30 and 17 of 20. The full sign-off
+run of commit fd81158 left four survivors, the three judged equivalent
+below and mutant 30 of the draw over the whole design, which a new check
+of the ``total_loss`` run now kills.
 
 
 Survivors
@@ -54,9 +57,54 @@ the same path table                    paths enabled (``strip`` run)
 =====================================  ==========================================
 
 
+Generation read of slot 131
+===========================
+
+Mutant 30 inverts bit 1 of the constant index at
+``rtl/sar_send_intake.sv:267`` in the iteration for slot 131, so
+``slot_generation_low[131]`` carries the generation bit of slot 129. The
+ACK in queue then judges every ACK and NACK for slot 131 against the
+generation of slot 129. The bench of fd81158 never held slots 129 and
+131 on generations of opposite parity while an ACK for slot 131 was on
+its way. Both slots are taken only in ``case_all_slots``, once each, so
+their generations always agreed and the mutant passed all twelve runs.
+
+The new case ``case_slot_parity`` runs at the end of ``total_loss`` with
+probes off. It takes all 512 slots with one-packet sends. The final ACKs
+of slots whose number has bit 1 set return after 1500 cycles and those of
+the other slots after 4000 cycles. Meanwhile 256 further sends take
+exactly the early slots again, so slot 131 steps to a generation of the
+other parity while slot 129 is still held. On the mutant the in queue
+drops the final ACK of the second message on slot 131. The slot is never
+released and the completion counter falls one short of the reference.
+The case also fails if the slot order or timing it depends on changes:
+each of the 512 sends must take its own slot number, each reuse a slot
+with bit 1 set, and every reuse must be accepted before the first late
+slot is freed.
+
+The mutation was applied by hand to a copy of the RTL outside the
+repository and the bench was built in Verilator for both. The results of
+the ``total_loss`` run are given in the following table.
+
+=================  ===========  ============================================
+RTL                Result       Last check
+=================  ===========  ============================================
+Design             BENCH PASS   ``parity case: 256 slots reused by cycle
+                                22982, held slots freed from cycle 24794``
+Mutant 30          BENCH FAIL   ``counter send_completed reads 1309,
+                                expected 1310``
+=================  ===========  ============================================
+
+The run now takes 2.0 s of wall time on the design, against 1.5 s without
+the case.
+
+
 Unchecked
 =========
 
 The mutants are drawn by the sign-off command, and a later draw on changed
 RTL can pick other sites. The equivalence of the three survivors was
-judged by reading the RTL, not proved.
+judged by reading the RTL, not proved. The slot index inversion was
+applied by hand at slot 131 only, as the sign-off draw placed it. The same
+inversion at other slots was not run, and the sign-off mutation check has
+not been repeated with the new case.

@@ -1565,6 +1565,52 @@ module gatun_sar_tb;
     check_counters();
   endtask
 
+  // Slots whose number has bit 1 set complete early and are taken again while
+  // the slot two away still waits for its final ACK, so the two hold
+  // generations of opposite parity when those ACKs arrive. An in queue that
+  // read the generation of the wrong slot drops them and the completion count
+  // falls short.
+  task automatic case_slot_parity();
+    int held [$];
+    int reuse [$];
+    int last_reuse;
+    int first_late;
+    $display("case: slots two apart on opposite generation parity");
+    ahb_write(REG_PROBE, 32'd0);
+    for (int i = 0; i < 512; i++) begin
+      held.push_back(env.queue_send(i % 3, 1, group_code(16 * (i % 3), 4), 1'b0));
+      env.sends[held[$]].ack_delay = (i % 4 >= 2) ? 1500 : 4000;
+    end
+    for (int i = 0; i < 256; i++) begin
+      reuse.push_back(env.queue_send(i % 3, 1, group_code(16 * (i % 3), 4), 1'b0));
+      env.sends[reuse[$]].ack_delay = 2000;
+    end
+    wait_quiet(40000, "slot parity");
+
+    foreach (held[i])
+      if (env.sends[held[i]].slot != i)
+        fail($sformatf("parity case: send %0d of the full set took slot %0d", i, env.sends[held[i]].slot));
+    foreach (reuse[i])
+      if (env.sends[reuse[i]].slot % 4 < 2)
+        fail($sformatf("parity case: reuse %0d took slot %0d, whose bit 1 is clear", i, env.sends[reuse[i]].slot));
+
+    // Every reuse must be under way before the first held slot frees
+    last_reuse = 0;
+    foreach (reuse[i])
+      if (env.sends[reuse[i]].accept_cycle > last_reuse)
+        last_reuse = env.sends[reuse[i]].accept_cycle;
+    first_late = cycle;
+    foreach (held[i])
+      if (i % 4 < 2 && env.sends[held[i]].finish_cycle < first_late)
+        first_late = env.sends[held[i]].finish_cycle;
+    if (last_reuse >= first_late)
+      fail($sformatf("parity case: last reuse accepted at cycle %0d, first held slot freed at %0d", last_reuse,
+                     first_late));
+    $display("parity case: 256 slots reused by cycle %0d, held slots freed from cycle %0d", last_reuse, first_late);
+    ahb_write(REG_PROBE, 32'd2);
+    check_counters();
+  endtask
+
   task automatic test_total_loss();
     int lost [9];
     int late_ack;
@@ -1599,6 +1645,7 @@ module gatun_sar_tb;
     case_m2();
     case_m3();
     case_all_slots();
+    case_slot_parity();
     finish_run();
   endtask
 
