@@ -79,7 +79,7 @@ clean-checkout `make signoff` run `so_clean` on commit fd81158.
 | Throughput | 1.0 packet per cycle each way | tx 1.0, rx 1.0 | bench workload run in `so_clean`, fd81158 |
 | First NACK after its header | at most 8 cycles | 7 cycles (bench assertion) | bench loss run in `so_clean`, fd81158 |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | `so_clean`, fd81158 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 17 of 20 (85%) | `so_clean`, fd81158 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 17 of 20 (85%); the survivor of the 30 is killed by a bench check added after the run (2b7d194) | `so_clean`, fd81158 |
 | Cells | about 50,000 | 69,810 synthesized, 14,356 registers (3 banks) | `so_clean`, fd81158 |
 | Macros | 16 at four banks | 14 at three banks | `so_clean`, fd81158 |
 | Power at the workload | none set | 106.0 mW (estimate: typical-only SRAM views) | `so_clean`, fd81158 |
@@ -97,10 +97,11 @@ meets its limit at that power too.
   at 5/8 of the header rate for 150 cycles and receives 2,975 headers in
   3,000 cycles (commit 2888683). Seeds 1 to 12 at three, four and six
   banks otherwise receive 3,000 in 3,000.
-- Mutants: three mutants survive every bench run and are judged equivalent
-  to the design by reading the RTL (the retransmit length and T2 path
-  registers loading every cycle, and an inverted bit of the table
-  initialization counter). The reasoning is in
+- Mutants: three mutants of the control set survive every bench run and
+  are judged equivalent to the design by reading the RTL (the retransmit
+  length and T2 path registers loading every cycle, and an inverted bit of
+  the table initialization counter). The reasoning, and the bench check
+  that kills so_clean's fourth survivor, are in
   [runs/mutants_survivors.rst](runs/mutants_survivors.rst).
 - The SRAM timing views are typical only, so paths through the SRAMs carry
   a 10% derate and the figures that rest on them, power included, are
