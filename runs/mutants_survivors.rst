@@ -106,5 +106,7 @@ The mutants are drawn by the sign-off command, and a later draw on changed
 RTL can pick other sites. The equivalence of the three survivors was
 judged by reading the RTL, not proved. The slot index inversion was
 applied by hand at slot 131 only, as the sign-off draw placed it. The same
-inversion at other slots was not run, and the sign-off mutation check has
-not been repeated with the new case.
+inversion at other slots was not run. The mutation check of CI's function
+step on commit 2b7d194, which has the new case, left only the three
+survivors above (30 of 30 and 17 of 20); the whole sign-off run has not
+been repeated with it.
