@@ -23,10 +23,13 @@ its design in the Gatun-SAR specification.
 Unless a figure names another source, it comes from run ``so_clean``, the
 layout that ``make signoff`` built from a clean checkout of commit fd81158
 (``build/gatun_sar``), and from the hand-off views written on it. The
+release run ``so_release`` on commit a599f41 (tag ``v1.0``) rebuilt the
+same final DEF byte for byte and gave the same sign-off figures. The
 layout meets setup at SS by 58.7 ps and hold at FF by 9.2 ps in the
 ``func`` mode (``reports/final_timing.rpt``). The IR drop, DRC, LVS and
 sign-off timing of this run come from its whole sign-off and are recorded
-in ``runs/signoff_full.rst`` and the project README.
+in the run records (Whole sign-off runs, sections Clean-checkout run and
+Release run) and the project README.
 
 
 Outline and pins
@@ -126,13 +129,12 @@ Static drop
 -----------
 
 The chip's supply budget allows 3% of static drop per rail. The block's
-own drop from its M7 pins on run ``so_clean`` is measured by the whole
-sign-off of that run and recorded in ``runs/signoff_full.rst``. The
-earlier whole sign-off run ``so_grid3`` (commit 02cb59b) measured 1.18% on
-VDD and 1.05% on VSS (``runs/grid_ir.rst``), which leaves 1.82% on VDD and
-1.95% on VSS for the chip grid's drop to the pins. Sign-off counts 81 mW of
-SRAM power against the specification's 25.1 mW, so the block's figures are
-an upper bound.
+own drop from its M7 pins, as the whole sign-off of run ``so_clean``
+measured it with ideal supplies on the pins, is 1.18% (8.27 mV) on VDD and
+1.08% (7.54 mV) on VSS. That leaves 1.82% on VDD and 1.92% on VSS for the
+chip grid's drop to the pins. The release run ``so_release`` measured the
+same. Sign-off counts 81 mW of SRAM power against the specification's
+25.1 mW, so the block's figures are an upper bound.
 
 Metal stack
 -----------
@@ -397,7 +399,9 @@ View list
 ``make views`` writes the views below into ``build/gatun_sar/views`` from
 the routed database ``build/gatun_sar/final.odb`` and its SPEF. The
 figures of this document come from views written on the routed database
-of run ``so_clean`` (commit fd81158).
+of run ``so_clean`` (commit fd81158). The views written on the release run
+``so_release`` (commit a599f41, tag ``v1.0``) equal them except for the
+commit named in the Liberty and SDC headers.
 
 =======================  ===========================================  =======================================
 View                     File                                         Source
@@ -482,8 +486,8 @@ that register in place of the hand-off one, the worst slack of each
 interface at SS moved by at most 6.1 ps (``ai_`` setup) and that of a
 single port by up to 17.3 ps (``sd_ready`` hold), through the clock path
 that the register shares with the port registers. Sign-off's choice on run
-``so_clean`` is recorded with its timing results in
-``runs/signoff_full.rst``.
+``so_clean`` is recorded with its timing results in the run records
+(Whole sign-off runs, section Clean-checkout run).
 
 Checks
 ------

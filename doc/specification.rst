@@ -863,14 +863,17 @@ neighbours abut. Its 598 rows of 0.27 um run from y = 0.27 um to
 300 end at x = 194.13 um under the notch.
 
 The figures of this section come from run ``so_clean``, the layout that
-``make signoff`` built from a clean checkout of commit fd81158. The RTL of
+``make signoff`` built from a clean checkout of commit fd81158. The release
+run ``so_release`` on commit a599f41 (tag ``v1.0``) rebuilt the same final
+DEF byte for byte. The RTL of
 that commit guards every read past an array end and synthesizes to 69,824
 cells, 14,356 of them registers. Placed, the design uses 52.3% of the L,
 with 11,251 um2 of cells and 10,721 um2 of macros. Routed, with the clock
 trees and hold buffers, it uses 54.5% with 12,162 um2 of cells (floorplan
 check on the placed and the final DEF of run ``so_clean``). The IR drop,
 DRC, LVS and sign-off timing of the run come from its whole sign-off and
-are recorded in ``runs/signoff_full.rst`` and the project README.
+are recorded in the run records (Whole sign-off runs) and the project
+README.
 
 The outline scales with the number of banks as below. The figures use the
 planning estimate of about 591 um2 of cells per bank and are not measured.

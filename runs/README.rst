@@ -673,6 +673,17 @@ A dash means the run did not reach the stage that gives the figure.
      - not recorded
      - 0
      - 12,162 um2 cells, 54.5% routed
+   * - ``so_release``
+     - 12-20
+     - a599f41, clean checkout, ``make signoff`` with ``--release``
+     - 3
+     - whole sign-off with the release bars, SIGNOFF PASS, own checks pass
+     - +64.1
+     - 0
+     - +8.7
+     - not recorded
+     - 0
+     - 12,162 um2 cells, 54.5% routed
 
 The markers of run1, run5 and run6 are the router's own count after the
 route. The others are from the DRC check on the final database.
@@ -722,7 +733,7 @@ Record                              Runs
                                     ``so_layout_early``
 ``signoff_full.rst``                ``so_full1``, ``so_final``, the ECO with
                                     sign-off parasitics, ``so_grid3``,
-                                    ``so_clean``
+                                    ``so_clean``, ``so_release``
 ``bank_loops.rst``                  freeze flow placement, ``check-banks``
 ``grid_ir.rst``                     ``grid1``, ``grid2``, ``grid3``
 ``scan_enable_slew.rst``            ``q1``

@@ -6,7 +6,8 @@ Whole sign-off runs
 
 The whole sign-off runs on routed layouts are recorded below: the first
 on the outline of W = 320 um before RTL freeze, the later ones on the
-frozen outline, and last the clean-checkout run that signs the block off.
+frozen outline, then the clean-checkout run that signs the block off, and
+last the release run.
 
 
 First run, before freeze
@@ -200,3 +201,49 @@ as the command draws them, and 58,443 markers in 14 rules that stock
 blocks also break were not judged. One mutant of the 30 drawn over the
 whole design survived that had not survived before: bit 1 of the constant
 slot index in the send intake's generation read (survivor 30).
+
+
+Release run
+===========
+
+``so_release`` ran ``make signoff SIGNOFF_FLAGS=--release`` on a fresh
+clone of commit a599f41, beside the lock folder, with ``build/`` linked to
+a new empty folder and an empty HOME. The commits after fd81158 change only
+documents, run records, one bench case (``total_loss``) and the picture
+script, so the flow rebuilt the final DEF of ``so_clean`` byte for byte
+(SHA-256 9badc9c8...). Nothing was pending. The run took 152 min 40 s in
+all at three sign-off jobs, against 122 min 48 s for ``so_clean``.
+
+The verdict and the lines that decided it read::
+
+   SIGNOFF PASS gatun_sar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 7133 s
+         all       100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+         control   85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+   PASS  record       17 of 17 items passed, 0 s
+         setup_slack_ns   0.064111, recorded as 0.064111 (within 0.02)
+         hold_slack_ns    0.008717, recorded as 0.008717 (within 0.02)
+
+Every other item gave the same text as in ``so_clean``, except the bench's
+reset share (core reset low for 0.0774 % to 2.65 % of a run, against
+0.0958 % to 2.65 %), which the new bench case changed. The survivors of the control
+set are the three judged equivalent in ``mutants_survivors.rst``. The own
+checks passed 7 of 7 with the figures of ``so_clean``. On the same clone,
+``make views check-views`` wrote and read back every hand-off view in
+1 min 34 s. The views equal those written on ``so_clean`` except for the
+commit named in the Liberty and SDC headers.
+
+The table compares the two runs on the items that differ.
+
+===========================  ==============  ==============
+Item                         ``so_clean``    ``so_release``
+===========================  ==============  ==============
+Commit                       fd81158         a599f41
+Flags                        ``--record``    ``--release``
+Lock                         not applicable  pass
+Record                       not applicable  17 of 17 pass
+Mutants, all / control       29/30, 17/20    30/30, 17/20
+Checks passed                27              29
+Run time                     122 min 48 s    152 min 40 s
+===========================  ==============  ==============

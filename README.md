@@ -18,17 +18,23 @@ design review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **signed off**. The clean-checkout `make signoff` of commit
-fd81158 (run `so_clean`: every level rebuilt from the committed files to
-GDS, then the whole sign-off with `--record`, then the project's own
-checks) ends with
+The block is **signed off** and **released as 1.0** (tag `v1.0`, commit
+a599f41). The release run `so_release` rebuilt the level from a clean
+checkout of a599f41 to GDS and ran `make signoff` with the release bars
+(`signoff run --release`, nothing pending), then the project's own
+checks. It ends with
 
-    SIGNOFF PASS gatun_sar: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gatun_sar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 and all seven own checks pass: floorplan and utilization, strap shares,
 layers, Vt share, the clock tree (skew and insertion), scan shift through
-all 16 chains and the four-state reset check. Nothing is pending. The run
-record is [runs/signoff_full.rst](runs/signoff_full.rst).
+all 16 chains and the four-state reset check. Its record check found every
+main figure within 2% of `runs/signoff.csv`, which the clean-checkout run
+`so_clean` on commit fd81158 had written with `--record`
+(`SIGNOFF PASS gatun_sar: 27 passed`). The two commits build the same
+final DEF, byte for byte, because the commits between them change only
+documents, run records, the bench and the picture script. The run records
+are in [runs/signoff_full.rst](runs/signoff_full.rst).
 
 The last changes before that run moved the core clock pin over the
 register centroid, copied clock gates by register cluster and limited
@@ -43,8 +49,9 @@ on the flow's database and sign-off's routing and DRC checks show none.
 Three reassembly banks are built (NUM_BANKS = 3, 14 macros), because
 three banks came nearest the planned 50,000 cells at the first synthesis
 (61,100 cells against 67,100 at four banks, 16 macros). The RTL now
-synthesizes to 69,824 cells, which is the planned size of about 69,000
-cells at three banks: the send-slot generation and the deeper receive
+synthesizes to 69,824 cells with the 14 macros (sign-off counts 69,810
+without them), which is the planned size of about 69,000 cells at three
+banks: the send-slot generation and the deeper receive
 queues that the bench and the protocol models called for added about
 8,000 cells, and the guards on reads past array ends (commit d720eb1,
 made for the equivalence check) about 500. The run table and records are
@@ -54,35 +61,36 @@ in [runs/](runs/README.rst).
 
 The table gives each target of the hand-off sheet and the locked limits
 against the measured result. Unless noted, the figures come from the
-clean-checkout `make signoff` run `so_clean` on commit fd81158.
+release run `so_release` on commit a599f41, whose figures equal those of
+`so_clean` on fd81158 but for the mutants.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | met, worst setup slack +64.1 ps (func), +191.8 ps at TT, +254.5 ps at FF | `so_clean`, fd81158 |
-| Hold at FF | 8 ps uncertainty | met, worst hold slack +8.7 ps (func FF), +15.1 ps at TT, +27.4 ps at SS | `so_clean`, fd81158 |
-| Scan shift mode | 100 MHz | met, setup +705 ps at SS | `so_clean`, fd81158 |
-| Port budgets | per interface, 350 to 1,100 ps | met (sdc and constrained checks) | `so_clean`, fd81158 |
-| Outline | at most 52,488 um2 (W = 324 um, H = 162 um) | 52,488 um2 | `so_clean`, fd81158 |
-| Utilization of the L | 52% at RTL freeze | 52.3% placed, 54.5% routed | own check, `so_clean`, fd81158 |
-| SLVT share | at most 32% of cells | 0% (LVT only) | own check, `so_clean`, fd81158 |
-| Signal layers | M2 to M7, nothing above M7 | met in DEF and GDS | own check and `so_clean`, fd81158 |
-| Strap tracks | M7 at most 25%, M6 at most 15% | M7 16.3%, M6 7.7% | own check, `so_clean`, fd81158 |
-| Static IR drop | 3% per rail | VDD 1.18%, VSS 1.08% (SRAM power counted twice, see below) | `so_clean`, fd81158 |
-| Slew, capacitance | Liberty limits | met, worst slew 0.301 ns of 0.32 at SS | `so_clean`, fd81158 |
-| Clock skew | 30 ps (timing budget) | 19.1 ps at SS, 17.4 ps at FF | own check, `so_clean`, fd81158 |
-| Clock insertion | about 300 ps, at most 360 ps | 273.4 ps mean at SS (263.9 to 282.9) | own check, `so_clean`, fd81158 |
-| Port-register skew | within 30 ps of the mean | 7.8 ps at SS (own check), 8.1 ps (sign-off) | `so_clean`, fd81158 |
-| Clock slew | 60 ps at the registers | 28.1 ps | `so_clean`, fd81158 |
-| DRC, LVS | kit deck clean, LVS clean | DRC clean on the 113 windows sign-off draws, LVS clean (0 shorts, 0 opens) | `so_clean`, fd81158 |
-| Router markers | none | 0 on the final database | flow of `so_clean`, fd81158 |
-| Equivalence | netlist equal to the RTL | pass, placed netlist with x left free (CI), final netlist (sign-off) | `so_clean`, fd81158 |
-| Throughput | 1.0 packet per cycle each way | tx 1.0, rx 1.0 | bench workload run in `so_clean`, fd81158 |
-| First NACK after its header | at most 8 cycles | 7 cycles (bench assertion) | bench loss run in `so_clean`, fd81158 |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | `so_clean`, fd81158 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 17 of 20 (85%); the survivor of the 30 is killed by a bench check added after the run (2b7d194) | `so_clean`, fd81158 |
-| Cells | about 50,000 | 69,810 synthesized, 14,356 registers (3 banks) | `so_clean`, fd81158 |
-| Macros | 16 at four banks | 14 at three banks | `so_clean`, fd81158 |
-| Power at the workload | none set | 106.0 mW (estimate: typical-only SRAM views) | `so_clean`, fd81158 |
+| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | met, worst setup slack +64.1 ps (func), +191.8 ps at TT, +254.5 ps at FF | `so_release`, a599f41 |
+| Hold at FF | 8 ps uncertainty | met, worst hold slack +8.7 ps (func FF), +15.1 ps at TT, +27.4 ps at SS | `so_release`, a599f41 |
+| Scan shift mode | 100 MHz | met, setup +705 ps at SS | `so_release`, a599f41 |
+| Port budgets | per interface, 350 to 1,100 ps | met (sdc and constrained checks) | `so_release`, a599f41 |
+| Outline | at most 52,488 um2 (W = 324 um, H = 162 um) | 52,488 um2 | `so_release`, a599f41 |
+| Utilization of the L | 52% at RTL freeze | 52.3% placed, 54.5% routed | own check, `so_release`, a599f41 |
+| SLVT share | at most 32% of cells | 0% (LVT only) | own check, `so_release`, a599f41 |
+| Signal layers | M2 to M7, nothing above M7 | met in DEF and GDS | own check and `so_release`, a599f41 |
+| Strap tracks | M7 at most 25%, M6 at most 15% | M7 16.3%, M6 7.7% | own check, `so_release`, a599f41 |
+| Static IR drop | 3% per rail | VDD 1.18%, VSS 1.08% (SRAM power counted twice, see below) | `so_release`, a599f41 |
+| Slew, capacitance | Liberty limits | met, worst slew 0.301 ns of 0.32 at SS | `so_release`, a599f41 |
+| Clock skew | 30 ps (timing budget) | 19.1 ps at SS, 17.4 ps at FF | own check, `so_release`, a599f41 |
+| Clock insertion | about 300 ps, at most 360 ps | 273.4 ps mean at SS (263.9 to 282.9) | own check, `so_release`, a599f41 |
+| Port-register skew | within 30 ps of the mean | 7.8 ps at SS (own check), 8.1 ps (sign-off) | `so_release`, a599f41 |
+| Clock slew | 60 ps at the registers | 28.1 ps | `so_release`, a599f41 |
+| DRC, LVS | kit deck clean, LVS clean | DRC clean on the 113 windows sign-off draws, LVS clean (0 shorts, 0 opens) | `so_release`, a599f41 |
+| Router markers | none | 0 on the final database | flow of `so_release`, a599f41 |
+| Equivalence | netlist equal to the RTL | pass, placed netlist with x left free (CI), final netlist (sign-off) | `so_release`, a599f41 |
+| Throughput | 1.0 packet per cycle each way | tx 1.0, rx 1.0 | bench workload run in `so_release`, a599f41 |
+| First NACK after its header | at most 8 cycles | 7 cycles (bench assertion) | bench loss run in `so_release`, a599f41 |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | `so_release`, a599f41 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 (85%) | `so_release`, a599f41 |
+| Cells | about 50,000 | 69,810 synthesized, 14,356 registers (3 banks) | `so_release`, a599f41 |
+| Macros | 16 at four banks | 14 at three banks | `so_release`, a599f41 |
+| Power at the workload | none set | 106.0 mW (estimate: typical-only SRAM views) | `so_release`, a599f41 |
 
 Sign-off computes the static drop with 81 mW of SRAM power, because it adds
 the specification's SRAM figures (25.1 mW in all) to each macro's own
@@ -112,11 +120,13 @@ meets its limit at that power too.
 
 ## Release 1.0
 
-Release 1.0 is not made yet. A release run (`signoff run --release`)
-compares its figures with `runs/signoff.csv` and so needs a run of its own
-after the recorded one; it was not run on fd81158. The release is to be
-run on commit fd81158 or a later commit that changes only documents, and
-tagged `v1.0` once it gives SIGNOFF PASS.
+Release 1.0 is commit a599f41, tagged `v1.0`. Its release run `so_release`
+(`make signoff SIGNOFF_FLAGS=--release` on a fresh clone with `build/`
+linked to an empty folder, 152 min 40 s at three sign-off jobs) gives
+SIGNOFF PASS with nothing pending, and the own checks pass 7 of 7.
+`make views check-views` on the same clone then wrote and read back every
+hand-off view in 1 min 34 s. The views equal those of `so_clean` but for
+the commit in their headers.
 
 ## Building and testing
 
@@ -137,8 +147,10 @@ count.
 layout picture and the hand-off views of the block (`make views`: abstract,
 timing models at SS, TT and FF, netlist, parasitics, plain hand-off SDCs
 and the stack script, in `build/gatun_sar/views/`, read back by
-`make check-views`). From a clean checkout at eight threads `make` took about 9 minutes for fd81158: 5.5 minutes to the GDS and picture, and 3.5 minutes for the views and their check. `make signoff` rebuilds the level and runs
-the whole sign-off with `--record` and the project's own checks
+`make check-views`). From a clean checkout at eight threads, `make` took
+about 9 minutes for fd81158: 5.5 minutes to the GDS and picture, and 3.5
+minutes for the views and their check. `make signoff` rebuilds the level
+and runs the whole sign-off with `--record` and the project's own checks
 (`scripts/own_checks.sh`). `make model` runs the Murphi models (Debian's
 rumur). Build results go to `build/`, which is best made a link to a
 folder outside the checkout.
