@@ -193,6 +193,6 @@ reach. Where none is in reach, the SRAM step still falls back to the
 SRAM's net from before the tree, which would clock that SRAM far too
 early; the flow does not stop on that case. The SRAM clock pins miss
 their 20 ps lead by 5 to 48 ps at the tree, and hold repair at their
-inputs covers it. The skew of the earlier runs (ck1 to ck8) was not traced to the
-SRAM step one by one, and the sensitivity of the tree to small placement
+inputs covers it. The skew of the earlier runs (ck1 to ck8) was not traced
+to the SRAM step one by one, and the sensitivity of the tree to small placement
 changes that those runs showed is not measured on the final settings.

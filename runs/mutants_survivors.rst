@@ -108,5 +108,5 @@ judged by reading the RTL, not proved. The slot index inversion was
 applied by hand at slot 131 only, as the sign-off draw placed it. The same
 inversion at other slots was not run. The mutation check of CI's function
 step on commit 2b7d194, which has the new case, left only the three
-survivors above (30 of 30 and 17 of 20); the whole sign-off run has not
-been repeated with it.
+survivors above (30 of 30 and 17 of 20), and so did the whole sign-off
+release run ``so_release`` on commit a599f41.

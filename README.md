@@ -36,7 +36,7 @@ final DEF, byte for byte, because the commits between them change only
 documents, run records, the bench and the picture script. The run records
 are in [runs/signoff_full.rst](runs/signoff_full.rst).
 
-The last changes before that run moved the core clock pin over the
+The last changes before run `so_clean` moved the core clock pin over the
 register centroid, copied clock gates by register cluster and limited
 each tree net to one SRAM clock buffer (skew 41.1 ps to 19.1 ps at SS,
 mean insertion 371.7 ps to 273.4 ps), removed the 389 router markers at
