@@ -87,7 +87,9 @@ module gatun_sar
   sar_events_t events;
   logic        init_done;
 
-  sar_ahb_registers u_ahb_registers (
+  sar_ahb_registers #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_ahb_registers (
     .fabric_clk           (fabric_clk),
     .fabric_reset         (fabric_reset),
     .core_reset_at_fabric (core_reset_at_fabric),

@@ -5,7 +5,9 @@
 
 module sar_ahb_registers
   import sar_pkg::sar_events_t, sar_pkg::sar_config_t;
-(
+#(
+  parameter int NUM_BANKS = sar_pkg::DEFAULT_BANKS
+) (
   // Fabric domain
   input  logic         fabric_clk,
   input  logic         fabric_reset,
@@ -92,7 +94,9 @@ module sar_ahb_registers
     .sync_out (request_at_core)
   );
 
-  sar_register_bank u_bank (
+  sar_register_bank #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_bank (
     .clk                (core_clk),
     .reset              (core_reset),
     .fabric_reset       (fabric_reset_at_core),

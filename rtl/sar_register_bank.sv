@@ -5,7 +5,9 @@
 
 module sar_register_bank
   import sar_pkg::sar_events_t, sar_pkg::sar_config_t;
-(
+#(
+  parameter int NUM_BANKS = sar_pkg::DEFAULT_BANKS
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        fabric_reset,
@@ -30,6 +32,7 @@ module sar_register_bank
 
   localparam logic [31:0] ID_VALUE         = 32'h4753_4152;
   localparam int          COUNTERS         = 12;
+  localparam logic [1:0]  EXTRA_BANKS      = 2'(NUM_BANKS - 3);
 
   localparam logic [4:0]  WORD_ID          = 5'd0;
   localparam logic [4:0]  WORD_CONTROL     = 5'd1;
@@ -199,7 +202,7 @@ module sar_register_bank
       WORD_TOKENS:  read_word = {8'd0, refill_interval, token_max};
       WORD_SWEEP:   read_word = {12'd0, sweep_interval};
       WORD_PROBE:   read_word = {28'd0, probe_intervals};
-      WORD_STATUS:  read_word = {31'd0, init_done};
+      WORD_STATUS:  read_word = {26'd0, EXTRA_BANKS, 3'd0, init_done};
       default: begin
         if (word[4:3] == WORD_PATH_ENABLE[4:3]) begin
           read_word = path_enable[word[2:0]];
