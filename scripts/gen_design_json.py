@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # gen_design_json.py
-# Generates design.json from the RTL and testbench sources
+# Generates each level's design file from the sources
 # ----------------------------------------------------------------------
 
 import argparse
@@ -12,10 +12,16 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-TOP = "gatun_sar"
 BENCH_TOP = "gatun_sar_tb"
 FLOW_CONFIG = "flow/config.tcl"
 MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"]
+# Released level, and the derivative that wraps it with four banks. The
+# bench takes the derivative's top and bank count from its defines.
+LEVELS = {
+    "gatun_sar": {"path": "design.json", "defines": None},
+    "gatun_sar_4bank": {"path": "designs/gatun_sar_4bank.json",
+                        "defines": {"BENCH_TOP": "gatun_sar_4bank", "BENCH_BANKS": 4}},
+}
 RUNS = ["workload", "loss", "reorder", "bank_conflict", "backpressure", "window",
         "total_loss", "strip", "sweep", "ahb", "core_reset", "fabric_reset"]
 
@@ -84,14 +90,23 @@ def existing(name):
 # Design description
 # ======================================================================
 
-def design():
+def design(top, defines):
     rtl = sorted((ROOT / "rtl").glob("*.sv"))
     bench_models = sorted((ROOT / "tb" / "models").glob("*.v"))
     bench_sources = sorted((ROOT / "tb").glob("*.sv"))
 
+    bench = {
+        "top": BENCH_TOP,
+        "files": [path.relative_to(ROOT).as_posix() for path in bench_models] + dependency_order(bench_sources, BENCH_TOP),
+        "inc": [],
+        "plusargs": [f"+test={run}" for run in RUNS],
+    }
+    if defines:
+        bench["defines"] = defines
+
     return {
-        "top": TOP,
-        "files": dependency_order(rtl),
+        "top": top,
+        "files": dependency_order(rtl, top),
         "inc": [],
         "clocks": [
             {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
@@ -99,12 +114,7 @@ def design():
         ],
         "reset": {"port": "core_rst_n", "active": "low", "sync": False},
         "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": False}],
-        "bench": {
-            "top": BENCH_TOP,
-            "files": [path.relative_to(ROOT).as_posix() for path in bench_models] + dependency_order(bench_sources, BENCH_TOP),
-            "inc": [],
-            "plusargs": [f"+test={run}" for run in RUNS],
-        },
+        "bench": bench,
         "spec": existing("doc/specification.rst"),
         "model": existing("model/gatun_sar_model.py"),
         "macros": MACROS,
@@ -123,19 +133,19 @@ def design():
 # ======================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Write design.json from the sources")
-    parser.add_argument("--check", action="store_true", help="fail if design.json is out of date")
+    parser = argparse.ArgumentParser(description="Write each level's design file from the sources")
+    parser.add_argument("--check", action="store_true", help="fail if a design file is out of date")
     args = parser.parse_args()
 
-    text = json.dumps(design(), indent=2) + "\n"
-    target = ROOT / "design.json"
-
-    if args.check:
-        if not target.exists() or target.read_text() != text:
-            sys.exit("gen_design_json: design.json is out of date, run scripts/gen_design_json.py")
-        return
-
-    target.write_text(text)
+    for top, level in LEVELS.items():
+        text = json.dumps(design(top, level["defines"]), indent=2) + "\n"
+        target = ROOT / level["path"]
+        if args.check:
+            if not target.exists() or target.read_text() != text:
+                sys.exit(f"gen_design_json: {level['path']} is out of date, run scripts/gen_design_json.py")
+            continue
+        target.parent.mkdir(parents=True, exist_ok=True)
+        target.write_text(text)
 
 
 if __name__ == "__main__":
