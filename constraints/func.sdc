@@ -164,11 +164,16 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 # shows up as a failing path. Each listed crossing is bounded to one core period
 # without clock latency, and its hold check is cut.
 
+# The register file sits under the core's instance path, which is empty at
+# three banks and u_core. in the four-bank derivative's wrapper
+set core_path [expr {[info exists ::env(CORE_PATH)] ? $::env(CORE_PATH) : ""}]
+set registers ${core_path}u_ahb_registers
+
 # ----------------------------------------------------------------------
 # Request level into the core
 # ----------------------------------------------------------------------
 
-set request_first_stage [get_cells u_ahb_registers.u_request_sync.first_stage*]
+set request_first_stage [get_cells $registers.u_request_sync.first_stage*]
 
 # Level synchronizer, the first stage may go metastable by design
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to $request_first_stage
@@ -178,7 +183,7 @@ set_false_path -hold -from [get_clocks fabric_clk] -to $request_first_stage
 # Request payload into the core
 # ----------------------------------------------------------------------
 
-set request_payload [get_cells {u_ahb_registers.u_slave.request_address* u_ahb_registers.u_slave.request_write*}]
+set request_payload [get_cells "$registers.u_slave.request_address* $registers.u_slave.request_write*"]
 
 # Address, write flag and write data are loaded on the edge that raises the
 # request and held until the next access. The core captures them on its third
@@ -190,7 +195,7 @@ set_false_path -hold -from $request_payload -to [get_clocks core_clk]
 # Acknowledge level into the fabric
 # ----------------------------------------------------------------------
 
-set acknowledge_first_stage [get_cells u_ahb_registers.u_acknowledge_sync.first_stage*]
+set acknowledge_first_stage [get_cells $registers.u_acknowledge_sync.first_stage*]
 
 # Level synchronizer, the first stage may go metastable by design
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $acknowledge_first_stage
@@ -200,7 +205,7 @@ set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_first_stage
 # Read data into the fabric
 # ----------------------------------------------------------------------
 
-set read_data [get_cells u_ahb_registers.u_bank.read_data*]
+set read_data [get_cells $registers.u_bank.read_data*]
 
 # Read data is loaded on the edge that raises the acknowledge and held until
 # the next access. The fabric captures it on its third edge after the

@@ -96,12 +96,17 @@ set_output_delay {*}$fabric_arrival -min 0    [get_ports $fabric_outputs]
 # crossings still hang on the flops' data pins, and keep the bound of the
 # functional mode with their hold checks cut.
 
+# The register file sits under the core's instance path, which is empty at
+# three banks and u_core. in the four-bank derivative's wrapper
+set core_path [expr {[info exists ::env(CORE_PATH)] ? $::env(CORE_PATH) : ""}]
+set registers ${core_path}u_ahb_registers
+
 # ----------------------------------------------------------------------
 # Request into the core
 # ----------------------------------------------------------------------
 
-set request_first_stage [get_cells u_ahb_registers.u_request_sync.first_stage*]
-set request_payload     [get_cells {u_ahb_registers.u_slave.request_address* u_ahb_registers.u_slave.request_write*}]
+set request_first_stage [get_cells $registers.u_request_sync.first_stage*]
+set request_payload     [get_cells "$registers.u_slave.request_address* $registers.u_slave.request_write*"]
 
 # Level synchronizer, the first stage may go metastable by design
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to $request_first_stage
@@ -115,8 +120,8 @@ set_false_path -hold -from $request_payload -to [get_clocks core_clk]
 # Acknowledge into the fabric
 # ----------------------------------------------------------------------
 
-set acknowledge_first_stage [get_cells u_ahb_registers.u_acknowledge_sync.first_stage*]
-set read_data               [get_cells u_ahb_registers.u_bank.read_data*]
+set acknowledge_first_stage [get_cells $registers.u_acknowledge_sync.first_stage*]
+set read_data               [get_cells $registers.u_bank.read_data*]
 
 # Level synchronizer, the first stage may go metastable by design
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $acknowledge_first_stage
