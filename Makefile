@@ -3,12 +3,29 @@
 # Gatun-SAR build from RTL to placed layout
 # ----------------------------------------------------------------------
 
-DESIGN       := gatun_sar
+# Levels: the released three-bank block, and the four-bank derivative that
+# wraps it. Each builds in its own folder, one level a make call.
+LEVELS       := gatun_sar gatun_sar_4bank
+DESIGN       ?= gatun_sar
+CORE_TOP     := gatun_sar
+FLOW_VARIANT ?=
+
 # Three banks bring the synthesized netlist nearest the planned 50,000
-# cells: 66,900 cells at four banks, some 5,800 for each bank
+# cells: 66,900 cells at four banks, some 5,800 for each bank. The
+# derivative's outline holds 52% of the L on its placed design.
+ifeq ($(DESIGN),gatun_sar_4bank)
+NUM_BANKS    := 4
+OUTLINE_W    ?= 349.92
+CORE_PATH    := u_core.
+TOP_FILES    := rtl/gatun_sar_4bank.sv
+TOP_PARAMETERS :=
+else
 NUM_BANKS    ?= 3
 OUTLINE_W    ?= 324
-FLOW_VARIANT ?=
+CORE_PATH    :=
+TOP_FILES    :=
+TOP_PARAMETERS := NUM_BANKS=$(NUM_BANKS)
+endif
 
 BUILD        := build
 KIT          := $(BUILD)/kit
@@ -37,7 +54,9 @@ include tools/tools.mk
 # Inputs
 # ======================================================================
 
-RTL_FILES    ?= rtl/sar_pkg.sv $(filter-out rtl/sar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LEVEL_TOP_FILES := rtl/gatun_sar_4bank.sv
+RTL_FILES    ?= rtl/sar_pkg.sv $(filter-out rtl/sar_pkg.sv $(LEVEL_TOP_FILES),$(sort $(wildcard rtl/*.sv))) \
+                $(TOP_FILES)
 
 FUNC_SDC     ?= constraints/func.sdc
 SDC_HELPER   := /opt/signoff
@@ -56,7 +75,8 @@ CELL_LEFS    := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
-export DESIGN NUM_BANKS OUTLINE_W FUNC_SDC FLOW_HOME
+export DESIGN NUM_BANKS OUTLINE_W CORE_PATH FUNC_SDC FLOW_HOME
+LEVEL_VARS   := --var OUTLINE_W=$(OUTLINE_W) --var CORE_PATH=$(CORE_PATH)
 export BUILD_DIR    = $(RESULTS)
 export KIT_DIR      = $(KIT)
 export PLATFORM_DIR = $(PLATFORM)
@@ -96,10 +116,12 @@ $(TECH_LEF): $(BUILD)/stamps/stack.sum
 
 $(STAMPS)/synth.sum: FORCE | $(TECH_LEF)
 	@$(STAMP) $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(TECH_LEF) \
-	    --var NUM_BANKS=$(NUM_BANKS) --var "VT=$(VT_FLAVOURS)" --var "DONT_USE=$(DONT_USE_CELLS)"
+	    --var NUM_BANKS=$(NUM_BANKS) --var "VT=$(VT_FLAVOURS)" --var "DONT_USE=$(DONT_USE_CELLS)" \
+	    $(LEVEL_VARS)
 
 SYNTH_ENV = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(FUNC_SDC) SDC_HELPER_DIR=$(SDC_HELPER) \
-            RTL_FILES="$(RTL_FILES)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS)"
+            RTL_FILES="$(RTL_FILES)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" \
+            TOP_PARAMETERS="$(TOP_PARAMETERS)"
 
 $(RESULTS)/synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
@@ -122,7 +144,7 @@ synth-units: $(STAMPS)/synth.sum
 # stage NAME, SCRIPT, PREVIOUS CHECKPOINT, CONFIG SECTIONS, EXTRA INPUTS
 define stage
 $(STAMPS)/$(1).sum: FORCE $(3)
-	@$$(STAMP) $$@ flow/$(2).tcl $(3) $(5) \
+	@$$(STAMP) $$@ flow/$(2).tcl $(3) $(5) $(LEVEL_VARS) \
 	    --section flow/config.tcl:Design,Tool\ hooks,$(4),Loading\ and\ saving
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum
@@ -199,9 +221,10 @@ LINT_BANKS ?= 3 4 5 6
 lint:
 	@status=0; \
 	for banks in $(LINT_BANKS); do \
-	    verilator --lint-only --quiet --top-module $(DESIGN) -GNUM_BANKS=$$banks -y tb/models $(RTL_FILES) || status=1; \
-	    $(INDEX_LINT) $(DESIGN) $$banks $(sort $(wildcard tb/models/*.v)) $(RTL_FILES) || status=1; \
+	    verilator --lint-only --quiet --top-module $(CORE_TOP) -GNUM_BANKS=$$banks -y tb/models $(RTL_FILES) || status=1; \
+	    $(INDEX_LINT) $(CORE_TOP) $$banks $(sort $(wildcard tb/models/*.v)) $(RTL_FILES) || status=1; \
 	done; \
+	verilator --lint-only --quiet --top-module gatun_sar_4bank -y tb/models $(RTL_FILES) $(LEVEL_TOP_FILES) || status=1; \
 	exit $$status
 
 # ======================================================================

@@ -20,7 +20,7 @@ BACKEND_GDS     := $(foreach vt,$(BACKEND_VT_FLAVOURS),$(PLATFORM)/gds/asap7sc7p
 # Inputs that every back-end stage reads
 BACKEND_INPUTS  := $(FUNC_SDC) $(SHIFT_SDC) $(TECH_LEF) \
                    $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(wildcard tools/hooks/*.tcl)
-BACKEND_VARS    := --var "VT=$(BACKEND_VT_FLAVOURS)" --var "DONT_USE=$(DONT_USE_CELLS)"
+BACKEND_VARS    := --var "VT=$(BACKEND_VT_FLAVOURS)" --var "DONT_USE=$(DONT_USE_CELLS)" $(LEVEL_VARS)
 BACKEND_COMMON  := Corners\ and\ modes,Timing\ and\ checks
 
 .PHONY: cts groute droute finish gds picture eco
