@@ -6,7 +6,6 @@
 set top         $::env(DESIGN)
 set out_dir     $::env(SYNTH_DIR)
 set netlist     $::env(SYNTH_NETLIST)
-set num_banks   $::env(NUM_BANKS)
 
 file mkdir $out_dir
 
@@ -46,7 +45,12 @@ if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
     set_keep_hierarchy -all -across
 }
 
-read_rtl -top $top -parameter NUM_BANKS=$num_banks {*}$::env(RTL_FILES)
+# The derivative's wrapper sets the bank count itself and takes no parameter
+set parameters {}
+foreach parameter $::env(TOP_PARAMETERS) {
+    lappend parameters -parameter $parameter
+}
+read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
 # Instantiated clock gates stay, also those that a constant keeps open

@@ -9,7 +9,7 @@
 
 SYNTH_SCRIPT    := tools/synth.tcl
 SYNTH            = gatesyn $(SYNTH_SCRIPT)
-SYNTH_REF        = gatesyn ref --top $(DESIGN) -G NUM_BANKS=$(NUM_BANKS) \
+SYNTH_REF        = gatesyn ref --top $(DESIGN) $(addprefix -G ,$(TOP_PARAMETERS)) \
                    $(addprefix --lib ,$(LIB_FILES) $(MACRO_LIB_FILES)) \
                    --remove-port scan_out --findings $(EQ_DIR)/reference.findings
 
