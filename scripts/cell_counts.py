@@ -8,23 +8,19 @@ import argparse
 import collections
 import re
 
+import unit_names
+
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 
 
-def unit_of(name):
-    """First level of a flat name, with a generate block and its instance."""
-    name = name.lstrip("\\")
-    parts = name.split(".")
-    if len(parts) == 1:
-        return "(top)"
-    if parts[0].startswith("g") and "[" in parts[0] and len(parts) > 2:
-        return parts[0] + "." + parts[1]
-    return parts[0]
+def unit_of(name, core_path):
+    return unit_names.unit_of(name, core_path) or "(top)"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
+    unit_names.add_core_path_option(parser)
     args = parser.parse_args()
 
     counts = collections.Counter()
@@ -36,7 +32,7 @@ def main():
             if not match or match.group(1) in ("module", "input", "output", "wire", "assign"):
                 continue
             master, name = match.groups()
-            unit = unit_of(name)
+            unit = unit_of(name, args.core_path)
             if master.startswith(("fakeram", "fakeregfile")):
                 macros[unit] += 1
                 continue

@@ -14,6 +14,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 import def_reader
+import unit_names
 
 # ======================================================================
 # Style
@@ -30,6 +31,7 @@ UNIT_COLOURS = [
     ("g_bank[0]",        "#2f7d32"),
     ("g_bank[1]",        "#59a14f"),
     ("g_bank[2]",        "#9bd48d"),
+    ("g_bank[3]",        "#c3e6a0"),
     ("u_loss_inference", "#ff9da7"),
     ("u_ack_generator",  "#8c564b"),
     ("u_ack_in_queue",   "#17becf"),
@@ -116,7 +118,7 @@ def placement(tokens):
     return None, None
 
 
-def read_layout(path):
+def read_layout(path, core_path=""):
     """Outline, components and signal pins, read up to the nets."""
     layout = {"units": 1000, "die": [], "components": [], "pins": []}
     for section, tokens, _ in def_reader.statements(path):
@@ -131,7 +133,7 @@ def read_layout(path):
             location, orientation = placement(tokens)
             if location is not None:
                 layout["components"].append(
-                    (tokens[1].replace("\\", ""), tokens[2], location, orientation))
+                    (unit_names.core_name(tokens[1], core_path), tokens[2], location, orientation))
         elif section == "PINS":
             use = tokens[tokens.index("USE") + 1] if "USE" in tokens else "SIGNAL"
             location, _ = placement(tokens)
@@ -441,10 +443,11 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
+    unit_names.add_core_path_option(parser)
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
-    layout = read_layout(args.def_path)
+    layout = read_layout(args.def_path, args.core_path)
     missing = sorted({master for _, master, _, _ in layout["components"] if master not in sizes})
     if missing:
         print("layout_picture: no LEF size for %s" % ", ".join(missing), file=sys.stderr)

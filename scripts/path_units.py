@@ -7,14 +7,16 @@
 import argparse
 import collections
 
+import unit_names
 
-def unit_of(name):
-    parts = name.replace("\\", "").split(".")
-    if len(parts) == 1:
+
+def unit_of(name, core_path):
+    unit = unit_names.unit_of(name, core_path)
+    if unit is None:
         return "port " + name.split("[")[0]
-    if parts[0].startswith("g") and "[" in parts[0] and len(parts) > 2:
-        return parts[0].split("[")[0] + "." + parts[1]
-    return parts[0]
+    if unit.startswith("g") and "[" in unit:
+        return unit.split("[")[0] + "." + unit.split(".", 1)[1]
+    return unit
 
 
 def main():
@@ -22,6 +24,7 @@ def main():
     parser.add_argument("paths")
     parser.add_argument("--limit", type=float, default=0.0, help="slack in ps below which a path counts")
     parser.add_argument("--rows", type=int, default=0, help="most unit pairs to print")
+    unit_names.add_core_path_option(parser)
     args = parser.parse_args()
 
     groups = collections.defaultdict(list)
@@ -32,7 +35,7 @@ def main():
             slack = float(slack)
             if slack >= args.limit:
                 continue
-            groups[(unit_of(start), unit_of(end))].append((slack, start, end))
+            groups[(unit_of(start, args.core_path), unit_of(end, args.core_path))].append((slack, start, end))
 
     print("%-28s %-28s %6s %9s  %s" % ("from", "to", "paths", "worst ps", "worst endpoint"))
     ranked = sorted(groups.items(), key=lambda item: min(item[1])[0])
