@@ -86,10 +86,15 @@ export LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS PNR_THREADS
 # Goals
 # ======================================================================
 
-.PHONY: all signoff stack synth synth-units floorplan place ci ci-place check-placed check-floorplan \
+.PHONY: all level signoff level-signoff check-release stack synth synth-units floorplan place ci ci-place check-placed check-floorplan \
         check-floorplan-bad check-banks lint equivalence early model bench clean FORCE
 
-all: place check-placed check-floorplan equivalence gds picture views check-views
+# Every level, then the released level's DEF against its release
+all:
+	@for level in $(LEVELS); do $(MAKE) level DESIGN=$$level || exit 1; done
+	$(MAKE) check-release
+
+level: place check-placed check-floorplan equivalence gds picture views check-views
 
 stack: $(TECH_LEF)
 synth: $(RESULTS)/synth.v
@@ -284,12 +289,27 @@ bench: stack
 SIGNOFF_JOBS  ?= 3
 SIGNOFF_FLAGS ?= --record
 
-signoff: gds picture
+# Both levels, one after the other since each run takes most of the memory
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do $(MAKE) level-signoff DESIGN=$$level || status=1; done; \
+	$(MAKE) check-release || status=1; \
+	exit $$status
+
+level-signoff: gds picture
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	verdict=$$?; \
-	RESULTS=$(RESULTS) TECH_LEF=$(TECH_LEF) bash scripts/own_checks.sh; \
+	RESULTS=$(RESULTS) TECH_LEF=$(TECH_LEF) NUM_BANKS=$(NUM_BANKS) bash scripts/own_checks.sh; \
 	own=$$?; \
 	test $$verdict -eq 0 -a $$own -eq 0
+
+# Release 1.0 of gatun_sar stands as built: its rebuilt final DEF must equal
+# the release's byte for byte, or the change is a new release of its own
+RELEASE_SUM := signoff/gatun_sar.release.sha256
+
+check-release:
+	$(MAKE) gds DESIGN=gatun_sar
+	$(PYTHON) scripts/check_release_def.py --def $(BUILD)/gatun_sar/final.def --sum $(RELEASE_SUM)
 
 clean:
 	rm -rf $(RESULTS) $(KIT) $(BUILD)/stamps

@@ -64,6 +64,8 @@ wanted layers_m1 && run layers_m1 "signal wire on M1" \
 wanted layers_gds && run layers_gds "GDS shape on M8" \
     "$python_gds" scripts/check_layers.py --gds $cases/layers/above_m7.gds.txt
 
+wanted release_def && run release_def "differs from the release" \
+    python3 scripts/check_release_def.py --def $cases/release/changed.def --sum signoff/gatun_sar.release.sha256
 wanted views_lef && run views_lef "on M8, above M7" \
     python3 scripts/check_views.py --only lef --views $cases/views --design gatun_sar \
     --def $cases/views/small_l.def --abstract $cases/views/above_m7.lef
