@@ -307,9 +307,11 @@ dict for {name entries} $macro_groups {
             lappend ranked [list [expr {abs($estimate - $target)}] $net]
         }
     }
+    # The SRAM's old net is the pre-tree clock, far too early for it, so a
+    # pin with no tree net in reach stops the flow
     set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$clock_macro_tries - 1}]]
     if {![llength $ranked]} {
-        lappend ranked [list 0 $old_net]
+        error [format "cts: no free tree net within %.0f um of the clock pins of %s" $clock_macro_reach $name]
     }
 
     # Buffer just outside the pin edge
