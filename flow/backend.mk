@@ -30,7 +30,7 @@ groute:  $(RESULTS)/5_1_global_route.odb
 droute:  $(RESULTS)/5_2_route.odb
 finish:  $(RESULTS)/final.odb
 gds:     $(RESULTS)/final.gds
-picture: $(RESULTS)/layout.png $(if $(FLOW_VARIANT),,doc/layout.png)
+picture: $(RESULTS)/layout.png $(if $(FLOW_VARIANT),,$(PICTURE_DOC))
 eco:     $(ECO_RESULTS)/final.gds
 
 # ======================================================================
@@ -83,17 +83,19 @@ $(eval $(call stream_rules,$(RESULTS)))
 PICTURE_WIDTH   ?= 1000
 
 $(STAMPS)/picture.sum: FORCE $(RESULTS)/final.def
-	@$(STAMP) $@ scripts/layout_picture.py scripts/def_reader.py $(RESULTS)/final.def \
+	@$(STAMP) $@ scripts/layout_picture.py scripts/def_reader.py scripts/unit_names.py $(RESULTS)/final.def \
 	    $(BACKEND_LEFS) --var PICTURE_WIDTH=$(PICTURE_WIDTH)
 
 $(RESULTS)/layout.png: $(STAMPS)/picture.sum
 	$(PYTHON) scripts/layout_picture.py --def $(RESULTS)/final.def --lef $(BACKEND_LEFS) \
-	    --width $(PICTURE_WIDTH) --out $@ > $(LOGS)/picture.log 2>&1 \
+	    --width $(PICTURE_WIDTH) --core-path '$(CORE_PATH)' --out $@ > $(LOGS)/picture.log 2>&1 \
 	    || (tail -20 $(LOGS)/picture.log; exit 1)
 	@cat $(LOGS)/picture.log
 
-# The picture of the main build is committed with the documents
-doc/layout.png: $(RESULTS)/layout.png
+# The picture of each level's main build is committed with the documents
+PICTURE_DOC     := doc/$(if $(filter gatun_sar_4bank,$(DESIGN)),layout_4bank,layout).png
+
+$(PICTURE_DOC): $(RESULTS)/layout.png
 	cp $< $@
 
 # ======================================================================
