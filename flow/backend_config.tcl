@@ -192,6 +192,7 @@ set clock_macro_buffers {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_macro_offset  2.0
 set clock_macro_lead    20
 set clock_macro_reach   [setting CLOCK_MACRO_REACH 60]
+set clock_macro_share   2
 set clock_macro_delay   55
 set clock_macro_wire    0.2
 set clock_macro_tries   10

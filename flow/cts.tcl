@@ -278,11 +278,20 @@ foreach entry $macro_clock_pins {
     }
 }
 
-# Each tree net takes one SRAM buffer at most, and only from near its
-# driver. Three SRAM buffers up to 120 um from one inner net had made its
-# whole subtree 30 ps late after routing.
+# Each tree net takes one SRAM buffer, and only from near its driver.
+# Three SRAM buffers up to 120 um from one inner net had made its whole
+# subtree 30 ps late after routing. Where every net in reach is taken, as
+# for the last of four bank columns, a net takes a second SRAM buffer.
 set index 0
 set macro_taken {}
+
+proc macro_holders {net} {
+    global macro_taken
+    if {[dict exists $macro_taken [$net getName]]} {
+        return [dict get $macro_taken [$net getName]]
+    }
+    return {}
+}
 dict for {name entries} $macro_groups {
     lassign [lindex $entries 0] first_pin old_net registers
     lassign [iterm_xy $first_pin] pin_x pin_y
@@ -297,20 +306,32 @@ dict for {name entries} $macro_groups {
     }
     set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $clock_macro_lead}]
 
-    # Nets in reach, by estimated error
+    # Free nets in reach by estimated error, else nets with room for one more
     set ranked {}
-    foreach candidate [dict get $candidates [$old_net getName]] {
-        lassign $candidate net x y arrival
-        set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-        if {$distance <= $clock_macro_reach && ![dict exists $macro_taken [$net getName]]} {
-            set estimate [expr {$arrival + $clock_macro_delay + $clock_macro_wire * $distance}]
-            lappend ranked [list [expr {abs($estimate - $target)}] $net]
+    for {set held 0} {$held < $clock_macro_share && ![llength $ranked]} {incr held} {
+        foreach candidate [dict get $candidates [$old_net getName]] {
+            lassign $candidate net x y arrival
+            set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+            if {$distance <= $clock_macro_reach && [llength [macro_holders $net]] == $held} {
+                set estimate [expr {$arrival + $clock_macro_delay + $clock_macro_wire * $distance}]
+                lappend ranked [list [expr {abs($estimate - $target)}] $net]
+            }
         }
     }
     # The SRAM's old net is the pre-tree clock, far too early for it, so a
     # pin with no tree net in reach stops the flow
     set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$clock_macro_tries - 1}]]
     if {![llength $ranked]} {
+        set nearest {}
+        foreach candidate [dict get $candidates [$old_net getName]] {
+            lassign $candidate net x y
+            set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+            set holders [macro_holders $net]
+            lappend nearest [list $distance [$net getName] [expr {[llength $holders] ? [join $holders ", "] : "free"}]]
+        }
+        foreach entry [lrange [lsort -real -index 0 $nearest] 0 5] {
+            puts [format "cts:   %-28s %6.1f um, %s" [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]]
+        }
         error [format "cts: no free tree net within %.0f um of the clock pins of %s" $clock_macro_reach $name]
     }
 
@@ -348,7 +369,10 @@ dict for {name entries} $macro_groups {
     }
     $buffer_input connect $best_net
     $buffer swapMaster [[ord::get_db] findMaster $best_size]
-    dict set macro_taken [$best_net getName] 1
+    if {[llength [macro_holders $best_net]]} {
+        puts "cts: $name shares [$best_net getName] with [join [macro_holders $best_net] {, }]"
+    }
+    dict lappend macro_taken [$best_net getName] $name
     puts [format "cts: %-44s %-18s from %-26s %5.1f ps off the target" \
         $name $best_size [$best_net getName] $best_error]
     incr index
