@@ -19,3 +19,13 @@ core_path = "u_core."
 synth = "build/gatun_sar_4bank/synth.v"
 def   = "build/gatun_sar_4bank/final.def"
 gds   = "build/gatun_sar_4bank/final.gds"
+
+# ======================================================================
+# Outline
+# ======================================================================
+
+# W = 349.92 um, H = 174.96 um: the 2:1 box whose L holds the placed
+# derivative at 52% utilization (61,222.0 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 61222.01
