@@ -22,10 +22,6 @@ set threads         [setting PNR_THREADS 8]
 set threads_small   2
 set func_sdc        [setting FUNC_SDC constraints/func.sdc]
 
-# The derivative wraps the core, whose instance path then stands in front
-# of every cell name
-set core_path       [setting CORE_PATH ""]
-
 set tech_lef        $kit_dir/asap7_tech_m7.lef
 set cell_lefs       [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef]
 set macro_masters   {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
@@ -251,25 +247,6 @@ set place_density   0.60
 set signal_layers   M2-M7
 set clock_layers    M4-M7
 set dont_use_cells  [setting DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}]
-
-# Registers that the four-bank plan places by region: the path picker's
-# eligibility and pointer-mask flops between its tables and the pd_ pins,
-# the receive steering FIFO between the rx_ pins and the bank columns, and
-# the send intake in its band between the sd_ pins and the send tables,
-# which the other two had pushed east of the tables. Each pattern is taken
-# below the core's path. Placement regions held the registers but moved
-# the rest far from its pins, so the registers now guide placement from
-# fixed spots. The released level places them freely.
-set plan_regions {}
-if {$design eq "gatun_sar_4bank"} {
-    set plan_regions {
-        picker    {u_path_picker.eligible* u_path_picker.pointer_mask*}
-        steering  {u_rx_steering.fifo*}
-        intake    {u_send_intake.*}
-    }
-}
-set picker_reach    40.0
-set steering_top    80.0
 
 # ======================================================================
 # Loading and saving
