@@ -5,6 +5,11 @@
 
 `timescale 1ns/1ps
 
+// The level under test, which must build the bench's bank count
+`ifndef BENCH_TOP
+`define BENCH_TOP gatun_sar
+`endif
+
 module gatun_sar_tb;
 
   import sar_pkg::*;
@@ -58,7 +63,7 @@ module gatun_sar_tb;
   // Single slave on the bus, so HREADY is its own HREADYOUT
   assign ahb_hready = ahb_hreadyout;
 
-  gatun_sar dut (
+  `BENCH_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fabric_clk    (fabric_clk),

@@ -3,6 +3,10 @@
 // Gatun-SAR testbench models and scoreboard
 // ============================================================================
 
+`ifndef BENCH_BANKS
+`define BENCH_BANKS sar_pkg::DEFAULT_BANKS
+`endif
+
 package sar_tb_pkg;
 
   import sar_pkg::*;
@@ -11,7 +15,7 @@ package sar_tb_pkg;
   // Bench sizes
   // ==========================================================================
 
-  localparam int BANKS          = sar_pkg::DEFAULT_BANKS;
+  localparam int BANKS          = `BENCH_BANKS;
   localparam int CONTEXTS       = BANKS * 256;
   localparam int MAX_PACKETS    = 4096;
   localparam int CRAFTED_FIRST  = 224;          // paths 224..255 carry crafted headers
