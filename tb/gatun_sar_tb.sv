@@ -117,6 +117,10 @@ module gatun_sar_tb;
   localparam logic [31:0] SWEEP_RESET     = 32'h00010000;
   localparam logic [31:0] PROBE_RESET     = 32'h00000004;
 
+  // STATUS bits 5:4 give the banks beyond three, bit 0 is init_done
+  localparam logic [31:0] STATUS_BANKS    = 32'(BANKS - 3) << 4;
+  localparam logic [31:0] STATUS_READY    = STATUS_BANKS | 32'd1;
+
   localparam real         FABRIC_PERIOD   = 2.5;
   localparam int          AHB_TIMEOUT     = 400;
 
@@ -538,6 +542,8 @@ module gatun_sar_tb;
   // init_done reads 0 in every read that ends within 256 cycles of the pin
   task automatic read_status(output logic [31:0] status);
     ahb_read(REG_STATUS, status);
+    if ((status & ~32'd1) !== STATUS_BANKS)
+      fail($sformatf("STATUS reads %08h, bits 31:1 must read %08h at %0d banks", status, STATUS_BANKS, BANKS));
     if (status[0] === 1'b1 && $realtime - core_release_time < 256.0 * core_period)
       fail($sformatf("STATUS.init_done set %0.1f ns after the core reset pin rose, 256 cycles needed",
                      $realtime - core_release_time));
@@ -1856,7 +1862,7 @@ module gatun_sar_tb;
     expect_register(REG_TOKENS, TOKENS_RESET);
     expect_register(REG_SWEEP, SWEEP_RESET);
     expect_register(REG_PROBE, PROBE_RESET);
-    expect_register(REG_STATUS, 32'd1);
+    expect_register(REG_STATUS, STATUS_READY);
     for (int word = 0; word < 8; word++)
       expect_register(REG_PATH_ENABLE + 12'(4 * word), 32'd0);
     check_counters();
@@ -1879,7 +1885,10 @@ module gatun_sar_tb;
     ahb_write(REG_ID, 32'h1234_5678);
     expect_register(REG_ID, ID_VALUE);
     ahb_write(REG_STATUS, 32'd0);
-    expect_register(REG_STATUS, 32'd1);
+    expect_register(REG_STATUS, STATUS_READY);
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_STATUS, STATUS_READY);
+    $display("STATUS reads %08h at %0d banks", STATUS_READY, BANKS);
     ahb_write(REG_COUNTERS + 12'h8, 32'hDEAD_BEEF);
     unmapped = '{12'h018, 12'h01C, 12'h070, 12'h400, 12'hFFC};
     foreach (unmapped[i]) begin
