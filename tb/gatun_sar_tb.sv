@@ -640,11 +640,34 @@ module gatun_sar_tb;
     end
   endtask
 
+  bit walk_required = 1'b0;
+
+  // Loopback contexts taken and completed since the last core reset
+  task automatic check_context_walk();
+    int allocated;
+    int completed;
+    string missing;
+    allocated = 0;
+    completed = 0;
+    missing = "";
+    for (int index = 0; index < CONTEXTS; index++) begin
+      allocated += int'(env.context_allocated[index]);
+      completed += int'(env.context_completed[index]);
+      if (walk_required && !(env.context_allocated[index] && env.context_completed[index]) && missing.len() < 60)
+        missing = {missing, $sformatf(" %0d", index)};
+    end
+    $display("context walk: %0d of %0d contexts allocated, %0d completed a message", allocated, CONTEXTS,
+             completed);
+    if (walk_required && (allocated < CONTEXTS || completed < CONTEXTS))
+      fail($sformatf("context walk left out contexts%s", missing));
+  endtask
+
   task automatic finish_run();
     wait_quiet(20000, "final traffic");
     wait_core(50);
     env.check_retransmits_served();
     check_counters();
+    check_context_walk();
     $display("summary: sends %0d, packets out %0d (retransmits %0d, probes %0d), headers in %0d, ACKs %0d, NACKs %0d (sweep %0d), gaps %0d",
              env.sends.size(), env.expected_counter[EVENT_TX_PACKET], env.expected_counter[EVENT_TX_RETRANSMIT],
              env.expected_counter[EVENT_TX_PROBE], env.expected_counter[EVENT_RX_PACKET],
@@ -1547,6 +1570,7 @@ module gatun_sar_tb;
         env.contexts[row].state != CONTEXT_DONE)
       fail("generation rules: the reference ended in the wrong context state");
     check_counters();
+    env.release_context(row);
   endtask
 
   // Every slot outstanding at once, final ACKs held back, then the slots
@@ -1657,6 +1681,7 @@ module gatun_sar_tb;
     case_m3();
     case_all_slots();
     case_slot_parity();
+    walk_required = 1'b1;
     finish_run();
   endtask
 

@@ -337,6 +337,8 @@ package sar_tb_pkg;
     int           context_last_slot [CONTEXTS];
     bit           context_busy [CONTEXTS];
     int           context_pointer   = 0;
+    bit           context_allocated [CONTEXTS];
+    bit           context_completed [CONTEXTS];
 
     // Channels
     rx_item_t     rx_queue [$];
@@ -480,6 +482,8 @@ package sar_tb_pkg;
         contexts[i] = new();
         context_last_slot[i] = -1;
         context_busy[i] = 1'b0;
+        context_allocated[i] = 1'b0;
+        context_completed[i] = 1'b0;
       end
       for (int i = 0; i < COUNTER_COUNT; i++)
         expected_counter[i] = 0;
@@ -663,6 +667,7 @@ package sar_tb_pkg;
           continue;
         context_busy[candidate] = 1'b1;
         context_last_slot[candidate] = record.slot;
+        context_allocated[candidate] = 1'b1;
         record.context_index = candidate;
         return;
       end
@@ -672,6 +677,11 @@ package sar_tb_pkg;
     function void reserve_context(int context_index, int slot);
       context_busy[context_index] = 1'b1;
       context_last_slot[context_index] = slot;
+    endfunction
+
+    // A crafted case is over, so loopback messages may take its context
+    function void release_context(int context_index);
+      context_busy[context_index] = 1'b0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1344,6 +1354,8 @@ package sar_tb_pkg;
                        group_first + group_size - 1, describe_ack(bits)));
       if (message.kind == ACK_FINAL)
         finals_by_slot[message.send_slot]++;
+      if (found && message.kind == ACK_FINAL && owner >= 0 && entry.context_index < CONTEXTS)
+        context_completed[entry.context_index] = 1'b1;
 
       // Back to the sender, in order per slot
       if (loopback && owner >= 0) begin
