@@ -1018,7 +1018,7 @@ module gatun_sar_tb;
     stream_first_serial = env.rx_serial - 1;
   endtask
 
-  task automatic check_stream(string what, real floor);
+  task automatic check_stream(string what, real floor, real ceiling = 1.0);
     real rate;
     int headers;
     headers = env.rx_serial - stream_first_serial;
@@ -1027,6 +1027,8 @@ module gatun_sar_tb;
              env.last_rx_cycle - stream_first_cycle + 1, rate);
     if (rate < floor)
       fail($sformatf("%s took %0.3f headers per cycle, %0.2f required", what, rate, floor));
+    if (rate > ceiling)
+      fail($sformatf("%s took %0.3f headers per cycle, above %0.2f for one bank", what, rate, ceiling));
   endtask
 
   function automatic int context_at(int row, int bank);
@@ -1042,6 +1044,35 @@ module gatun_sar_tb;
     for (int packet = 0; packet < 32; packet++)
       foreach (used[i])
         env.craft(used[i], first_slot + i, packet, 31, CRAFTED_FIRST + (used.size() * packet + i) % 16, 0, due++);
+  endtask
+
+  // The first index past the range maps onto row 0 of bank 0 at either count.
+  // It must be dropped there, not taken as that context's last packet, while
+  // the last index of the range opens its own context.
+  task automatic case_context_range();
+    int first;
+    int due;
+    $display("case: headers to context %0d, the last of the range, and %0d, the first past it", CONTEXTS - 1,
+             CONTEXTS);
+    first = context_at(0, 0);
+    env.reserve_context(first, 470);
+    env.reserve_context(CONTEXTS - 1, 471);
+    due = cycle + 2;
+    for (int packet = 0; packet < 3; packet++)
+      env.craft(first, 470, packet, 3, CRAFTED_FIRST + packet, 0, due++);
+    env.craft(CONTEXTS, 470, 3, 3, CRAFTED_FIRST + 3, 0, due++);
+    env.craft(CONTEXTS - 1, 471, 0, 0, CRAFTED_FIRST + 4, 0, due++);
+    wait_quiet(2000, "context range");
+    if (env.contexts[first].state != CONTEXT_ACTIVE || env.contexts[CONTEXTS - 1].state != CONTEXT_DONE)
+      fail("context range: the reference took a header past the range");
+    env.craft(first, 470, 3, 3, CRAFTED_FIRST + 5, 0, cycle + 1);
+    wait_quiet(2000, "context range completion");
+    if (env.finals_by_slot[470] != 1 || env.finals_by_slot[471] != 1)
+      fail($sformatf("context range: %0d and %0d final ACKs for contexts %0d and %0d, one each expected",
+                     env.finals_by_slot[470], env.finals_by_slot[471], first, CONTEXTS - 1));
+    env.release_context(first);
+    env.release_context(CONTEXTS - 1);
+    check_counters();
   endtask
 
   // Case P1: rows X, Y, X of one bank on consecutive headers, the pause after
@@ -1127,14 +1158,14 @@ module gatun_sar_tb;
     end
     mark_stream_start();
     wait_quiet(4000, "one-row stream");
-    check_stream("one row", 0.49);
+    check_stream("one row", 0.49, 0.6);
 
     // One bank, four rows interleaved
     used = '{context_at(4, 0), context_at(5, 0), context_at(8, 0), context_at(9, 0)};
     crafted_interleave(311, used);
     mark_stream_start();
     wait_quiet(4000, "one-bank stream");
-    check_stream("one bank", 0.49);
+    check_stream("one bank", 0.49, 0.6);
 
     // Every bank, two rows each, banks in turn
     used.delete();
@@ -1167,6 +1198,7 @@ module gatun_sar_tb;
     case_p1_rows();
     case_p1_sweep();
     check_counters();
+    case_context_range();
 
     // Loopback with every context in bank 0
     env.context_bank = 0;
