@@ -1046,6 +1046,98 @@ module gatun_sar_tb;
         env.craft(used[i], first_slot + i, packet, 31, CRAFTED_FIRST + (used.size() * packet + i) % 16, 0, due++);
   endtask
 
+  // Five of every eight headers go to the top bank, offered at one per cycle
+  // for 150 cycles. The bank takes one every second cycle, so rx_ready falls
+  // until it catches up. The rate is reported and not judged, but every
+  // header must be taken and every message must complete.
+  task automatic case_overload();
+    localparam int HEADERS = 150;
+    localparam int LOADED_ROWS = 4;
+    localparam int OTHER_ROWS = 2;
+    int bank;
+    int due;
+    int target;
+    int loaded;
+    int other;
+    int first_serial;
+    int first_cycle;
+    int last_cycle;
+    int ready_low;
+    int used [$];
+    int order [$];
+    int packets [$];
+    int next [$];
+    bit [7:0] pattern;
+    real rate;
+
+    bank = BANKS - 1;
+    pattern = 8'b0110_1101;
+    $display("case: bank %0d takes five of every eight headers for %0d headers at one per cycle", bank, HEADERS);
+
+    // Four rows of the loaded bank, two rows of each other bank
+    for (int row = 0; row < LOADED_ROWS; row++)
+      used.push_back(context_at(40 + row, bank));
+    for (int other_bank = 0; other_bank < BANKS; other_bank++)
+      if (other_bank != bank)
+        for (int row = 0; row < OTHER_ROWS; row++)
+          used.push_back(context_at(40 + row, other_bank));
+    foreach (used[i]) begin
+      env.reserve_context(used[i], 460 + i);
+      packets.push_back(0);
+      next.push_back(0);
+    end
+
+    // Header order first, so every message knows its last packet
+    loaded = 0;
+    other = 0;
+    for (int position = 0; position < HEADERS; position++) begin
+      if (pattern[position % 8]) begin
+        target = loaded % LOADED_ROWS;
+        loaded++;
+      end else begin
+        target = LOADED_ROWS + other % (used.size() - LOADED_ROWS);
+        other++;
+      end
+      order.push_back(target);
+      packets[target]++;
+    end
+
+    first_serial = env.rx_serial;
+    due = cycle + 2;
+    foreach (order[position]) begin
+      target = order[position];
+      env.craft(used[target], 460 + target, next[target], packets[target] - 1, CRAFTED_FIRST + position % 16, 0,
+                due++);
+      next[target]++;
+    end
+
+    // Window from the first to the last transfer of the load
+    ready_low = 0;
+    while (env.rx_serial == first_serial && !env.failed)
+      @(posedge core_clk);
+    first_cycle = env.last_rx_cycle;
+    while (env.rx_serial - first_serial < HEADERS && !env.failed && cycle - first_cycle < 2000) begin
+      @(posedge core_clk);
+      if (rx_ready !== 1'b1)
+        ready_low++;
+    end
+    last_cycle = env.last_rx_cycle;
+    if (env.rx_serial - first_serial != HEADERS)
+      fail($sformatf("overload: %0d of %0d headers taken", env.rx_serial - first_serial, HEADERS));
+    rate = real'(HEADERS) / real'(last_cycle - first_cycle + 1);
+    $display("overload: rx headers per cycle %0.3f over %0d cycles, bank %0d", rate, last_cycle - first_cycle + 1,
+             bank);
+    $display("overload: %0d headers to bank %0d, %0d to the others, rx_ready low in %0d cycles", loaded, bank, other,
+             ready_low);
+
+    wait_quiet(4000, "overload");
+    foreach (used[i])
+      if (env.contexts[used[i]].state != CONTEXT_DONE || env.finals_by_slot[460 + i] != 1)
+        fail($sformatf("overload: message of %0d packets on context %0d completed %0d times", packets[i], used[i],
+                       env.finals_by_slot[460 + i]));
+    check_counters();
+  endtask
+
   // The first index past the range maps onto row 0 of bank 0 at either count.
   // It must be dropped there, not taken as that context's last packet, while
   // the last index of the range opens its own context.
@@ -1177,6 +1269,7 @@ module gatun_sar_tb;
     wait_quiet(4000, "all-bank stream");
     check_stream("all banks", 0.95);
     check_counters();
+    case_overload();
 
     // Out of window and past the last packet
     drop_row = context_at(16, 1);
