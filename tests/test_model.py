@@ -7,6 +7,8 @@ import copy
 import os
 import sys
 
+import pytest
+
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
 
 import gatun_sar_model as sar
@@ -180,6 +182,31 @@ def test_out_of_range_context_with_gap():
     receiver = sar.Receiver(banks=3)
     out = receiver.receive(header(768, 5, 0, 0, 9, 3))
     assert out == [sar.entry(NACK_LOSSY, 5, 0, 0, 9)]
+
+
+@pytest.mark.parametrize("banks", [3, 4])
+def test_context_range_follows_bank_count(banks):
+    receiver = sar.Receiver(banks=banks)
+    top = banks * sar.CONTEXT_ROWS - 1
+    assert len(receiver.contexts) == top + 1
+    assert receiver.bank_of(top) == (banks - 1, sar.CONTEXT_ROWS - 1)
+    assert {receiver.bank_of(row * banks + 1)[0] for row in range(sar.CONTEXT_ROWS)} == {1}
+
+    out = receiver.receive(header(top, 6, 0, 0, 9, 0))
+    assert out == [sar.entry(FINAL, 6, 0, 0, 9)]
+    out = receiver.receive(header(top + 1, 7, 0, 0, 9, 2))
+    assert out == [sar.entry(NACK_LOSSY, 7, 0, 0, 9)]
+    assert receiver.events["rx_dropped"] == 1
+
+
+def test_four_banks_take_contexts_past_three_banks():
+    receiver = sar.Receiver(banks=4)
+    out = []
+    for packet in range(3):
+        out += receiver.receive(header(768 + packet, 4 + packet, 0, 0, 2, packet))
+    assert [e["kind"] for e in out] == [FINAL] * 3
+    assert receiver.events["rx_dropped"] == 0
+    assert [receiver.bank_of(768 + packet) for packet in range(3)] == [(0, 192), (1, 192), (2, 192)]
 
 
 def test_lossy_path_without_older_holes_strips_and_retransmits_nothing():
