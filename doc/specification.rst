@@ -1370,9 +1370,12 @@ runs below make up the bench, at most 12 runs and under 40 s together.
        expects 10, 1 to 6 cycles apart, with exactly one gap (case SR-6),
        and reordering across paths (model case P2)
    * - ``bank_conflict``
-     - Back-to-back packets to one row and to one bank at full rate, rows
-       X, Y, X of one bank back to back, and sweeps forced between packets
-       of one row (model case P1)
+     - Back-to-back packets to one row and to one bank at full rate, each
+       taken at no more than 0.6 headers per cycle, rows X, Y, X of one
+       bank back to back, and sweeps forced between packets of one row
+       (model case P1). An overload of the top bank (section 5.9) with no
+       header lost, and headers to the last context and the first past
+       the range
    * - ``backpressure``
      - ``pd_ready`` and ``ao_ready`` held low for random periods, stable
        valid and data, ``rx_ready`` credit, no loss
@@ -1385,7 +1388,8 @@ runs below make up the bench, at most 12 runs and under 40 s together.
      - Every packet of a message dropped, recovered by a probe. Reuse of a
        send slot on the same context, with a late final ACK and late probes
        of the earlier message, also after the next message opened the
-       context without its packet 0 (model cases M1 to M3)
+       context without its packet 0 (model cases M1 to M3). Every context
+       of the range is taken and completed by a message
    * - ``strip``
      - Strip and refill of a path in each of T1, T2 and T3, strip against
        refill, and a group with no eligible path
@@ -1393,7 +1397,7 @@ runs below make up the bench, at most 12 runs and under 40 s together.
      - Lost tail packets recovered by the context sweep, sweep NACK path
    * - ``ahb``
      - Register map, reset values, access rules, sizes, unmapped addresses,
-       back-to-back accesses, counters
+       back-to-back accesses, counters, the bank count in ``STATUS``
    * - ``core_reset``
      - Core reset alone in mid-traffic and in mid-access, outputs during
        reset, an access on every port in the first cycle after it ends,
@@ -1413,6 +1417,20 @@ the sinks ready, as packet transfers divided by cycles. Both must be at
 least 1.0, and 1.0 is the planned value. The receive figure holds only
 while the traffic keeps the bank rule of section 5.9. The measured figures
 are recorded in the run table when the run has been made.
+
+The bench builds against either level. The define ``BENCH_BANKS`` sets its
+bank count (``DEFAULT_BANKS`` if not given) and ``BENCH_TOP`` the top it
+instantiates (``gatun_sar`` if not given). The design file of the
+four-bank derivative sets them to 4 and ``gatun_sar_4bank``, so no
+parameter of the design is overridden. Every read of ``STATUS`` is checked
+against the bench's bank count.
+
+The overload case of the ``bank_conflict`` run offers 150 headers at one
+per cycle, five of every eight to the top bank, and prints the receive rate
+from the first to the last of them as ``overload: rx headers per cycle``.
+The rate is below 1.0 by the rule of section 5.9 and is not judged, but the
+run fails if a header is lost or a message does not complete. It measured
+0.852 headers per cycle over 176 cycles at both three and four banks.
 
 The message model and the pipeline model are written in Murphi at the
 smallest size at which requests collide. The message model has two peers,
