@@ -66,5 +66,8 @@ report_clock_skew                      > $reports/groute_skew.rpt
 report_clock_skew -hold               >> $reports/groute_skew.rpt
 report_design_area                     > $reports/groute_area.rpt
 
+# Guides for the per-layer congestion map
+write_guides $build_dir/5_1_global_route.guide
+
 global_connect
 save_stage 5_1_global_route
