@@ -2,9 +2,10 @@
 Gatun-SAR design review
 =========================
 
-Each finding of the plan review (DR), of the protocol models (M, P) and of
-a second review of the plan (SR) is listed below with its fix in the
-Gatun-SAR specification and the testbench or flow run that covers it.
+Each finding of the plan review (DR), of the protocol models (M, P), of
+a second review of the plan (SR) and of the review of the four-bank
+derivative (DV) is listed below with its fix in the Gatun-SAR
+specification and the testbench or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +204,56 @@ Gatun-SAR specification and the testbench or flow run that covers it.
        and a late packet leaves the expected sequence as it is and flags no
        gap, also when forwarded.
      - ``reorder`` (case SR-6) and the model test of the late packet
+   * - DV-1
+     - The wrapper ``gatun_sar_4bank`` puts ``u_core.`` in front of every
+       cell, so the crossing exceptions of both SDCs and of the sign-off
+       configuration match nothing, the request synchronizer gets a 500 ps
+       setup check, and the unit scripts put every register in one unit.
+     - High
+     - The core's instance path comes from one variable, empty at three
+       banks: ``CORE_PATH`` in the SDCs and the layout flow, ``core_path``
+       in the sign-off configurations (passed to the SDCs by the modes'
+       vars), and ``--core-path`` in the unit scripts.
+     - The derivative's ``check-placed`` (no constraint that matches
+       nothing) and ``signoff run --early`` in CI, its sdc and crossings
+       checks, and the unchanged three-bank DEF (``check-release``)
+   * - DV-2
+     - The bench's model is fixed at three banks while the derivative has
+       four, so the one-bank contexts of ``bank_conflict`` land in two
+       banks, contexts 768 to 1,023 are never used, and the overload case
+       exists only by chance at seed 3.
+     - High
+     - The defines ``BENCH_BANKS`` and ``BENCH_TOP`` set the bench's bank
+       count and top. The model, context walk, conflict and loopback cases
+       follow the count, and ``bank_conflict`` carries an overload of one
+       bank at 5/8 of the headers for 150 headers.
+     - All twelve runs at three and four banks, the walk over every
+       context, and the overload rate (0.852 headers per cycle at both
+       counts)
+   * - DV-3
+     - CI names only the three-bank configuration, so an edit that names
+       an instance only that level has passes every landing.
+     - Medium
+     - CI runs the derivative's ``lock``, ``design`` and ``bench``, places
+       it with its floorplan, constraint and supply checks, proves its
+       placed netlist and runs ``signoff run --early`` on it, beside the
+       three-bank steps.
+     - CI's step list (``scripts/ci_steps.sh``)
+   * - DV-4
+     - A shared-script edit made for the derivative could change the
+       three-bank layout under the 1.0 name, and sign-off's record check
+       would accept it within 2%.
+     - High
+     - ``make signoff`` and ``make`` rebuild ``gatun_sar`` and compare its
+       final DEF with the SHA-256 of release 1.0 (``check-release``), and
+       fail on any difference.
+     - ``check-release`` on every rebuild of this work, and its bad case
+       ``release_def`` in CI
+   * - DV-5
+     - Firmware written for 1,024 contexts loses every header to contexts
+       768 to 1,023 on a three-bank chip, and both levels read the same ID.
+     - High
+     - ``STATUS[5:4]`` gives the number of banks beyond three, 0 at three
+       banks as the bits read before, so the released netlist is unchanged.
+     - ``ahb`` and every ``STATUS`` read of the bench at both counts, and
+       the unchanged three-bank DEF

@@ -340,7 +340,7 @@ Offset  Name             Access  Reset       Fields
 0x008   TOKENS           RW      0x00000010  [7:0] token_max, [23:8] refill_interval
 0x00C   SWEEP            RW      0x00010000  [19:0] sweep_interval (cycles)
 0x010   PROBE            RW      0x00000004  [3:0] probe_intervals, 0 turns probes off
-0x014   STATUS           RO      0x00000000  [0] init_done
+0x014   STATUS           RO      see below   [0] init_done, [5:4] extra_banks
 0x020   PATH_ENABLE0     RW      0x00000000  Bit i enables path i
 0x024   PATH_ENABLE1     RW      0x00000000  Bit i enables path 32 + i
 0x028   PATH_ENABLE2     RW      0x00000000  Bit i enables path 64 + i
@@ -366,6 +366,15 @@ Offset  Name             Access  Reset       Fields
 Unlisted bits read 0 and ignore writes. Writes to the configuration take
 effect within a few cycles of the access and apply to later picks,
 refills, sweep visits and headers.
+
+``STATUS.extra_banks`` is a constant that gives the number of reassembly
+banks beyond three, so software can tell how many contexts the block has
+(256 per bank). It reads 0 on ``gatun_sar`` (three banks, contexts 0 to
+767) and 1 on ``gatun_sar_4bank`` (four banks, contexts 0 to 1,023). The
+reset value of STATUS is therefore 0x00000000 on ``gatun_sar`` and
+0x00000010 on ``gatun_sar_4bank``, with ``init_done`` rising once the
+tables are initialized. A header to a context at or above 256 times the
+bank count is dropped and counted in ``RX_DROPPED``.
 
 Counters
 --------
