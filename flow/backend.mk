@@ -23,6 +23,8 @@ BACKEND_INPUTS  := $(FUNC_SDC) $(SHIFT_SDC) $(TECH_LEF) \
 BACKEND_VARS    := --var "VT=$(BACKEND_VT_FLAVOURS)" --var "DONT_USE=$(DONT_USE_CELLS)" $(LEVEL_VARS)
 BACKEND_COMMON  := Corners\ and\ modes,Timing\ and\ checks
 
+PICTURE_DOC     := doc/$(if $(filter gatun_sar_4bank,$(DESIGN)),layout_4bank,layout).png
+
 .PHONY: cts groute droute finish gds picture eco
 
 cts:     $(RESULTS)/4_cts.odb
@@ -93,8 +95,6 @@ $(RESULTS)/layout.png: $(STAMPS)/picture.sum
 	@cat $(LOGS)/picture.log
 
 # The picture of each level's main build is committed with the documents
-PICTURE_DOC     := doc/$(if $(filter gatun_sar_4bank,$(DESIGN)),layout_4bank,layout).png
-
 $(PICTURE_DOC): $(RESULTS)/layout.png
 	cp $< $@
 

@@ -179,6 +179,7 @@ set send_east_x [snap_down [expr {$bank_x - $channel_send_try - $width(send_tabl
 
 # The send tables carry M4 up to their facing edges. The pair is kept apart
 # by M4's wide-metal spacing, because snapping alone left them 0.04 um apart.
+# Bank columns that stand back to back, from two pairs on, keep it too.
 set m4           [[ord::get_db_tech] findLayer M4]
 set pair_spacing [expr {double([$m4 getSpacing [expr {round($height(send_table) * $dbu)}] 0]) / $dbu}]
 set send_x [snap_down [expr {$send_east_x - $width(send_table) - $pair_spacing}]]
@@ -206,8 +207,8 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
         set orientation R0
     }
     set x [snap_down $exact_x [track_offset $orientation $column]]
-    if {$x < $previous_right} {
-        set x [snap_up $previous_right [track_offset $orientation $column]]
+    if {$x < $previous_right + $pair_spacing} {
+        set x [snap_up [expr {$previous_right + $pair_spacing}] [track_offset $orientation $column]]
     }
     set right [expr {$x + $column}]
     set previous_right $right

@@ -1,0 +1,136 @@
+=============================
+Four-bank derivative layout
+=============================
+
+.. sectnum::
+
+The derivative ``gatun_sar_4bank`` wraps the core with four reassembly
+banks, 16 SRAM macros and 1,024 contexts. It is built by the same scripts
+as ``gatun_sar``, in ``build/gatun_sar_4bank``, with every cell name under
+``u_core.``. These runs of 2026-12-20 and 12-21 set its outline, its
+placement and its clock step, and checked that the three-bank level still
+builds its release DEF.
+
+
+Released level unchanged
+========================
+
+Every change of this work that reaches the three-bank build was followed
+by a rebuild of ``gatun_sar`` and a comparison of its final DEF with the
+SHA-256 of release 1.0 (``make check-release``). Synthesis gave the same
+netlist byte for byte (69,824 cells) after the STATUS field, the wrapper
+and the SDC variable went in, and the final DEF stayed equal after each of
+the flow changes below.
+
+=========================================================  ======================
+Change reaching the three-bank build                        Final DEF
+=========================================================  ======================
+STATUS field, SDC and sign-off core path, make levels      9badc9c8..., equal
+Placement guides for the derivative only                   9badc9c8..., equal
+SRAM clock step: stop without a net in reach, share of 2   9badc9c8..., equal
+Global route writes its guides, guides taken back          9badc9c8..., equal
+=========================================================  ======================
+
+``check_release_def.py`` fails on its bad case ``tests/cases/release``,
+which CI runs among the project's bad cases.
+
+
+Outline
+=======
+
+The derivative synthesizes to 78,161 cells, 15,921 of them registers,
+against 69,824 and 14,356 at three banks. At the plan's estimate of
+W = 349.92 um (H = 174.96 um, notch from x = 209.95 um and y = 87.48 um),
+the placed design after the scan swap holds 12,433 um2 of cells and
+12,828 um2 of macros, 51.6% of the L of 48,978 um2 (52.0% with the taps).
+The next step down, W = 347.76 um, would hold about 52.3%. W = 349.92 um
+was kept, and the configuration's goal is a die of at most 61,222 um2.
+
+The macro script placed the 16 macros by the three-bank rules without a
+change. The west leg holds, from the west, the 14 um keep-out, an intake
+band of 39.2 um, the send tables at x = 53.23 um and 70.04 um, the 14 um
+segmenter channel, the two bank pairs from x = 100.76 um to 195.66 um with
+14 um channels, and the 14 um corner gap. The contexts end at
+y = 126.58 um, which leaves a north channel of 48 um.
+
+
+Placement guides
+================
+
+The plan places the path picker's 512 eligibility and pointer-mask
+registers between its tables and the ``pd_`` pins, and the steering FIFO
+between the ``rx_`` pins and the bank columns. Unguided, placement repeats
+the three-bank layout's departure from the plan (register medians in um).
+
+==================  ================  ================  ==================
+Registers           Three banks       Four, unguided    Plan
+==================  ================  ================  ==================
+Picker, 512         (174.0, 142.3)    (159.5, 153.1)    tables at (312, 57)
+Steering FIFO       (249.4, 54.0)     (259.1, 77.0)     x 59 to 101, south
+==================  ================  ================  ==================
+
+Four ways to hold them were tried, each to global route or further.
+
+==========  ==========================================  ========  ===================================
+Run         Guide                                       Placed    Global route
+==========  ==========================================  ========  ===================================
+``rg1``     placement regions, picker and steering      +32.3     not run; send intake and AHB
+                                                                  registers moved far from their pins
+``rg1b``    fixed registers in dense columns, picker    +66.0     not run; intake moved east of the
+            and steering                                          send tables
+``rg2``     as ``rg1b`` with the intake in its band     +51.1     83,446 tracks at the first routes,
+                                                                  1,866 after 20 iterations
+``gds4_c``  as ``rg2``, registers spread evenly         +45.1     137,343 tracks at the first routes
+``vA``      placement regions, all three                -214.6    not run
+``vD``      spread evenly, picker and steering          +65.9     stopped at the SRAM clock step: no
+                                                                  tree net within 60 um of send table 0
+``vC``      none                                        +27.4     44,416 at the first routes, 2 at the
+                                                                  end, none in the final report
+==========  ==========================================  ========  ===================================
+
+Fixed registers pulled their logic apart, so the guided runs needed two to
+three times the unguided run's routing at the first routes, with the worst
+gcells in the intake band behind the ``sd_`` pins and in the picker box
+under the ``pd_`` pins. With the registers guided, the tree also lost its
+inner nets near the send tables. The derivative is therefore placed
+unguided (``vC``), and the placement of the picker and steering registers
+by plan stays open, with the medians above as its figures. The guide code
+stands in commit d06b3c7 and was taken back in c0a2e86.
+
+
+SRAM clock step
+===============
+
+The first full run of the derivative stopped at the new check of the SRAM
+clock step, which replaced the fall-back to the pre-tree net::
+
+   cts:   clknet_3_3__f_core_clk         26.3 um, u_core.g_bank\[2\].u_bank.u_bitmap...
+   cts:   clknet_3_4__f_core_clk         50.5 um, u_core.g_bank\[1\].u_bank.u_bitmap...
+   cts:   clknet_5_18__f_core_clk        56.6 um, u_core.g_bank\[2\].u_bank.u_context...
+   cts:   clknet_5_5__f_core_clk         80.7 um, u_core.g_bank\[1\].u_bank.u_context...
+   cts:   clknet_0_core_clk              87.0 um, free
+   Error: cts.tcl, 365 cts: no free tree net within 80 um of the clock pins of
+          u_core.g_bank\[3\].u_bank.u_context.g_256x64.u_macro
+
+Eight bank SRAMs stand within 96 um of each other, and the tree has only
+three inner nets within 60 um of the fourth context. A reach of 80 um did
+not help. A net now takes a second SRAM buffer when no free net is in
+reach, and only then, so the three-bank picks are unchanged. Context 3
+shares ``clknet_3_4__f_core_clk`` with bitmap 1 and lands 21.4 ps from its
+target.
+
+
+Back-to-back bank columns
+=========================
+
+With two bank pairs, bank 1 (R0) and bank 2 (mirrored) stand back to back,
+and snapping left them 0.04 um apart, against M4's wide-metal spacing. The
+router's check on the final database showed two markers::
+
+   violation type: Metal Spacing
+       srcs: inst:u_core.g_bank\[1\].u_bank.u_bitmap... inst:u_core.g_bank\[2\].u_bank.u_bitmap...
+       bbox = (148.2400, 0.2880) - (148.2800, 84.2880) on Layer M4
+
+Back-to-back columns now keep the spacing that the send tables keep
+(bank 2 at x = 148.328 um, 0.088 um from bank 1). Three banks have no
+back-to-back column, so their layout does not move.
