@@ -1469,3 +1469,116 @@ hold buffers are in (floorplan check of the freeze run).
 From freeze on, an RTL change needs a reason from a report, a review or a
 failing test. Changes to the bench, the constraints and the layout scripts
 go on.
+
+
+Four-bank derivative
+====================
+
+Level
+-----
+
+The derivative ``gatun_sar_4bank`` carries the planned memory set: four
+reassembly banks, 16 SRAM macros and 1,024 contexts. Its top module wraps
+``gatun_sar`` with NUM_BANKS = 4 under the instance name ``u_core`` and has
+the same ports, so both abstracts can sit in one library. Function, clocks,
+resets, modes, corners, port budgets and targets are those of
+``gatun_sar``. The level is built by the same scripts in a folder of its
+own (``make DESIGN=gatun_sar_4bank``) and signed off by
+``signoff/gatun_sar_4bank.toml``.
+
+Every cell of the derivative is named below ``u_core.``. The SDCs, the
+crossing entries of the sign-off configuration and the scripts that sort
+cells by unit take this path from one variable, which is empty for
+``gatun_sar`` (``CORE_PATH`` in the SDCs and the flow, ``core_path`` in
+the sign-off configurations). ``STATUS.extra_banks`` reads 1, so software
+can tell the levels apart (interface, register map).
+
+The three-bank level stays as released. ``make`` and ``make signoff``
+rebuild its final DEF and compare it with the SHA-256 of release 1.0
+(``signoff/gatun_sar.release.sha256``), and fail on any difference.
+
+Outline
+-------
+
+The outline follows the rule of the three-bank level: 52% utilization of
+the L on the placed design after the scan swap, with W on steps of 2.16 um
+so that H/2 stays on the rows and 0.6 W on the tracks. The derivative
+synthesizes to 78,161 cells, 15,921 of them registers. Placed at the
+plan's estimate, it holds 12,433 um2 of cells and 12,828 um2 of macros,
+which gives
+
+   W = sqrt((12,433 + 12,828) / (0.4 * 0.52)) = 348.5 um.
+
+The steps around it give the utilizations below (floorplan check of the
+placed design, cells without taps).
+
+===========  ==========  ============  ===========
+W (um)       H (um)      L (um2)       Utilization
+===========  ==========  ============  ===========
+347.76       173.88      48,375        52.2% (estimate)
+349.92       174.96      48,978        51.6%
+===========  ==========  ============  ===========
+
+W = 349.92 um is taken, the plan's estimate, since the routed design
+grows by the clock tree and hold buffers and the wider outline leaves the
+bank columns their 14 um channels and corner gap. The die is 61,222 um2,
+which is the goal of the derivative's configuration. The notch runs from
+x = 209.95 um and y = 87.48 um.
+
+Macro placement
+---------------
+
+The macro script places the 16 macros by the rules of the three-bank
+level. The four bank columns stand in two facing pairs, and the second
+pair stands back to back with the first, kept 0.088 um apart for M4's
+wide-metal spacing, as the send tables are. The macros stand as below
+(lower-left corner in um).
+
+===================  ===================  ========  ========  ===========
+Macro                Master               x         y         Orientation
+===================  ===================  ========  ========  ===========
+ACK/NACK in queue    fakeregfile_64x64    14.016    14.016    R0
+Loss table 0         fakeregfile_128x64   32.400    14.016    R0
+Loss table 1         fakeregfile_128x64   50.784    14.016    R0
+Send table 0         fakeram_256x128      53.232    90.672    R0
+Send table 1         fakeram_256x128      70.040    90.672    MY
+Bank 0 bitmap        fakeram_256x128      100.760   0.288     MY
+Bank 0 context       fakeram_256x64       100.760   84.576    MY
+Bank 1 bitmap        fakeram_256x128      131.520   0.288     R0
+Bank 1 context       fakeram_256x64       131.520   84.576    R0
+Bank 2 bitmap        fakeram_256x128      148.328   0.288     MY
+Bank 2 context       fakeram_256x64       148.328   84.576    MY
+Bank 3 bitmap        fakeram_256x128      178.944   0.288     R0
+Bank 3 context       fakeram_256x64       178.944   84.576    R0
+Path table 0         fakeregfile_128x64   296.512   39.840    MY
+Path table 1         fakeregfile_128x64   318.912   39.840    R0
+ACK/NACK out queue   fakeregfile_64x64    341.280   14.016    R0
+===================  ===================  ========  ========  ===========
+
+The channels are 14 um in each bank pair (13.9 um in the second, after the
+spacing), 14 um for the segmenter and the corner gap, and 39.2 um for the
+intake band west of the send tables. The contexts end 48 um below the
+north row edge. The pins are placed by the rules of the three-bank level,
+with ``core_clk`` at x = 130 um, over the centroid of the derivative's
+registers (128.8 um at placement).
+
+Register placement against the plan
+-----------------------------------
+
+The plan places the path picker's eligibility and pointer-mask registers
+between its tables and the ``pd_`` pins, and the steering FIFO between the
+``rx_`` pins and the bank columns. Guides that held these registers in
+boxes by the plan were tried and raised global-route overflow two to three
+times or starved the clock tree near the send tables (run records, Four-bank
+derivative layout). The derivative is placed without them, and the medians
+of these registers remain away from the plan, as at three banks (placed
+design, in um).
+
+==================================  ==============  ==============  ========================================
+Registers                           Three banks     Four banks      Plan
+==================================  ==============  ==============  ========================================
+Picker eligibility and pointer      (174.0, 142.3)  (154.2, 153.1)  x 256 to 350, y 40 to 87, by the tables
+Steering FIFO                       (249.4, 54.0)   (272.5, 69.4)   x 59 to 101, y 0 to 80
+Send intake                         (39.0, 63.7)    (28.8, 98.0)    intake band, x 14 to 53
+Banks (median of the bank medians)  (216, 24)       (242, 32)       channels of the bank pairs
+==================================  ==============  ==============  ========================================

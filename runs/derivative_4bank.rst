@@ -65,8 +65,8 @@ the three-bank layout's departure from the plan (register medians in um).
 ==================  ================  ================  ==================
 Registers           Three banks       Four, unguided    Plan
 ==================  ================  ================  ==================
-Picker, 512         (174.0, 142.3)    (159.5, 153.1)    tables at (312, 57)
-Steering FIFO       (249.4, 54.0)     (259.1, 77.0)     x 59 to 101, south
+Picker, 512         (174.0, 142.3)    (154.2, 153.1)    tables at (312, 57)
+Steering FIFO       (249.4, 54.0)     (272.5, 69.4)     x 59 to 101, south
 ==================  ================  ================  ==================
 
 Four ways to hold them were tried, each to global route or further.
@@ -93,7 +93,7 @@ three times the unguided run's routing at the first routes, with the worst
 gcells in the intake band behind the ``sd_`` pins and in the picker box
 under the ``pd_`` pins. With the registers guided, the tree also lost its
 inner nets near the send tables. The derivative is therefore placed
-unguided (``vC``), and the placement of the picker and steering registers
+unguided (``vC``, then ``gds4_e`` with the column spacing below), and the placement of the picker and steering registers
 by plan stays open, with the medians above as its figures. The guide code
 stands in commit d06b3c7 and was taken back in c0a2e86.
 
