@@ -7,8 +7,9 @@ Gatun-SAR run records
 
 Gatun-SAR is hardened flat on ASAP7 with the stack cut to M1 to M7 and is
 closed at 1.0 GHz at the slow corner. This folder records the synthesis,
-layout and sign-off runs of 2026-12-19 and 2026-12-20 that decided how the
-block is built, together with the runs that failed on the way.
+layout and sign-off runs of 2026-12-19 to 2026-12-21 that decided how the
+block and its four-bank derivative are built, together with the runs that
+failed on the way.
 
 
 Runs
@@ -684,6 +685,72 @@ A dash means the run did not reach the stage that gives the figure.
      - not recorded
      - 0
      - 12,162 um2 cells, 54.5% routed
+   * - ``d4_unguided``
+     - 12-20
+     - 6de55aa to 4ee6769, first derivative placement
+     - 4
+     - placement, 51.6% of the L
+     - +27.4 (placed)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 12,433 um2 cells, W = 349.92 um
+   * - ``gds4_a``, ``r80``
+     - 12-20
+     - 6d09860, derivative to the tree
+     - 4
+     - clock tree, stopped: no free tree net within 60 um (80 um) of bank 3's context
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``rg1``, ``rg1b``, ``rg2``, ``gds4_c``, ``vA``, ``vD``
+     - 12-20
+     - d06b3c7 and trials of its guides
+     - 4
+     - placement to global route, guides by region or fixed registers
+     - -214.6 to +66.0 (placed)
+     - \-
+     - \-
+     - 83,446 and 137,343 at the first routes
+     - \-
+     - \-
+   * - ``vC``
+     - 12-20
+     - e0f3cc7 without guides
+     - 4
+     - global route
+     - +12.6
+     - 0
+     - +10.0
+     - 0 in the final report (44,416 at the first routes)
+     - \-
+     - \-
+   * - ``gds4_d``
+     - 12-20
+     - c0a2e86
+     - 4
+     - finish and GDS
+     - +37.2
+     - 0
+     - +8.4
+     - 9 in the final report
+     - 2 (M4 spacing of bank columns 1 and 2)
+     - 26,634 um2 design area
+   * - ``gds4_e``
+     - 12-21
+     - 151df18
+     - 4
+     - finish and GDS
+     - +50.4
+     - 0
+     - +9.2
+     - 9 in the final report
+     - 0
+     - 26,679 um2 design area
 
 The markers of run1, run5 and run6 are the router's own count after the
 route. The others are from the DRC check on the final database.
@@ -740,4 +807,7 @@ Record                              Runs
 ``route_markers.rst``               ``gatun_sar`` rebuild, ``markers``,
                                     ``pins_only``
 ``mutants_survivors.rst``           ``so_grid3``, CI function step of e754155
+``derivative_4bank.rst``            ``d4_unguided``, ``gds4_a``, ``r80``,
+                                    guide trials, ``vC``, ``gds4_d``,
+                                    ``gds4_e``, three-bank rebuilds
 ==================================  ==========================================

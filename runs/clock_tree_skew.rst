@@ -189,10 +189,54 @@ Open points
 
 The clean-checkout run of the final commit gives the figures in the
 README. In that run each of the 14 SRAM buffers found its own tree net in
-reach. Where none is in reach, the SRAM step still falls back to the
-SRAM's net from before the tree, which would clock that SRAM far too
-early; the flow does not stop on that case. The SRAM clock pins miss
-their 20 ps lead by 5 to 48 ps at the tree, and hold repair at their
-inputs covers it. The skew of the earlier runs (ck1 to ck8) was not traced
-to the SRAM step one by one, and the sensitivity of the tree to small placement
-changes that those runs showed is not measured on the final settings.
+reach. The SRAM step used to fall back to the SRAM's net from before the
+tree where no net was in reach. It now stops the flow there, and the
+four-bank derivative hit that stop at once (next section). The SRAM clock
+pins miss their 20 ps lead by 5 to 48 ps at the tree, and hold repair at
+their inputs covers it. The skew of the earlier runs (ck1 to ck8) was not
+traced to the SRAM step one by one.
+
+
+Both levels
+===========
+
+The four-bank derivative is the first layout that the final tree settings
+meet without being tuned to it. The clock tree check on the final DEF and
+SPEF of each level gives the figures below, in ps.
+
+==============================  ====================  ======================
+Figure                          ``gatun_sar``         ``gatun_sar_4bank``
+                                (``so_release``)      (``gds4_e``)
+==============================  ====================  ======================
+Registers on core_clk           14,259                15,824
+SRAMs (clock pins)              14 (20)               16 (22)
+Skew at SS (limit 30)           19.1                  46.2
+Skew at FF (limit 30)           17.4                  43.9
+Mean insertion at SS (360)      273.4                 302.7
+Range at SS                     263.9 to 282.9        292.1 to 338.3
+Port registers from the mean    7.8                   20.2
+SRAM buffers sharing a net      0                     1
+==============================  ====================  ======================
+
+The settings do not carry over. At SS, 11,506 register pins of the
+derivative lie within 292 and 315 ps, which alone would be 23 ps of skew,
+and 113 lie above 320 ps. Of those, 93 are registers of bank 1. The
+latest, ``u_core.g_bank[1].u_bank.current[36]``, hangs below a copy of
+bank 1's data clock gate at the inner corner, at (202, 82) um, three
+buffer levels and the gate below a leaf net of the main tree::
+
+   clknet_leaf_9__017348__copy1  loads 7   driver BUFx8   (gated subtree)
+   clknet_0__017348__copy1       loads 13  driver BUFx24
+   _017348__copy1                loads 1   driver ICGx2   u_data_gate.u_cell_copy1
+   clknet_leaf_10_core_clk       loads 6   driver BUFx12
+   clknet_2_3__f_core_clk        loads 6   driver BUFx12
+   clknet_1_0_0_core_clk         loads 5   driver BUFx24
+
+Bank 1's registers spread from its column at x = 131 um to the south-east
+leg (median x = 242 um), so the gate copy that serves the far cluster
+sits at the end of a long branch, which the tree builder balances only
+coarsely against the free registers. The sharing of one tree net by two
+SRAM buffers (context 3 and bitmap 1 on ``clknet_3_4__f_core_clk``) is
+not on this path. The skew stays open for the derivative. The next step
+is a tree for the gated branches of the bank registers built against the
+main tree's leaf arrival, or gate copies kept nearer the column.

@@ -6,110 +6,116 @@ of an AI-cluster NIC. It cuts 256-bit send descriptors into packets of up to
 tokens, reassembles incoming messages in per-context bitmaps, infers loss
 from per-path sequence gaps and answers with ACKs and NACKs that drive
 retransmission. It carries one packet per direction per cycle at 1.0 GHz and
-is hardened flat on ASAP7 with the metal stack cut to M1-M7, as one L-shaped
-level, `gatun_sar`, with three reassembly banks and 14 SRAM macros.
+is hardened flat on ASAP7 with the metal stack cut to M1-M7. It comes as two
+L-shaped levels with the same ports: `gatun_sar`, with three reassembly
+banks, 14 SRAM macros and 768 contexts, and the derivative
+`gatun_sar_4bank`, with four banks, 16 SRAM macros and 1,024 contexts.
 
 ![Floorplan of gatun_sar: macros, cells by unit and pins by side](doc/layout.png)
 
-The specification is [doc/specification.rst](doc/specification.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst), the
-integration notes are in [doc/integration.rst](doc/integration.rst) and the
-design review is in [doc/design_review.rst](doc/design_review.rst).
+The picture shows `gatun_sar`. The derivative's is
+[doc/layout_4bank.png](doc/layout_4bank.png). The specification is
+[doc/specification.rst](doc/specification.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), the integration notes are
+in [doc/integration.rst](doc/integration.rst) and the design review is in
+[doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **signed off** and **released as 1.0** (tag `v1.0`, commit
-a599f41). The release run `so_release` rebuilt the level from a clean
-checkout of a599f41 to GDS and ran `make signoff` with the release bars
-(`signoff run --release`, nothing pending), then the project's own
-checks. It ends with
+**`gatun_sar`** is **signed off** and **released as 1.0** at commit
+a599f41 (tag `v1.0`). Its release run `so_release` rebuilt the level from a
+clean checkout of a599f41 and gave
 
     SIGNOFF PASS gatun_sar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-and all seven own checks pass: floorplan and utilization, strap shares,
-layers, Vt share, the clock tree (skew and insertion), scan shift through
-all 16 chains and the four-state reset check. Its record check found every
-main figure within 2% of `runs/signoff.csv`, which the clean-checkout run
-`so_clean` on commit fd81158 had written with `--record`
-(`SIGNOFF PASS gatun_sar: 27 passed`). The two commits build the same
-final DEF, byte for byte, because the commits between them change only
-documents, run records, the bench and the picture script. The run records
-are in [runs/signoff_full.rst](runs/signoff_full.rst).
+with all seven own checks passing (run records, Whole sign-off runs).
+Release 1.0 rebuilds from commit a599f41. The current lock also holds the
+derivative's limits, which that commit lacks, so a release run of 1.0
+beside the current lock fails its lock check. The current main rebuilds
+the same final DEF byte for byte: `make check-release` compares it with
+the SHA-256 of release 1.0 (9badc9c8...), and `make` and `make signoff`
+fail on a difference. The bench changes for the derivative (bank count by
+define, STATUS read, overload and context-walk cases) run at three banks
+in CI with coverage and mutants. No whole sign-off of `gatun_sar` has run
+on the current main.
 
-The last changes before run `so_clean` moved the core clock pin over the
-register centroid, copied clock gates by register cluster and limited
-each tree net to one SRAM clock buffer (skew 41.1 ps to 19.1 ps at SS,
-mean insertion 371.7 ps to 273.4 ps), removed the 389 router markers at
-the notch edge at the pin and macro scripts, and guarded the RTL's reads
-past array ends so that the equivalence check passes with x left free.
-A session that reads the final DEF back rebuilds the notch obstruction
-from the die polygon and shows 388 pin markers again; the router's check
-on the flow's database and sign-off's routing and DRC checks show none.
-
-Three reassembly banks are built (NUM_BANKS = 3, 14 macros), because
-three banks came nearest the planned 50,000 cells at the first synthesis
-(61,100 cells against 67,100 at four banks, 16 macros). The RTL now
-synthesizes to 69,824 cells with the 14 macros (sign-off counts 69,810
-without them), which is the planned size of about 69,000 cells at three
-banks: the send-slot generation and the deeper receive
-queues that the bench and the protocol models called for added about
-8,000 cells, and the guards on reads past array ends (commit d720eb1,
-made for the equivalence check) about 500. The run table and records are
-in [runs/](runs/README.rst).
+**`gatun_sar_4bank`** is built to GDS and **not signed off**. Its layout
+(run `gds4_e`, commit 151df18, the same layout as at the current main)
+meets setup and hold in the flow, has no router marker and passes six of
+the seven own checks. The clock tree misses the specification's 30 ps skew
+(46.2 ps at SS), and the plan's placement of the path picker's and the
+receive steering's registers is not met. A sign-off run of all checks but
+coverage, mutants and record, `so4_a`, was started on that layout; its
+results are below as far as it reached. The whole clean `make signoff` of
+both levels and release 1.1 have not been run. The open items are listed
+in `signoff/pending` and under Known limits.
 
 ## Targets and results
 
 The table gives each target of the hand-off sheet and the locked limits
-against the measured result. Unless noted, the figures come from the
-release run `so_release` on commit a599f41, whose figures equal those of
-`so_clean` on fd81158 but for the mutants.
+against the measured result for each level. The `gatun_sar` figures come
+from the release run `so_release` on commit a599f41. The
+`gatun_sar_4bank` figures name their source: the flow's reports and own
+checks of run `gds4_e` (commit 151df18), the partial sign-off run `so4_a`
+on that layout, and the bench runs of this work.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | `gatun_sar` (`so_release`, a599f41) | `gatun_sar_4bank` |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | met, worst setup slack +64.1 ps (func), +191.8 ps at TT, +254.5 ps at FF | `so_release`, a599f41 |
-| Hold at FF | 8 ps uncertainty | met, worst hold slack +8.7 ps (func FF), +15.1 ps at TT, +27.4 ps at SS | `so_release`, a599f41 |
-| Scan shift mode | 100 MHz | met, setup +705 ps at SS | `so_release`, a599f41 |
-| Port budgets | per interface, 350 to 1,100 ps | met (sdc and constrained checks) | `so_release`, a599f41 |
-| Outline | at most 52,488 um2 (W = 324 um, H = 162 um) | 52,488 um2 | `so_release`, a599f41 |
-| Utilization of the L | 52% at RTL freeze | 52.3% placed, 54.5% routed | own check, `so_release`, a599f41 |
-| SLVT share | at most 32% of cells | 0% (LVT only) | own check, `so_release`, a599f41 |
-| Signal layers | M2 to M7, nothing above M7 | met in DEF and GDS | own check and `so_release`, a599f41 |
-| Strap tracks | M7 at most 25%, M6 at most 15% | M7 16.3%, M6 7.7% | own check, `so_release`, a599f41 |
-| Static IR drop | 3% per rail | VDD 1.18%, VSS 1.08% (SRAM power counted twice, see below) | `so_release`, a599f41 |
-| Slew, capacitance | Liberty limits | met, worst slew 0.301 ns of 0.32 at SS | `so_release`, a599f41 |
-| Clock skew | 30 ps (timing budget) | 19.1 ps at SS, 17.4 ps at FF | own check, `so_release`, a599f41 |
-| Clock insertion | about 300 ps, at most 360 ps | 273.4 ps mean at SS (263.9 to 282.9) | own check, `so_release`, a599f41 |
-| Port-register skew | within 30 ps of the mean | 7.8 ps at SS (own check), 8.1 ps (sign-off) | `so_release`, a599f41 |
-| Clock slew | 60 ps at the registers | 28.1 ps | `so_release`, a599f41 |
-| DRC, LVS | kit deck clean, LVS clean | DRC clean on the 113 windows sign-off draws, LVS clean (0 shorts, 0 opens) | `so_release`, a599f41 |
-| Router markers | none | 0 on the final database | flow of `so_release`, a599f41 |
-| Equivalence | netlist equal to the RTL | pass, placed netlist with x left free (CI), final netlist (sign-off) | `so_release`, a599f41 |
-| Throughput | 1.0 packet per cycle each way | tx 1.0, rx 1.0 | bench workload run in `so_release`, a599f41 |
-| First NACK after its header | at most 8 cycles | 7 cycles (bench assertion) | bench loss run in `so_release`, a599f41 |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | `so_release`, a599f41 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 (85%) | `so_release`, a599f41 |
-| Cells | about 50,000 | 69,810 synthesized, 14,356 registers (3 banks) | `so_release`, a599f41 |
-| Macros | 16 at four banks | 14 at three banks | `so_release`, a599f41 |
-| Power at the workload | none set | 106.0 mW (estimate: typical-only SRAM views) | `so_release`, a599f41 |
+| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | met, +64.1 ps (func), +191.8 ps TT, +254.5 ps FF | +50.4 ps in the flow (`gds4_e`); sign-off: SO4_SETUP |
+| Hold at FF | 8 ps uncertainty | met, +8.7 ps (func FF) | +9.2 ps in the flow (`gds4_e`); sign-off: SO4_HOLD |
+| Scan shift mode | 100 MHz | met, setup +705 ps at SS | +722 ps in the flow (`gds4_e`) |
+| Port budgets | per interface, 350 to 1,100 ps | met | SO4_PORTS |
+| Outline | 52% of the L at RTL freeze | 52,488 um2 (W = 324 um) | 61,222 um2 (W = 349.92 um), goal in its configuration |
+| Utilization of the L | 52% | 52.3% placed, 54.5% routed | 51.6% placed (52.0% with taps), own check of `gds4_e` |
+| SLVT share | at most 32% of cells | 0% (LVT only) | 0% (LVT only), own check of `gds4_e` |
+| Signal layers | M2 to M7, nothing above M7 | met in DEF and GDS | met in DEF and GDS, own check of `gds4_e` |
+| Strap tracks | M7 at most 25%, M6 at most 15% | M7 16.3%, M6 7.7% | M7 16.2%, M6 7.7%, own check of `gds4_e` |
+| Static IR drop | 3% per rail | VDD 1.18%, VSS 1.08% | SO4_IR |
+| Slew, capacitance | Liberty limits | met, worst slew 0.301 ns of 0.32 | SO4_ELECTRICAL |
+| Clock skew | 30 ps | 19.1 ps at SS, 17.4 ps at FF | **46.2 ps at SS, 43.9 ps at FF** (own check of `gds4_e`) |
+| Clock insertion | at most 360 ps mean at SS | 273.4 ps | 302.7 ps (own check of `gds4_e`) |
+| Port-register skew | within 30 ps of the mean | 7.8 ps | 20.2 ps at SS (own check of `gds4_e`) |
+| DRC, LVS | kit deck clean, LVS clean | clean | SO4_DECKS |
+| Router markers | none | 0 | 0 (`gds4_e`) |
+| Equivalence | netlist equal to the RTL | pass | SO4_EQUIV |
+| Throughput | 1.0 packet per cycle each way | tx 1.0, rx 1.0 | tx 1.0, rx 1.0 (bench at four banks) |
+| First NACK after its header | at most 8 cycles | 7 cycles (bench assertion) | within 8 cycles (the same bench assertion at four banks) |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | 99.6% lines, 98.8% branches (bench at four banks) |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 | **22 of 30** and 14 of 20 (bench at four banks) |
+| Cells | about 50,000 | 69,810 synthesized, 14,356 registers | 78,161 synthesized, 15,921 registers |
+| Macros | 16 at four banks | 14 at three banks | 16 |
 
-Sign-off computes the static drop with 81 mW of SRAM power, because it adds
-the specification's SRAM figures (25.1 mW in all) to each macro's own
-power from its Liberty view, so each SRAM's power counts twice. The drop
-meets its limit at that power too.
+Sign-off computes the static drop with each SRAM's power counted twice,
+because it adds the specification's SRAM figures to each macro's own power
+from its Liberty view (81 mW at three banks, about 91 mW at four). The
+drop of `gatun_sar` meets its limit at that power too.
 
 ## Known limits
 
 - Receive rate: the block takes one header per cycle as long as no bank
   receives more than one header every second cycle for longer than its
-  FIFO absorbs. The workload run at seed 3 with three banks loads one bank
-  at 5/8 of the header rate for 150 cycles and receives 2,975 headers in
-  3,000 cycles (commit 2888683). Seeds 1 to 12 at three, four and six
-  banks otherwise receive 3,000 in 3,000.
-- Mutants: three mutants of the control set survive every bench run and
-  are judged equivalent to the design by reading the RTL (the retransmit
-  length and T2 path registers loading every cycle, and an inverted bit of
-  the table initialization counter). The reasoning, and the bench check
-  that kills so_clean's fourth survivor, are in
+  FIFO absorbs. The overload case of the `bank_conflict` run offers 150
+  headers at one per cycle with five of every eight to one bank, and the
+  block takes them at 0.852 headers per cycle over 176 cycles at both
+  three and four banks, with no header lost.
+- Derivative clock tree: the tree settings of `gatun_sar` give 46.2 ps of
+  skew at SS on the derivative (43.9 ps at FF) against 30 ps. The late
+  tail is 93 registers of bank 1 behind a copy of its data clock gate at
+  the inner corner, up to 338 ps against a mean of 303 ps (run records,
+  Clock tree skew).
+- Derivative register placement: the path picker's eligibility and
+  pointer-mask registers and the receive steering FIFO are not where the
+  plan puts them (medians in the specification, Four-bank derivative).
+  Guides that held them there doubled the global-route overflow or
+  starved the tree near the send tables (run records, Four-bank
+  derivative layout).
+- Derivative mutants: 22 of the 30 mutants drawn over all modules are
+  caught at four banks against 26 needed (14 of 20 in control logic
+  pass).
+- Mutants at three banks: three mutants of the control set survive every
+  bench run and are judged equivalent to the design by reading the RTL
+  (the retransmit length and T2 path registers loading every cycle, and an
+  inverted bit of the table initialization counter). The reasoning is in
   [runs/mutants_survivors.rst](runs/mutants_survivors.rst).
 - The SRAM timing views are typical only, so paths through the SRAMs carry
   a 10% derate and the figures that rest on them, power included, are
@@ -135,25 +141,30 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs Verilator's lint and the check for reads past array ends at
-three to six banks, the sign-off command on the RTL and bench (lock,
-design, bench, coverage and mutants), the reference-model tests, the
-four-state reset check, the project's own checks on their bad cases, the
-flow through placement with its floorplan, constraint and supply checks,
-the equivalence check of the placed netlist and `signoff run --early`, and
-the scan shift simulation on the placed netlist. It ends with a pass
-count.
+three to six banks, and then for both levels side by side: the sign-off
+command on the three-bank RTL and bench (lock, design, bench, coverage
+and mutants) and on the derivative's (lock, design, bench), and the flow
+of each level through placement with its floorplan, constraint and supply
+checks, the equivalence check of the placed netlist and
+`signoff run --early`. The reference-model tests, the four-state reset
+check at three and four banks, the project's own checks on their bad
+cases and the scan shift simulation of each placed netlist follow. It
+ends with a pass count.
 
-`make` builds every result from the committed files, through the GDS, the
-layout picture and the hand-off views of the block (`make views`: abstract,
-timing models at SS, TT and FF, netlist, parasitics, plain hand-off SDCs
-and the stack script, in `build/gatun_sar/views/`, read back by
-`make check-views`). From a clean checkout at eight threads, `make` took
-about 9 minutes for fd81158: 5.5 minutes to the GDS and picture, and 3.5
-minutes for the views and their check. `make signoff` rebuilds the level
-and runs the whole sign-off with `--record` and the project's own checks
-(`scripts/own_checks.sh`). `make model` runs the Murphi models (Debian's
-rumur). Build results go to `build/`, which is best made a link to a
-folder outside the checkout.
+`make` builds every result of both levels from the committed files,
+through the GDS, the layout picture and the hand-off views (`make views`:
+abstract, timing models at SS, TT and FF, netlist, parasitics, plain
+hand-off SDCs and the stack script, in `build/<level>/views/`, read back
+by `make check-views`), and ends with `make check-release`. One level is
+built with `make level DESIGN=gatun_sar` or `DESIGN=gatun_sar_4bank`.
+From a clean checkout at eight threads, `make level` took about
+9 minutes for `gatun_sar` (commit fd81158), and the derivative took
+11 minutes to its GDS and picture at 14 threads (run `gds4_e`).
+`make signoff` rebuilds both levels and runs the whole sign-off of each
+with `--record` and the project's own checks (`scripts/own_checks.sh`),
+one level after the other, then `make check-release`. `make model` runs
+the Murphi models (Debian's rumur). Build results go to `build/`, which is
+best made a link to a folder outside the checkout.
 
 The tools and their versions, and which tool runs each step, are listed in
 [tools/README.rst](tools/README.rst). The installed `signoff` command is
@@ -163,13 +174,14 @@ the project's sign-off and is needed to run CI.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file, and the derivative's wrapper |
 | `tb/` | top-level testbench, unit benches, macro and cell models |
 | `model/`, `protocol/` | Python reference model, Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | layout scripts by stage, views, stack derivation, own checks |
 | `tools/` | tool command lines, synthesis script, hooks |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configurations of both levels, locked limits, release checksum |
 | `runs/` | table of runs and records of the runs that decided something |
-| `doc/` | specification, interface, integration notes, review |
+| `doc/` | specification, interface, integration notes, review, layout pictures |
 | `tests/` | reference-model tests and the checks' bad cases |
+| `designs/` | design file of the derivative (generated by `scripts/gen_design_json.py`) |
