@@ -13,15 +13,17 @@ FLOW_VARIANT ?=
 # Three banks bring the synthesized netlist nearest the planned 50,000
 # cells: 66,900 cells at four banks, some 5,800 for each bank. The
 # derivative's outline holds 52% of the L on its placed design.
+# A make that calls another exports its own level's settings, so each
+# level sets them outright; the command line still overrides them.
 ifeq ($(DESIGN),gatun_sar_4bank)
 NUM_BANKS    := 4
-OUTLINE_W    ?= 349.92
+OUTLINE_W    := 349.92
 CORE_PATH    := u_core.
 TOP_FILES    := rtl/gatun_sar_4bank.sv
 TOP_PARAMETERS :=
 else
-NUM_BANKS    ?= 3
-OUTLINE_W    ?= 324
+NUM_BANKS    := 3
+OUTLINE_W    := 324
 CORE_PATH    :=
 TOP_FILES    :=
 TOP_PARAMETERS := NUM_BANKS=$(NUM_BANKS)
