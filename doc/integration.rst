@@ -512,3 +512,79 @@ warning, and the 662 timed ports of ``func`` and 660 of ``shift`` had the
 same slack within 0.001 ps with either SDC. The abstract and constraint
 checks fail on the bad cases in ``tests/cases/views``, which
 ``scripts/run_check_cases.sh`` runs.
+
+
+Four-bank derivative
+====================
+
+``gatun_sar_4bank`` is the same block with four reassembly banks, 16 SRAM
+macros and 1,024 contexts. Its ports, pin sides, layers, clocks, resets,
+modes and port budgets are those of ``gatun_sar``, so both abstracts can
+sit in one library. It is not signed off (project README). The figures
+below come from run ``gds4_e`` (commit 151df18, ``build/gatun_sar_4bank``)
+and from the views written on it with ``make views DESIGN=gatun_sar_4bank``.
+
+Outline and pins
+----------------
+
+The outline is the L of a 349.92 um by 174.96 um box, notched from
+x = 209.952 um and y = 87.48 um, an L of 48,978 um2. The pins follow the
+rules of ``gatun_sar`` on the larger edges, as listed below.
+
+================  ======  ====================  ======  ====================
+Edge              Layer   Ports                 Pins    Span (um)
+================  ======  ====================  ======  ====================
+West, x = 0       M4      ``ai_``, ``sd_``      324     y 10.00 to 164.96
+North, y = 174.96 M5      ``core_clk``          1       x 130.00
+North, y = 174.96 M5      resets, fabric clock, 123     x 10.00 to 27.71
+                          ``scan_``, ``ahb_``
+South, y = 0      M5      ``rx_``               130     x 10.00 to 53.68
+South, y = 0      M5      ``ao_``               66      x 320.91 to 339.92
+Notch, y = 87.48  M5      ``pd_``               194     x 219.95 to 339.92
+================  ======  ====================  ======  ====================
+
+The supply pins are the M7 straps, 0.544 um wide on a pair pitch of
+8.64 um, 40 of VDD and 41 of VSS in the abstract. They take 16.2% of the
+M7 tracks and the M6 straps 7.7% of the M6 tracks (own strap check).
+
+Clocks
+------
+
+The mean clock arrival at the registers, in ps from the clock port, is
+given below (views of ``gds4_e``). The chip's clock plan must allow for
+the derivative's longer insertion at the same port budgets.
+
+=======  ================  ================
+Corner   ``core_clk``      ``fabric_clk``
+=======  ================  ================
+SS       302.7             121.1
+TT       228.2             87.9
+FF       185.5             69.3
+=======  ================  ================
+
+Static drop
+-----------
+
+The drop of the derivative has not been measured by sign-off yet. The
+chip's 3% per rail is shared between the levels, and the block's share is
+to be set from that run.
+
+Software
+--------
+
+``STATUS.extra_banks`` reads 1 on the derivative and 0 on ``gatun_sar``.
+Firmware reads it after reset and allocates contexts 0 to
+256 x (3 + ``extra_banks``) - 1. A header to a context beyond that range is
+dropped and counted in ``RX_DROPPED``.
+
+Views
+-----
+
+``make views DESIGN=gatun_sar_4bank`` writes the same set of views as for
+``gatun_sar`` into ``build/gatun_sar_4bank/views``. ``make check-views``
+reads them back. The abstract, netlist, parasitics and both hand-off SDCs
+pass. The three timing models fail one rule of the check: the hold arc of
+``scan_in[13]`` is -86 ps at SS, because the head of chain 13 lies far
+from the scan pins and its input path is longer than the clock insertion.
+The rule assumes every input register lies near its pin, so the model is
+kept as written and the case stays open.
