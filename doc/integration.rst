@@ -531,17 +531,17 @@ The outline is the L of a 349.92 um by 174.96 um box, notched from
 x = 209.952 um and y = 87.48 um, an L of 48,978 um2. The pins follow the
 rules of ``gatun_sar`` on the larger edges, as listed below.
 
-================  ======  ====================  ======  ====================
-Edge              Layer   Ports                 Pins    Span (um)
-================  ======  ====================  ======  ====================
-West, x = 0       M4      ``ai_``, ``sd_``      324     y 10.00 to 164.96
-North, y = 174.96 M5      ``core_clk``          1       x 130.00
-North, y = 174.96 M5      resets, fabric clock, 123     x 10.00 to 27.71
-                          ``scan_``, ``ahb_``
-South, y = 0      M5      ``rx_``               130     x 10.00 to 53.68
-South, y = 0      M5      ``ao_``               66      x 320.91 to 339.92
-Notch, y = 87.48  M5      ``pd_``               194     x 219.95 to 339.92
-================  ======  ====================  ======  ====================
+==================  ======  ======================  ======  ====================
+Edge                Layer   Ports                   Pins    Span (um)
+==================  ======  ======================  ======  ====================
+West, x = 0         M4      ``ai_``, ``sd_``        324     y 10.00 to 164.96
+North, y = 174.96   M5      ``core_clk``            1       x 130.00
+North, y = 174.96   M5      resets, fabric clock,   123     x 10.00 to 27.71
+                            ``scan_``, ``ahb_``
+South, y = 0        M5      ``rx_``                 130     x 10.00 to 53.68
+South, y = 0        M5      ``ao_``                 66      x 320.91 to 339.92
+Notch, y = 87.48    M5      ``pd_``                 194     x 219.95 to 339.92
+==================  ======  ======================  ======  ====================
 
 The supply pins are the M7 straps, 0.544 um wide on a pair pitch of
 8.64 um, 40 of VDD and 41 of VSS in the abstract. They take 16.2% of the

@@ -134,3 +134,44 @@ router's check on the final database showed two markers::
 Back-to-back columns now keep the spacing that the send tables keep
 (bank 2 at x = 148.328 um, 0.088 um from bank 1). Three banks have no
 back-to-back column, so their layout does not move.
+
+
+CI dry run
+==========
+
+A dry run of ``.ci/run`` from a clean clone of 151df18 with an empty HOME
+passed 12 of 13 steps in 18 min 18 s. The derivative's placement step
+failed its floorplan check with 60.1% of an L of 41,990 um2: the calling
+``make ci`` had exported the three-bank outline W = 324 um, and the
+derivative's outline was only a default that an exported value overrides.
+Each level now sets its bank count and outline outright (commit
+91b3045), and the derivative's step, rerun in the same clone with the
+three-bank values in its environment, placed it at W = 349.92 um.
+
+
+Partial sign-off
+================
+
+Run ``so4_a`` ran every check of ``signoff/gatun_sar_4bank.toml`` but
+coverage, mutants and record, at three jobs, on the layout of ``gds4_e``.
+The session ended before it did, so only the checks below had reported.
+
+===========  ===================================================
+Check        Result
+===========  ===================================================
+lock         PASS, 2 of 2
+size         PASS, 2 of 2
+placement    PASS, 4 of 4
+structure    PASS, 7 of 7
+design       PASS, 14 of 14
+grid         PASS, 7 of 7
+lvs          PASS, 7 of 7
+equiv        PASS, 6 of 6, with scan_en and scan_mode at 0
+crossings    PASS, 9 of 9, the crossing entries under ``u_core.``
+===========  ===================================================
+
+Coverage and mutants at four banks ran on their own (bench of 6f430d7):
+99.6% of lines and 98.8% of branches, and 22 of 30 mutants over all
+modules (73.3%, 26 needed) and 14 of 20 in control logic (70%, 14
+needed). Timing, IR drop, electrical, DRC and the gate-level simulation of
+the derivative are still to be judged by sign-off.
