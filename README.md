@@ -61,23 +61,23 @@ on that layout, and the bench runs of this work.
 
 | Target | Specification | `gatun_sar` (`so_release`, a599f41) | `gatun_sar_4bank` |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | met, +64.1 ps (func), +191.8 ps TT, +254.5 ps FF | +50.4 ps in the flow (`gds4_e`); sign-off: SO4_SETUP |
-| Hold at FF | 8 ps uncertainty | met, +8.7 ps (func FF) | +9.2 ps in the flow (`gds4_e`); sign-off: SO4_HOLD |
+| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | met, +64.1 ps (func), +191.8 ps TT, +254.5 ps FF | +50.4 ps in the flow (`gds4_e`); sign-off slack not reached in `so4_a` |
+| Hold at FF | 8 ps uncertainty | met, +8.7 ps (func FF) | +9.2 ps in the flow (`gds4_e`); sign-off slack not reached in `so4_a` |
 | Scan shift mode | 100 MHz | met, setup +705 ps at SS | +722 ps in the flow (`gds4_e`) |
-| Port budgets | per interface, 350 to 1,100 ps | met | SO4_PORTS |
+| Port budgets | per interface, 350 to 1,100 ps | met | not reached in `so4_a`; the early check in CI holds the SDC's budgets |
 | Outline | 52% of the L at RTL freeze | 52,488 um2 (W = 324 um) | 61,222 um2 (W = 349.92 um), goal in its configuration |
 | Utilization of the L | 52% | 52.3% placed, 54.5% routed | 51.6% placed (52.0% with taps), own check of `gds4_e` |
 | SLVT share | at most 32% of cells | 0% (LVT only) | 0% (LVT only), own check of `gds4_e` |
 | Signal layers | M2 to M7, nothing above M7 | met in DEF and GDS | met in DEF and GDS, own check of `gds4_e` |
 | Strap tracks | M7 at most 25%, M6 at most 15% | M7 16.3%, M6 7.7% | M7 16.2%, M6 7.7%, own check of `gds4_e` |
-| Static IR drop | 3% per rail | VDD 1.18%, VSS 1.08% | SO4_IR |
-| Slew, capacitance | Liberty limits | met, worst slew 0.301 ns of 0.32 | SO4_ELECTRICAL |
+| Static IR drop | 3% per rail | VDD 1.18%, VSS 1.08% | not reached in `so4_a` |
+| Slew, capacitance | Liberty limits | met, worst slew 0.301 ns of 0.32 | not reached in `so4_a` |
 | Clock skew | 30 ps | 19.1 ps at SS, 17.4 ps at FF | **46.2 ps at SS, 43.9 ps at FF** (own check of `gds4_e`) |
 | Clock insertion | at most 360 ps mean at SS | 273.4 ps | 302.7 ps (own check of `gds4_e`) |
 | Port-register skew | within 30 ps of the mean | 7.8 ps | 20.2 ps at SS (own check of `gds4_e`) |
-| DRC, LVS | kit deck clean, LVS clean | clean | SO4_DECKS |
+| DRC, LVS | kit deck clean, LVS clean | clean | LVS clean (`so4_a`); DRC not reached |
 | Router markers | none | 0 | 0 (`gds4_e`) |
-| Equivalence | netlist equal to the RTL | pass | SO4_EQUIV |
+| Equivalence | netlist equal to the RTL | pass | pass, final netlist (`so4_a`); placed netlist with x left free (CI) |
 | Throughput | 1.0 packet per cycle each way | tx 1.0, rx 1.0 | tx 1.0, rx 1.0 (bench at four banks) |
 | First NACK after its header | at most 8 cycles | 7 cycles (bench assertion) | within 8 cycles (the same bench assertion at four banks) |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | 99.6% lines, 98.8% branches (bench at four banks) |
