@@ -147,11 +147,11 @@ derivative's outline was only a default that an exported value overrides.
 Each level now sets its bank count and outline outright (commit
 91b3045), and the derivative's step, rerun in the same clone with the
 three-bank values in its environment, placed it at W = 349.92 um in
-8 min 10 s with the equivalence check and the early sign-off::
+8 min 10 s. The equivalence check found the placed netlist equal to the
+RTL, and the floorplan check and early sign-off read::
 
    utilization    51.6 % of the L (48978 um2): cells 12423 um2, macros 12828 um2, taps 228 um2
    floorplan check: PASS
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
    PASS  constrained  19 of 19 items passed, 337 s
    PASS  exceptions   3 of 3 items passed, 337 s
    PASS  sdc          23 of 23 items passed, 338 s
