@@ -60,8 +60,11 @@ module gatun_sar_tb;
   logic [15:0]  scan_in       = '0;
   logic [15:0]  scan_out;
 
-  // Single slave on the bus, so HREADY is its own HREADYOUT
-  assign ahb_hready = ahb_hreadyout;
+  // HREADY is the slave's own HREADYOUT, except while the ahb run models
+  // another slave's data phase with wait states
+  logic         other_slave_wait = 1'b0;
+
+  assign ahb_hready = ahb_hreadyout & ~other_slave_wait;
 
   `BENCH_TOP dut (
     .core_clk      (core_clk),
@@ -391,7 +394,7 @@ module gatun_sar_tb;
           fail("AHB wait state or ERROR with no transfer in its data phase");
       end
       ahb_error_first = ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
-      if (ahb_hreadyout === 1'b1)
+      if (ahb_hready === 1'b1)
         ahb_data_phase = ahb_hsel && ahb_htrans[1];
     end
   end
@@ -440,7 +443,7 @@ module gatun_sar_tb;
       if (fabric_rst_n !== 1'b1) begin
         break;
       end
-      if (ahb_hreadyout === 1'b1) begin
+      if (ahb_hready === 1'b1) begin
         if (data_op >= 0) begin
           bus.ops[data_op].error = ahb_hresp === 1'b1;
           bus.ops[data_op].read_data = ahb_hrdata;
@@ -2192,6 +2195,24 @@ module gatun_sar_tb;
       fail($sformatf("read pending at core reset completed OKAY with %08h", pending_data));
 
     // Accesses while the core is held in reset
+    // A write held in its address phase while another slave's data phase keeps
+    // HREADY low. It must be taken only when HREADY rises, with the data of
+    // the cycle after that, not with the other slave's data.
+    ahb_hwdata = 32'h0000_0C22;
+    other_slave_wait = 1'b1;
+    fork
+      begin
+        repeat (6) @(posedge fabric_clk);
+        @(negedge fabric_clk);
+        other_slave_wait = 1'b0;
+      end
+    join_none
+    ahb_write(REG_TOKENS, 32'h0000_0D23);
+    if (other_slave_wait)
+      fail("AHB write completed while HREADY was held low");
+    expect_register(REG_TOKENS, 32'h0000_0D23);
+    ahb_write(REG_TOKENS, 32'h0000_0A20);
+
     repeat (8) @(posedge fabric_clk);
     ahb_access(1'b0, REG_ID, '0, 3'd2, data, error, aborted);
     if (!error)
