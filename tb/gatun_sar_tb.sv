@@ -835,6 +835,40 @@ module gatun_sar_tb;
     ahb_write(REG_PROBE, 32'd4);
   endtask
 
+  // A first header with a gap on a fresh context in every bank: packet 1,
+  // packet 127, and packet 140 past the window. The holes then run from the
+  // base over 1, 127 and 128 packets, which takes every bit of the hole span
+  // both ways. The rest of each message follows in order.
+  task automatic case_span_holes();
+    int spans [3];
+    int used [$];
+    int due;
+    int index;
+    spans = '{1, 127, 140};
+    $display("case: gap NACKs for 1, 127 and 128 holes from the base in every bank");
+    due = cycle + 2;
+    foreach (spans[i])
+      for (int bank = 0; bank < BANKS; bank++) begin
+        index = used.size();
+        used.push_back(context_at(150 + i, bank));
+        env.reserve_context(used[index], 480 + index);
+        env.craft(used[index], 480 + index, spans[i], 140, CRAFTED_FIRST + 12 + index % 8, 1, due);
+        due += 20;
+      end
+    wait_quiet(4000, "span holes");
+
+    due = cycle + 2;
+    for (int packet = 0; packet <= 140; packet++)
+      foreach (used[index])
+        if (!env.contexts[used[index]].has(packet))
+          env.craft(used[index], 480 + index, packet, 140, CRAFTED_FIRST + 12 + index % 8, 0, due++);
+    wait_quiet(8000, "span hole messages");
+    foreach (used[index])
+      if (env.contexts[used[index]].state != CONTEXT_DONE)
+        fail($sformatf("span holes: message on context %0d did not complete in the reference", used[index]));
+    check_counters();
+  endtask
+
   task automatic test_loss();
     bring_up();
 
@@ -842,6 +876,7 @@ module gatun_sar_tb;
     configure(255, 0, 32'h10000, 4, path_range(0, 48), 2'b11);
     case_sr5();
     crafted_three_blocks();
+    case_span_holes();
     ahb_write(REG_SWEEP, 32'd512);
 
     env.loss_per_mille = 30;
@@ -2160,6 +2195,24 @@ module gatun_sar_tb;
     int errors;
     errors = 0;
     forever begin
+    // A write held in its address phase while another slave's data phase keeps
+    // HREADY low. It must be taken only when HREADY rises, with the data of
+    // the cycle after that, not with the other slave's data.
+    ahb_hwdata = 32'h0000_0C22;
+    other_slave_wait = 1'b1;
+    fork
+      begin
+        repeat (6) @(posedge fabric_clk);
+        @(negedge fabric_clk);
+        other_slave_wait = 1'b0;
+      end
+    join_none
+    ahb_write(REG_TOKENS, 32'h0000_0D23);
+    if (other_slave_wait)
+      fail("AHB write completed while HREADY was held low");
+    expect_register(REG_TOKENS, 32'h0000_0D23);
+    ahb_write(REG_TOKENS, 32'h0000_0A20);
+
       ahb_access(1'b0, address, '0, 3'd2, data, error, aborted);
       if (!error || errors > 40)
         break;
@@ -2195,24 +2248,6 @@ module gatun_sar_tb;
       fail($sformatf("read pending at core reset completed OKAY with %08h", pending_data));
 
     // Accesses while the core is held in reset
-    // A write held in its address phase while another slave's data phase keeps
-    // HREADY low. It must be taken only when HREADY rises, with the data of
-    // the cycle after that, not with the other slave's data.
-    ahb_hwdata = 32'h0000_0C22;
-    other_slave_wait = 1'b1;
-    fork
-      begin
-        repeat (6) @(posedge fabric_clk);
-        @(negedge fabric_clk);
-        other_slave_wait = 1'b0;
-      end
-    join_none
-    ahb_write(REG_TOKENS, 32'h0000_0D23);
-    if (other_slave_wait)
-      fail("AHB write completed while HREADY was held low");
-    expect_register(REG_TOKENS, 32'h0000_0D23);
-    ahb_write(REG_TOKENS, 32'h0000_0A20);
-
     repeat (8) @(posedge fabric_clk);
     ahb_access(1'b0, REG_ID, '0, 3'd2, data, error, aborted);
     if (!error)
