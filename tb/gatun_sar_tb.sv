@@ -961,29 +961,32 @@ module gatun_sar_tb;
     env.expect_no_nack = 1'b1;
   endtask
 
-  // Case: a bank 1 row whose bitmap fills completely with the base off a block
-  // boundary. Packet 40 comes after 41 to 167, so the search finds no zero and
-  // the base must step to 168, not to the next block. The message runs to 299
-  // so that any bit left set below the base would hold back its completion.
+  // Case: a row whose bitmap fills completely with the base off a block
+  // boundary, once in every bank, as each bank has its own search. Packet 40
+  // comes after 41 to 167, so the search finds no zero and the base must step
+  // to 168, not to the next block. The message runs to 299 so that any bit
+  // left set below the base would hold back its completion.
   task automatic case_full_row();
     int context_index;
     int slot;
     int due;
-    $display("case: full bitmap row with the base at packet 40");
-    context_index = 90 * BANKS + 1;
-    slot = 370;
-    env.reserve_context(context_index, slot);
-    due = cycle + 2;
-    for (int packet = 0; packet < 40; packet++)
-      env.craft(context_index, slot, packet, 299, CRAFTED_FIRST + packet % 8, 0, due++);
-    for (int packet = 41; packet < 168; packet++)
-      env.craft(context_index, slot, packet, 299, CRAFTED_FIRST + packet % 8, 0, due++);
-    env.craft(context_index, slot, 40, 299, CRAFTED_FIRST + 8, 0, due++);
-    for (int packet = 168; packet < 300; packet++)
-      env.craft(context_index, slot, packet, 299, CRAFTED_FIRST + packet % 8, 0, due++);
-    wait_quiet(4000, "full row");
-    if (env.contexts[context_index].state != CONTEXT_DONE)
-      fail("full-row message did not complete in the reference");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      $display("case: full bitmap row in bank %0d with the base at packet 40", bank);
+      context_index = 90 * BANKS + bank;
+      slot = 370 + bank;
+      env.reserve_context(context_index, slot);
+      due = cycle + 2;
+      for (int packet = 0; packet < 40; packet++)
+        env.craft(context_index, slot, packet, 299, CRAFTED_FIRST + packet % 8, 0, due++);
+      for (int packet = 41; packet < 168; packet++)
+        env.craft(context_index, slot, packet, 299, CRAFTED_FIRST + packet % 8, 0, due++);
+      env.craft(context_index, slot, 40, 299, CRAFTED_FIRST + 8, 0, due++);
+      for (int packet = 168; packet < 300; packet++)
+        env.craft(context_index, slot, packet, 299, CRAFTED_FIRST + packet % 8, 0, due++);
+      wait_quiet(4000, "full row");
+      if (env.contexts[context_index].state != CONTEXT_DONE)
+        fail("full-row message did not complete in the reference");
+    end
     check_counters();
   endtask
 
@@ -2192,9 +2195,6 @@ module gatun_sar_tb;
     logic [31:0] data;
     bit error;
     bit aborted;
-    int errors;
-    errors = 0;
-    forever begin
     // A write held in its address phase while another slave's data phase keeps
     // HREADY low. It must be taken only when HREADY rises, with the data of
     // the cycle after that, not with the other slave's data.
@@ -2213,6 +2213,9 @@ module gatun_sar_tb;
     expect_register(REG_TOKENS, 32'h0000_0D23);
     ahb_write(REG_TOKENS, 32'h0000_0A20);
 
+    int errors;
+    errors = 0;
+    forever begin
       ahb_access(1'b0, address, '0, 3'd2, data, error, aborted);
       if (!error || errors > 40)
         break;
