@@ -1766,6 +1766,69 @@ module gatun_sar_tb;
     check_counters();
   endtask
 
+  // Every slot outstanding with probes on and its final ACK held back. Each
+  // slot keeps its own age, so each must be probed, no sooner than two
+  // intervals after its descriptor (checked at every probe) or after its
+  // previous probe. The age restarts when the walker hands the probe on, a few
+  // cycles ahead of its pd_ transfer, hence the slack. Probes are turned off
+  // once every slot has had two, because a probe may still issue just after
+  // the final ACK that frees its slot (order free) and the bench would take it
+  // as too early.
+  task automatic case_slot_probes();
+    localparam int INTERVAL = 512;
+    localparam int SLACK = 64;
+    int index [$];
+    int start;
+    int waiting;
+    int probes;
+    int closest;
+    int spacing;
+    send_record record;
+    $display("case: all 512 slots outstanding and probed");
+    ahb_write(REG_SWEEP, INTERVAL);
+    ahb_write(REG_PROBE, 32'd3);
+    for (int i = 0; i < 512; i++) begin
+      index.push_back(env.queue_send(i % 3, 1, group_code(16 * (i % 3), 4), 1'b0));
+      env.sends[index[$]].ack_delay = 12000;
+    end
+    start = cycle;
+    waiting = 512;
+    while (waiting > 0 && !env.failed && cycle - start < 11000) begin
+      wait_core(64);
+      waiting = 0;
+      foreach (index[i])
+        if (env.sends[index[i]].probes < 2)
+          waiting++;
+    end
+    $display("probe case: every slot probed twice by cycle %0d, %0d cycles into the case", cycle, cycle - start);
+    ahb_write(REG_PROBE, 32'd0);
+    wait_quiet(40000, "probed slots");
+
+    probes = 0;
+    closest = -1;
+    foreach (index[i]) begin
+      record = env.sends[index[i]];
+      if (record.slot != i)
+        fail($sformatf("probe case: send %0d of the full set took slot %0d", i, record.slot));
+      if (record.probes < 2)
+        fail($sformatf("probe case: slot %0d probed %0d times in %0d cycles, twice expected", record.slot,
+                       record.probes, cycle - start));
+      probes += record.probes;
+      for (int probe = 1; probe < record.probe_cycles.size(); probe++) begin
+        spacing = record.probe_cycles[probe] - record.probe_cycles[probe - 1];
+        if (closest < 0 || spacing < closest)
+          closest = spacing;
+        if (spacing < 2 * INTERVAL - SLACK)
+          fail($sformatf("probe case: slot %0d probed again %0d cycles after its previous probe, two intervals of %0d needed",
+                         record.slot, spacing, INTERVAL));
+      end
+    end
+    $display("probe case: %0d probes over 512 slots, closest two of one slot %0d cycles apart", probes, closest);
+    ahb_write(REG_SWEEP, 32'd256);
+    ahb_write(REG_PROBE, 32'd2);
+    check_counters();
+  endtask
+
   // Slots whose number has bit 1 set complete early and are taken again while
   // the slot two away still waits for its final ACK, so the two hold
   // generations of opposite parity when those ACKs arrive. An in queue that
@@ -1847,6 +1910,7 @@ module gatun_sar_tb;
     case_m3();
     case_all_slots();
     case_slot_parity();
+    case_slot_probes();
     walk_required = 1'b1;
     finish_run();
   endtask
@@ -2131,6 +2195,24 @@ module gatun_sar_tb;
     // Back-to-back transfers with an ERROR among them
     bus.clear();
     bus.add(1'b1, REG_SWEEP, 32'h0000_1234, 3'd2);
+    // A write held in its address phase while another slave's data phase keeps
+    // HREADY low. It must be taken only when HREADY rises, with the data of
+    // the cycle after that, not with the other slave's data.
+    ahb_hwdata = 32'h0000_0C22;
+    other_slave_wait = 1'b1;
+    fork
+      begin
+        repeat (6) @(posedge fabric_clk);
+        @(negedge fabric_clk);
+        other_slave_wait = 1'b0;
+      end
+    join_none
+    ahb_write(REG_TOKENS, 32'h0000_0D23);
+    if (other_slave_wait)
+      fail("AHB write completed while HREADY was held low");
+    expect_register(REG_TOKENS, 32'h0000_0D23);
+    ahb_write(REG_TOKENS, 32'h0000_0A20);
+
     bus.add(1'b0, REG_SWEEP, '0, 3'd2);
     bus.add(1'b1, REG_PROBE, 32'h0000_0007, 3'd2);
     bus.add(1'b0, REG_ID, '0, 3'd2);
@@ -2195,24 +2277,6 @@ module gatun_sar_tb;
     logic [31:0] data;
     bit error;
     bit aborted;
-    // A write held in its address phase while another slave's data phase keeps
-    // HREADY low. It must be taken only when HREADY rises, with the data of
-    // the cycle after that, not with the other slave's data.
-    ahb_hwdata = 32'h0000_0C22;
-    other_slave_wait = 1'b1;
-    fork
-      begin
-        repeat (6) @(posedge fabric_clk);
-        @(negedge fabric_clk);
-        other_slave_wait = 1'b0;
-      end
-    join_none
-    ahb_write(REG_TOKENS, 32'h0000_0D23);
-    if (other_slave_wait)
-      fail("AHB write completed while HREADY was held low");
-    expect_register(REG_TOKENS, 32'h0000_0D23);
-    ahb_write(REG_TOKENS, 32'h0000_0A20);
-
     int errors;
     errors = 0;
     forever begin

@@ -165,6 +165,7 @@ package sar_tb_pkg;
     int               requests[];
     bit               received[];
     bit               drop_first[];
+    int               probe_cycles[$];
 
     function new(int index, int peer, send_descriptor_t descriptor);
       int group_log;
@@ -802,6 +803,7 @@ package sar_tb_pkg;
       end else if (packet == record.last) begin
         probe = 1'b1;
         record.probes++;
+        record.probe_cycles.push_back(cycle);
         expected_counter[EVENT_TX_PROBE]++;
         check_probe_time(record);
       end else begin
