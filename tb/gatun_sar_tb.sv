@@ -1924,41 +1924,44 @@ module gatun_sar_tb;
       @(posedge core_clk);
   endtask
 
-  // Odd paths only, so every T3 write lands in macro 1 and a refill of another
-  // path must wait for a cycle with that macro free. Every refill still lands,
-  // so each path gives token_max picks per walk of the refill engine.
+  // Paths of one parity only, odd then even, so every T3 write lands in one
+  // macro and a refill of another path must wait for a cycle with that macro
+  // free. Every refill still lands, so each path gives token_max picks per
+  // walk of the refill engine.
   task automatic case_refill_lanes();
     int tokens;
     int walks;
     int picks;
     int picks_at_start [16];
     logic [255:0] enables;
-    $display("case: refills of odd paths while T3 writes their macro");
     tokens = 4;
     walks = 6;
-    enables = '0;
-    for (int path = 1; path < 16; path += 2)
-      enables[path] = 1'b1;
-    for (int word = 0; word < 8; word++)
-      ahb_write(REG_PATH_ENABLE + 12'(4 * word), enables[32 * word +: 32]);
-    ahb_write(REG_TOKENS, {8'd0, 16'd0, 8'(tokens)});
-    wait_core(300);
-    void'(env.queue_send(0, 400, group_code(0, 4), 1'b0));
-    wait_core(300);
+    for (int parity = 1; parity >= 0; parity--) begin
+      $display("case: refills of paths %0d, %0d to %0d while T3 writes their macro", parity, parity + 2, parity + 14);
+      enables = '0;
+      for (int path = parity; path < 16; path += 2)
+        enables[path] = 1'b1;
+      for (int word = 0; word < 8; word++)
+        ahb_write(REG_PATH_ENABLE + 12'(4 * word), enables[32 * word +: 32]);
+      ahb_write(REG_TOKENS, {8'd0, 16'd0, 8'(tokens)});
+      wait_core(300);
+      void'(env.queue_send(0, 400, group_code(0, 4), 1'b0));
+      wait_core(300);
 
-    for (int path = 0; path < 16; path++)
-      picks_at_start[path] = env.path_picks[path];
-    wait_core(256 * walks);
-    for (int path = 1; path < 16; path += 2) begin
-      picks = env.path_picks[path] - picks_at_start[path];
-      $display("refill lanes: path %0d picked %0d times in %0d walks", path, picks, walks);
-      if (picks < tokens * (walks - 2) || picks > tokens * (walks + 1))
-        fail($sformatf("path %0d picked %0d times in %0d cycles, %0d tokens per walk of %0d cycles", path, picks,
-                       256 * walks, tokens, 256));
+      for (int path = 0; path < 16; path++)
+        picks_at_start[path] = env.path_picks[path];
+      wait_core(256 * walks);
+      for (int path = parity; path < 16; path += 2) begin
+        picks = env.path_picks[path] - picks_at_start[path];
+        $display("refill lanes: path %0d picked %0d times in %0d walks", path, picks, walks);
+        if (picks < tokens * (walks - 2) || picks > tokens * (walks + 1))
+          fail($sformatf("path %0d picked %0d times in %0d cycles, %0d tokens per walk of %0d cycles", path, picks,
+                         256 * walks, tokens, 256));
+      end
+
+      ahb_write(REG_TOKENS, {8'd0, 16'd0, 8'd255});
+      wait_quiet(20000, "refill lanes");
     end
-
-    ahb_write(REG_TOKENS, {8'd0, 16'd0, 8'd255});
-    wait_quiet(20000, "refill lanes");
   endtask
 
   task automatic test_strip();
@@ -2192,9 +2195,6 @@ module gatun_sar_tb;
     repeat (20) @(posedge fabric_clk);
     expect_register(REG_TOKENS, 32'h0000_0A20);
 
-    // Back-to-back transfers with an ERROR among them
-    bus.clear();
-    bus.add(1'b1, REG_SWEEP, 32'h0000_1234, 3'd2);
     // A write held in its address phase while another slave's data phase keeps
     // HREADY low. It must be taken only when HREADY rises, with the data of
     // the cycle after that, not with the other slave's data.
@@ -2213,6 +2213,9 @@ module gatun_sar_tb;
     expect_register(REG_TOKENS, 32'h0000_0D23);
     ahb_write(REG_TOKENS, 32'h0000_0A20);
 
+    // Back-to-back transfers with an ERROR among them
+    bus.clear();
+    bus.add(1'b1, REG_SWEEP, 32'h0000_1234, 3'd2);
     bus.add(1'b0, REG_SWEEP, '0, 3'd2);
     bus.add(1'b1, REG_PROBE, 32'h0000_0007, 3'd2);
     bus.add(1'b0, REG_ID, '0, 3'd2);
