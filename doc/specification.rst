@@ -1363,12 +1363,14 @@ runs below make up the bench, at most 12 runs and under 40 s together.
        entries, their order and the first entry's latency of at most 8
        edges. A gap revealed by packet 0 of the next message on the path
        gives one empty lossy NACK, a strip and no retransmit (case SR-5).
+       Gap NACKs over 1, 127 and 128 holes from the base in every bank.
        Every ACK/NACK path belongs to its message's peer
    * - ``reorder``
      - Same-path headers 1, 2 and 3 cycles apart through busy and idle
        banks, with no false gap, sequences 11, 10 and 12 on a path that
        expects 10, 1 to 6 cycles apart, with exactly one gap (case SR-6),
-       and reordering across paths (model case P2)
+       a full bitmap row in every bank, and reordering across paths (model
+       case P2)
    * - ``bank_conflict``
      - Back-to-back packets to one row and to one bank at full rate, each
        taken at no more than 0.6 headers per cycle, rows X, Y, X of one
@@ -1388,16 +1390,19 @@ runs below make up the bench, at most 12 runs and under 40 s together.
      - Every packet of a message dropped, recovered by a probe. Reuse of a
        send slot on the same context, with a late final ACK and late probes
        of the earlier message, also after the next message opened the
-       context without its packet 0 (model cases M1 to M3). Every context
-       of the range is taken and completed by a message
+       context without its packet 0 (model cases M1 to M3). All 512 slots
+       outstanding, each probed twice on its own age. Every context of the
+       range is taken and completed by a message
    * - ``strip``
      - Strip and refill of a path in each of T1, T2 and T3, strip against
-       refill, and a group with no eligible path
+       refill, refills against T3 writes on each path-table macro, and a
+       group with no eligible path
    * - ``sweep``
      - Lost tail packets recovered by the context sweep, sweep NACK path
    * - ``ahb``
      - Register map, reset values, access rules, sizes, unmapped addresses,
-       back-to-back accesses, counters, the bank count in ``STATUS``
+       back-to-back accesses, an address phase held by another slave's
+       wait states, counters, the bank count in ``STATUS``
    * - ``core_reset``
      - Core reset alone in mid-traffic and in mid-access, outputs during
        reset, an access on every port in the first cycle after it ends,

@@ -110,3 +110,98 @@ inversion at other slots was not run. The mutation check of CI's function
 step on commit 2b7d194, which has the new case, left only the three
 survivors above (30 of 30 and 17 of 20), and so did the whole sign-off
 release run ``so_release`` on commit a599f41.
+
+
+Four-bank draw
+==============
+
+The mutation check of the four-bank level ``gatun_sar_4bank`` draws its
+mutants from the wrapper's netlist, so the sites differ from those of the
+three-bank draw above. It was run with design, bench, coverage and mutants
+at two jobs, first on the bench of commit ba7134f (the bank-count defines,
+the ``STATUS`` check, the context walk and the overload case) and then on
+the bench of commit 1d5255e. The results of both runs are given below.
+
+==============  ===========  ===========  ==========  ==========  =======
+Bench           All          Control      Lines       Branches    Result
+==============  ===========  ===========  ==========  ==========  =======
+ba7134f         22 of 30     14 of 20     99.6 %      98.8 %      FAIL
+1d5255e         26 of 30     16 of 20     99.6 %      98.8 %      PASS
+==============  ===========  ===========  ==========  ==========  =======
+
+The first run reported ``fail all: 73.333 % (at least 85), 22 of 30
+caught``. Six of its survivors are now killed by the bench checks below.
+Each mutant was rerun by hand against the new bench, built on the
+command's own mutated netlist, before the second run confirmed them.
+
+=====================================  ==========================================
+Mutant                                 Bench check and failing line
+=====================================  ==========================================
+6, AHB ``hready`` stuck at 1 in        A write held in its address phase under
+``transfer_start``                     another slave's wait states (``ahb``).
+                                       ``AHB wait state or ERROR with no
+                                       transfer in its data phase``
+12, prefix level of bank 3's           Full bitmap row in every bank, not only
+first-zero search stuck at 1           bank 1 (``reorder``). ``full row not
+                                       finished after 4000 cycles``
+21, age write of one slot lands on     All 512 slots outstanding and probed
+the slot two away                      twice (``total_loss``). ``slot 145
+                                       probed 0 times``
+25, bit 106 of bank 1's hole span      Gapped first headers at packets 1, 127
+mask stuck at 0                        and 140 in every bank (``loss``).
+                                       ``unexpected ACK/NACK: kind 3 ... mask
+                                       7ffffbff``
+97, side lane never held off by a      Refill lanes on even paths as well as
+T3 write (control)                     odd (``strip``). Path 6 picked 6 times
+                                       in 6 walks, 24 expected
+101, age of slot 443 written every     The same probe case. ``slot 443 probed
+cycle (control)                        758 cycles after its ... descriptor``
+=====================================  ==========================================
+
+The eight survivors of the second run are listed below. Each was read
+against the RTL. Six are judged equivalent to the design, and two change
+the design's behaviour but are not caught by any check of the bench.
+
+=====================================  ==========================================
+Mutant                                 Judgement
+=====================================  ==========================================
+5, hold arm of the ACK generator's     Equivalent. The hold arm is taken only
+``emitted`` bit 0 stuck at 0           for an empty lossy NACK ahead of an ACK,
+                                       when no block exists and the bits are 0.
+14, ``released`` of the core reset     Equivalent under the reset rule. The
+seen in the fabric domain has no       flop takes the zero of the first stage
+asynchronous reset                     on the first fabric edge of the reset,
+                                       and the pin holds the reset until then.
+                                       Only a core reset shorter than one
+                                       fabric cycle would show it.
+16, bank 2's first record entry not    Equivalent. Record entries carry no
+clocked in reset                       reset, and the record count alone says
+                                       which entries hold a record.
+91, register write data captured in    Equivalent. The payload is held in
+every cycle but the start              fabric registers from before the request
+                                       crossed, so the value captured one cycle
+                                       earlier is the same.
+93, age tick request not reset         Equivalent in practice. A stale tick
+                                       starts one walk at the release, which
+                                       passes each slot before a send can be
+                                       taken on it.
+94, macro 1 read data of the path      Equivalent. T3 reads the register only
+picker loaded every cycle              after a T2 read of macro 1, whose data
+                                       is what it loads.
+10, strip or refill of a path in T3    Not caught. The operation waits one
+not merged into the T3 write           cycle for the side lane instead. A
+                                       stripped path is re-armed for that cycle
+                                       and can be picked once more, and a
+                                       refill meeting the next pick of the path
+                                       gives it one more token. Both fall
+                                       inside the 20 cycles that the bench
+                                       allows between a NACK and its strip.
+109, refill walk starting at path 8    Not caught. Only the phase of the walk
+after a core reset                     changes, and the bench cannot time the
+                                       first refill after a reset to the few
+                                       cycles that would show it.
+=====================================  ==========================================
+
+The equivalence of the six was judged by reading, not proved. The four-bank
+draw was not repeated at three banks, where the check of commit 2b7d194
+passed with 30 of 30 and 17 of 20 on the earlier bench.
