@@ -162,7 +162,9 @@ Partial sign-off
 
 Run ``so4_a`` ran every check of ``signoff/gatun_sar_4bank.toml`` but
 coverage, mutants and record, at three jobs, on the layout of ``gds4_e``.
-The session ended before it did, so only the checks below had reported.
+The kernel's out-of-memory killer ended it after 29 min 40 s, when the
+mutant proofs of a CI dry run (9 GB each) and its own RTL check (12 GB)
+ran side by side, so only the checks below had reported.
 
 ===========  ===================================================
 Check        Result
@@ -178,8 +180,9 @@ equiv        PASS, 6 of 6, with scan_en and scan_mode at 0
 crossings    PASS, 9 of 9, the crossing entries under ``u_core.``
 ===========  ===================================================
 
-Coverage and mutants at four banks ran on their own (bench of 6f430d7):
-99.6% of lines and 98.8% of branches, and 22 of 30 mutants over all
-modules (73.3%, 26 needed) and 14 of 20 in control logic (70%, 14
-needed). Timing, IR drop, electrical, DRC and the gate-level simulation of
+Coverage and mutants at four banks ran on their own. The bench of
+6f430d7 caught 22 of 30 mutants over all modules (26 needed) and 14 of 20
+in control logic. Six further bench checks (0eaecd2) raised that to 26 of
+30 and 16 of 20, with 99.6% of lines and 98.8% of branches covered
+(mutants record). Timing, IR drop, electrical, DRC and the gate-level simulation of
 the derivative are still to be judged by sign-off.

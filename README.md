@@ -45,8 +45,9 @@ meets setup and hold in the flow, has no router marker and passes six of
 the seven own checks. The clock tree misses the specification's 30 ps skew
 (46.2 ps at SS), and the plan's placement of the path picker's and the
 receive steering's registers is not met. A sign-off run of all checks but
-coverage, mutants and record, `so4_a`, was started on that layout; its
-results are below as far as it reached. The whole clean `make signoff` of
+coverage, mutants and record, `so4_a`, was started on that layout and
+killed by the out-of-memory killer after 30 minutes, when a CI dry run ran
+beside it; its results are below as far as it reached. The whole clean `make signoff` of
 both levels and release 1.1 have not been run. The open items are listed
 in `signoff/pending` and under Known limits.
 
@@ -81,7 +82,7 @@ on that layout, and the bench runs of this work.
 | Throughput | 1.0 packet per cycle each way | tx 1.0, rx 1.0 | tx 1.0, rx 1.0 (bench at four banks) |
 | First NACK after its header | at most 8 cycles | 7 cycles (bench assertion) | within 8 cycles (the same bench assertion at four banks) |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | 99.6% lines, 98.8% branches (bench at four banks) |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 | **22 of 30** and 14 of 20 (bench at four banks) |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 | 26 of 30 and 16 of 20 (bench at four banks, 0eaecd2) |
 | Cells | about 50,000 | 69,810 synthesized, 14,356 registers | 78,161 synthesized, 15,921 registers |
 | Macros | 16 at four banks | 14 at three banks | 16 |
 
@@ -109,9 +110,12 @@ drop of `gatun_sar` meets its limit at that power too.
   Guides that held them there doubled the global-route overflow or
   starved the tree near the send tables (run records, Four-bank
   derivative layout).
-- Derivative mutants: 22 of the 30 mutants drawn over all modules are
-  caught at four banks against 26 needed (14 of 20 in control logic
-  pass).
+- Derivative mutants: 26 of 30 over all modules and 16 of 20 in control
+  logic are caught at four banks, exactly the bar. Two of the survivors are
+  real and unseen by the bench (a strip or refill in T3 held a cycle
+  instead of merged, and the refill walk starting at path 8 after a core
+  reset), and six are judged equivalent by reading the RTL
+  ([runs/mutants_survivors.rst](runs/mutants_survivors.rst)).
 - Mutants at three banks: three mutants of the control set survive every
   bench run and are judged equivalent to the design by reading the RTL
   (the retransmit length and T2 path registers loading every cycle, and an
