@@ -154,8 +154,9 @@ mask stuck at 0                        and 140 in every bank (``loss``).
 97, side lane never held off by a      Refill lanes on even paths as well as
 T3 write (control)                     odd (``strip``). Path 6 picked 6 times
                                        in 6 walks, 24 expected
-101, age of slot 443 written every     The same probe case. ``slot 443 probed
-cycle (control)                        758 cycles after its ... descriptor``
+101, age of slot 443 written every     The same probe case, which reports slot
+cycle (control)                        443 probed 758 cycles after its
+                                       descriptor
 =====================================  ==========================================
 
 The eight survivors of the second run are listed below. Each was read
