@@ -157,6 +157,11 @@ RTL, and the floorplan check and early sign-off read::
    PASS  sdc          23 of 23 items passed, 338 s
 
 
+A second dry run from a clean clone of 0eaecd2, with the bench checks for
+the four-bank mutants, passed all 13 steps in 18 min 14 s (function
+1,010 s beside the two placements, 389 s and 487 s, and the derivative's
+bench, 73 s).
+
 Partial sign-off
 ================
 
