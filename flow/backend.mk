@@ -20,7 +20,9 @@ BACKEND_GDS     := $(foreach vt,$(BACKEND_VT_FLAVOURS),$(PLATFORM)/gds/asap7sc7p
 # Inputs that every back-end stage reads
 BACKEND_INPUTS  := $(FUNC_SDC) $(SHIFT_SDC) $(TECH_LEF) \
                    $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(wildcard tools/hooks/*.tcl)
-BACKEND_VARS    := --var "VT=$(BACKEND_VT_FLAVOURS)" --var "DONT_USE=$(DONT_USE_CELLS)" $(LEVEL_VARS)
+BACKEND_VARS    := --var "VT=$(BACKEND_VT_FLAVOURS)" --var "DONT_USE=$(DONT_USE_CELLS)" $(LEVEL_VARS) \
+                   $(foreach name,CLOCK_GATE_MACRO_SPLIT CLOCK_GATE_SPAN CLOCK_CLUSTER_SIZE, \
+                       $(if $($(name)),--var $(name)=$($(name))))
 BACKEND_COMMON  := Corners\ and\ modes,Timing\ and\ checks
 
 PICTURE_DOC     := doc/$(if $(filter gatun_sar_4bank,$(DESIGN)),layout_4bank,layout).png

@@ -177,13 +177,23 @@ set clock_sink_buffer   BUFx8_ASAP7_75t_L
 # A skew limit of zero asks for a tree without skew on purpose, which the
 # repairs after the tree then leave as built. With a limit of 20 ps the
 # tree kept 36 ps back for skew spent on data paths.
+# Leaf clusters of at most 16 registers within 25 um; the four-bank
+# derivative sets 12 registers (CLOCK_CLUSTER_SIZE).
 set clock_max_skew      0
-set clock_cluster_size  16
-set clock_cluster_span  25
+set clock_cluster_size  [setting CLOCK_CLUSTER_SIZE 16]
+set clock_cluster_span  [setting CLOCK_CLUSTER_SPAN 25]
 
-# Clock gate copies
-set clock_gate_span          60
+# Clock gate copies. Where the registers of one copy lie on both sides of
+# an SRAM, its gated wires cross the SRAM on the upper layers; at the inner
+# corner of the four-bank derivative the router took them round the
+# crowded tracks there, and that branch came 35 ps late. With the split on
+# (CLOCK_GATE_MACRO_SPLIT), such a cluster gets a copy on each side. The
+# derivative also copies a gate once its registers spread over 45 um
+# (CLOCK_GATE_SPAN). Both stay at their defaults at three banks, whose
+# layout is held as released.
+set clock_gate_span          [setting CLOCK_GATE_SPAN 60]
 set clock_gate_min_registers 16
+set clock_gate_macro_split   [setting CLOCK_GATE_MACRO_SPLIT 0]
 
 # SRAM clock buffers
 set clock_macro_pins    {clk rclk wclk}

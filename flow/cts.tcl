@@ -94,7 +94,71 @@ proc cluster_points {points count} {
     return $clusters
 }
 
+# Splits each cluster whose registers lie on both sides of an SRAM, with
+# at least min registers on each side within the SRAM's height, at the
+# SRAM's middle, until none does.
+proc split_at_macros {clusters macros min} {
+    set done {}
+    while {[llength $clusters]} {
+        set clusters [lassign $clusters cluster]
+        lassign $cluster centre members
+        set parts {}
+        foreach macro $macros {
+            lassign $macro low bottom high top
+            set west 0
+            set east 0
+            foreach member $members {
+                lassign $member x y
+                if {$y > $bottom && $y < $top} {
+                    if {$x < $low} {
+                        incr west
+                    } elseif {$x > $high} {
+                        incr east
+                    }
+                }
+            }
+            if {$west >= $min && $east >= $min} {
+                set middle [expr {($low + $high) / 2.0}]
+                set west_members {}
+                set east_members {}
+                foreach member $members {
+                    if {[lindex $member 0] < $middle} {
+                        lappend west_members $member
+                    } else {
+                        lappend east_members $member
+                    }
+                }
+                set parts [list $west_members $east_members]
+                break
+            }
+        }
+        if {![llength $parts]} {
+            lappend done $cluster
+            continue
+        }
+        foreach part $parts {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach member $part {
+                set sum_x [expr {$sum_x + [lindex $member 0]}]
+                set sum_y [expr {$sum_y + [lindex $member 1]}]
+            }
+            lappend clusters [list [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]] $part]
+        }
+    }
+    return $done
+}
+
 set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            expr {double($value) / $dbu}
+        }]
+    }
+}
 set gate_copies 0
 foreach gate [$block getInsts] {
     set master [$gate getMaster]
@@ -116,6 +180,9 @@ foreach gate [$block getInsts] {
     set spread [expr {max([lindex $xs $high] - [lindex $xs $low], [lindex $ys $high] - [lindex $ys $low])}]
     set count [expr {min(int(ceil($spread / $clock_gate_span)), [llength $points] / $clock_gate_min_registers)}]
     set clusters [cluster_points $points [expr {max($count, 1)}]]
+    if {$clock_gate_macro_split} {
+        set clusters [split_at_macros $clusters $macro_boxes $clock_gate_min_registers]
+    }
 
     set index 0
     foreach cluster $clusters {
