@@ -516,8 +516,14 @@ def read_arrivals(path):
 def check_insertion(libraries, slacks, arrivals, clock, load, misses, report):
     """The models' arcs carry the routed tree's insertion. Every output's
     late clock-to-output exceeds the early arrival at the reference
-    register, and every input's hold arc is above zero. At SS the gap to
-    the arrival that the hand-off constraints time is reported."""
+    register, and the inputs' hold arcs carry the insertion: their median
+    lies above a quarter of the early insertion. Without the insertion an
+    input's hold arc is its register's hold less its input path, at or
+    below zero for all of them. A single input may still have an arc at or
+    below zero where its wire from the port outlasts the insertion (a scan
+    input whose chain head lies far from the pin); such inputs are listed.
+    At SS the gap to the arrival that the hand-off constraints time is
+    reported."""
     for corner, library in libraries.items():
         reference = arrivals.get((clock, corner))
         outputs = [name for name, pin in library["pins"].items() if pin["direction"] == "output"]
@@ -537,14 +543,28 @@ def check_insertion(libraries, slacks, arrivals, clock, load, misses, report):
 
         # An input register's hold check, seen from the port, is its clock
         # insertion less the input path, and without the insertion it falls
-        # below zero
-        negative = [name for name, pin in library["pins"].items() if pin["direction"] == "input"
-                    and any(arc["related"] == clock and arc["type"].startswith("hold_")
-                            and max(table["values"][0][0] for table in arc["tables"].values()) <= 0
-                            for arc in pin["arcs"])]
-        if negative:
-            misses.add("lib", "%s: %d inputs of %s with a hold arc at or below zero, first %s"
-                       % (corner, len(negative), clock, negative[0]))
+        # to zero or below
+        holds = sorted((max(table["values"][0][0] for table in arc["tables"].values()), name)
+                       for name, pin in library["pins"].items() if pin["direction"] == "input"
+                       for arc in pin["arcs"]
+                       if arc["related"] == clock and arc["type"].startswith("hold_") and arc["tables"])
+        if not holds:
+            misses.add("lib", "%s: no input has a hold arc to %s" % (corner, clock))
+        else:
+            values = [value for value, _ in holds]
+            middle = len(values) // 2
+            median = values[middle] if len(values) % 2 else (values[middle - 1] + values[middle]) / 2
+            floor = reference[0] / 4 if reference else 0.0
+            if median <= floor:
+                misses.add("lib", "%s: the hold arcs of %d inputs of %s do not carry the insertion, median "
+                           "%.1f ps against %.1f ps, a quarter of the early insertion"
+                           % (corner, len(values), clock, median, floor))
+            negative = [(value, name) for value, name in holds if value <= 0]
+            report.append("lib %s  %s hold arcs of %d inputs: median %.1f ps%s"
+                          % (corner, clock, len(values), median,
+                             ", at or below zero: " + ", ".join("%s %.1f" % (name, value)
+                                                               for value, name in negative[:MISSES_SHOWN])
+                             if negative else ", none at or below zero"))
         if differences:
             difference, port, model, timed = max(differences)
             report.append("lib %s  %s outputs: largest gap to the timed arrival %.1f ps (%s %.1f in the model, "
@@ -579,8 +599,9 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--abstract", help="abstract to check, by default the one among the views")
-    parser.add_argument("--only", choices=["all", "lef", "sdc"], default="all",
-                        help="lef checks the abstract alone, sdc compares the slack files in VIEWS/work alone")
+    parser.add_argument("--only", choices=["all", "lef", "sdc", "lib"], default="all",
+                        help="lef checks the abstract alone, sdc compares the slack files in VIEWS/work alone, "
+                             "lib the models' insertion against VIEWS/work/arrival_func.txt alone")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--clock", default="core_clk")
@@ -596,6 +617,11 @@ def main():
     if args.only == "sdc":
         for mode in args.modes:
             check_constraints(work, mode, misses, report)
+        show(misses, report)
+    if args.only == "lib":
+        libraries = {corner: read_liberty("%s_%s.lib" % (stem, corner)) for corner in args.corners}
+        check_insertion(libraries, None, read_arrivals(os.path.join(work, "arrival_func.txt")),
+                        args.clock, args.load, misses, report)
         show(misses, report)
     outline = read_def_pins(args.def_path)
 

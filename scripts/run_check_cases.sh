@@ -74,6 +74,10 @@ wanted views_sdc && run views_sdc "pd_valid setup slack 121.00 ps, the project's
     python3 scripts/check_views.py --only sdc --views $cases/views --design gatun_sar \
     --def $cases/views/small_l.def --modes func
 
+wanted views_lib && run views_lib "do not carry the insertion, median -18.5 ps" \
+    python3 scripts/check_views.py --only lib --views $cases/views/lib --design gatun_sar \
+    --def $cases/views/small_l.def --corners SS
+
 # ======================================================================
 # Netlist and timing
 # ======================================================================
