@@ -23,7 +23,7 @@ its design in the Gatun-SAR specification.
 Unless a figure names another source, it comes from run ``so_clean``, the
 layout that ``make signoff`` built from a clean checkout of commit fd81158
 (``build/gatun_sar``), and from the hand-off views written on it. The
-release run ``so_release`` on commit a599f41 (tag ``v1.0``) rebuilt the
+release run ``so_release`` on commit a599f41 rebuilt the
 same final DEF byte for byte and gave the same sign-off figures. The
 layout meets setup at SS by 58.7 ps and hold at FF by 9.2 ps in the
 ``func`` mode (``reports/final_timing.rpt``). The IR drop, DRC, LVS and
@@ -400,7 +400,7 @@ View list
 the routed database ``build/gatun_sar/final.odb`` and its SPEF. The
 figures of this document come from views written on the routed database
 of run ``so_clean`` (commit fd81158). The views written on the release run
-``so_release`` (commit a599f41, tag ``v1.0``) equal them except for the
+``so_release`` (commit a599f41) equal them except for the
 commit named in the Liberty and SDC headers.
 
 =======================  ===========================================  =======================================

@@ -864,7 +864,7 @@ neighbours abut. Its 598 rows of 0.27 um run from y = 0.27 um to
 
 The figures of this section come from run ``so_clean``, the layout that
 ``make signoff`` built from a clean checkout of commit fd81158. The release
-run ``so_release`` on commit a599f41 (tag ``v1.0``) rebuilt the same final
+run ``so_release`` on commit a599f41 rebuilt the same final
 DEF byte for byte. The RTL of
 that commit guards every read past an array end and synthesizes to 69,824
 cells, 14,356 of them registers. Placed, the design uses 52.3% of the L,
@@ -1587,3 +1587,26 @@ Steering FIFO                       (249.4, 54.0)   (272.5, 69.4)   x 59 to 101,
 Send intake                         (39.0, 63.7)    (28.8, 98.0)    intake band, x 14 to 53
 Banks (median of the bank medians)  (216, 24)       (242, 32)       channels of the bank pairs
 ==================================  ==============  ==============  ========================================
+
+Clock tree at four banks
+------------------------
+
+The derivative's tree follows the rules of the Clock tree section with
+three settings of its own, chosen on the trials recorded in the run
+records (Clock tree skew, Settings for the derivative):
+
+==================================  ==============  ==============
+Setting                             Three banks     Four banks
+==================================  ==============  ==============
+Gate cluster split at an SRAM       off             on
+Gate copied above a spread of       60 um           45 um
+Leaf cluster                        16 registers    12 registers
+==================================  ==============  ==============
+
+A gate cluster with at least 16 registers on each side of an SRAM, within
+the SRAM's height, gets a copy on each side. With the three-bank settings
+the registers of one copy of bank 1's data gate lay on both sides of bank
+3's column at the inner corner, the router took that gated trunk round the
+full M6 and M7 tracks there, and the skew was 46.2 ps at SS. The settings
+stay at their defaults at three banks, so that the released layout is
+rebuilt unchanged.

@@ -751,6 +751,39 @@ A dash means the run did not reach the stage that gives the figure.
      - 9 in the final report
      - 0
      - 26,679 um2 design area
+   * - ``s40``, ``ms``, ``mss40``, ``msz12``, ``mss50``, ``mss50z12``, ``s50z10``
+     - 12-21
+     - 151df18 with the tree settings of the trials
+     - 4
+     - finish and GDS
+     - +34.8 to +56.2
+     - 0
+     - +7.1 to +10.4
+     - \-
+     - 0
+     - \-
+   * - ``msc20``, ``s50z14``
+     - 12-21
+     - the same, leaf span 20 um or leaves of 14
+     - 4
+     - clock tree, stopped: no free tree net within 60 um of send table 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``s45z12``
+     - 12-21
+     - 9507c61 (its settings)
+     - 4
+     - finish and GDS
+     - +43.2
+     - 0
+     - +10.2
+     - 6 in the final report
+     - 0
+     - 26,644 um2 design area
 
 The markers of run1, run5 and run6 are the router's own count after the
 route. The others are from the DRC check on the final database.
@@ -765,8 +798,10 @@ databases, logs and reports in ``build/backend/<run>/`` (``logs/`` and
 (``run4_eco``). Flow runs through the make rules are named by their result
 folder, ``build/gatun_sar`` for the default of three banks,
 ``build/gatun_sar_banks<N>`` for another bank count and
-``build/gatun_sar_backend`` for the back-end variant, with logs in
-``logs/`` and reports in ``reports/`` below it. Sign-off runs write to the
+``build/gatun_sar_backend`` for the back-end variant and
+``build/gatun_sar_4bank_<trial>`` for a trial of the derivative
+(``FLOW_VARIANT``), with logs in ``logs/`` and reports in ``reports/``
+below it. Sign-off runs write to the
 folder given to ``--out`` and leave a summary log beside it.
 
 Everything under ``build/`` is a build product and is never committed. The
@@ -795,7 +830,8 @@ Record                              Runs
 ``route_repair.rst``                ``run4`` to ``run7``, ``run4_eco``
 ``clock_tree_skew.rst``             clock tree check, ``run8`` to ``run10``,
                                     ``grid1`` to ``grid3``, ``grid_ndr``,
-                                    ``ck1`` to ``ck9``
+                                    ``ck1`` to ``ck9``, the derivative's
+                                    tree trials ``s40`` to ``s45z12``
 ``signoff_early.rst``               early sign-off, ``so_timing``,
                                     ``so_layout_early``
 ``signoff_full.rst``                ``so_full1``, ``so_final``, the ECO with
@@ -809,5 +845,6 @@ Record                              Runs
 ``mutants_survivors.rst``           ``so_grid3``, CI function step of e754155
 ``derivative_4bank.rst``            ``d4_unguided``, ``gds4_a``, ``r80``,
                                     guide trials, ``vC``, ``gds4_d``,
-                                    ``gds4_e``, three-bank rebuilds
+                                    ``gds4_e``, three-bank rebuilds,
+                                    ``so4_b``
 ==================================  ==========================================

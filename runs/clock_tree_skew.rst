@@ -221,9 +221,9 @@ SRAM buffers sharing a net      0                     1
 The settings do not carry over. At SS, 11,506 register pins of the
 derivative lie within 292 and 315 ps, which alone would be 23 ps of skew,
 and 113 lie above 320 ps. Of those, 93 are registers of bank 1. The
-latest, ``u_core.g_bank[1].u_bank.current[36]``, hangs below a copy of
-bank 1's data clock gate at the inner corner, at (202, 82) um, three
-buffer levels and the gate below a leaf net of the main tree::
+latest, ``u_core.g_bank[1].u_bank.current[36]`` at (202, 82) um, hangs
+below a copy of bank 1's data clock gate at (176, 76) um, three buffer
+levels and the gate below a leaf net of the main tree::
 
    clknet_leaf_9__017348__copy1  loads 7   driver BUFx8   (gated subtree)
    clknet_0__017348__copy1       loads 13  driver BUFx24
@@ -232,11 +232,72 @@ buffer levels and the gate below a leaf net of the main tree::
    clknet_2_3__f_core_clk        loads 6   driver BUFx12
    clknet_1_0_0_core_clk         loads 5   driver BUFx24
 
-Bank 1's registers spread from its column at x = 131 um to the south-east
-leg (median x = 242 um), so the gate copy that serves the far cluster
-sits at the end of a long branch, which the tree builder balances only
-coarsely against the free registers. The sharing of one tree net by two
-SRAM buffers (context 3 and bitmap 1 on ``clknet_3_4__f_core_clk``) is
-not on this path. The skew stays open for the derivative. The next step
-is a tree for the gated branches of the bank registers built against the
-main tree's leaf arrival, or gate copies kept nearer the column.
+
+Cause of the late branch
+------------------------
+
+The 126 registers of that gate copy lie on both sides of bank 3's bitmap
+column (60 west of it, 33 east within its height). Before routing, the
+tree builder's estimate put all 13 leaves of the copy's subtree within
+3 ps of each other (337.2 to 340.2 ps with the late derate). The global
+route took the subtree's trunk from its BUFx24 at (174, 78) um south to
+y = 54 um, east under the column's top and north again to the leaves at
+x = 204 um, round the crowded M6 and M7 tracks of the inner corner. After
+global route the five eastern leaves read 407 ps against 376 to 393 ps for
+the others, and on the final layout 362 ps against 342 to 350 ps. The
+branch is late because its wires cross an SRAM where the upper layers are
+full, not because of its spread: at three banks, 28 gate clusters also
+have three or more registers on each side of an SRAM, away from a
+crowded corner, and the skew is 19.1 ps.
+
+
+Settings for the derivative
+---------------------------
+
+The flow gained one rule, a split of every gate cluster with at least 16
+registers on each side of an SRAM within its height, and two settings that
+were fixed before, the spread above which a gate is copied and the size of
+the leaf clusters. The trials ran from the same placed design (the
+derivative's ``placed.def`` is byte-identical in all of them) through
+routing and GDS, each with only the settings in the table changed. Figures
+are from the clock tree check on the final DEF and SPEF, in ps; setup at
+SS and hold at FF from the flow's final report.
+
+==========  =====  =====  =====  =======  =======  =======  =======  =======
+Trial       Split  Gate   Leaf   Skew SS  Skew FF  Mean SS  Setup    Hold FF
+                   span   size
+==========  =====  =====  =====  =======  =======  =======  =======  =======
+gds4_e      no     60     16     46.2     43.9     302.7    +50.4    +9.2
+s40         no     40     16     43.2     38.5     280.6    +55.4    +10.1
+ms          yes    60     16     33.0     28.0     283.4    +36.7    +10.4
+mss40       yes    40     16     34.4     31.8     301.0    +40.2    +10.4
+msz12       yes    60     12     31.9     26.8     287.0    +47.0    +7.1
+mss50       yes    50     16     31.0     28.0     278.7    +56.2    +10.1
+mss50z12    yes    50     12     30.6     25.9     313.9    +34.8    +10.2
+s50z10      yes    50     10     37.1     34.9     277.4    +51.8    +7.4
+s45z12      yes    45     12     29.5     22.7     287.2    +43.2    +10.2
+==========  =====  =====  =====  =======  =======  =======  =======  =======
+
+The split took the late branch away (33.0 ps, down from 46.2 ps); a smaller
+gate span alone did not (43.2 ps, with one register of bank 0 at 335 ps
+behind a single-register leaf). The rest of the skew at ``ms`` is spread
+over many leaves (1st to 99th percentile 27.7 ps, ten leaves within 3 ps
+of the latest), and smaller leaf clusters narrowed that body: at
+``msz12`` the 1st to 99th percentile is 18 ps, and one leaf of 18
+registers of bank 2's result gate, 70 um from its subtree root, stands
+8 ps above the rest. ``s45z12`` is the only trial under 30 ps at both
+corners, with 0.5 ps to spare at SS; its settings are the derivative's.
+
+Three more trials stopped or changed nothing. Leaf clusters of 25 um
+shrunk to 20 um (``msc20``) and leaf clusters of 14 registers with a 50 um
+gate span (``s50z14``) stopped at the SRAM clock step: the tree nets moved
+and send table 0 found no free tree net within 60 um. A length limit on
+every clock net at global route left the routes unchanged, and the layout
+tool's own repair of a routed tree, tried twice on the routed databases of
+``gds4_e`` and ``msz12``, kept none of its rounds, because it counts the
+SRAM clock pins, held 20 ps early on purpose, into the skew it evens out.
+
+The three settings are set for the derivative only (the Makefile's
+per-level block) and keep their defaults at three banks, so the released
+layout is unchanged: the three-bank rebuild after the change gave the
+release DEF again (``check-release``).

@@ -8,8 +8,8 @@ The derivative ``gatun_sar_4bank`` wraps the core with four reassembly
 banks, 16 SRAM macros and 1,024 contexts. It is built by the same scripts
 as ``gatun_sar``, in ``build/gatun_sar_4bank``, with every cell name under
 ``u_core.``. These runs of 2026-12-20 and 12-21 set its outline, its
-placement and its clock step, and checked that the three-bank level still
-builds its release DEF.
+placement, its clock step and its clock tree, and checked that the
+three-bank level still builds its release DEF.
 
 
 Released level unchanged
@@ -29,6 +29,8 @@ STATUS field, SDC and sign-off core path, make levels      9badc9c8..., equal
 Placement guides for the derivative only                   9badc9c8..., equal
 SRAM clock step: stop without a net in reach, share of 2   9badc9c8..., equal
 Global route writes its guides, guides taken back          9badc9c8..., equal
+Back-to-back bank columns keep M4 wide spacing              9badc9c8..., equal
+Clock gate split at SRAMs and tree settings per level      9badc9c8..., equal
 =========================================================  ======================
 
 ``check_release_def.py`` fails on its bad case ``tests/cases/release``,

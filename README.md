@@ -23,7 +23,7 @@ in [doc/integration.rst](doc/integration.rst) and the design review is in
 ## Status
 
 **`gatun_sar`** is **signed off** and **released as 1.0** at commit
-a599f41 (tag `v1.0`). Its release run `so_release` rebuilt the level from a
+a599f41. Its release run `so_release` rebuilt the level from a
 clean checkout of a599f41 and gave
 
     SIGNOFF PASS gatun_sar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -130,7 +130,9 @@ drop of `gatun_sar` meets its limit at that power too.
 
 ## Release 1.0
 
-Release 1.0 is commit a599f41, tagged `v1.0`. Its release run `so_release`
+Release 1.0 is commit a599f41 with its release run `so_release`. A tag
+made in the release clone does not reach main, so the release is named
+by its commit and run. The run `so_release`
 (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone with `build/`
 linked to an empty folder, 152 min 40 s at three sign-off jobs) gives
 SIGNOFF PASS with nothing pending, and the own checks pass 7 of 7.
