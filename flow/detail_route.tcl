@@ -115,6 +115,90 @@ report_scenes droute_unrepaired
 run_hook routed_repair
 
 # ======================================================================
+# Port buffers
+# ======================================================================
+
+# Placement puts a buffer on every data input, and a repair may take it
+# out again: at four banks rx_data[23] and rx_data[40] came to drive an
+# AO32 gate straight from the pin. Each input that reaches a cell other
+# than a buffer or an inverter gets a buffer back beside its pin. Only the
+# new buffers move in legalisation, and the nets they touch are routed
+# again. The clocks and the ports held by case analysis are left as they
+# are. Where no input needs it, nothing here changes the layout.
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set port_buffer_skip {core_clk fabric_clk scan_en scan_mode}
+
+proc unbuffered_inputs {block skip} {
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skip || $net eq "NULL"} {
+            continue
+        }
+        set logic {}
+        foreach iterm [$net getITerms] {
+            set cell [[[$iterm getInst] getMaster] getName]
+            if {![string match BUF* $cell] && ![string match INV* $cell] && ![string match HB* $cell]} {
+                lappend logic $iterm
+            }
+        }
+        if {[llength $logic]} {
+            lappend found [list $bterm $logic]
+        }
+    }
+    return $found
+}
+
+set unbuffered [unbuffered_inputs $block $port_buffer_skip]
+puts "droute: [llength $unbuffered] inputs reach logic without a buffer"
+if {[llength $unbuffered]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    set index 0
+    set touched {}
+    foreach entry $unbuffered {
+        lassign $entry bterm loads
+        lassign [$bterm getFirstPinLocation] found pin_x pin_y
+        set pins [lmap iterm $loads {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]
+        # Two microns inside the edge that holds the pin
+        set die [$block getDieArea]
+        set x [expr {min(max($pin_x, [$die xMin] + 2 * $dbu), [$die xMax] - 2 * $dbu) / double($dbu)}]
+        set y [expr {min(max($pin_y, [$die yMin] + 2 * $dbu), [$die yMax] - 2 * $dbu) / double($dbu)}]
+        set buffer [insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_pins $pins] \
+            -location [list $x $y] -buffer_name port_buffer_$index -net_name port_net_$index]
+        set buffer [$block findInst [get_full_name $buffer]]
+        lappend touched [$bterm getNet] [[$buffer findITerm Y] getNet]
+        puts [format "droute: %-16s buffered again at (%.1f, %.1f) for %s" [$bterm getName] $x $y [join $pins ", "]]
+        incr index
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer    $top_layer \
+        -output_drc           $reports/droute_port_buffers_drc.rpt \
+        -verbose              1
+    extract_routed $build_dir/5_2_route.spef
+    report_scenes droute_port_buffers
+}
+
+# ======================================================================
 # Checks and reports
 # ======================================================================
 
