@@ -523,8 +523,11 @@ Four-bank derivative
 macros and 1,024 contexts. Its ports, pin sides, layers, clocks, resets,
 modes and port budgets are those of ``gatun_sar``, so both abstracts can
 sit in one library. It is not signed off (project README). The figures
-below come from run ``gds4_e`` (commit 151df18, ``build/gatun_sar_4bank``)
-and from the views written on it with ``make views DESIGN=gatun_sar_4bank``.
+below come from the clean sign-off run ``so4_b`` (commit 9507c61,
+``build/gatun_sar_4bank``) and from the views written on that layout with
+``make views DESIGN=gatun_sar_4bank``. Commit fca2b07 adds a buffer on
+``rx_data[23]`` and ``rx_data[40]`` beside their pins and changes nothing
+else that these figures show.
 
 Outline and pins
 ----------------
@@ -553,23 +556,27 @@ Clocks
 ------
 
 The mean clock arrival at the registers, in ps from the clock port, is
-given below (views of ``gds4_e``). The chip's clock plan must allow for
-the derivative's longer insertion at the same port budgets.
+given below (views of the layout of commit 9507c61, that of run
+``so4_b``). The chip's clock plan must allow for the derivative's longer
+insertion at the same port budgets (``gatun_sar``: 273.4 ps at SS).
 
 =======  ================  ================
 Corner   ``core_clk``      ``fabric_clk``
 =======  ================  ================
-SS       302.7             121.1
-TT       228.2             87.9
-FF       185.5             69.3
+SS       287.2             119.1
+TT       213.1             86.6
+FF       171.3             68.5
 =======  ================  ================
 
 Static drop
 -----------
 
-The drop of the derivative has not been measured by sign-off yet. The
-chip's 3% per rail is shared between the levels, and the block's share is
-to be set from that run.
+Sign-off's static analysis of run ``so4_b``, fed at the M7 pins with
+about 91 mW of SRAM power (each SRAM counted twice, as for ``gatun_sar``),
+gives 1.18% on VDD (8.26 mV) and 1.05% on VSS (7.37 mV), both worst at the
+ACK/NACK out-queue register file in the south-east corner. Of the chip's
+3% per rail, the block uses 1.2%, as ``gatun_sar`` does (1.18% and
+1.08%); 1.8% is left to the chip's grid and bumps.
 
 Software
 --------

@@ -784,6 +784,39 @@ A dash means the run did not reach the stage that gives the figure.
      - 6 in the final report
      - 0
      - 26,644 um2 design area
+   * - ``so4_b``
+     - 12-21
+     - 9507c61, clean clone, whole sign-off
+     - 4
+     - sign-off: FAIL, 27 passed, electrical failed (2 inputs unbuffered)
+     - +57.2
+     - 0
+     - +10.0
+     - 6 in the final report
+     - 0
+     - 61,222 um2 die
+   * - ``pb``
+     - 12-21
+     - fca2b07 (port buffers restored)
+     - 4
+     - finish and GDS
+     - +43.2
+     - 0
+     - +10.2
+     - 6 in the final report
+     - 0
+     - 26,645 um2 design area
+   * - ``so4_c``
+     - 12-21
+     - fca2b07, layout of ``pb``
+     - 4
+     - sign-off, electrical check alone: PASS, 13 of 13
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The markers of run1, run5 and run6 are the router's own count after the
 route. The others are from the DRC check on the final database.
@@ -846,5 +879,5 @@ Record                              Runs
 ``derivative_4bank.rst``            ``d4_unguided``, ``gds4_a``, ``r80``,
                                     guide trials, ``vC``, ``gds4_d``,
                                     ``gds4_e``, three-bank rebuilds,
-                                    ``so4_b``
+                                    ``so4_b``, ``pb``, ``so4_c``
 ==================================  ==========================================

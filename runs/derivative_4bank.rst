@@ -162,7 +162,10 @@ RTL, and the floorplan check and early sign-off read::
 A second dry run from a clean clone of 0eaecd2, with the bench checks for
 the four-bank mutants, passed all 13 steps in 18 min 14 s (function
 1,010 s beside the two placements, 389 s and 487 s, and the derivative's
-bench, 73 s).
+bench, 73 s). A third, from a clean clone of fca2b07 (the tree settings,
+the views rule with its new bad case and the port buffer step), passed
+all 13 steps in 20 min 37 s while an electrical sign-off check ran beside
+it (function 1,112 s, placements 510 s and 542 s).
 
 Partial sign-off
 ================
@@ -191,5 +194,93 @@ Coverage and mutants at four banks ran on their own. The bench of
 6f430d7 caught 22 of 30 mutants over all modules (26 needed) and 14 of 20
 in control logic. Six further bench checks (0eaecd2) raised that to 26 of
 30 and 16 of 20, with 99.6% of lines and 98.8% of branches covered
-(mutants record). Timing, IR drop, electrical, DRC and the gate-level simulation of
-the derivative are still to be judged by sign-off.
+(mutants record). Timing, IR drop, electrical, DRC and the gate-level
+simulation of the derivative were judged by the clean run ``so4_b``
+below.
+
+
+Clock tree
+==========
+
+With the three-bank tree settings the derivative's skew was 46.2 ps at SS
+and 43.9 ps at FF (``gds4_e``). The cause, the nine trials and the
+settings chosen for the derivative (gate copies split at SRAMs, 45 um gate
+span, leaf clusters of 12) are in the clock tree record (Clock tree skew,
+Settings for the derivative). Trial ``s45z12`` gave 29.5 ps at SS and
+22.7 ps at FF. Commit 9507c61 sets these for the derivative only, and the
+three-bank rebuild after it gave the release DEF again.
+
+
+Clean sign-off run
+==================
+
+``so4_b`` is ``make level-signoff DESIGN=gatun_sar_4bank`` on a fresh
+clone of commit 9507c61, with ``build/`` linked to an empty folder and
+the clone beside the lock, and nothing else running. It rebuilt the level
+from the RTL to GDS (its final DEF is byte-identical to that of trial
+``s45z12``), ran the whole sign-off with ``--record`` at three jobs and
+then the own checks, in 147 min. The verdict and the lines that decided
+it read::
+
+   SIGNOFF FAIL gatun_sar_4bank (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  electrical   12 of 13 items passed, 2877 s
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: rx_data[23], rx_data[40]
+   PASS  slack        39 of 39 items passed, 2882 s
+   PASS  ir           2 of 2 items passed, 3809 s
+   PASS  gatesim      24 of 24 items passed, 4730 s
+   PASS  drc          3 of 3 items passed, 6818 s
+   PASS  clocks       16 of 16 items passed, 7388 s
+   PASS  mutants      2 of 2 items passed, 7562 s
+   PASS  routing      6 of 6 items passed, 7742 s
+   PASS  goals        3 of 3 items passed, 0 s
+
+The own checks passed 7 of 7. The figures that matter for hand-off:
+
+===============================  ==============================================
+Item                             ``so4_b``
+===============================  ==============================================
+Setup, func                      +57.2 ps at SS, +253.9 ps at FF
+Hold, func                       +25.6 ps at SS, +10.0 ps at FF
+Shift                            setup +758.0 ps at SS
+Ports                            output setup +118.7 ps at SS, output hold
+                                 +51.1 ps at FF
+Port-register skew (sign-off)    15.3 ps at SS of 50 ps
+Clock slew at the registers      22.9 ps at TT of 60 ps
+Static drop                      VDD 1.18%, VSS 1.05% (limit 3%)
+Slew, capacitance                worst 0.305 ns of 0.32 ns, 10.5 fF of 23.0 fF
+Mutants                          26 of 30 and 16 of 20
+Coverage                         99.6% of lines, 98.8% of branches
+Die area                         61,222 um2 (goal at most 61,222 um2)
+Own clock tree check             skew 29.5 ps SS, 22.7 ps FF, mean 287.2 ps
+===============================  ==============================================
+
+
+Port buffers
+------------
+
+Placement puts a buffer on every data input, and its repair after that
+took the buffers of ``rx_data[23]`` and ``rx_data[40]`` out again, so
+each input drove an AO32 gate straight from its pin. The three-bank
+netlists have none such (the only inputs reaching logic there are
+``scan_en`` and ``scan_mode``, held by case analysis). Commit fca2b07 adds
+a step after the routed repair: each input other than the clocks and the
+case-analysis ports that reaches a cell other than a buffer or inverter
+gets a BUFx2 two microns inside its pin edge; only the new cells move in
+legalisation, and the touched nets are routed again. At three banks it
+finds no input and leaves the database as it is: the rebuilt
+``gatun_sar`` DEF is again that of release 1.0. On the derivative (trial
+``pb``, the layout of fca2b07) it buffered the two inputs, with no router
+marker, setup +43.2 ps and hold +10.2 ps in the flow, the same clock tree
+(29.5 ps and 22.7 ps) and the own checks 7 of 7.
+
+Run ``so4_c`` ran the electrical check alone on that layout
+(``signoff run signoff/gatun_sar_4bank.toml --only electrical -j 2``,
+26 min 43 s)::
+
+   PASS  electrical   13 of 13 items passed, 1601 s
+   SIGNOFF PARTIAL gatun_sar_4bank (not signed off): 1 passed; not run: lock, design, ...
+           port_buffers   0 ports meet logic with no buffer or pad between
+           slew/func/SS   0 pins over; worst _100867_/A2 0.3051 ns (at most 0.32)
+
+No whole sign-off has run on the layout of fca2b07; the derivative's next
+verdict comes from the clean ``make signoff`` of both levels.

@@ -13,8 +13,8 @@ banks, 14 SRAM macros and 768 contexts, and the derivative
 
 ![Floorplan of gatun_sar: macros, cells by unit and pins by side](doc/layout.png)
 
-The picture shows `gatun_sar`. The derivative's is
-[doc/layout_4bank.png](doc/layout_4bank.png). The specification is
+The picture shows `gatun_sar`. The derivative's, from the layout of
+commit fca2b07, is [doc/layout_4bank.png](doc/layout_4bank.png). The specification is
 [doc/specification.rst](doc/specification.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes are
 in [doc/integration.rst](doc/integration.rst) and the design review is in
@@ -39,50 +39,58 @@ define, STATUS read, overload and context-walk cases) run at three banks
 in CI with coverage and mutants. No whole sign-off of `gatun_sar` has run
 on the current main.
 
-**`gatun_sar_4bank`** is built to GDS and **not signed off**. Its layout
-(run `gds4_e`, commit 151df18, the same layout as at the current main)
-meets setup and hold in the flow, has no router marker and passes six of
-the seven own checks. The clock tree misses the specification's 30 ps skew
-(46.2 ps at SS), and the plan's placement of the path picker's and the
-receive steering's registers is not met. A sign-off run of all checks but
-coverage, mutants and record, `so4_a`, was started on that layout and
-killed by the out-of-memory killer after 30 minutes, when a CI dry run ran
-beside it; its results are below as far as it reached. The whole clean `make signoff` of
-both levels and release 1.1 have not been run. The open items are listed
-in `signoff/pending` and under Known limits.
+**`gatun_sar_4bank`** is built to GDS and **not signed off**. Its clean
+sign-off run `so4_b` (`make level-signoff DESIGN=gatun_sar_4bank` on a
+fresh clone of commit 9507c61, `build/` linked to an empty folder beside
+the lock, 147 min) gave
+
+    SIGNOFF FAIL gatun_sar_4bank (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with all seven own checks passing, the clock tree at 29.5 ps of skew at SS
+and 22.7 ps at FF. The one failing item, `port_buffers`, found
+`rx_data[23]` and `rx_data[40]` driving a logic gate straight from the
+pin: placement's repair had removed their port buffers. Commit fca2b07
+puts a buffer back on any such input after the routed repair (a no-op at
+three banks). The rebuilt layout (trial `pb`, the layout of fca2b07)
+passes the own checks 7 of 7 with the same clock tree, and sign-off's
+electrical check alone on it (`so4_c`) passes 13 of 13 with no unbuffered
+input. No whole
+sign-off has run on the layout of fca2b07, so there is no verdict line for
+the derivative on the current main; the clean `make signoff` of both
+levels and release 1.1 have not been run. The open items are listed under
+Known limits.
 
 ## Targets and results
 
 The table gives each target of the hand-off sheet and the locked limits
 against the measured result for each level. The `gatun_sar` figures come
 from the release run `so_release` on commit a599f41. The
-`gatun_sar_4bank` figures name their source: the flow's reports and own
-checks of run `gds4_e` (commit 151df18), the partial sign-off run `so4_a`
-on that layout, and the bench runs of this work.
+`gatun_sar_4bank` figures come from the clean sign-off run `so4_b` on
+commit 9507c61 and its own checks, unless another run is named.
 
 | Target | Specification | `gatun_sar` (`so_release`, a599f41) | `gatun_sar_4bank` |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | met, +64.1 ps (func), +191.8 ps TT, +254.5 ps FF | +50.4 ps in the flow (`gds4_e`); sign-off slack not reached in `so4_a` |
-| Hold at FF | 8 ps uncertainty | met, +8.7 ps (func FF) | +9.2 ps in the flow (`gds4_e`); sign-off slack not reached in `so4_a` |
-| Scan shift mode | 100 MHz | met, setup +705 ps at SS | +722 ps in the flow (`gds4_e`) |
-| Port budgets | per interface, 350 to 1,100 ps | met | not reached in `so4_a`; the early check in CI holds the SDC's budgets |
+| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | met, +64.1 ps (func), +191.8 ps TT, +254.5 ps FF | met, +57.2 ps (func SS), +253.9 ps (func FF) |
+| Hold at FF | 8 ps uncertainty | met, +8.7 ps (func FF) | met, +10.0 ps (func FF), +25.6 ps at SS |
+| Scan shift mode | 100 MHz | met, setup +705 ps at SS | met, setup +758 ps at SS |
+| Port budgets | per interface, 350 to 1,100 ps | met | met (output setup +118.7 ps at SS, output hold +51.1 ps at FF) |
 | Outline | 52% of the L at RTL freeze | 52,488 um2 (W = 324 um) | 61,222 um2 (W = 349.92 um), goal in its configuration |
-| Utilization of the L | 52% | 52.3% placed, 54.5% routed | 51.6% placed (52.0% with taps), own check of `gds4_e` |
-| SLVT share | at most 32% of cells | 0% (LVT only) | 0% (LVT only), own check of `gds4_e` |
-| Signal layers | M2 to M7, nothing above M7 | met in DEF and GDS | met in DEF and GDS, own check of `gds4_e` |
-| Strap tracks | M7 at most 25%, M6 at most 15% | M7 16.3%, M6 7.7% | M7 16.2%, M6 7.7%, own check of `gds4_e` |
-| Static IR drop | 3% per rail | VDD 1.18%, VSS 1.08% | not reached in `so4_a` |
-| Slew, capacitance | Liberty limits | met, worst slew 0.301 ns of 0.32 | not reached in `so4_a` |
-| Clock skew | 30 ps | 19.1 ps at SS, 17.4 ps at FF | **46.2 ps at SS, 43.9 ps at FF** (own check of `gds4_e`) |
-| Clock insertion | at most 360 ps mean at SS | 273.4 ps | 302.7 ps (own check of `gds4_e`) |
-| Port-register skew | within 30 ps of the mean | 7.8 ps | 20.2 ps at SS (own check of `gds4_e`) |
-| DRC, LVS | kit deck clean, LVS clean | clean | LVS clean (`so4_a`); DRC not reached |
-| Router markers | none | 0 | 0 (`gds4_e`) |
-| Equivalence | netlist equal to the RTL | pass | pass, final netlist (`so4_a`); placed netlist with x left free (CI) |
+| Utilization of the L | 52% | 52.3% placed, 54.5% routed | 51.6% placed (52.0% with taps) |
+| SLVT share | at most 32% of cells | 0% (LVT only) | 0% (LVT only) |
+| Signal layers | M2 to M7, nothing above M7 | met in DEF and GDS | met in DEF and GDS |
+| Strap tracks | M7 at most 25%, M6 at most 15% | M7 16.3%, M6 7.7% | M7 16.2%, M6 7.7% |
+| Static IR drop | 3% per rail | VDD 1.18%, VSS 1.08% | VDD 1.18%, VSS 1.05% |
+| Slew, capacitance | Liberty limits | met, worst slew 0.301 ns of 0.32 | met, worst slew 0.305 ns of 0.32; port buffers: 2 inputs unbuffered in `so4_b`, fixed in fca2b07 (`so4_c`: electrical 13 of 13) |
+| Clock skew | 30 ps | 19.1 ps at SS, 17.4 ps at FF | 29.5 ps at SS, 22.7 ps at FF (46.2 and 43.9 ps before 9507c61) |
+| Clock insertion | at most 360 ps mean at SS | 273.4 ps | 287.2 ps |
+| Port-register skew | within 30 ps of the mean | 7.8 ps | 14.7 ps at SS (own check); sign-off 15.3 ps of 50 |
+| DRC, LVS | kit deck clean, LVS clean | clean | clean |
+| Router markers | none | 0 | 0 |
+| Equivalence | netlist equal to the RTL | pass | pass (final netlist; placed netlist with x left free in CI) |
 | Throughput | 1.0 packet per cycle each way | tx 1.0, rx 1.0 | tx 1.0, rx 1.0 (bench at four banks) |
 | First NACK after its header | at most 8 cycles | 7 cycles (bench assertion) | within 8 cycles (the same bench assertion at four banks) |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | 99.6% lines, 98.8% branches (bench at four banks) |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 | 26 of 30 and 16 of 20 (bench at four banks, 0eaecd2) |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 | 26 of 30 and 16 of 20 |
 | Cells | about 50,000 | 69,810 synthesized, 14,356 registers | 78,161 synthesized, 15,921 registers |
 | Macros | 16 at four banks | 14 at three banks | 16 |
 
@@ -99,11 +107,17 @@ drop of `gatun_sar` meets its limit at that power too.
   headers at one per cycle with five of every eight to one bank, and the
   block takes them at 0.852 headers per cycle over 176 cycles at both
   three and four banks, with no header lost.
-- Derivative clock tree: the tree settings of `gatun_sar` give 46.2 ps of
-  skew at SS on the derivative (43.9 ps at FF) against 30 ps. The late
-  tail is 93 registers of bank 1 behind a copy of its data clock gate at
-  the inner corner, up to 338 ps against a mean of 303 ps (run records,
-  Clock tree skew).
+- Derivative sign-off: the clean run `so4_b` (commit 9507c61) failed
+  only `electrical` (`port_buffers`: `rx_data[23]` and `rx_data[40]`
+  unbuffered). The fix of fca2b07 has been checked on the rebuilt layout
+  by the electrical check alone (`so4_c`) and the own checks; no whole
+  sign-off has run on it, and the clean `make signoff` of both levels and
+  release 1.1 are still to run.
+- Derivative clock tree: the skew meets 30 ps with 0.5 ps to spare at SS
+  (29.5 ps). It needs settings of its own (gate copies split at SRAMs,
+  45 um gate span, leaf clusters of 12), found by trials on one placed
+  design; the three-bank settings give 46.2 ps (run records, Clock tree
+  skew).
 - Derivative register placement: the path picker's eligibility and
   pointer-mask registers and the receive steering FIFO are not where the
   plan puts them (medians in the specification, Four-bank derivative).
