@@ -499,11 +499,10 @@ below.
   M1 to M7, a signal pin whose name, edge or layer differs from the DEF, or
   a supply pin shape that is not one of the DEF's M7 straps.
 * The models' ports differ from the abstract's, an output's clock-to-output
-  is below the reference register's early insertion, the median of the
-  inputs' hold arcs is not above a quarter of the early insertion (as it
-  would be with the insertion left out), or a header does not mark the
-  SRAM-based figures as estimates. Inputs whose hold arc is at or below
-  zero are listed in the report.
+  is below the reference register's early insertion, an input's hold arc
+  is not positive, the median of the inputs' hold arcs is not above a
+  quarter of the early insertion (as with the insertion left out), or a
+  header does not mark the SRAM-based figures as estimates.
 * A hand-off SDC sources a file, draws a warning or error from the timer
   while it is read on the hand-off netlist and SPEF, or gives any port a
   setup or hold slack at SS more than 0.05 ps from that of the project's
@@ -592,14 +591,13 @@ Views
 ``make views DESIGN=gatun_sar_4bank`` writes the same set of views as for
 ``gatun_sar`` into ``build/gatun_sar_4bank/views``. ``make check-views``
 reads them back. The abstract, netlist, parasitics and both hand-off SDCs
-pass, and so do the three timing models. On the layout of commit
-9507c61 (the layout of the clean sign-off run ``so4_b``), two scan inputs
-have hold arcs at or below zero, which the check lists: ``scan_in[13]``
-at -33.8 ps at SS and -13.5 ps at TT, and ``scan_in[11]`` at -4.4 ps at
-SS. The head of chain 13 is a register of the receive steering FIFO at
-(270, 86) um, 346 um of Manhattan distance from its pin at (12.5, 174.9)
-um, so the wire from the pin outlasts the clock insertion. Such an input
-needs no hold time from the chip; the median hold arc is 148.1 ps at SS
-(early insertion 266.2 ps). An earlier form of the rule asked every
-input's arc to be positive, and these two inputs failed it although
-their models are right.
+pass. The three timing models fail one rule of the check. On the layout
+of commit 9507c61 (that of the clean sign-off run ``so4_b``), two scan
+inputs have hold arcs at or below zero: ``scan_in[13]`` at -33.8 ps at
+SS and -13.5 ps at TT, and ``scan_in[11]`` at -4.4 ps at SS. The head of
+chain 13 is a register of the receive steering FIFO at (270, 86) um,
+346 um of Manhattan distance from its pin at (12.5, 174.9) um, so the wire
+from the pin outlasts the clock insertion. The median hold arc is
+148.1 ps at SS (early insertion 266.2 ps), so the models carry the
+insertion; the rule that every arc be positive stays, and the miss stays
+open until the chain heads lie near their pins.

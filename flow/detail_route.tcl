@@ -100,11 +100,16 @@ puts "droute: $blockages M5 blockages over SRAM pin edges"
 # Routing
 # ======================================================================
 
-detailed_route \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer    $top_layer \
-    -output_drc           $reports/droute_drc.rpt \
-    -verbose              1
+proc route_detailed {drc_report} {
+    global bottom_layer top_layer
+    detailed_route \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer    $top_layer \
+        -output_drc           $drc_report \
+        -verbose              1
+}
+
+route_detailed $reports/droute_drc.rpt
 
 # ======================================================================
 # Repair on extracted parasitics
@@ -165,6 +170,9 @@ if {[llength $unbuffered]} {
     foreach entry $unbuffered {
         lassign $entry bterm loads
         lassign [$bterm getFirstPinLocation] found pin_x pin_y
+        if {!$found} {
+            error "droute: input [$bterm getName] has no pin shape"
+        }
         set pins [lmap iterm $loads {
             string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
         }]
@@ -189,11 +197,7 @@ if {[llength $unbuffered]} {
         }
     }
     global_route -end_incremental
-    detailed_route \
-        -bottom_routing_layer $bottom_layer \
-        -top_routing_layer    $top_layer \
-        -output_drc           $reports/droute_port_buffers_drc.rpt \
-        -verbose              1
+    route_detailed $reports/droute_port_buffers_drc.rpt
     extract_routed $build_dir/5_2_route.spef
     report_scenes droute_port_buffers
 }

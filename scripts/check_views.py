@@ -516,14 +516,11 @@ def read_arrivals(path):
 def check_insertion(libraries, slacks, arrivals, clock, load, misses, report):
     """The models' arcs carry the routed tree's insertion. Every output's
     late clock-to-output exceeds the early arrival at the reference
-    register, and the inputs' hold arcs carry the insertion: their median
-    lies above a quarter of the early insertion. Without the insertion an
-    input's hold arc is its register's hold less its input path, at or
-    below zero for all of them. A single input may still have an arc at or
-    below zero where its wire from the port outlasts the insertion (a scan
-    input whose chain head lies far from the pin); such inputs are listed.
-    At SS the gap to the arrival that the hand-off constraints time is
-    reported."""
+    register, every input's hold arc is above zero, and the median of the
+    inputs' hold arcs lies above a quarter of the early insertion. Without
+    the insertion an input's hold arc is its register's hold less its input
+    path, at or below zero. At SS the gap to the arrival that the hand-off
+    constraints time is reported."""
     for corner, library in libraries.items():
         reference = arrivals.get((clock, corner))
         outputs = [name for name, pin in library["pins"].items() if pin["direction"] == "output"]
@@ -560,6 +557,9 @@ def check_insertion(libraries, slacks, arrivals, clock, load, misses, report):
                            "%.1f ps against %.1f ps, a quarter of the early insertion"
                            % (corner, len(values), clock, median, floor))
             negative = [(value, name) for value, name in holds if value <= 0]
+            if negative:
+                misses.add("lib", "%s: %d inputs of %s with a hold arc at or below zero, first %s"
+                           % (corner, len(negative), clock, negative[0][1]))
             report.append("lib %s  %s hold arcs of %d inputs: median %.1f ps%s"
                           % (corner, clock, len(values), median,
                              ", at or below zero: " + ", ".join("%s %.1f" % (name, value)

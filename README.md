@@ -118,6 +118,12 @@ drop of `gatun_sar` meets its limit at that power too.
   45 um gate span, leaf clusters of 12), found by trials on one placed
   design; the three-bank settings give 46.2 ps (run records, Clock tree
   skew).
+- Derivative views: `make check-views` fails one rule on the SS and TT
+  models: `scan_in[13]` (-33.8 ps at SS) and `scan_in[11]` have hold arcs
+  at or below zero, because the head of scan chain 13 lies 346 um from
+  its pin. The median hold arc (148.1 ps at SS) shows the insertion is in
+  the models; the rule is kept (doc/integration.rst, Four-bank
+  derivative, Views).
 - Derivative register placement: the path picker's eligibility and
   pointer-mask registers and the receive steering FIFO are not where the
   plan puts them (medians in the specification, Four-bank derivative).
