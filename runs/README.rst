@@ -817,6 +817,72 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - \-
+   * - ``bands``
+     - 12-21
+     - scratch checkout of eb18f9f, scan chains in bands
+     - 4
+     - finish and GDS; views check PASS, clock tree check FAIL (43.9 ps)
+     - +5.1
+     - 0
+     - +10.2
+     - not kept
+     - 0
+     - not kept
+   * - ``dbb60``
+     - 12-21
+     - ``bands`` with 60 um between tree cells
+     - 4
+     - global route
+     - \-
+     - \-
+     - \-
+     - 8 tracks on 8 edges
+     - \-
+     - \-
+   * - ``dbb90``
+     - 12-21
+     - ``bands`` with 90 um between tree cells
+     - 4
+     - finish and GDS; clock tree check PASS (29.6 ps)
+     - +45.5
+     - 0
+     - +10.1
+     - 6 tracks on 6 edges
+     - 0
+     - 26,522 um2 design area
+   * - ``s90``
+     - 12-21
+     - eb18f9f placement (slices) with 90 um between tree cells
+     - 4
+     - finish and GDS; clock tree check FAIL (34.5 ps)
+     - +48.9
+     - 0
+     - +10.1
+     - 5 tracks on 5 edges
+     - 0
+     - 26,639 um2 design area
+   * - ``trim1``, ``trim3``, ``trim32``
+     - 12-21
+     - routed database of ``s90``, clock trim script
+     - 4
+     - detailed route; flow spread 41.2, 35.3 and 39.5 ps (37.0 before)
+     - +29.1 to +35.0
+     - 0
+     - -3.5 (FF)
+     - \-
+     - 0
+     - \-
+   * - ``gb1``, ``gb2``
+     - 12-21
+     - ``bands`` with a clock balance after global route
+     - 4
+     - global route; skew at global route 174.8 and 76.5 ps (58.4 before)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The markers of run1, run5 and run6 are the router's own count after the
 route. The others are from the DRC check on the final database.
@@ -864,7 +930,10 @@ Record                              Runs
 ``clock_tree_skew.rst``             clock tree check, ``run8`` to ``run10``,
                                     ``grid1`` to ``grid3``, ``grid_ndr``,
                                     ``ck1`` to ``ck9``, the derivative's
-                                    tree trials ``s40`` to ``s45z12``
+                                    tree trials ``s40`` to ``s45z12``,
+                                    ``bands``, ``dbb60``, ``dbb90``,
+                                    ``s90``, ``gb1``, ``gb2``, ``trim1``,
+                                    ``trim3``, ``trim32``
 ``signoff_early.rst``               early sign-off, ``so_timing``,
                                     ``so_layout_early``
 ``signoff_full.rst``                ``so_full1``, ``so_final``, the ECO with
@@ -879,5 +948,6 @@ Record                              Runs
 ``derivative_4bank.rst``            ``d4_unguided``, ``gds4_a``, ``r80``,
                                     guide trials, ``vC``, ``gds4_d``,
                                     ``gds4_e``, three-bank rebuilds,
-                                    ``so4_b``, ``pb``, ``so4_c``
+                                    ``so4_b``, ``pb``, ``so4_c``,
+                                    ``bands``
 ==================================  ==========================================

@@ -301,3 +301,109 @@ The three settings are set for the derivative only (the Makefile's
 per-level block) and keep their defaults at three banks, so the released
 layout is unchanged: the three-bank rebuild after the change gave the
 release DEF again (``check-release``).
+
+
+A new placement of the derivative (2026-12-21)
+==============================================
+
+The derivative's settings met 30 ps by 0.5 ps on one placed design. They
+were tried on a second one: the scan chains restitched in horizontal
+bands (see the run record of the derivative, section Views), which
+changes only the scan connections, and through detailed placement every
+later step. The trials ran in a scratch checkout of commit eb18f9f with
+the changes named in the table, and none of them is on main. Figures are
+from the tree builder's own count before routing, the flow's
+leaf report after global route (late arrivals with the derate), the clock
+tree check on the final DEF and SPEF, and the flow's final timing, in ps.
+
+===========  ======  ========  =======  =======  =======  =======  ======  ======  =======
+Trial        Scan    Buffer    Builder  Global   Skew SS  Skew FF  Mean    Setup   Hold FF
+             chains  distance  skew     route                      SS      SS
+===========  ======  ========  =======  =======  =======  =======  ======  ======  =======
+``pb``       slices  none      25.9     39.9     29.5     22.7     287.2   +43.2   +10.2
+``bands``    bands   none      31.3     58.4     43.9     38.6     286.5   +5.1    +10.2
+``dbb60``    bands   60 um     30.4     49.1     \-       \-       \-      \-      \-
+``dbb90``    bands   90 um     19.3     41.9     29.6     19.6     327.0   +45.5   +10.1
+``s90``      slices  90 um     25.6     44.2     34.5     28.7     323.4   +48.9   +10.1
+===========  ======  ========  =======  =======  =======  =======  ======  ======  =======
+
+``pb`` is the layout of the current main (commit fca2b07 and later).
+With bands and the same settings the skew rose to 43.9 ps: the registers
+east of x = 210 um, under the notch, came 20 ps later than those in the
+west (35 um tile means of 290 to 305 ps against 276 to 284 ps at SS), and the
+flow's setup slack fell to +5.1 ps. Timing the same paths before and after
+global route showed where the gap arises. The root's net to its south-east
+branch (BUFx24 at (128.8, 84.0) um to BUFx12 at (225.2, 43.2) um, 137 um)
+took 21 ps in the builder's estimate and 42 ps on its global route, and
+the branch's buffer 8 ps more for the larger load, while the net to the
+west branch, 60 um long, took 8 ps against 10 ps. The builder's estimate
+of a long trunk falls short, and the error grows with the trunk's length.
+
+A limit on the distance between tree cells (``-distance_between_buffers``)
+buffers those trunks. At 90 um the builder's own skew fell from 31.3 to
+19.3 ps and the routed tree passed with 29.6 ps at SS: the tile means
+lie within 322 and 341 ps (322 to 331 ps in the west, 328 to 341 ps in
+the east), at 40 ps more insertion. On the placement of main
+(``s90``) the same setting gave 34.5 ps: two copies of gated clusters
+now stand 10 ps early (309.5 to 311.3 ps, 50 registers of one copy) and
+one 10 ps late (341.5 to 344.0 ps), while the body lies within 311.7 and
+336.1 ps (1st to 99th percentile).
+
+Two trials (``gb1``, ``gb2``) of a balance after global route, which timed
+the tree on its global routes and put delay buffers (BUFx4, about 25 ps
+each) at the inputs of early subtrees from the root down, made the skew
+worse: 174.8 and 76.5 ps at global route against 58.4 ps before. Each
+round of buffers moved the routes of the tree above them, so the next
+round met other arrivals, and the latest branch set every target. They
+were dropped.
+
+Three trials of a trim on the routed database of ``s90`` (a scratch
+script, not in the flow) put a BUFx2 at the input of the highest tree
+cell whose registers all came more than 24 ps before the latest arrival
+and would still come before it with an estimated delay, then legalised the
+new cells alone, routed the touched nets again and extracted. Figures are
+the spread of late arrivals with the derate in the flow's timing (37.0 ps
+before, against 34.5 ps of skew in the clock tree check).
+
+==========  ======  ========  ======  ===================================
+Trial       Rounds  Delay     Cells   Spread after each round
+                    estimate
+==========  ======  ========  ======  ===================================
+``trim1``   1       20 ps     119     41.2 (clock tree check 36.8 ps at
+                                      SS, 24.6 ps at FF)
+``trim3``   3       20 ps     443     41.2, 34.8, 35.3
+``trim32``  2       32 ps     58      36.5, 39.5
+==========  ======  ========  ======  ===================================
+
+The trim does not converge. The body of ``s90``'s tree spans 24.4 ps from
+the 1st to the 99th percentile, so a window of 24 ps asks for a tenth of
+the leaves to move, not a few copies. Each buffer at a cell's input makes
+the router redo the net above it, which moves the cell's siblings by a
+few ps, and the inserted delay ran above the estimate, so the latest
+arrival rose round by round (368.3 to 379.6 ps in ``trim3``).
+
+The derivative's tree therefore lands between 29.5 and 44 ps with the
+placement: the builder leaves 19 to 31 ps of its own and routing adds about
+20 ps, which the builder foresees in its warning but does not balance. No
+setting tried gives margin on both placements, and a trim after routing
+did not converge. The body of the tree itself has to come out narrower.
+Split by branch (a register's branch is the clock gate above it, or the
+free tree), the routed trees compare as follows at SS, in ps:
+
+============================  =================  =============================
+Layout                        Free tree, 1st to  Gated branches: count, range
+                              99th percentile    of their mean arrivals
+============================  =================  =============================
+``gatun_sar``, release 1.0    267.2 to 280.0     65, 264.1 to 280.0
+``pb`` (main)                 272.3 to 298.5     108, 272.4 to 300.2
+``s90``                       313.9 to 332.2     108, 309.9 to 342.3
+``dbb90``                     318.2 to 337.4     108, 319.6 to 341.7
+============================  =================  =============================
+
+At three banks the free tree spans 12.8 ps and the gated branches' means
+16 ps. In the derivative both are wider: the free tree by the long trunks
+(26.2 ps on ``pb``, 18 to 19 ps with trunks buffered every 90 um), the
+gated branches by the coarse step at which the builder hangs each gate on
+the tree (22 to 32 ps). Balancing the 108 gated branches one by one, by
+the size of each gate and of its subtree's first buffer, is the next lead.
+The layout of main (``pb``) passes with 0.5 ps to spare at SS.

@@ -284,3 +284,30 @@ Run ``so4_c`` ran the electrical check alone on that layout
 
 No whole sign-off has run on the layout of fca2b07; the derivative's next
 verdict comes from the clean ``make signoff`` of both levels.
+
+
+Scan chain heads and the views
+------------------------------
+
+The views check fails the derivative's SS and TT models on two scan
+inputs whose hold arcs are at or below zero (doc/integration.rst, section
+Derivative). The chains are stitched in vertical slices of the core clock's
+flops, each running down the west half of its slice and back up the east
+half, so that both ends face the north edge; the scan pins sit together at
+x = 10.5 to 15.3 um on that edge. At four banks the five eastern slices
+lie under the notch, whose north edge is at y = 87.5 um, and their heads
+start 295 to 358 um from their pins on the placed design (chain 13:
+347 um).
+
+A trial in a scratch checkout of eb18f9f stitched the chains in
+horizontal bands instead (each chain east along the north half of its
+band and back west along the south half, a derivative-only setting). The
+heads then lay 35 to 182 um from their pins, and the views check passed at
+all three corners: no input hold arc at or below zero, median 153.3 ps at
+SS, 123.9 ps at TT and 107.8 ps at FF. Scan shift, the floorplan check and
+the other own checks passed, but the clock tree check failed at 43.9 ps
+of skew at SS (run ``bands`` in the clock tree record, section A new
+placement of the derivative). The change is not on main: it moves the
+derivative's layout and with it the tree, whose skew lands on either
+side of the limit with the placement, and it waits for the trim of the
+tree that the clock tree record names. The views miss stays open.
