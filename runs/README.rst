@@ -861,12 +861,12 @@ A dash means the run did not reach the stage that gives the figure.
      - 5 tracks on 5 edges
      - 0
      - 26,639 um2 design area
-   * - ``trim1``, ``trim3``, ``trim32``
+   * - ``trim1``, ``trim3``, ``trim32``, ``size3``
      - 12-21
-     - routed database of ``s90``, clock trim script
+     - routed database of ``s90``, clock trim scripts
      - 4
-     - detailed route; flow spread 41.2, 35.3 and 39.5 ps (37.0 before)
-     - +29.1 to +35.0
+     - detailed route; flow spread 41.2, 35.3, 39.5 and 34.2 ps (37.0 before)
+     - +29.1 to +49.1
      - 0
      - -3.5 (FF)
      - \-
@@ -933,7 +933,7 @@ Record                              Runs
                                     tree trials ``s40`` to ``s45z12``,
                                     ``bands``, ``dbb60``, ``dbb90``,
                                     ``s90``, ``gb1``, ``gb2``, ``trim1``,
-                                    ``trim3``, ``trim32``
+                                    ``trim3``, ``trim32``, ``size3``
 ``signoff_early.rst``               early sign-off, ``so_timing``,
                                     ``so_layout_early``
 ``signoff_full.rst``                ``so_full1``, ``so_final``, the ECO with

@@ -357,13 +357,14 @@ round of buffers moved the routes of the tree above them, so the next
 round met other arrivals, and the latest branch set every target. They
 were dropped.
 
-Three trials of a trim on the routed database of ``s90`` (a scratch
-script, not in the flow) put a BUFx2 at the input of the highest tree
-cell whose registers all came more than 24 ps before the latest arrival
-and would still come before it with an estimated delay, then legalised the
-new cells alone, routed the touched nets again and extracted. Figures are
-the spread of late arrivals with the derate in the flow's timing (37.0 ps
-before, against 34.5 ps of skew in the clock tree check).
+Four trials of a trim on the routed database of ``s90`` (scratch scripts,
+not in the flow) followed. The first three put a BUFx2 at the input of the
+highest tree cell whose registers all came more than 24 ps before the
+latest arrival and would still come before it with an estimated delay,
+then legalised the new cells alone, routed the touched nets again and
+extracted. Figures are the spread of late arrivals with the derate in the
+flow's timing (37.0 ps before, against 34.5 ps of skew in the clock tree
+check).
 
 ==========  ======  ========  ======  ===================================
 Trial       Rounds  Delay     Cells   Spread after each round
@@ -373,7 +374,14 @@ Trial       Rounds  Delay     Cells   Spread after each round
                                       SS, 24.6 ps at FF)
 ``trim3``   3       20 ps     443     41.2, 34.8, 35.3
 ``trim32``  2       32 ps     58      36.5, 39.5
+``size3``   3       sizes     79      41.7, 41.6, 34.2
 ==========  ======  ========  ======  ===================================
+
+``size3`` inserted nothing: each round it moved the driver of every leaf
+within 3 ps of the latest arrival one size up and of every leaf within
+3 ps of the earliest one size down (buffers from BUFx2 to BUFx24, gates
+from ICGx1 to ICGx5), legalised and routed the touched nets again. Its
+first round took the earliest arrival from 331.3 to 324.7 ps.
 
 The trim does not converge. The body of ``s90``'s tree spans 24.4 ps from
 the 1st to the 99th percentile, so a window of 24 ps asks for a tenth of
@@ -403,7 +411,12 @@ Layout                        Free tree, 1st to  Gated branches: count, range
 At three banks the free tree spans 12.8 ps and the gated branches' means
 16 ps. In the derivative both are wider: the free tree by the long trunks
 (26.2 ps on ``pb``, 18 to 19 ps with trunks buffered every 90 um), the
-gated branches by the coarse step at which the builder hangs each gate on
-the tree (22 to 32 ps). Balancing the 108 gated branches one by one, by
-the size of each gate and of its subtree's first buffer, is the next lead.
+gated branches by where the builder hangs each gate and how deep the
+gate's own subtree is (22 to 32 ps). On ``s90``, timed in the flow with
+the routed parasitics, the 108 gates (all ICGx2) take their clock at 236.7
+to 310.4 ps, their subtrees are one to four levels deep (84 of three),
+the delay from a gate's input to its registers' mean runs from 30 to
+128 ps, and the branch means land from 331.8 to 365.2 ps. Balancing the
+gated branches one by one, by the size of each gate and of its subtree's
+first buffer, is the next lead.
 The layout of main (``pb``) passes with 0.5 ps to spare at SS.
