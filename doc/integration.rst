@@ -592,12 +592,15 @@ Views
 ``gatun_sar`` into ``build/gatun_sar_4bank/views``. ``make check-views``
 reads them back. The abstract, netlist, parasitics and both hand-off SDCs
 pass. The three timing models fail one rule of the check. On the layout
-of commit 9507c61 (that of the clean sign-off run ``so4_b``), two scan
+of commit eb18f9f (that of the clean sign-off run ``so5``), two scan
 inputs have hold arcs at or below zero: ``scan_in[13]`` at -33.8 ps at
 SS and -13.5 ps at TT, and ``scan_in[11]`` at -4.4 ps at SS. The head of
 chain 13 is a register of the receive steering FIFO at (270, 86) um,
 346 um of Manhattan distance from its pin at (12.5, 174.9) um, so the wire
 from the pin outlasts the clock insertion. The median hold arc is
-148.1 ps at SS (early insertion 266.2 ps), so the models carry the
-insertion; the rule that every arc be positive stays, and the miss stays
-open until the chain heads lie near their pins.
+148.0 ps at SS (early insertion 266.2 ps), 122.8 ps at TT and 109.2 ps at
+FF, so the models carry the insertion; the rule that every arc be
+positive stays, and the miss stays open until the chain heads lie near
+their pins. Chains stitched in horizontal bands bring every head within
+182 um of its pin and pass the check, but they move the placement and
+with it the clock tree (run records, Four-bank derivative layout).

@@ -817,6 +817,28 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - \-
+   * - ``so5``, ``gatun_sar``
+     - 12-21
+     - eb18f9f, clean clone, ``make signoff``
+     - 3
+     - sign-off killed for lack of memory after ``crossings`` (a check ran beside it)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+   * - ``so5``, ``gatun_sar_4bank``
+     - 12-21
+     - eb18f9f, clean clone, ``make signoff``
+     - 4
+     - whole sign-off, SIGNOFF PASS, own checks pass; views check fails (2 scan inputs)
+     - +57.2
+     - 0
+     - +10.0
+     - 6 in the final report
+     - 0
+     - 61,222 um2 die
    * - ``bands``
      - 12-21
      - scratch checkout of eb18f9f, scan chains in bands
@@ -949,5 +971,5 @@ Record                              Runs
                                     guide trials, ``vC``, ``gds4_d``,
                                     ``gds4_e``, three-bank rebuilds,
                                     ``so4_b``, ``pb``, ``so4_c``,
-                                    ``bands``
+                                    ``so5``, ``bands``
 ==================================  ==========================================

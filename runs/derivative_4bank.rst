@@ -286,6 +286,47 @@ No whole sign-off has run on the layout of fca2b07; the derivative's next
 verdict comes from the clean ``make signoff`` of both levels.
 
 
+Clean sign-off of both levels on eb18f9f
+----------------------------------------
+
+Run ``so5`` is ``make signoff`` on a fresh clone of commit eb18f9f beside
+the lock, with ``build/`` linked to an empty folder, three sign-off jobs
+and ``--record``. The three-bank level was built first (its final DEF
+equal to release 1.0), and its sign-off was killed by the kernel's
+out-of-memory handler 22 minutes in, after ``crossings``: a clock tree
+check started beside it took the memory that the sign-off's timing
+needed (the sign-off process held 27 GB). ``make signoff`` went on to the
+derivative, which it built (12 minutes) and signed off alone::
+
+   PASS  drc          3 of 3 items passed, 7332 s
+   PASS  mutants      2 of 2 items passed, 8065 s
+   PASS  clocks       16 of 16 items passed, 8585 s
+   PASS  routing      6 of 6 items passed, 9166 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gatun_sar_4bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The layout is that of trial ``pb`` (final DEF b6550c2c..., byte for
+byte), and the own checks passed 7 of 7: clock tree 29.5 ps at SS and
+22.7 ps at FF, scan shift through all 16 chains, the four-state reset
+check at four banks. The figures equal those of ``so4_b`` but for the two
+port buffers: setup +57.2 ps at SS, hold +10.0 ps at FF and +25.6 ps at
+SS, shift setup +758.0 ps, port-register skew 15.3 ps at SS, static drop
+VDD 1.18 %, mutants 26 of 30 and 16 of 20, coverage 99.6 % and 98.8 %,
+and ``port_buffers`` finds no input without a buffer. The recorded
+figures differ from those of ``so4_b`` by the two buffers alone (cell
+area 13,588.9 um2, power 118.282 mW, wire 862,121 um). Sign-off's report
+also carries a skew figure of 31.2 ps for ``core_clk`` at SS, which no
+check of it judges; the specification's 30 ps is judged by the project's
+clock tree check, which takes each register's arrival midway between its
+early and late arrival so that the constraints' derates do not count as
+skew.
+
+The three-bank level's sign-off was run again in the same clone
+(``make level-signoff DESIGN=gatun_sar``, then ``make check-release``),
+nothing else running; its record is in the whole sign-off runs, section
+Clean run of both levels.
+
+
 Scan chain heads and the views
 ------------------------------
 

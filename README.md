@@ -39,36 +39,28 @@ define, STATUS read, overload and context-walk cases) run at three banks
 in CI with coverage and mutants. No whole sign-off of `gatun_sar` has run
 on the current main.
 
-**`gatun_sar_4bank`** is built to GDS and **not signed off**. Its clean
-sign-off run `so4_b` (`make level-signoff DESIGN=gatun_sar_4bank` on a
-fresh clone of commit 9507c61, `build/` linked to an empty folder beside
-the lock, 147 min) gave
+**`gatun_sar_4bank`** is **signed off** at commit eb18f9f and not yet
+released. The clean sign-off run `so5` (`make signoff` on a fresh clone of
+eb18f9f, `build/` linked to an empty folder beside the lock) built it
+from RTL to GDS and gave
 
-    SIGNOFF FAIL gatun_sar_4bank (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gatun_sar_4bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-with all seven own checks passing, the clock tree at 29.5 ps of skew at SS
-and 22.7 ps at FF. The one failing item, `port_buffers`, found
-`rx_data[23]` and `rx_data[40]` driving a logic gate straight from the
-pin: placement's repair had removed their port buffers. Commit fca2b07
-puts a buffer back on any such input after the routed repair (a no-op at
-three banks). The rebuilt layout (trial `pb`, the layout of fca2b07)
-passes the own checks 7 of 7 with the same clock tree, and sign-off's
-electrical check alone on it (`so4_c`) passes 13 of 13 with no unbuffered
-input. No whole
-sign-off has run on the layout of fca2b07, so there is no verdict line for
-the derivative on the current main; the clean `make signoff` of both
-levels and release 1.1 have not been run. The open items are listed under
-Known limits.
+with all seven own checks passing and the clock tree at 29.5 ps of skew
+at SS and 22.7 ps at FF (run records, Four-bank derivative layout, Clean
+sign-off of both levels on eb18f9f). Its hand-off views fail one rule of
+the project's views check (Known limits), and release 1.1 has not been
+run. The open items are listed under Known limits.
 
 ## Targets and results
 
 The table gives each target of the hand-off sheet and the locked limits
 against the measured result for each level. The `gatun_sar` figures come
 from the release run `so_release` on commit a599f41. The
-`gatun_sar_4bank` figures come from the clean sign-off run `so4_b` on
-commit 9507c61 and its own checks, unless another run is named.
+`gatun_sar_4bank` figures come from the clean sign-off run `so5` on
+commit eb18f9f and its own checks, unless another run is named.
 
-| Target | Specification | `gatun_sar` (`so_release`, a599f41) | `gatun_sar_4bank` |
+| Target | Specification | `gatun_sar` (`so_release`, a599f41) | `gatun_sar_4bank` (`so5`, eb18f9f) |
 |---|---|---|---|
 | Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | met, +64.1 ps (func), +191.8 ps TT, +254.5 ps FF | met, +57.2 ps (func SS), +253.9 ps (func FF) |
 | Hold at FF | 8 ps uncertainty | met, +8.7 ps (func FF) | met, +10.0 ps (func FF), +25.6 ps at SS |
@@ -80,8 +72,8 @@ commit 9507c61 and its own checks, unless another run is named.
 | Signal layers | M2 to M7, nothing above M7 | met in DEF and GDS | met in DEF and GDS |
 | Strap tracks | M7 at most 25%, M6 at most 15% | M7 16.3%, M6 7.7% | M7 16.2%, M6 7.7% |
 | Static IR drop | 3% per rail | VDD 1.18%, VSS 1.08% | VDD 1.18%, VSS 1.05% |
-| Slew, capacitance | Liberty limits | met, worst slew 0.301 ns of 0.32 | met, worst slew 0.305 ns of 0.32; port buffers: 2 inputs unbuffered in `so4_b`, fixed in fca2b07 (`so4_c`: electrical 13 of 13) |
-| Clock skew | 30 ps | 19.1 ps at SS, 17.4 ps at FF | 29.5 ps at SS, 22.7 ps at FF (46.2 and 43.9 ps before 9507c61) |
+| Slew, capacitance | Liberty limits | met, worst slew 0.301 ns of 0.32 | met, worst slew 0.305 ns of 0.32; every data input buffered (2 were not in `so4_b`, before fca2b07) |
+| Clock skew | 30 ps | 19.1 ps at SS, 17.4 ps at FF | 29.5 ps at SS, 22.7 ps at FF (own check; sign-off's unjudged figure is 31.2 ps); 29.5 to 44 ps on other placements |
 | Clock insertion | at most 360 ps mean at SS | 273.4 ps | 287.2 ps |
 | Port-register skew | within 30 ps of the mean | 7.8 ps | 14.7 ps at SS (own check); sign-off 15.3 ps of 50 |
 | DRC, LVS | kit deck clean, LVS clean | clean | clean |
@@ -91,7 +83,7 @@ commit 9507c61 and its own checks, unless another run is named.
 | First NACK after its header | at most 8 cycles | 7 cycles (bench assertion) | within 8 cycles (the same bench assertion at four banks) |
 | Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | 99.6% lines, 98.8% branches (bench at four banks) |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 | 26 of 30 and 16 of 20 |
-| Cells | about 50,000 | 69,810 synthesized, 14,356 registers | 78,161 synthesized, 15,921 registers |
+| Cells | about 50,000 | 69,810 synthesized, 14,356 registers | 78,145 synthesized (sign-off's count; 78,161 in the synthesis log), 15,921 registers |
 | Macros | 16 at four banks | 14 at three banks | 16 |
 
 Sign-off computes the static drop with each SRAM's power counted twice,
@@ -107,23 +99,29 @@ drop of `gatun_sar` meets its limit at that power too.
   headers at one per cycle with five of every eight to one bank, and the
   block takes them at 0.852 headers per cycle over 176 cycles at both
   three and four banks, with no header lost.
-- Derivative sign-off: the clean run `so4_b` (commit 9507c61) failed
-  only `electrical` (`port_buffers`: `rx_data[23]` and `rx_data[40]`
-  unbuffered). The fix of fca2b07 has been checked on the rebuilt layout
-  by the electrical check alone (`so4_c`) and the own checks; no whole
-  sign-off has run on it, and the clean `make signoff` of both levels and
-  release 1.1 are still to run.
+- Release 1.1: the derivative is signed off at eb18f9f (`so5`), but
+  `signoff run --release` has not run on either level, so the derivative
+  is not released. The first three-bank sign-off of `so5` was killed for
+  lack of memory by a check run beside it and was run again in the same
+  clone (run records, Whole sign-off runs).
 - Derivative clock tree: the skew meets 30 ps with 0.5 ps to spare at SS
-  (29.5 ps). It needs settings of its own (gate copies split at SRAMs,
-  45 um gate span, leaf clusters of 12), found by trials on one placed
-  design; the three-bank settings give 46.2 ps (run records, Clock tree
-  skew).
+  (29.5 ps) on the layout of main. It needs settings of its own (gate
+  copies split at SRAMs, 45 um gate span, leaf clusters of 12), found by
+  trials on one placed design; the three-bank settings give 46.2 ps. On a
+  second placement (scan chains restitched) the same settings gave
+  43.9 ps, and no setting, balance or trim tried gives margin on both:
+  the free tree spans 18 to 26 ps and the 108 gated branches' means 22 to
+  32 ps (run records, Clock tree skew, A new placement of the
+  derivative). A change that moves the derivative's placement therefore
+  needs the tree looked at again.
 - Derivative views: `make check-views` fails one rule on the SS and TT
   models: `scan_in[13]` (-33.8 ps at SS) and `scan_in[11]` have hold arcs
-  at or below zero, because the head of scan chain 13 lies 346 um from
-  its pin. The median hold arc (148.1 ps at SS) shows the insertion is in
-  the models; the rule is kept (doc/integration.rst, Four-bank
-  derivative, Views).
+  at or below zero, because the head of scan chain 13 lies 346 um from its
+  pin. The median hold arc (148.0 ps at SS on the layout of `so5`) shows
+  the insertion is in the models; the rule is kept (doc/integration.rst,
+  Four-bank derivative, Views). Chains stitched in horizontal bands pass
+  the check (every head within 182 um of its pin) but move the placement,
+  and with it the tree's skew to 43.9 ps, so they are not on main.
 - Derivative register placement: the path picker's eligibility and
   pointer-mask registers and the receive steering FIFO are not where the
   plan puts them (medians in the specification, Four-bank derivative).
