@@ -247,8 +247,9 @@ specification and the testbench or flow run that covers it.
      - ``make signoff`` and ``make`` rebuild ``gatun_sar`` and compare its
        final DEF with the SHA-256 of release 1.0 (``check-release``), and
        fail on any difference.
-     - ``check-release`` on every rebuild of this work, and its bad case
-       ``release_def`` in CI
+     - ``check-release`` on every rebuild of this work (last in the
+       clean run ``so5`` on eb18f9f), and its bad case ``release_def`` in
+       CI
    * - DV-5
      - Firmware written for 1,024 contexts loses every header to contexts
        768 to 1,023 on a three-bank chip, and both levels read the same ID.
