@@ -839,6 +839,17 @@ A dash means the run did not reach the stage that gives the figure.
      - 6 in the final report
      - 0
      - 61,222 um2 die
+   * - ``so5``, ``gatun_sar`` again
+     - 12-21
+     - eb18f9f, same clone, ``make level-signoff``
+     - 3
+     - whole sign-off, SIGNOFF PASS, own checks pass, release DEF equal
+     - +64.1
+     - 0
+     - +8.7
+     - \-
+     - 0
+     - 12,162 um2 cells, 54.5% routed
    * - ``bands``
      - 12-21
      - scratch checkout of eb18f9f, scan chains in bands
@@ -960,7 +971,8 @@ Record                              Runs
                                     ``so_layout_early``
 ``signoff_full.rst``                ``so_full1``, ``so_final``, the ECO with
                                     sign-off parasitics, ``so_grid3``,
-                                    ``so_clean``, ``so_release``
+                                    ``so_clean``, ``so_release``,
+                                    ``so5``
 ``bank_loops.rst``                  freeze flow placement, ``check-banks``
 ``grid_ir.rst``                     ``grid1``, ``grid2``, ``grid3``
 ``scan_enable_slew.rst``            ``q1``

@@ -323,8 +323,9 @@ skew.
 
 The three-bank level's sign-off was run again in the same clone
 (``make level-signoff DESIGN=gatun_sar``, then ``make check-release``),
-nothing else running; its record is in the whole sign-off runs, section
-Clean run of both levels.
+nothing else running, and gave SIGNOFF PASS with the own checks 7 of 7
+and ``check-release`` passing; its record is in the whole sign-off runs,
+section Clean run of both levels.
 
 
 Scan chain heads and the views

@@ -247,3 +247,29 @@ Mutants, all / control       29/30, 17/20    30/30, 17/20
 Checks passed                27              29
 Run time                     122 min 48 s    152 min 40 s
 ===========================  ==============  ==============
+
+
+Clean run of both levels
+========================
+
+``so5`` is ``make signoff`` on a fresh clone of commit eb18f9f beside the
+lock, ``build/`` linked to an empty folder, three sign-off jobs and
+``--record``. The three-bank sign-off was killed by the kernel for lack of
+memory 22 minutes in (after ``crossings``), because a clock tree check ran
+beside it; ``make signoff`` went on with the derivative (SIGNOFF PASS,
+run records of the four-bank derivative layout) and ended with
+``check-release`` passing. The three-bank level's sign-off then ran again
+in the same clone with nothing beside it (``make level-signoff
+DESIGN=gatun_sar``, then ``make check-release``, 148 min 14 s
+together)::
+
+   PASS  drc          3 of 3 items passed, 7034 s
+   PASS  routing      6 of 6 items passed, 8481 s
+   SIGNOFF PASS gatun_sar: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   7 passed, 0 failed
+   release DEF: PASS, equal to the release
+
+Its recorded figures equal those of the record before (runs/signoff.csv
+unchanged for ``gatun_sar``): setup +64.1 ps at SS, hold +8.7 ps at FF,
+shift setup +705.2 ps, static drop VDD 1.18 % and VSS 1.08 %, mutants 30 of
+30 and 17 of 20, clock tree 19.1 ps at SS and 17.4 ps at FF.

@@ -36,8 +36,14 @@ the same final DEF byte for byte: `make check-release` compares it with
 the SHA-256 of release 1.0 (9badc9c8...), and `make` and `make signoff`
 fail on a difference. The bench changes for the derivative (bank count by
 define, STATUS read, overload and context-walk cases) run at three banks
-in CI with coverage and mutants. No whole sign-off of `gatun_sar` has run
-on the current main.
+in CI with coverage and mutants. On commit eb18f9f the clean run `so5`
+signed it off again with the same figures:
+
+    SIGNOFF PASS gatun_sar: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the own checks 7 of 7 and `check-release` passing. Its first
+sign-off in that run was killed for lack of memory and was run again in
+the same clone (`make level-signoff DESIGN=gatun_sar`, 148 min).
 
 **`gatun_sar_4bank`** is **signed off** at commit eb18f9f and not yet
 released. The clean sign-off run `so5` (`make signoff` on a fresh clone of
@@ -99,7 +105,7 @@ drop of `gatun_sar` meets its limit at that power too.
   headers at one per cycle with five of every eight to one bank, and the
   block takes them at 0.852 headers per cycle over 176 cycles at both
   three and four banks, with no header lost.
-- Release 1.1: the derivative is signed off at eb18f9f (`so5`), but
+- Release 1.1: both levels are signed off at eb18f9f (`so5`), but
   `signoff run --release` has not run on either level, so the derivative
   is not released. The first three-bank sign-off of `so5` was killed for
   lack of memory by a check run beside it and was run again in the same
