@@ -418,5 +418,5 @@ to 310.4 ps, their subtrees are one to four levels deep (84 of three),
 the delay from a gate's input to its registers' mean runs from 30 to
 128 ps, and the branch means land from 331.8 to 365.2 ps. Balancing the
 gated branches one by one, by the size of each gate and of its subtree's
-first buffer, is the next lead.
+first buffer, is the next step to try.
 The layout of main (``pb``) passes with 0.5 ps to spare at SS.
