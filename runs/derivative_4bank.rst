@@ -282,8 +282,8 @@ Run ``so4_c`` ran the electrical check alone on that layout
            port_buffers   0 ports meet logic with no buffer or pad between
            slew/func/SS   0 pins over; worst _100867_/A2 0.3051 ns (at most 0.32)
 
-No whole sign-off has run on the layout of fca2b07; the derivative's next
-verdict comes from the clean ``make signoff`` of both levels.
+Until the clean run ``so5`` (next section), no whole sign-off had run on
+the layout of fca2b07.
 
 
 Clean sign-off of both levels on eb18f9f
