@@ -420,3 +420,61 @@ the delay from a gate's input to its registers' mean runs from 30 to
 gated branches one by one, by the size of each gate and of its subtree's
 first buffer, is the next step to try.
 The layout of main (``pb``) passes with 0.5 ps to spare at SS.
+
+
+Trims on the routed layout of main (2026-12-21)
+===============================================
+
+Three more trials ran on the routed database of the derivative as main
+builds it: a rebuild in a scratch checkout of commit c7fd288 (the flow of
+eb18f9f), whose final DEF equals that of ``pb`` byte for byte
+(b6550c2c...) and whose clock tree check gives 29.5 ps at SS and 22.7 ps
+at FF again. Each trial opened the final database, extracted, changed the
+tree, legalised the changed cells alone, routed their nets again, filled
+and extracted. The scripts stayed in the scratch checkout and are not in
+the flow. Figures are the flow's spread of late arrivals with the derate
+(31.8 ps before) and the clock tree check on the trial's DEF and SPEF, in
+ps.
+
+=========  ===============================  ========  ========  =======  =======  =======
+Trial      Change                           Spread    Spread    Skew SS  Skew FF  Hold FF
+                                            timed in  after
+                                            place     routing
+=========  ===============================  ========  ========  =======  =======  =======
+``rct1``   the router's own tree repair,    31.8      31.8      29.5     22.7     +10.2
+           ``-max_skew`` 25 ps, 3 rounds
+``trimA``  sizes of the topmost tree cells  30.9      31.5      29.7     22.0     +5.6
+           whose registers all lie within
+           3 ps of an end, 3 rounds, 111
+           cells
+``trimB``  as ``trimA`` for every such      30.6      34.0      33.2     21.4     +7.0
+           cell, 4 ps, 166 cells
+=========  ===============================  ========  ========  =======  =======  =======
+
+``rct1`` changed nothing: the repair counts the SRAM clock pins in the
+skew it judges (168.9 ps, since those pins are led early on purpose), so
+both its rounds raised that figure and were undone.
+
+``trimA`` and ``trimB`` tried, for each cell, every buffer size (BUFx2 to
+BUFx24, the f-types included) or gate size (ICGx1 to ICGx5) and kept the
+one that moved its registers furthest inwards without widening the spread
+or taking hold at any scene below +5 ps or setup below +30 ps, each timed
+in place on the extracted wires. Timed in place, the late leaves moved by
+up to 11 ps each (BUFx8 to BUFx12f or BUFx6f), the early leaves by 1 to
+7 ps (BUFx8 to BUFx4 or BUFx2) and one gate by 9.8 ps (ICGx2 to ICGx1),
+yet the spread fell only by 0.9 and 1.2 ps: the late end of the tree is a
+body, not a few leaves (782 registers between 318 and 320 ps, 143 above),
+and each leaf moved in lets the next one set the end. After legalisation
+and routing the gain was gone (``trimA``) or reversed (``trimB``: the late
+end rose 3.4 ps, the segmenter's ``g_moving[3]`` registers at 303.9 ps in
+the check). Hold at FF fell by 3 to 5 ps in both.
+
+A trim by sizes on the routed database thus gains less than routing moves
+the tree again, as the trims of ``s90`` by inserted buffers did. The
+extremes of the check on ``pb`` are the receive steering FIFO's
+registers (271.1 ps, free tree) and the segmenter's ``g_moving[3]``
+registers (300.6 ps, gated). The next step stays at the tree builder:
+balancing the gated branches before routing, with the 6 ps of standard
+deviation that global route leaves per branch against the extracted
+arrivals (110 branches of ``pb``, while placement estimates leave 8.8 ps)
+as the error a balance has to beat.
