@@ -442,7 +442,8 @@ Trial      Change                           Spread    Spread    Skew SS  Skew FF
                                             place     routing
 =========  ===============================  ========  ========  =======  =======  =======
 ``rct1``   the router's own tree repair,    31.8      31.8      29.5     22.7     +10.2
-           ``-max_skew`` 25 ps, 3 rounds
+           3 rounds (limit given as 0.025,
+           in the unit of ps in effect 0)
 ``trimA``  sizes of the topmost tree cells  30.9      31.5      29.7     22.0     +5.6
            whose registers all lie within
            3 ps of an end, 3 rounds, 111
