@@ -916,6 +916,17 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - \-
+   * - ``rct1``, ``trimA``, ``trimB``
+     - 12-21
+     - routed database of ``pb`` rebuilt at c7fd288, router's tree repair and sizing trims
+     - 4
+     - detailed route; clock tree check 29.5, 29.7 and 33.2 ps at SS (29.5 before)
+     - +41.8 to +43.2
+     - 0
+     - +5.6 (FF)
+     - \-
+     - 0
+     - \-
 
 The markers of run1, run5 and run6 are the router's own count after the
 route. The others are from the DRC check on the final database.
@@ -966,7 +977,8 @@ Record                              Runs
                                     tree trials ``s40`` to ``s45z12``,
                                     ``bands``, ``dbb60``, ``dbb90``,
                                     ``s90``, ``gb1``, ``gb2``, ``trim1``,
-                                    ``trim3``, ``trim32``, ``size3``
+                                    ``trim3``, ``trim32``, ``size3``,
+                                    ``rct1``, ``trimA``, ``trimB``
 ``signoff_early.rst``               early sign-off, ``so_timing``,
                                     ``so_layout_early``
 ``signoff_full.rst``                ``so_full1``, ``so_final``, the ECO with

@@ -118,8 +118,11 @@ drop of `gatun_sar` meets its limit at that power too.
   43.9 ps, and no setting, balance or trim tried gives margin on both:
   the free tree spans 18 to 26 ps and the 108 gated branches' means 22 to
   32 ps (run records, Clock tree skew, A new placement of the
-  derivative). A change that moves the derivative's placement therefore
-  needs the tree looked at again.
+  derivative). On the routed layout of main, the router's own tree repair
+  changed nothing and two sizing trims lost their gain when the changed
+  nets were routed again (29.7 and 33.2 ps; run records, Clock tree skew,
+  Trims on the routed layout of main). A change that moves the
+  derivative's placement therefore needs the tree looked at again.
 - Derivative views: `make check-views` fails one rule on the SS and TT
   models: `scan_in[13]` (-33.8 ps at SS) and `scan_in[11]` have hold arcs
   at or below zero, because the head of scan chain 13 lies 346 um from its
