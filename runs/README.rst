@@ -927,6 +927,17 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - 0
      - \-
+   * - ``s90b``
+     - 12-21
+     - ``s90`` with gated branches balanced by sizes after global route, scratch checkout of c7fd288
+     - 4
+     - finish and GDS; clock tree check FAIL (34.7 ps)
+     - +36.1
+     - 0
+     - +10.1
+     - \-
+     - 0
+     - \-
 
 The markers of run1, run5 and run6 are the router's own count after the
 route. The others are from the DRC check on the final database.
@@ -978,7 +989,7 @@ Record                              Runs
                                     ``bands``, ``dbb60``, ``dbb90``,
                                     ``s90``, ``gb1``, ``gb2``, ``trim1``,
                                     ``trim3``, ``trim32``, ``size3``,
-                                    ``rct1``, ``trimA``, ``trimB``
+                                    ``rct1``, ``trimA``, ``trimB``, ``s90b``
 ``signoff_early.rst``               early sign-off, ``so_timing``,
                                     ``so_layout_early``
 ``signoff_full.rst``                ``so_full1``, ``so_final``, the ECO with

@@ -479,3 +479,21 @@ balancing the gated branches before routing, with the 6 ps of standard
 deviation that global route leaves per branch against the extracted
 arrivals (110 branches of ``pb``, while placement estimates leave 8.8 ps)
 as the error a balance has to beat.
+
+One trial of that balance followed (``s90b``): the placement of main with
+90 um between tree cells, as ``s90``, and after the repairs at global
+route each gated branch, latest off first, took the gate size (ICGx1 to
+ICGx5) or the size of all the buffers its gate drives that brought its
+mean nearest the free tree's mean (380.5 ps), timed in place on the
+global routes; 91 of the 108 branches were more than 2 ps off and changed.
+Timed in place the spread of late arrivals fell from 44.2 to 40.4 ps; once
+the resized cells were legalised and their nets routed again it was
+47.7 ps, and setup at SS fell to +9.9 ps at that stage. After detailed
+routing the clock tree check gave 34.7 ps at SS and 25.9 ps at FF (``s90``:
+34.5 and 28.7 ps), with setup +36.1 ps and hold +10.1 ps at FF in the
+flow. A balance by sizes after global route thus meets the same limit as
+the trims: the routes that the resized cells' nets take anew move the
+branches above them by as much as the sizes gained. What is left to try
+is a balance that the global router does not undo: before global route,
+on estimates held to the global routes' error, or with the clock nets'
+routes kept where their pins stay.
