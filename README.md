@@ -119,9 +119,11 @@ drop of `gatun_sar` meets its limit at that power too.
   the free tree spans 18 to 26 ps and the 108 gated branches' means 22 to
   32 ps (run records, Clock tree skew, A new placement of the
   derivative). On the routed layout of main, the router's own tree repair
-  changed nothing and two sizing trims lost their gain when the changed
-  nets were routed again (29.7 and 33.2 ps; run records, Clock tree skew,
-  Trims on the routed layout of main). A change that moves the
+  changed nothing, two sizing trims lost their gain when the changed
+  nets were routed again (29.7 and 33.2 ps), and so did a balance of the
+  gated branches by sizes after global route (34.7 ps with trunks
+  buffered every 90 um; run records, Clock tree skew, Trims on the routed
+  layout of main). A change that moves the
   derivative's placement therefore needs the tree looked at again.
 - Derivative views: `make check-views` fails one rule on the SS and TT
   models: `scan_in[13]` (-33.8 ps at SS) and `scan_in[11]` have hold arcs
