@@ -850,6 +850,28 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - 0
      - 12,162 um2 cells, 54.5% routed
+   * - ``so_rel11``, ``gatun_sar``
+     - 12-21
+     - c7fd288, clean clone, ``make signoff`` with ``--release``
+     - 3
+     - whole sign-off with the release bars, SIGNOFF PASS, own checks pass, release DEF equal
+     - +64.1
+     - 0
+     - +8.7
+     - \-
+     - 0
+     - 12,162 um2 cells, 54.5% routed
+   * - ``so_rel11``, ``gatun_sar_4bank``
+     - 12-21
+     - c7fd288, clean clone, ``make signoff`` with ``--release``
+     - 4
+     - whole sign-off with the release bars, SIGNOFF PASS, own checks pass; views check fails (2 scan inputs)
+     - +57.2
+     - 0
+     - +10.0
+     - \-
+     - 0
+     - 61,222 um2 die
    * - ``bands``
      - 12-21
      - scratch checkout of eb18f9f, scan chains in bands
@@ -995,7 +1017,7 @@ Record                              Runs
 ``signoff_full.rst``                ``so_full1``, ``so_final``, the ECO with
                                     sign-off parasitics, ``so_grid3``,
                                     ``so_clean``, ``so_release``,
-                                    ``so5``
+                                    ``so5``, ``so_rel11``
 ``bank_loops.rst``                  freeze flow placement, ``check-banks``
 ``grid_ir.rst``                     ``grid1``, ``grid2``, ``grid3``
 ``scan_enable_slew.rst``            ``q1``

@@ -328,6 +328,18 @@ and ``check-release`` passing; its record is in the whole sign-off runs,
 section Clean run of both levels.
 
 
+Release 1.1
+-----------
+
+The release run ``so_rel11`` (``make signoff SIGNOFF_FLAGS=--release`` on
+a fresh clone of c7fd288, whose RTL, constraints and flow are those of
+eb18f9f) rebuilt the derivative's final DEF of ``so5`` byte for byte
+(b6550c2c...) and gave ``SIGNOFF PASS gatun_sar_4bank: 29 passed``, with
+the lock and all 17 recorded figures passing and the own checks 7 of 7
+(whole sign-off runs, section Release 1.1 run). The views check fails as
+on ``so5``.
+
+
 Scan chain heads and the views
 ------------------------------
 

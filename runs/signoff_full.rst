@@ -6,8 +6,9 @@ Whole sign-off runs
 
 The whole sign-off runs on routed layouts are recorded below: the first
 on the outline of W = 320 um before RTL freeze, the later ones on the
-frozen outline, then the clean-checkout run that signs the block off, and
-last the release run.
+frozen outline, then the clean-checkout run that signs the block off, the
+release run of 1.0, the clean run of both levels and last the release run
+of 1.1.
 
 
 First run, before freeze
@@ -273,3 +274,66 @@ Its recorded figures equal those of the record before (runs/signoff.csv
 unchanged for ``gatun_sar``): setup +64.1 ps at SS, hold +8.7 ps at FF,
 shift setup +705.2 ps, static drop VDD 1.18 % and VSS 1.08 %, mutants 30 of
 30 and 17 of 20, clock tree 19.1 ps at SS and 17.4 ps at FF.
+
+
+Release 1.1 run
+===============
+
+``so_rel11`` ran ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone
+of commit c7fd288 beside the lock folder, with ``build/`` linked to a new
+empty folder, three sign-off jobs and nothing else heavy beside the
+sign-offs (scratch layouts and clock tree checks of at most 6 GB ran in
+another checkout, each set to be the first that the kernel stops for
+lack of memory; none was stopped). The commits after eb18f9f change only
+documents and run records. Nothing was pending. The run began at
+13:19:40 and ended at 16:34:10: the three-bank sign-off took 84 min (its
+last item, ``mutants``, at 5,039 s), the derivative's 92 min
+(``routing`` at 5,519 s), and the rest was the two layouts, the own
+checks and ``check-release``.
+
+The verdicts and the lines that decide a release read::
+
+   SIGNOFF PASS gatun_sar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   7 passed, 0 failed
+   SIGNOFF PASS gatun_sar_4bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   7 passed, 0 failed
+   release DEF: PASS, equal to the release
+
+The final DEFs equal those of ``so5`` (``gatun_sar`` 9badc9c8..., the
+release 1.0 DEF; ``gatun_sar_4bank`` b6550c2c...), and the figures of
+both reports equal those recorded from ``so5``: setup +64.1 and
++57.2 ps at SS, hold +8.7 and +10.0 ps at FF, static drop 1.18 % on both,
+mutants 100 % and 85 % at three banks and 86.7 % and 80 % at four, the
+sign-off's unjudged clock skew figure 19.1 and 31.2 ps. The own clock tree
+check gave 19.1 and 17.4 ps at three banks and 29.5 and 22.7 ps at four
+(SS and FF). The derivative's surviving mutants are the eight of ``so5``
+(``mutants_survivors.rst``).
+
+``make views check-views`` then ran on the same clone for each level:
+``gatun_sar`` wrote and read back its views in 49 s and passed;
+``gatun_sar_4bank`` took 54 s and failed the one rule known from ``so5``
+(input hold arcs at or below zero: ``scan_in[13]`` -33.8 ps and
+``scan_in[11]`` -4.4 ps at SS, ``scan_in[13]`` -13.5 ps at TT; medians
+148.0, 122.8 and 109.2 ps).
+
+===========================  ==============  ==============  ==================
+Item                         ``so5``         ``so_rel11``    ``so_rel11``
+                             (both levels)   ``gatun_sar``   ``gatun_sar_4bank``
+===========================  ==============  ==============  ==================
+Commit                       eb18f9f         c7fd288         c7fd288
+Flags                        ``--record``    ``--release``   ``--release``
+Lock                         pass            pass            pass
+Record                       not applicable  17 of 17 pass   17 of 17 pass
+Checks passed                28 each         29              29
+Own checks                   7 of 7 each     7 of 7          7 of 7
+Sign-off time                148 and 153 min 84 min          92 min
+===========================  ==============  ==============  ==================
+
+The sign-off times of ``so5`` are the three-bank rerun with
+``check-release`` (148 min 14 s) and the derivative's last item
+(``routing`` at 9,166 s); ``so_rel11`` ran the same checks in less time,
+for reasons this record does not trace.

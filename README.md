@@ -43,10 +43,15 @@ signed it off again with the same figures:
 
 with the own checks 7 of 7 and `check-release` passing. Its first
 sign-off in that run was killed for lack of memory and was run again in
-the same clone (`make level-signoff DESIGN=gatun_sar`, 148 min).
+the same clone (`make level-signoff DESIGN=gatun_sar`, 148 min). The
+release run `so_rel11` of release 1.1 (below) signed it off once more
+with the release bars and the same figures:
 
-**`gatun_sar_4bank`** is **signed off** at commit eb18f9f and not yet
-released. The clean sign-off run `so5` (`make signoff` on a fresh clone of
+    SIGNOFF PASS gatun_sar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+**`gatun_sar_4bank`** is **signed off** and **released as 1.1** at
+commit c7fd288, whose RTL, constraints and flow are those of eb18f9f.
+The clean sign-off run `so5` (`make signoff` on a fresh clone of
 eb18f9f, `build/` linked to an empty folder beside the lock) built it
 from RTL to GDS and gave
 
@@ -54,9 +59,16 @@ from RTL to GDS and gave
 
 with all seven own checks passing and the clock tree at 29.5 ps of skew
 at SS and 22.7 ps at FF (run records, Four-bank derivative layout, Clean
-sign-off of both levels on eb18f9f). Its hand-off views fail one rule of
-the project's views check (Known limits), and release 1.1 has not been
-run. The open items are listed under Known limits.
+sign-off of both levels on eb18f9f). The release run `so_rel11` rebuilt
+the same final DEF (b6550c2c...) from a fresh clone of c7fd288 and gave
+
+    SIGNOFF PASS gatun_sar_4bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the own checks 7 of 7 and every recorded figure within its
+tolerance (Release 1.1). Its hand-off views fail one rule of the
+project's views check, and its clock tree meets the skew limit with
+0.5 ps to spare; these and the other open items are listed under Known
+limits.
 
 ## Targets and results
 
@@ -64,7 +76,9 @@ The table gives each target of the hand-off sheet and the locked limits
 against the measured result for each level. The `gatun_sar` figures come
 from the release run `so_release` on commit a599f41. The
 `gatun_sar_4bank` figures come from the clean sign-off run `so5` on
-commit eb18f9f and its own checks, unless another run is named.
+commit eb18f9f and its own checks, unless another run is named. The
+release run `so_rel11` on commit c7fd288 rebuilt both final DEFs byte
+for byte and gave the same figures for both levels (Release 1.1).
 
 | Target | Specification | `gatun_sar` (`so_release`, a599f41) | `gatun_sar_4bank` (`so5`, eb18f9f) |
 |---|---|---|---|
@@ -105,11 +119,11 @@ drop of `gatun_sar` meets its limit at that power too.
   headers at one per cycle with five of every eight to one bank, and the
   block takes them at 0.852 headers per cycle over 176 cycles at both
   three and four banks, with no header lost.
-- Release 1.1: both levels are signed off at eb18f9f (`so5`), but
-  `signoff run --release` has not run on either level, so the derivative
-  is not released. The first three-bank sign-off of `so5` was killed for
-  lack of memory by a check run beside it and was run again in the same
-  clone (run records, Whole sign-off runs).
+- Sign-off memory: a whole sign-off of one level takes up to about
+  42 GB of the machine's 47 GB at three jobs. The first three-bank
+  sign-off of `so5` was killed for lack of memory by a check run beside
+  it and was run again in the same clone (run records, Whole sign-off
+  runs); nothing else may run beside a sign-off.
 - Derivative clock tree: the skew meets 30 ps with 0.5 ps to spare at SS
   (29.5 ps) on the layout of main. It needs settings of its own (gate
   copies split at SRAMs, 45 um gate span, leaf clusters of 12), found by
@@ -168,6 +182,32 @@ SIGNOFF PASS with nothing pending, and the own checks pass 7 of 7.
 `make views check-views` on the same clone then wrote and read back every
 hand-off view in 1 min 34 s. The views equal those of `so_clean` but for
 the commit in their headers.
+
+## Release 1.1
+
+Release 1.1 is commit c7fd288 with its release run `so_rel11`; it releases
+the derivative `gatun_sar_4bank` and keeps `gatun_sar` as release 1.0
+(the same final DEF, 9badc9c8...). The commits from eb18f9f to c7fd288
+change only documents and run records, so the RTL, constraints and flow
+are those that the clean run `so5` signed off. The run `so_rel11`
+(`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of c7fd288
+beside the lock, `build/` linked to a new empty folder, three sign-off
+jobs, nothing else heavy beside it) rebuilt both levels from RTL to GDS
+in 194 min 30 s and gave, with nothing pending:
+
+    SIGNOFF PASS gatun_sar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gatun_sar_4bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks passed 7 of 7 on each level, `check-release` found the
+three-bank DEF equal to release 1.0, and the derivative's final DEF
+equals that of `so5` (b6550c2c...). Every figure of runs/signoff.csv was
+met again within its tolerance (record, 17 of 17 on each level), the
+mutants at 30 of 30 and 17 of 20 at three banks and 26 of 30 and 16 of 20
+at four. On the same clone, `make views check-views` wrote and read back
+the hand-off views of both levels (49 s and 54 s): `gatun_sar` passes,
+and `gatun_sar_4bank` fails the one rule named under Known limits
+(`scan_in[13]` at -33.8 ps at SS). Run records, Whole sign-off runs,
+Release 1.1 run.
 
 ## Building and testing
 
