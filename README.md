@@ -207,7 +207,8 @@ at four. On the same clone, `make views check-views` wrote and read back
 the hand-off views of both levels (49 s and 54 s): `gatun_sar` passes,
 and `gatun_sar_4bank` fails the one rule named under Known limits
 (`scan_in[13]` at -33.8 ps at SS). Run records, Whole sign-off runs,
-Release 1.1 run.
+Release 1.1 run. The commits after c7fd288 change only documents and run
+records, so main builds release 1.1.
 
 ## Building and testing
 
