@@ -464,7 +464,7 @@ in place on the extracted wires. Timed in place, the late leaves moved by
 up to 11 ps each (BUFx8 to BUFx12f or BUFx6f), the early leaves by 1 to
 7 ps (BUFx8 to BUFx4 or BUFx2) and one gate by 9.8 ps (ICGx2 to ICGx1),
 yet the spread fell only by 0.9 and 1.2 ps: the late end of the tree is a
-body, not a few leaves (782 registers between 318 and 320 ps, 143 above),
+body, not a few leaves (782 registers between 318 and 320 ps, 155 above),
 and each leaf moved in lets the next one set the end. After legalisation
 and routing the gain was gone (``trimA``) or reversed (``trimB``: the late
 end rose 3.4 ps, the segmenter's ``g_moving[3]`` registers at 303.9 ps in

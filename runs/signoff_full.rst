@@ -281,10 +281,12 @@ Release 1.1 run
 
 ``so_rel11`` ran ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone
 of commit c7fd288 beside the lock folder, with ``build/`` linked to a new
-empty folder, three sign-off jobs and nothing else heavy beside the
-sign-offs (scratch layouts and clock tree checks of at most 6 GB ran in
-another checkout, each set to be the first that the kernel stops for
-lack of memory; none was stopped). The commits after eb18f9f change only
+empty folder and three sign-off jobs. Clock tree trials (layouts, trims
+and clock tree checks, each at most 5.8 GB by the router's own peak figure)
+ran beside it in a scratch checkout, each set to be the first that the
+kernel stops for lack of memory. None was stopped, but the memory in use
+reached 46.3 GB of the machine's 47.2 GB once (13:51, a trim and a clock
+tree check beside the three-bank sign-off), so the margin was thin. The commits after eb18f9f change only
 documents and run records. Nothing was pending. The run began at
 13:19:40 and ended at 16:34:10: the three-bank sign-off took 84 min (its
 last item, ``mutants``, at 5,039 s), the derivative's 92 min

@@ -123,7 +123,9 @@ drop of `gatun_sar` meets its limit at that power too.
   42 GB of the machine's 47 GB at three jobs. The first three-bank
   sign-off of `so5` was killed for lack of memory by a check run beside
   it and was run again in the same clone (run records, Whole sign-off
-  runs); nothing else may run beside a sign-off.
+  runs). During `so_rel11` the memory in use reached 46.3 GB once with
+  two small trials beside the sign-off, which were set to be stopped
+  first; anything run beside a sign-off must be small and so protected.
 - Derivative clock tree: the skew meets 30 ps with 0.5 ps to spare at SS
   (29.5 ps) on the layout of main. It needs settings of its own (gate
   copies split at SRAMs, 45 um gate span, leaf clusters of 12), found by
@@ -192,7 +194,8 @@ change only documents and run records, so the RTL, constraints and flow
 are those that the clean run `so5` signed off. The run `so_rel11`
 (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of c7fd288
 beside the lock, `build/` linked to a new empty folder, three sign-off
-jobs, nothing else heavy beside it) rebuilt both levels from RTL to GDS
+jobs, with clock tree trials of at most 5.8 GB beside it that the kernel was
+set to stop first) rebuilt both levels from RTL to GDS
 in 194 min 30 s and gave, with nothing pending:
 
     SIGNOFF PASS gatun_sar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
