@@ -71,8 +71,8 @@ module sar_ahb_slave (
   // ==========================================================================
 
   // A request is raised only once the acknowledge of the previous access has
-  // fallen, and it is dropped at once while the core is in reset. Every
-  // output is a register.
+  // fallen, and it is high only while an access waits for its acknowledge.
+  // Every output is a register.
   always_ff @(posedge clk) begin
     if (reset) begin
       state     <= IDLE;
@@ -80,6 +80,7 @@ module sar_ahb_slave (
       hreadyout <= 1'b1;
       hresp     <= 1'b0;
     end else begin
+      request <= 1'b0;
       case (state)
 
         IDLE: begin
@@ -108,13 +109,13 @@ module sar_ahb_slave (
 
         WAIT_ACK: begin
           if (core_reset) begin
-            request <= 1'b0;
-            hresp   <= 1'b1;
-            state   <= ERROR_FIRST;
+            hresp <= 1'b1;
+            state <= ERROR_FIRST;
           end else if (acknowledge) begin
-            request   <= 1'b0;
             hreadyout <= 1'b1;
             state     <= IDLE;
+          end else begin
+            request <= 1'b1;
           end
         end
 

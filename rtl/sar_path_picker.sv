@@ -108,7 +108,7 @@ module sar_path_picker
   logic [1:0]   side_hits_winner;
   logic [1:0]   side_path_enabled;
   logic         strip_go;
-  logic [255:0] strip_clear;
+  logic [255:0] empty_clear;
   logic [255:0] refill_set;
 
   logic [1:0]   read_enable;
@@ -200,11 +200,14 @@ module sar_path_picker
 
   assign strip_go = |(side_go & side_is_strip);
 
+  // A strip, and a refill with a token_max of 0, leave the path without
+  // tokens, so either clears a flag that is already set.
   always_comb begin
-    strip_clear = '0;
+    empty_clear = '0;
     refill_set  = '0;
     for (int bank = 0; bank < 2; bank++) begin
-      strip_clear[side_path[bank]] = strip_clear[side_path[bank]] | (side_go[bank] & side_is_strip[bank]);
+      empty_clear[side_path[bank]] = empty_clear[side_path[bank]]
+                                   | (side_go[bank] & (side_is_strip[bank] | (token_max == 8'd0)));
       refill_set[side_path[bank]]  = refill_set[side_path[bank]]
                                    | (side_write[bank] & ~side_is_strip[bank] & side_path_enabled[bank]
                                       & (token_max != 8'd0));
@@ -222,7 +225,7 @@ module sar_path_picker
       eligible     <= '0;
       pointer_mask <= '1;
     end else begin
-      eligible <= (((eligible & ~strip_clear) | refill_set) & ~(winner & {256{take}})) | rearm_set;
+      eligible <= (((eligible & ~empty_clear) | refill_set) & ~(winner & {256{take}})) | rearm_set;
       if (pick_fire) begin
         pointer_mask <= next_pointer_mask;
       end

@@ -39,7 +39,7 @@ module sar_retransmit
 );
 
   // ==========================================================================
-  // Request layout
+  // Request layouts
   // ==========================================================================
 
   typedef struct packed {
@@ -54,139 +54,159 @@ module sar_retransmit
     logic [23:0]  queue_pair;
   } packet_request_t;
 
-  typedef enum logic [2:0] {
-    IDLE    = 3'd0,
-    READ    = 3'd1,
-    WAIT    = 3'd2,
-    PREPARE = 3'd3,
-    EXPAND  = 3'd4
-  } state_t;
+  typedef struct packed {
+    logic         probe;
+    logic [8:0]   slot;
+    logic [11:0]  offset;
+    logic [31:0]  mask;
+  } request_t;
+
+  // A send-table entry with its holes, trimmed to the last packet. The page
+  // is that of packet offset, so an expansion step adds only the hole index.
+  typedef struct packed {
+    logic         probe;
+    logic [8:0]   slot;
+    logic [11:0]  offset;
+    logic [31:0]  pending;
+    logic [40:0]  page;
+    logic [11:0]  page_offset;
+    logic [1:0]   generation;
+    logic [10:0]  path_group;
+    logic [15:0]  message;
+    logic [23:0]  queue_pair;
+    logic [11:0]  last;
+    logic [11:0]  last_length;
+  } read_entry_t;
+
+  localparam int READ_DEPTH = 4;
 
   // ==========================================================================
   // Declarations
   // ==========================================================================
 
-  state_t          state;
-  logic            is_probe;
-  logic [8:0]      slot;
-  logic [11:0]     offset;
-  logic [31:0]     mask;
+  request_t        request_entry [2];
+  request_t        request_in;
+  request_t        request_head;
+  logic [1:0]      request_count;
+  logic            request_write_pointer;
+  logic            request_read_pointer;
+  logic            request_push;
+
+  logic            read_credit;
+  logic            flight_valid [2];
+  request_t        flight_request [2];
 
   send_entry_t     entry;
   logic [23:0]     length_minus_one;
-  logic [23:0]     entry_queue_pair;
-  logic [15:0]     entry_message;
-  logic [51:0]     entry_address;
-  logic [10:0]     entry_group;
-  logic [1:0]      entry_generation;
-  logic [11:0]     entry_last;
-  logic [11:0]     entry_last_length;
-
+  logic [11:0]     read_last;
+  logic [11:0]     read_offset;
   logic [12:0]     span;
   logic [31:0]     keep;
-  logic [31:0]     pending;
+  read_entry_t     read_in;
+
+  read_entry_t     read_entry [READ_DEPTH];
+  read_entry_t     head;
+  logic [2:0]      read_count;
+  logic [1:0]      read_write_pointer;
+  logic [1:0]      read_read_pointer;
+  logic            head_valid;
+
   logic [31:0]     pending_prefix;
   logic [31:0]     pending_first;
   logic [4:0]      pending_index;
-
-  logic            stage_valid;
-  logic [11:0]     stage_packet;
-  logic            stage_probe;
+  logic [31:0]     head_rest;
   logic            output_free;
-  logic            stage_load;
+  logic            issue;
+  logic            head_pop;
+
+  logic [11:0]     issue_packet;
+  logic [40:0]     issue_page;
+  packet_request_t issue_request;
   logic            output_probe;
-  logic [40:0]     packet_page;
-  packet_request_t output_request;
 
   // ==========================================================================
-  // Request intake
+  // Request buffer
   // ==========================================================================
 
-  // NACKs go before probes
-  assign nack_ready  = state == IDLE;
-  assign probe_ready = (state == IDLE) & ~nack_valid;
+  // NACKs go before probes. Ready comes from the count alone, so the in queue
+  // can hand over one message per cycle.
+  assign nack_ready   = request_count != 2'd2;
+  assign probe_ready  = (request_count != 2'd2) & ~nack_valid;
+  assign request_push = (nack_valid & nack_ready) | (probe_valid & probe_ready);
 
-  assign table_read_request = state == READ;
-  assign table_read_slot    = slot;
+  always_comb begin
+    if (nack_valid) begin
+      request_in.probe  = 1'b0;
+      request_in.slot   = nack_slot;
+      request_in.offset = nack_offset;
+      request_in.mask   = nack_mask;
+    end else begin
+      request_in.probe  = 1'b1;
+      request_in.slot   = probe_slot;
+      request_in.offset = '0;
+      request_in.mask   = 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_push) begin
+      request_entry[request_write_pointer] <= request_in;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      state <= IDLE;
+      request_count         <= '0;
+      request_write_pointer <= 1'b0;
+      request_read_pointer  <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (nack_valid | probe_valid) begin
-            state <= READ;
-          end
-        end
-        READ: begin
-          if (table_read_grant) begin
-            state <= WAIT;
-          end
-        end
-        WAIT: begin
-          if (table_read_valid) begin
-            state <= PREPARE;
-          end
-        end
-        PREPARE: begin
-          state <= EXPAND;
-        end
-        EXPAND: begin
-          if ((pending == '0) & (~stage_valid | output_free)) begin
-            state <= IDLE;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      request_count         <= request_count + {1'b0, request_push} - {1'b0, table_read_grant};
+      request_write_pointer <= request_write_pointer ^ request_push;
+      request_read_pointer  <= request_read_pointer ^ table_read_grant;
+    end
+  end
+
+  assign request_head = request_entry[request_read_pointer];
+
+  // ==========================================================================
+  // Send-table reads
+  // ==========================================================================
+
+  // One read a cycle. A read is issued only while the read queue has room for
+  // it and for every read still in flight.
+  assign read_credit = ({1'b0, read_count} + {3'd0, flight_valid[0]} + {3'd0, flight_valid[1]}) <
+                       4'(READ_DEPTH);
+
+  assign table_read_request = (request_count != 2'd0) & read_credit;
+  assign table_read_slot    = request_head.slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flight_valid[0] <= 1'b0;
+      flight_valid[1] <= 1'b0;
+    end else begin
+      flight_valid[0] <= table_read_grant;
+      flight_valid[1] <= flight_valid[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      if (nack_valid) begin
-        is_probe <= 1'b0;
-        slot     <= nack_slot;
-        offset   <= nack_offset;
-        mask     <= nack_mask;
-      end else begin
-        is_probe <= 1'b1;
-        slot     <= probe_slot;
-        offset   <= '0;
-        mask     <= 32'd1;
-      end
-    end else if ((state == WAIT) & table_read_valid & is_probe) begin
-      offset <= length_minus_one[23:12];
-    end
+    flight_request[0] <= request_head;
+    flight_request[1] <= flight_request[0];
   end
 
   // ==========================================================================
-  // Send table entry
+  // Read data
   // ==========================================================================
 
   assign entry            = send_entry_t'(table_read_data);
   assign length_minus_one = (entry.length == 24'd0) ? 24'd0 : entry.length - 24'd1;
+  assign read_last        = length_minus_one[23:12];
 
-  always_ff @(posedge clk) begin
-    if ((state == WAIT) & table_read_valid) begin
-      entry_queue_pair  <= entry.queue_pair;
-      entry_message     <= entry.message;
-      entry_address     <= entry.address;
-      entry_group       <= entry.path_group;
-      entry_generation  <= table_read_generation;
-      entry_last        <= length_minus_one[23:12];
-      entry_last_length <= length_minus_one[11:0];
-    end
-  end
-
-  // ==========================================================================
-  // Hole expansion
-  // ==========================================================================
-
-  // Bit i stands for packet offset + i. Bits past the last packet are dropped.
-  assign span = {1'b0, entry_last} - {1'b0, offset};
+  // A probe asks for the last packet. Bit i of a mask stands for packet
+  // offset + i, and bits past the last packet are dropped.
+  assign read_offset = flight_request[1].probe ? read_last : flight_request[1].offset;
+  assign span        = {1'b0, read_last} - {1'b0, read_offset};
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -195,11 +215,60 @@ module sar_retransmit
   end
 
   always_comb begin
-    pending_prefix = pending;
+    read_in             = '0;
+    read_in.probe       = flight_request[1].probe;
+    read_in.slot        = flight_request[1].slot;
+    read_in.offset      = read_offset;
+    read_in.pending     = flight_request[1].mask & keep;
+    read_in.page        = {1'b0, entry.address[51:12]} + {29'd0, read_offset};
+    read_in.page_offset = entry.address[11:0];
+    read_in.generation  = table_read_generation;
+    read_in.path_group  = entry.path_group;
+    read_in.message     = entry.message;
+    read_in.queue_pair  = entry.queue_pair;
+    read_in.last        = read_last;
+    read_in.last_length = length_minus_one[11:0];
+  end
+
+  // ==========================================================================
+  // Read queue
+  // ==========================================================================
+
+  assign head       = read_entry[read_read_pointer];
+  assign head_valid = read_count != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_count         <= '0;
+      read_write_pointer <= '0;
+      read_read_pointer  <= '0;
+    end else begin
+      read_count         <= read_count + {2'd0, table_read_valid} - {2'd0, head_pop};
+      read_write_pointer <= read_write_pointer + {1'b0, table_read_valid};
+      read_read_pointer  <= read_read_pointer + {1'b0, head_pop};
+    end
+  end
+
+  // The head entry keeps its holes not yet issued
+  always_ff @(posedge clk) begin
+    if (table_read_valid) begin
+      read_entry[read_write_pointer] <= read_in;
+    end
+    if (issue & ~head_pop) begin
+      read_entry[read_read_pointer].pending <= head_rest;
+    end
+  end
+
+  // ==========================================================================
+  // Hole expansion
+  // ==========================================================================
+
+  always_comb begin
+    pending_prefix = head.pending;
     for (int step = 1; step < 32; step = step * 2) begin
       pending_prefix = pending_prefix | (pending_prefix << step);
     end
-    pending_first = pending & ~(pending_prefix << 1);
+    pending_first = head.pending & ~(pending_prefix << 1);
     pending_index = '0;
     for (int i = 0; i < 32; i++) begin
       pending_index = pending_index | ({5{pending_first[i]}} & 5'(i));
@@ -207,64 +276,42 @@ module sar_retransmit
   end
 
   assign output_free = ~retransmit_valid | retransmit_ready;
-  assign stage_load  = output_free & (state == EXPAND) & (pending != '0);
+  assign issue       = output_free & head_valid & (head.pending != '0);
+  assign head_rest   = head.pending & ~(pending_first & {32{issue}});
+  assign head_pop    = head_valid & (head_rest == '0);
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pending <= '0;
-    end else if (state == PREPARE) begin
-      pending <= mask & keep;
-    end else if (stage_load) begin
-      pending <= pending & ~pending_first;
-    end
-  end
+  assign issue_packet = head.offset + {7'd0, pending_index};
+  assign issue_page   = head.page + {36'd0, pending_index};
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stage_valid <= 1'b0;
-    end else if (output_free) begin
-      stage_valid <= stage_load;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_load) begin
-      stage_packet <= offset + {7'd0, pending_index};
-      stage_probe  <= is_probe;
-    end
+  always_comb begin
+    issue_request                  = '0;
+    issue_request.generation       = head.generation;
+    issue_request.path_group       = head.path_group;
+    issue_request.address          = {11'd0, issue_page, head.page_offset};
+    issue_request.length_minus_one = (issue_packet == head.last) ? head.last_length : 12'hFFF;
+    issue_request.last_packet      = head.last;
+    issue_request.packet           = issue_packet;
+    issue_request.send_slot        = head.slot;
+    issue_request.message          = head.message;
+    issue_request.queue_pair       = head.queue_pair;
   end
 
   // ==========================================================================
   // Output register
   // ==========================================================================
 
-  assign packet_page = {1'b0, entry_address[51:12]} + {29'd0, stage_packet};
-
-  always_comb begin
-    output_request                  = '0;
-    output_request.generation       = entry_generation;
-    output_request.path_group       = entry_group;
-    output_request.address          = {11'd0, packet_page, entry_address[11:0]};
-    output_request.length_minus_one = (stage_packet == entry_last) ? entry_last_length : 12'hFFF;
-    output_request.last_packet      = entry_last;
-    output_request.packet           = stage_packet;
-    output_request.send_slot        = slot;
-    output_request.message          = entry_message;
-    output_request.queue_pair       = entry_queue_pair;
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       retransmit_valid <= 1'b0;
     end else if (output_free) begin
-      retransmit_valid <= stage_valid;
+      retransmit_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_free & stage_valid) begin
-      retransmit_request <= output_request;
-      output_probe       <= stage_probe;
+    if (issue) begin
+      retransmit_request <= issue_request;
+      output_probe       <= head.probe;
     end
   end
 

@@ -129,6 +129,11 @@ module sar_send_intake
   logic [3:0]        walk_age;
   logic [3:0]        walk_age_next;
   logic              walk_outstanding;
+  logic              walk_start;
+  logic              walk_epoch;
+  logic              walk_epoch_next;
+  logic [511:0]      age_epoch;
+  logic              walk_due;
   logic              walk_step;
   logic              walk_probe;
   logic              probe_accept;
@@ -434,7 +439,7 @@ module sar_send_intake
   // ==========================================================================
 
   // A sweep_interval of zero ticks on every cycle. A tick that comes during a
-  // walk is held, so ticks are at least 512 cycles apart.
+  // walk is held, so ticks are at least 513 cycles apart.
   assign tick = (tick_count + 20'd1 >= sweep_interval);
 
   always_ff @(posedge clk) begin
@@ -459,6 +464,14 @@ module sar_send_intake
   assign walk_outstanding = ~slot_free[walk_slot];
   assign walk_age_next    = (walk_age == 4'd15) ? 4'd15 : walk_age + 4'd1;
 
+  // Each walk has an epoch bit, and each slot keeps the epoch of its
+  // allocation or of the last walk that passed it. A slot allocated during a
+  // walk carries that walk's epoch, so the walk passes it without a step: a
+  // tick steps only the slots that were outstanding when its walk began.
+  assign walk_start      = ~walking & tick_pending;
+  assign walk_epoch_next = walk_epoch ^ walk_start;
+  assign walk_due        = walk_outstanding & (age_epoch[walk_slot] != walk_epoch);
+
   assign probe_valid  = probe_hold & walk_outstanding;
   assign probe_slot   = walk_slot;
   assign probe_accept = probe_valid & probe_ready;
@@ -466,17 +479,19 @@ module sar_send_intake
                                       (age_clear_valid & (age_clear_slot == walk_slot)));
 
   assign walk_step  = walking & ~probe_hold;
-  assign walk_probe = walk_step & walk_outstanding & (probe_intervals != 4'd0) &
+  assign walk_probe = walk_step & walk_due & (probe_intervals != 4'd0) &
                       (walk_age_next >= probe_intervals);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       walking    <= 1'b0;
       walk_slot  <= '0;
+      walk_epoch <= 1'b0;
       probe_hold <= 1'b0;
     end else if (~walking) begin
-      walking   <= tick_pending;
-      walk_slot <= '0;
+      walking    <= tick_pending;
+      walk_slot  <= '0;
+      walk_epoch <= walk_epoch_next;
     end else if (probe_hold) begin
       if (probe_accept | probe_cancel) begin
         probe_hold <= 1'b0;
@@ -506,7 +521,7 @@ module sar_send_intake
 
   assign age_zero  = (offered_decode & {512{transfer}}) | age_clear_decode |
                      (walk_decode & {512{probe_accept}});
-  assign age_write = walk_decode & {512{walk_step & walk_outstanding & ~walk_probe}};
+  assign age_write = walk_decode & {512{walk_step & walk_due & ~walk_probe}};
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 512; s++) begin
@@ -514,6 +529,16 @@ module sar_send_intake
         age[s] <= 4'd0;
       end else if (age_write[s]) begin
         age[s] <= walk_age_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 512; s++) begin
+      if (offered_decode[s] & transfer) begin
+        age_epoch[s] <= walk_epoch_next;
+      end else if (walk_decode[s] & walk_step) begin
+        age_epoch[s] <= walk_epoch;
       end
     end
   end
