@@ -91,6 +91,7 @@ module sar_retransmit
   logic            request_write_pointer;
   logic            request_read_pointer;
   logic            request_push;
+  logic            unit_empty;
 
   logic            read_credit;
   logic            flight_valid [2];
@@ -128,10 +129,13 @@ module sar_retransmit
   // Request buffer
   // ==========================================================================
 
-  // NACKs go before probes. Ready comes from the count alone, so the in queue
-  // can hand over one message per cycle.
+  // NACKs go before probes. NACK ready comes from the count alone, so the in
+  // queue can hand over one message per cycle. A probe is taken only when
+  // the unit is empty, so it never waits behind NACKs after its slot's age
+  // was decided.
+  assign unit_empty   = (request_count == 2'd0) & ~flight_valid[0] & ~flight_valid[1] & ~head_valid;
   assign nack_ready   = request_count != 2'd2;
-  assign probe_ready  = (request_count != 2'd2) & ~nack_valid;
+  assign probe_ready  = unit_empty & ~nack_valid;
   assign request_push = (nack_valid & nack_ready) | (probe_valid & probe_ready);
 
   always_comb begin
