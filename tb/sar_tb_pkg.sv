@@ -1089,6 +1089,8 @@ package sar_tb_pkg;
                              CRAFTED_SIZE);
         end
         entry_context.last_progress = cycle;
+        entry_context.last_path = path;
+        entry_context.last_arrival = cycle;
         step = 0;
         same_slot = 1'b1;
       end
