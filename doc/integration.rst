@@ -242,8 +242,13 @@ The ports behave as below while one domain alone is in reset.
 Port               Core reset alone                                    Fabric reset alone
 =================  ==================================================  ============================================
 ``sd_ready``,      Low from the fall of ``core_rst_n`` until after      Unchanged, traffic continues
-``ai_ready``,      the release edge, then low until ``init_done``
-``rx_ready``       (``sd_ready`` also until ``tx_enable``)
+``ai_ready``       the release edge, then low until the path tables
+                   are initialized (about 130 cycles, before
+                   ``init_done``). ``sd_ready`` also waits for
+                   ``tx_enable``
+``rx_ready``       Low from the fall of ``core_rst_n`` until every      Unchanged, traffic continues
+                   table is initialized and ``init_done`` is set
+                   (about 260 cycles after the release edge)
 ``pd_valid``,      Low from the fall of ``core_rst_n``, then low        Unchanged, traffic continues
 ``ao_valid``       until a send is accepted (``pd_valid``) or a
                    header produces an ACK/NACK (``ao_valid``)
@@ -304,13 +309,14 @@ enabled, which takes up to ``256 * (refill_interval + 1)`` cycles. One path
 supplies at most ``token_max`` packets in that time.
 
 The context sweep sends NACKs for a context that has made no progress for
-one to two sweep intervals. ``sweep_interval`` should therefore exceed the
+one to two passes of its bank, about one to two sweep intervals while the
+bank has free read slots. ``sweep_interval`` should therefore exceed the
 longest normal gap between two packets of one message at the receiver, or
 the sweep sends NACKs for packets that are still on their way. The slot
 sweep probes a send that has heard nothing for ``probe_intervals`` ticks of
-``sweep_interval`` cycles, of which the first may be partial. The probe
-time should exceed the round trip plus the time to send 32 packets of one
-message.
+``sweep_interval`` cycles (at least 513), of which the first may be
+partial. The probe time should exceed the round trip plus the time to send
+32 packets of one message.
 
 Clearing ``tx_enable`` stops the intake of new sends. Packets of sends
 already accepted, retransmits and probes continue. Clearing ``rx_enable``

@@ -98,30 +98,33 @@ Send descriptors in
 -------------------
 
 ``sd_ready`` is high only when ``CONTROL.tx_enable`` is set, the core
-domain is out of reset, ``STATUS.init_done`` is set, and a send slot and an
-active-send context are free. It is also low for the one cycle after a
+domain is out of reset with its path tables initialized (about 130 cycles
+after the release edge, before ``STATUS.init_done`` is set), and a send slot
+and an active-send context are free. It is also low for the one cycle after a
 retransmit or probe read of the send table was refused by the intake's
 write. Each transfer counts ``send_accepted``.
 
 ACK/NACK in
 -----------
 
-``ai_ready`` is high while ``STATUS.init_done`` is set and the 64-entry in
-queue has room. Every accepted message is acted on in arrival order by the
-dispatch rules of the specification, section 4.3. A message for a slot that
-is not outstanding, or whose bit 63 differs from bit 0 of the slot's
-current generation, is dropped without effect.
+``ai_ready`` is high while the path tables are initialized (about 130
+cycles after the release edge, before ``STATUS.init_done`` is set) and the
+64-entry in queue has room. Every accepted message is acted on in arrival
+order by the dispatch rules of the specification, section 4.3. A message
+for a slot that is not outstanding, or whose bit 63 differs from bit 0 of
+the slot's current generation, is dropped without effect.
 
 RX headers in
 -------------
 
-``rx_ready`` is high while the receive tables are initialized and every
-bank FIFO of eight entries has room for three more headers after the
-bank's take in this cycle (specification, section 5.3). It stays high at
-one header per cycle while no bank receives more than one header every
-second cycle for longer than its FIFO absorbs (specification, section
-5.9). Each transfer counts ``rx_packet``. Headers are accepted and dropped
-while ``CONTROL.rx_enable`` is 0.
+``rx_ready`` is high once every table is initialized (about 260 cycles after
+the release edge, with ``STATUS.init_done``), while every bank FIFO of eight
+entries has room for three more headers after the bank's take in this
+cycle (specification, section 5.3). It stays high at one header per cycle
+while no bank receives more than one header every second cycle for longer
+than its FIFO absorbs (specification, section 5.9). Each transfer counts
+``rx_packet``. Headers are accepted and dropped while ``CONTROL.rx_enable``
+is 0.
 
 Packet descriptors out
 ----------------------

@@ -313,8 +313,8 @@ Send intake
 
 A send descriptor is accepted when ``sd_ready`` is high. ``sd_ready`` comes
 from a register and is high only when ``tx_enable`` is set, the core domain
-is out of reset and initialized, a send slot is free and an active-send
-context is free. The intake allocates the lowest-numbered free slot and the
+is out of reset with its path tables initialized, a send slot is free and an
+active-send context is free. The intake allocates the lowest-numbered free slot and the
 lowest-numbered free active-send context, steps the slot's generation,
 writes the send table entry for the slot (macro ``slot[0]``, row
 ``slot[8:1]``) in the next cycle and loads the active context. The slot
@@ -363,10 +363,21 @@ Slot sweep and probe
 --------------------
 
 Every ``sweep_interval`` cycles (one tick) the age of every outstanding slot
-increments, saturating at 15, whether its send is still active or not. When
-the age reaches ``probe_intervals`` the slot is probed (event
+increments, saturating at 15, whether its send is still active or not. Each
+tick steps the ages in a walk over the 512 slots, one slot per cycle, and a
+tick that comes during a walk waits for its end. Ticks are therefore at
+least 513 cycles apart, so a shorter ``sweep_interval``, 0 included, gives a
+tick every 513 cycles. A tick's step reaches only the slots that were
+outstanding when its walk began, and a slot allocated during a walk is first
+stepped by the next tick.
+
+When the age reaches ``probe_intervals`` the slot is probed (event
 ``tx_probe``). Its last packet is retransmitted with the retransmit flag
-set and the slot's generation, and its age restarts at 0.
+set and the slot's generation, and its age restarts at 0. A probe request
+that waits for the retransmit unit holds the walk, which also delays the
+step of every later slot. With ``probe_intervals`` N a send is first probed
+at the Nth tick after its intake, of which the first may be partial, or at
+the (N+1)th if it was accepted while a walk was running.
 ``probe_intervals`` of 0 turns probes off.
 
 The probe is built from the send table, so it can carry a last packet that
@@ -595,18 +606,20 @@ the update of the first when the first and third share a row.
 Context sweep
 -------------
 
-Each bank visits its rows in order, one row every
-``max(1, sweep_interval >> 8)`` cycles, so a bank is swept about once per
-sweep interval. A visit is a read and write-back on the bank schedule, in
-an idle slot, and is forced ahead of the next packet when the row is
-overdue. A forced visit hands the next read slot to a waiting header, so
-the sweep takes at most half of a bank's slots. An active context without
-the sweep mark gets the mark. An active
-context with the mark sends NACK (kind 2) entries for the holes in
-``[base, min(last, base + 127)]``, in 32-packet blocks from the base, at
+Each bank visits its rows in order. A sweep tick every
+``sweep_interval >> 8`` cycles (0 acts as 1) makes a visit of the next row
+pending. A visit is a read and write-back on the bank schedule, in a read
+slot that no header takes. It is forced ahead of the headers when the next
+tick finds it still pending, and the read slot after a forced visit goes to
+a header, so the sweep takes at most half of a bank's slots. A row
+therefore takes ``max(2, sweep_interval >> 8)`` cycles on a bank with free
+read slots, and up to ``max(4, 2 * (sweep_interval >> 8))`` cycles while
+headers fill them. An active context without the sweep mark gets the mark.
+An active context with the mark sends NACK (kind 2) entries for the holes
+in ``[base, min(last, base + 127)]``, in 32-packet blocks from the base, at
 most four, and keeps the mark. A new bit set clears the mark, so a context
-that makes no progress sends NACKs between one and two sweep intervals
-after its last arrival, and again every interval after that.
+that makes no progress sends NACKs between one and two passes of its bank
+after its last arrival, and again every pass after that.
 
 Receive-table initialization
 ----------------------------
@@ -768,12 +781,15 @@ as below in the first cycles after the reset ends.
 =================  =====================================================================
 Port               After the release edge
 =================  =====================================================================
-``sd_ready``       Low. Rises once ``init_done`` is set and software has set
-                   ``tx_enable``
-``ai_ready``       Low. Rises once ``init_done`` is set. Messages accepted are then
-                   dropped, because no slot is outstanding
-``rx_ready``       Low. Rises once ``init_done`` is set. Headers are then accepted and
-                   dropped until software sets ``rx_enable``
+``sd_ready``       Low. Rises once the path tables are initialized (about 130 cycles
+                   after the release edge, before ``init_done`` is set) and software
+                   has set ``tx_enable``
+``ai_ready``       Low. Rises once the path tables are initialized (about 130 cycles
+                   after the release edge, before ``init_done`` is set). Messages
+                   accepted are then dropped, because no slot is outstanding
+``rx_ready``       Low. Rises with ``init_done`` once every table is initialized
+                   (about 260 cycles). Headers are then accepted and dropped until
+                   software sets ``rx_enable``
 ``pd_valid``       Low until a send has been accepted
 ``ao_valid``       Low until a header produces an ACK/NACK
 AHB                ERROR until the fabric side sees the release (interface document,
