@@ -162,7 +162,8 @@ Clock           Frequency   Relation
 Both clocks are used at the block boundary as they are, with no divided or
 forwarded clock. Every crossing between them is inside the block and is
 synchronized there. Both clocks must run while either reset is asserted,
-because the registers are reset synchronously.
+because the registers are reset synchronously. Outside a reset,
+``fabric_clk`` may stop while no AHB access is held.
 
 The chip's clock tree must balance against the insertion of the block's
 routed tree, given below in ps from the clock pin. The mean is taken over
@@ -357,8 +358,10 @@ two rules below, on which the send-slot generation relies.
   so every message of that slot goes to the same context while the binding
   lasts.
 * No packet, probe or ACK/NACK of generation g of a slot is still in the
-  network or the control class when generation g + 2 of that slot starts.
-  A slot can be reused one round trip after its final ACK, so this bounds
+  network, the control class or the sending block's in queue when
+  generation g + 2 of that slot starts. A final ACK of g that waits in the
+  in queue carries the same generation bit as g + 2 and is acted on against
+  it. A slot can be reused one round trip after its final ACK, so this bounds
   the lifetime of a packet to about two round trips.
 
 A header of the slot's next generation reopens a completed context for the

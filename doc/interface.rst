@@ -134,7 +134,9 @@ retransmit requested by a NACK and every probe. Every word carries the
 generation of its send slot in bits 191:190. Each transfer counts
 ``tx_packet``, and each with the retransmit flag also ``tx_retransmit``.
 Retransmits and probes go ahead of new packets. Packets of one send leave
-in packet order, and packets of different sends interleave round-robin.
+in packet order. Packets of different sends leave in the round-robin order
+in which the segmenter issued them, and a packet already issued keeps its
+place when another send becomes eligible.
 
 ACK/NACK out
 ------------
@@ -198,7 +200,8 @@ every listed outcome is correct and the testbench must accept any of them.
      - Merged into the T3 write. The picked packet keeps its sequence, the
        table gets the sequence plus one. A strip leaves tokens 0 and the
        path is not re-armed, a refill leaves ``token_max`` and re-arms an
-       enabled path. A strip wins over a refill in the same write
+       enabled path if ``token_max`` is above 0. A strip wins over a refill
+       in the same write
    * - Path-table write port
      - Strip or refill of a path not in flight against a pick write-back
        to the same macro
@@ -212,8 +215,8 @@ every listed outcome is correct and the testbench must accept any of them.
    * - Eligibility flop
      - Refill against a pick of the same path
      - A refill never sets the flop of a path in T1 to T3. A stripped path
-       is not picked again before a refill reaches it. Packets picked
-       before the strip still leave
+       is not picked again before a refill with ``token_max`` above 0
+       reaches it. Packets picked before the strip still leave
    * - Send-table port
      - Intake write against a retransmit or probe read of the same macro
      - The intake write goes first. The refused read drops ``sd_ready`` for
@@ -235,6 +238,11 @@ every listed outcome is correct and the testbench must accept any of them.
    * - Send slot
      - Any inbound message against the slot's probe in one cycle
      - Order free. The probe may or may not issue, and the age restarts
+   * - Send slot
+     - Final ACK against a retransmit or probe of the slot that the
+       retransmit unit has taken
+     - The packet still leaves, with the entry and generation read from the
+       send table. A probe not yet taken is cancelled
    * - Send slot
      - Probe of a send that waits at its window edge
      - The probe carries the last packet even if the segmenter has not
@@ -310,7 +318,8 @@ cycles late.
      - ERROR response, because the fabric side still sees the core in
        reset. Later accesses complete with OKAY and read reset values
    * - Access while the fabric domain is in reset
-     - Not taken. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY
+     - Not taken. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the
+       first ``fabric_clk`` edge after ``fabric_rst_n`` falls
    * - Fabric reset asserted while an access is held
      - The access is abandoned. A write is either done in full or not at
        all, and the order is free. The core keeps its configuration and
@@ -370,14 +379,14 @@ Unlisted bits read 0 and ignore writes. Writes to the configuration take
 effect within a few cycles of the access and apply to later picks,
 refills, sweep visits and headers.
 
-``STATUS.extra_banks`` is a constant that gives the number of reassembly
-banks beyond three, so software can tell how many contexts the block has
-(256 per bank). It reads 0 on ``gatun_sar`` (three banks, contexts 0 to
-767) and 1 on ``gatun_sar_4bank`` (four banks, contexts 0 to 1,023). The
-reset value of STATUS is therefore 0x00000000 on ``gatun_sar`` and
-0x00000010 on ``gatun_sar_4bank``, with ``init_done`` rising once the
-tables are initialized. A header to a context at or above 256 times the
-bank count is dropped and counted in ``RX_DROPPED``.
+``STATUS.extra_banks`` is a constant that reads ``NUM_BANKS - 3``, so
+software can tell how many contexts the block has (256 per bank). It reads
+0 on ``gatun_sar`` at its default three banks (contexts 0 to 767) and 1 on
+``gatun_sar_4bank`` (four banks, contexts 0 to 1,023). The reset value of
+STATUS is therefore 0x00000000 on ``gatun_sar`` and 0x00000010 on
+``gatun_sar_4bank``, with ``init_done`` rising once the tables are
+initialized. A header to a context at or above 256 times the bank count is
+dropped and counted in ``RX_DROPPED``.
 
 Counters
 --------

@@ -180,7 +180,8 @@ models checked for findings M1 to M3.
   so every message of that slot goes to the same context while the binding
   lasts.
 * Nothing of generation g of a slot (packet, probe or ACK/NACK) is still in
-  flight when generation g + 2 of that slot starts.
+  the network, the control class or the sending block's in queue when
+  generation g + 2 of that slot starts.
 
 
 Transfer formats
@@ -435,9 +436,11 @@ the counter restarts at 0, so one path is refilled every
 once, and a shorter value makes the next step due at once. For each path
 the refill sets the tokens to ``token_max`` with a masked write that leaves
 the sequence untouched, and sets the eligibility flop if the path is
-enabled and not in flight. A strip sets the tokens of a path to 0 (event
-``path_stripped``) and clears its eligibility flop. The sequence is never
-changed by a strip or a refill.
+enabled and not in flight. A refill with ``token_max`` 0 leaves the path
+without tokens and sets no eligibility flop, and a path whose flop is
+already set keeps it until its next pick. A strip sets the tokens of a path
+to 0 (event ``path_stripped``) and clears its eligibility flop. The sequence
+is never changed by a strip or a refill.
 
 One path therefore supplies at most ``token_max`` packets per
 ``256 * (refill_interval + 1)`` cycles. With the reset values (16 tokens,
@@ -519,6 +522,8 @@ A header goes to bank ``context_index mod NUM_BANKS`` and row
 banks. A header with ``context_index`` of ``NUM_BANKS * 256`` or more is
 dropped (``rx_dropped``). If it carries the gap flag it still produces one
 NACK with lossy path and an empty mask, with slot and path from the header.
+It passes through bank ``context_index mod NUM_BANKS`` all the same, where it
+takes one read slot, and its NACK keeps that bank's order.
 
 Each bank has a FIFO of eight entries. ``rx_ready`` comes from a register
 and counts credit for every bank, because the bank of the next header is
@@ -572,8 +577,9 @@ hole, one entry with an empty mask flags the path. Any other header with
 the gap flag (rules 2 to 4, a context that the header completes, or a
 context out of range) produces one NACK with lossy path and an empty mask.
 The ``window_offset`` of an empty entry is the base after the update when
-the context stays active, and the header's packet index otherwise. NACK
-entries of a packet go out before its ACK.
+the context took the header (rules 1 and 5) and stays active, and the
+header's packet index otherwise. NACK entries of a packet go out before its
+ACK.
 
 An entry caused by a header carries the header's slot, path and bit 0 of
 its generation. Whenever the context takes the header these equal the
@@ -804,12 +810,13 @@ Fabric reset alone
 ------------------
 
 A fabric reset returns the AHB slave and its side of the handshake to idle.
-The core keeps its configuration, counters and traffic. While the fabric
-reset is asserted the slave drives ``ahb_hreadyout`` high and ``ahb_hresp``
-OKAY and takes no transfer. An access that starts in the first cycle after
-the fabric release edge is held until the core side has seen the release
-and then completes normally. The handshake rules during either reset are
-given in the Gatun-SAR interface document, section 4.2.
+The core keeps its configuration, counters and traffic. From the first
+``fabric_clk`` edge after ``fabric_rst_n`` falls until the release edge, the
+slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY and takes no
+transfer. An access that starts in the first cycle after the fabric release
+edge is held until the core side has seen the release and then completes
+normally. The handshake rules during either reset are given in the
+Gatun-SAR interface document, section 4.2.
 
 Both sides hold their half of the handshake idle while either reset is
 active, so neither side can see a stale request or acknowledge after the
