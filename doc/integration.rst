@@ -232,9 +232,12 @@ Resets
 released independently and in either order. Each is asserted
 asynchronously and released through a synchronizer in each clock domain,
 on the second rising edge of the domain's clock after the pin rises (the
-release edge). Each must be held low for at least 10 ns (four
-``fabric_clk`` cycles) with both clocks running, so that both domains see
-it. At power-up both are asserted until both clocks run. The reset pins are
+release edge). In the other domain the synchronizer's output passes a
+two-flop synchronizer of that domain's clock before any logic uses it, so
+that domain sees the reset from the second edge of its clock after the pin
+falls until the fourth edge after the pin rises. Each must be held low for
+at least 10 ns (four ``fabric_clk`` cycles) with both clocks running, so
+that both domains see it. At power-up both are asserted until both clocks run. The reset pins are
 bounded to one core period to the synchronizers and have no hold check.
 
 The ports behave as below while one domain alone is in reset.

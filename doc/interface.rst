@@ -297,9 +297,14 @@ Resets
 
 The slave behaves as below around a reset of either domain. A domain is in
 reset from the fall of its reset pin to its release edge, the second rising
-edge of its own clock after the pin rises. The fabric side sees the core
-reset, and its end, through its own synchronizer, about two ``fabric_clk``
-cycles late.
+edge of its own clock after the pin rises. Each reset pin also clears a
+reset synchronizer in the other domain, and that far view passes a two-flop
+synchronizer of the far clock before any logic uses it. The fabric side
+therefore sees the core reset from the second ``fabric_clk`` edge after
+``core_rst_n`` falls until the fourth ``fabric_clk`` edge after it rises,
+and the core side sees the fabric reset in the same way in ``core_clk``
+edges. The slave drives its request to the core only while an access waits
+for the acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -313,8 +318,8 @@ cycles late.
      - The access ends with an ERROR response once the fabric side sees the
        reset, unless the acknowledge was seen first. The configuration
        returns to its reset values either way
-   * - Access in the first ``fabric_clk`` cycle after the core reset pin
-       rises
+   * - Access in the first three ``fabric_clk`` cycles after the core reset
+       pin rises
      - ERROR response, because the fabric side still sees the core in
        reset. Later accesses complete with OKAY and read reset values
    * - Access while the fabric domain is in reset
@@ -325,8 +330,8 @@ cycles late.
        all, and the order is free. The core keeps its configuration and
        traffic
    * - Access in the first cycle after the fabric release edge
-     - Held until the core side has seen the release, about three
-       ``core_clk`` cycles, then completed with OKAY
+     - Held until the core side has seen the release, by the fourth
+       ``core_clk`` edge after the pin rises, then completed with OKAY
 
 Neither side sees a stale request or acknowledge after a reset of the other
 alone, because each holds its half of the handshake idle while either reset

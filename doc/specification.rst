@@ -66,8 +66,8 @@ the macros of section 6.
        packet per cycle, within the send window
      -
    * - ``sar_retransmit``
-     - Reads the send table for each NACK or probe and expands a hole mask
-       into packet requests
+     - Two-entry buffer of NACKs and probes, one send-table read per cycle,
+       hole masks expanded into one packet request per cycle
      - Shares the send table
    * - ``sar_path_picker``
      - Rotating first-one pick over 256 eligibility flip-flops, path
@@ -341,8 +341,9 @@ last packet has been issued.
 Inbound ACK/NACK dispatch
 -------------------------
 
-Inbound messages enter a 64-entry FIFO and are dispatched one per cycle, in
-arrival order, by the rules below.
+Inbound messages enter a 64-entry FIFO and are dispatched in arrival order,
+one per cycle while the retransmit unit's request buffer has room, by the
+rules below.
 
 * Any kind for a slot that is not outstanding is dropped.
 * Any kind whose generation bit (bit 63) differs from bit 0 of the slot's
@@ -359,6 +360,15 @@ arrival order, by the rules below.
   index, lowest bit first.
 * A NACK with lossy path does the same and strips the path named in the
   message.
+
+The retransmit unit takes one NACK or probe per cycle into a request buffer
+of two entries, NACKs ahead of probes. It reads the send table for one
+request per cycle, and the data arrives two cycles after the read. Up to
+four read entries wait ahead of the expansion, which issues one retransmit
+per cycle from the head entry, lowest hole first. Holes past the last
+packet are dropped when the entry's read returns. NACKs with one hole each
+therefore give one retransmit per cycle, and an ACK behind a NACK is not
+held by the NACK's send-table read.
 
 Slot sweep and probe
 --------------------
@@ -730,9 +740,10 @@ synchronized in two stages by ``sar_sync``. The address, write flag and
 write data are held in fabric registers for the whole access, and read data
 is held in core registers until the acknowledge falls. The AHB transfer
 completes when the fabric side sees the acknowledge rise, and the request
-of the next access waits until the acknowledge has fallen. Every crossing is
-constrained by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with
-``set_false_path -hold``.
+of the next access waits until the acknowledge has fallen. The fabric side
+drives the request only while an access waits for the acknowledge. Every
+crossing is constrained by ``set_max_delay -ignore_clock_latency`` of
+1.0 ns with ``set_false_path -hold``.
 
 Clock gates are ``ICGx2_ASAP7_75t_L`` cells inside ``sar_clock_gate``. They
 gate the bank pipelines, the active-send contexts and the descriptor
@@ -749,12 +760,19 @@ Reset scheme
 ``core_rst_n`` and ``fabric_rst_n`` are active low. Each is asserted
 asynchronously and released through ``sar_reset_sync`` in its own domain.
 The reset ends on the second rising edge of the domain's clock after the
-pin rises (the release edge). Each pin also drives a synchronizer in the
-other domain, so ``sar_clock_reset`` holds four synchronizers, and their
-eight flip-flops are the only ones with an asynchronous reset. Every other
-register uses a synchronous reset from a synchronizer, because no ASAP7
-scan flip-flop has an asynchronous reset. Data registers without a
+pin rises (the release edge). Each pin also clears a reset synchronizer in
+the other domain, so ``sar_clock_reset`` holds four reset synchronizers, and
+their eight flip-flops are the only ones with an asynchronous reset. Every
+other register uses a synchronous reset from a synchronizer, because no
+ASAP7 scan flip-flop has an asynchronous reset. Data registers without a
 functional need for reset have none.
+
+The far view of each pin (its reset synchronizer in the other domain)
+passes a two-flop ``sar_sync`` of the far clock before any logic uses it.
+The fabric side therefore sees the core reset from the second
+``fabric_clk`` edge after ``core_rst_n`` falls until the fourth
+``fabric_clk`` edge after it rises, and the core side sees the fabric reset
+in the same way in ``core_clk`` edges.
 
 The scan bypass of each synchronizer is an instantiated kit cell,
 ``OAI22x1_ASAP7_75t_L``, kept through synthesis. Synthesis had mapped the
@@ -778,8 +796,8 @@ counters included. From the time ``core_rst_n`` falls until after the
 release edge, ``sd_ready``, ``ai_ready``, ``rx_ready``, ``pd_valid`` and
 ``ao_valid`` are low, so no transfer takes place on any core port. Every
 outstanding send, open context and queued ACK/NACK is lost. The fabric side
-sees the reset through its own synchronizer and answers every AHB access
-with an ERROR response until it sees the release.
+sees the reset through its far view (section 8.1) and answers every AHB
+access with an ERROR response until it sees the release.
 
 After the release edge the tables are initialized. The outputs then behave
 as below in the first cycles after the reset ends.
