@@ -237,8 +237,9 @@ two-flop synchronizer of that domain's clock before any logic uses it, so
 that domain sees the reset from the second edge of its clock after the pin
 falls until the fourth edge after the pin rises. Each must be held low for
 at least 10 ns (four ``fabric_clk`` cycles) with both clocks running, so
-that both domains see it. At power-up both are asserted until both clocks run. The reset pins are
-bounded to one core period to the synchronizers and have no hold check.
+that both domains see it. At power-up both are asserted until both clocks
+run. The reset pins are bounded to one core period to the synchronizers
+and have no hold check.
 
 The ports behave as below while one domain alone is in reset.
 

@@ -315,10 +315,10 @@ Send intake
 A send descriptor is accepted when ``sd_ready`` is high. ``sd_ready`` comes
 from a register and is high only when ``tx_enable`` is set, the core domain
 is out of reset with its path tables initialized, a send slot is free and an
-active-send context is free. The intake allocates the lowest-numbered free slot and the
-lowest-numbered free active-send context, steps the slot's generation,
-writes the send table entry for the slot (macro ``slot[0]``, row
-``slot[8:1]``) in the next cycle and loads the active context. The slot
+active-send context is free. The intake allocates the lowest-numbered free
+slot and the lowest-numbered free active-send context, steps the slot's
+generation, writes the send table entry for the slot (macro ``slot[0]``,
+row ``slot[8:1]``) in the next cycle and loads the active context. The slot
 stays outstanding until its final ACK. The generations are held in
 512 x 2 flip-flops in the intake.
 
