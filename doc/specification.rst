@@ -362,7 +362,8 @@ rules below.
   message.
 
 The retransmit unit takes one NACK or probe per cycle into a request buffer
-of two entries, NACKs ahead of probes. It reads the send table for one
+of two entries, NACKs ahead of probes. A probe is taken only while the unit
+holds no other request. It reads the send table for one
 request per cycle, and the data arrives two cycles after the read. Up to
 four read entries wait ahead of the expansion, which issues one retransmit
 per cycle from the head entry, lowest hole first. Holes past the last
@@ -447,8 +448,7 @@ once, and a shorter value makes the next step due at once. For each path
 the refill sets the tokens to ``token_max`` with a masked write that leaves
 the sequence untouched, and sets the eligibility flop if the path is
 enabled and not in flight. A refill with ``token_max`` 0 leaves the path
-without tokens and sets no eligibility flop, and a path whose flop is
-already set keeps it until its next pick. A strip sets the tokens of a path
+without tokens and not eligible. A strip sets the tokens of a path
 to 0 (event ``path_stripped``) and clears its eligibility flop. The sequence
 is never changed by a strip or a refill.
 
@@ -860,7 +860,9 @@ swapped to SDFH cells after the floorplan and stitched by location after the
 first global placement. The RTL ties ``scan_out`` low and the flow connects
 the chains. No chain ends on the first stage of a synchronizer. In
 ``scan_mode`` each reset synchronizer output follows its pin, so the
-tester controls every reset directly. Clock gates are open while
+tester controls each domain's own reset directly. The far views pass their
+two-flop synchronizers as in functional mode, and those flip-flops are in
+the chains. Clock gates are open while
 ``scan_en`` is high. The scan ports have 20% of the shift period (2 ns) for
 input and output delay.
 
