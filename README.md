@@ -226,9 +226,10 @@ and mutants) and on the derivative's (lock, design, bench), and the flow
 of each level through placement with its floorplan, constraint and supply
 checks, the equivalence check of the placed netlist and
 `signoff run --early`. The reference-model tests, the four-state reset
-check at three and four banks, the project's own checks on their bad
-cases and the scan shift simulation of each placed netlist follow. It
-ends with a pass count.
+check at three and four banks, the unit bench of the reset crossings at
+the register file, the project's own checks on their bad cases and the
+scan shift simulation of each placed netlist follow. It ends with a pass
+count.
 
 `make` builds every result of both levels from the committed files,
 through the GDS, the layout picture and the hand-off views (`make views`:
