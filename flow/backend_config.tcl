@@ -332,6 +332,143 @@ set pin_edge_depth      0.060
 set pin_edge_outside    0.012
 set pin_edge_spacing    0.100
 
+# Clock trim after routing. Where a few tree buffers clock only registers
+# at one end of the spread of late arrivals, each tries every buffer size
+# of its threshold voltage, timed on the extracted wires, and keeps the one
+# that narrows the spread most while setup and hold keep their floors. The
+# trim acts only above its target (the check's 30 ps limit is about 31 ps
+# of this late, derated spread), and then routes the changed nets again.
+set clock_trim_target       27.0
+set clock_trim_window       3.0
+set clock_trim_rounds       3
+set clock_trim_setup_floor  30.0
+set clock_trim_hold_floor   5.0
+
+# Late arrival of every register clock pin under core_clk, SRAMs aside
+proc clock_trim_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        if {$late ne ""} {
+            dict set arrivals $iterm $late
+        }
+    }
+    return $arrivals
+}
+
+proc clock_trim_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc clock_trim_spread {arrivals} {
+    set values [dict values $arrivals]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+proc clock_trim_slack {delay} {
+    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0]
+    return [get_property $path slack]
+}
+
+# Buffers of the tree above each register, with the earliest and latest
+# arrival below each
+proc clock_trim_cones {arrivals} {
+    set cones {}
+    dict for {iterm late} $arrivals {
+        set inst [clock_trim_driver [$iterm getNet]]
+        while {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]} {
+            if {[dict exists $cones $inst]} {
+                lassign [dict get $cones $inst] low high
+                dict set cones $inst [list [expr {min($low, $late)}] [expr {max($high, $late)}]]
+            } else {
+                dict set cones $inst [list $late $late]
+            }
+            set inst [clock_trim_driver [[$inst findITerm A] getNet]]
+        }
+    }
+    return $cones
+}
+
+proc clock_trim_round {} {
+    global clock_trim_window clock_trim_setup_floor clock_trim_hold_floor dont_use_cells
+    set arrivals [clock_trim_arrivals]
+    set values [dict values $arrivals]
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set cones [clock_trim_cones $arrivals]
+
+    # Topmost buffers whose registers all lie within the window of one end
+    set ends {}
+    dict for {inst range} $cones {
+        lassign $range first last
+        set late_end  [expr {$first >= $high - $clock_trim_window}]
+        set early_end [expr {$last <= $low + $clock_trim_window}]
+        if {!$late_end && !$early_end} {
+            continue
+        }
+        set parent [clock_trim_driver [[$inst findITerm A] getNet]]
+        if {$parent ne "" && [dict exists $cones $parent]} {
+            lassign [dict get $cones $parent] parent_first parent_last
+            if {($late_end && $parent_first >= $high - $clock_trim_window) ||
+                ($early_end && $parent_last <= $low + $clock_trim_window)} {
+                continue
+            }
+        }
+        lappend ends $inst
+    }
+
+    set changed {}
+    set spread [expr {$high - $low}]
+    foreach inst $ends {
+        set original [[$inst getMaster] getName]
+        regexp {_ASAP7_75t_([A-Z]+)$} $original -> flavour
+        set best $original
+        set best_spread $spread
+        foreach master [[ord::get_db] getLibs] {
+            foreach cell [$master getMasters] {
+                set name [$cell getName]
+                if {![string match "BUFx*_ASAP7_75t_$flavour" $name] || $name eq $original} {
+                    continue
+                }
+                set excluded 0
+                foreach pattern $dont_use_cells {
+                    if {[string match $pattern $name]} {
+                        set excluded 1
+                    }
+                }
+                if {$excluded} {
+                    continue
+                }
+                replace_cell [$inst getName] $name
+                set trial [clock_trim_spread [clock_trim_arrivals]]
+                if {$trial < $best_spread - 0.1
+                        && [clock_trim_slack max] >= $clock_trim_setup_floor
+                        && [clock_trim_slack min] >= $clock_trim_hold_floor} {
+                    set best $name
+                    set best_spread $trial
+                }
+            }
+        }
+        replace_cell [$inst getName] $best
+        if {$best ne $original} {
+            puts [format "clock trim: %-40s %s to %s, spread %.1f to %.1f ps" [$inst getName] \
+                $original $best $spread $best_spread]
+            set spread $best_spread
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
 # ======================================================================
 # Finish
 # ======================================================================

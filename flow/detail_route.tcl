@@ -203,6 +203,63 @@ if {[llength $unbuffered]} {
 }
 
 # ======================================================================
+# Clock trim
+# ======================================================================
+
+# Only the resized buffers move in legalisation, and only their nets are
+# routed again
+set clock_spread [clock_trim_spread [clock_trim_arrivals]]
+puts [format "droute: late clock spread %.1f ps, trim target %.1f ps" $clock_spread $clock_trim_target]
+if {$clock_spread > $clock_trim_target} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    set trimmed {}
+    for {set round 0} {$round < $clock_trim_rounds} {incr round} {
+        set changed [clock_trim_round]
+        if {![llength $changed]} {
+            break
+        }
+        lappend trimmed {*}$changed
+    }
+    set trimmed [lsort -unique $trimmed]
+    foreach inst $trimmed {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set touched {}
+    foreach inst $trimmed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    route_detailed $reports/droute_clock_trim_drc.rpt
+    extract_routed $build_dir/5_2_route.spef
+    report_scenes droute_clock_trim
+    puts [format "droute: %d tree buffers resized, %d nets routed again, late clock spread %.1f ps" \
+        [llength $trimmed] [dict size $touched] [clock_trim_spread [clock_trim_arrivals]]]
+}
+
+# ======================================================================
 # Checks and reports
 # ======================================================================
 
