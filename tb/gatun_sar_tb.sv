@@ -1964,6 +1964,48 @@ module gatun_sar_tb;
     end
   endtask
 
+  // Four packets of one path wait behind pd_ready while token_max goes to 0
+  // and the refill walk passes the path. The walk leaves the path without
+  // tokens and not eligible, so only the four held packets may leave.
+  task automatic case_empty_tokens();
+    int path;
+    int index;
+    int start;
+    int packets_before;
+    int released;
+    logic [255:0] enables;
+    path = 20;
+    $display("case: token_max 0 while four packets of path %0d wait for pd_ready", path);
+    enables = '0;
+    enables[path] = 1'b1;
+    for (int word = 0; word < 8; word++)
+      ahb_write(REG_PATH_ENABLE + 12'(4 * word), enables[32 * word +: 32]);
+    ahb_write(REG_TOKENS, {8'd0, 16'd0, 8'd255});
+    wait_core(300);
+    index = env.queue_send(0, 200, group_code(path, 0), 1'b0);
+    start = cycle;
+    while (env.sends[index].next_packet < 20 && !env.failed && cycle - start < 2000)
+      @(posedge core_clk);
+
+    // The stall outlasts the scoreboard's bound for the walk
+    pd_stall_cycles = 1000000;
+    wait_core(30);
+    packets_before = env.expected_counter[EVENT_TX_PACKET];
+    ahb_write(REG_TOKENS, 32'd0);
+    wait_core(env.empty_tokens_walk + 80);
+    pd_stall_cycles = 0;
+    wait_core(200);
+    released = env.expected_counter[EVENT_TX_PACKET] - packets_before;
+    $display("token_max 0: %0d packets of path %0d left once pd_ready rose", released, path);
+    if (released != HELD_PACKETS)
+      fail($sformatf("token_max 0: %0d packets of path %0d left after the refill walk, the %0d held expected",
+                     released, path, HELD_PACKETS));
+
+    ahb_write(REG_TOKENS, {8'd0, 16'd0, 8'd255});
+    wait_quiet(20000, "token_max 0 send");
+    check_counters();
+  endtask
+
   task automatic test_strip();
     int target;
     int start;
@@ -2016,6 +2058,7 @@ module gatun_sar_tb;
     ahb_write(REG_TOKENS, {8'd0, 16'd0, 8'd255});
     wait_quiet(40000, "strip traffic");
     case_refill_lanes();
+    case_empty_tokens();
     finish_run();
   endtask
 

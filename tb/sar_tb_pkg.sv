@@ -21,6 +21,7 @@ package sar_tb_pkg;
   localparam int CRAFTED_FIRST  = 224;          // paths 224..255 carry crafted headers
   localparam int CRAFTED_SIZE   = 32;
   localparam int MISROUTED      = 2047;         // context index past every bank
+  localparam int HELD_PACKETS   = 4;            // most packets held from T2 to the skid buffer
 
   localparam int CONTEXT_IDLE   = 0;
   localparam int CONTEXT_ACTIVE = 1;
@@ -391,6 +392,9 @@ package sar_tb_pkg;
     int           stall_at_pick     = 0;
     int           refill_checks     = 0;
     int           path_picks [256];
+    int           empty_tokens_cycle = -1;
+    int           empty_tokens_walk = 0;
+    int           empty_tokens_late = 0;
 
     // Probe timing and window use
     int           probe_config_cycle = 0;
@@ -496,6 +500,8 @@ package sar_tb_pkg;
       control_shadow = 2'b00;
       enable_shadow = '0;
       tokens_shadow = 32'h0000_0010;
+      empty_tokens_cycle = -1;
+      empty_tokens_late = 0;
       sweep_shadow = 32'h0001_0000;
       probe_shadow = 32'h0000_0004;
       sweep_config_cycle = cycle;
@@ -505,7 +511,10 @@ package sar_tb_pkg;
     function void note_write(logic [11:0] address, logic [31:0] data);
       case (address & 12'hFFC)
         12'h004: control_shadow = data[1:0];
-        12'h008: tokens_shadow = data & 32'h00FF_FFFF;
+        12'h008: begin
+          tokens_shadow = data & 32'h00FF_FFFF;
+          note_tokens();
+        end
         12'h00C: begin
           sweep_shadow = data & 32'h000F_FFFF;
           probe_config_cycle = cycle;
@@ -519,6 +528,15 @@ package sar_tb_pkg;
           if (address >= 12'h020 && address < 12'h040)
             enable_shadow[32 * ((address[5:0] - 6'h20) >> 2) +: 32] = data;
       endcase
+    endfunction
+
+    // A walk of the refill engine with token_max 0 leaves every path without
+    // tokens. A T3 write to a lane's macro can hold each step for a cycle, so
+    // the walk is given twice its length, and a few cycles more for the write.
+    function void note_tokens();
+      empty_tokens_cycle = (tokens_shadow[7:0] == 8'd0) ? cycle : -1;
+      empty_tokens_walk = 2 * 256 * (int'(tokens_shadow[23:8]) + 1) + 16;
+      empty_tokens_late = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -783,6 +801,16 @@ package sar_tb_pkg;
         fail($sformatf("path %0d sequence %0d, expected %0d (send %0d packet %0d)", path,
                        packet_out.path_sequence, tx_sequence[path], record.index, packet));
       tx_sequence[path] = packet_out.path_sequence + 1;
+
+      // Once a walk with token_max 0 is over, no path has a token left, and
+      // only packets picked before it and held behind the picker may leave
+      if (empty_tokens_cycle >= 0 && cycle - empty_tokens_cycle > empty_tokens_walk) begin
+        empty_tokens_late++;
+        if (empty_tokens_late > HELD_PACKETS)
+          fail($sformatf("path %0d used with no tokens left: send %0d packet %0d is packet %0d to leave %0d cycles after token_max was set to 0, past the refill walk of %0d cycles, with at most %0d held",
+                         path, record.index, packet, empty_tokens_late, cycle - empty_tokens_cycle,
+                         empty_tokens_walk, HELD_PACKETS));
+      end
 
       // Order, window and retransmits
       probe = 1'b0;
