@@ -1496,6 +1496,91 @@ module gatun_sar_tb;
     check_counters();
   endtask
 
+  // A send waits at its window edge and hears nothing from the far end. It
+  // then gets 48 single-hole NACKs on consecutive cycles, which the in queue
+  // must dispatch one per cycle, and after that a cumulative ACK right behind
+  // NACKs that find the retransmit unit busy.
+  task automatic case_nack_dispatch();
+    localparam int NACKS = 48;
+    localparam int NACK_SPAN = 64;
+    localparam int LEAD_NACKS = 4;
+    localparam int ACK_BOUND = 20;
+    int index;
+    int start;
+    int first;
+    int prompt;
+    int last;
+    int ack;
+    int resume;
+    send_record record;
+    $display("case: %0d NACKs on consecutive cycles for a send at its window edge", NACKS);
+    ahb_write(REG_PROBE, 32'd0);
+    ahb_write(REG_SWEEP, 32'hF_FFFF);
+    // The far end's ACKs are held until the case releases them
+    index = env.queue_send_bytes(0, 1000 * 4096, group_code(0, 6), 1'b0);
+    record = env.sends[index];
+    record.ack_delay = 1000000;
+    start = cycle;
+    while (record.next_packet < WINDOW_PACKETS && !env.failed && cycle - start < 2000)
+      @(posedge core_clk);
+    wait_core(50);
+    expect_window_edges('{index}, '{0}, "NACK dispatch");
+
+    // One hole each, packets 0 to 47
+    first = record.control_cycles.size();
+    for (int packet = 0; packet < NACKS; packet++)
+      env.inject_ack(ACK_NACK, record.slot, packet, 32'h1, record.group_first);
+    start = cycle;
+    while (record.retransmit_cycles.size() < NACKS && !env.failed && cycle - start < 1000)
+      @(posedge core_clk);
+    if (record.control_cycles.size() != first + NACKS ||
+        record.control_cycles[first + NACKS - 1] - record.control_cycles[first] != NACKS - 1)
+      fail($sformatf("NACK dispatch: %0d NACKs not taken on consecutive cycles with the in queue below its depth",
+                     NACKS));
+    if (record.retransmit_cycles.size() < NACKS)
+      fail($sformatf("NACK dispatch: %0d of %0d retransmits left in 1000 cycles", record.retransmit_cycles.size(),
+                     NACKS));
+    prompt = 0;
+    foreach (record.retransmit_cycles[i])
+      if (record.retransmit_cycles[i] - record.control_cycles[first] <= NACK_SPAN)
+        prompt++;
+    last = record.retransmit_cycles[NACKS - 1] - record.control_cycles[first];
+    $display("NACK dispatch: %0d retransmits, the last %0d cycles after the first NACK", NACKS, last);
+    if (prompt < NACKS)
+      fail($sformatf("NACK dispatch: %0d of %0d retransmits left within %0d cycles of the first NACK, the last %0d cycles after it",
+                     prompt, NACKS, NACK_SPAN, last));
+
+    // The ACK must not wait for the send-table reads of the NACKs ahead. From
+    // its transfer edge, packet 128 needs 11 more edges: the in queue's macro
+    // write, read and read register, the dispatch, the segmenter's base, T0 to
+    // T4 and the pd_ transfer. Each of the four retransmits can take T0 ahead
+    // of it, which gives 15, and the bound leaves five cycles to spare.
+    wait_core(30);
+    first = record.control_cycles.size();
+    for (int packet = NACKS; packet < NACKS + LEAD_NACKS; packet++)
+      env.inject_ack(ACK_NACK, record.slot, packet, 32'h1, record.group_first);
+    env.inject_ack(ACK_CUMULATIVE, record.slot, 32, '0, record.group_first);
+    start = cycle;
+    while (record.next_packet <= WINDOW_PACKETS && !env.failed && cycle - start < 1000)
+      @(posedge core_clk);
+    if (record.next_packet <= WINDOW_PACKETS || record.control_cycles.size() <= first + LEAD_NACKS)
+      fail("NACK dispatch: the window did not move after a cumulative ACK to base 32");
+    ack = record.control_cycles[first + LEAD_NACKS];
+    resume = record.issue_cycles[WINDOW_PACKETS] - ack;
+    $display("NACK dispatch: packet %0d left %0d cycles after the ACK behind %0d NACKs", WINDOW_PACKETS, resume,
+             LEAD_NACKS);
+    if (resume > ACK_BOUND)
+      fail($sformatf("NACK dispatch: packet %0d left %0d cycles after a cumulative ACK behind %0d NACKs, bound %0d",
+                     WINDOW_PACKETS, resume, LEAD_NACKS, ACK_BOUND));
+
+    record.ack_delay = -1;
+    env.release_control(index);
+    wait_quiet(20000, "NACK dispatch send");
+    ahb_write(REG_SWEEP, 32'd1024);
+    ahb_write(REG_PROBE, 32'd2);
+    check_counters();
+  endtask
+
   task automatic test_window();
     int longest;
     int tail_lost;
@@ -1526,6 +1611,7 @@ module gatun_sar_tb;
 
     case_m4();
     case_window_edges();
+    case_nack_dispatch();
     finish_run();
   endtask
 

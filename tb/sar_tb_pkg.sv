@@ -166,7 +166,10 @@ package sar_tb_pkg;
     int               requests[];
     bit               received[];
     bit               drop_first[];
+    int               issue_cycles[];
     int               probe_cycles[$];
+    int               retransmit_cycles[$];
+    int               control_cycles[$];
 
     function new(int index, int peer, send_descriptor_t descriptor);
       int group_log;
@@ -181,6 +184,7 @@ package sar_tb_pkg;
       requests        = new[last + 1];
       received        = new[last + 1];
       drop_first      = new[last + 1];
+      issue_cycles    = new[last + 1];
     endfunction
 
     function bit [39:0] key();
@@ -581,6 +585,20 @@ package sar_tb_pkg;
       ai_insert(message, cycle, -1);
     endfunction
 
+    // ACK/NACK messages held back for a send go out now, in their order
+    function void release_control(int index);
+      ai_item_t held [$];
+      for (int position = ai_queue.size() - 1; position >= 0; position--)
+        if (ai_queue[position].owner == index) begin
+          held.push_front(ai_queue[position]);
+          ai_queue.delete(position);
+        end
+      foreach (held[i])
+        ai_insert(held[i].message, cycle, index);
+      if (sends[index].slot >= 0)
+        slot_last_due[sends[index].slot] = cycle;
+    endfunction
+
     // Held probes go out in the order they were sent
     function int release_probes(int count);
       rx_item_t item;
@@ -746,8 +764,10 @@ package sar_tb_pkg;
                        record.index, packet_out.send_slot));
         return;
       end
-      if (packet_out.retransmit)
+      if (packet_out.retransmit) begin
         record.retransmits++;
+        record.retransmit_cycles.push_back(cycle);
+      end
       if (!record.accepted) begin
         fail($sformatf("packet of send %0d before its descriptor was accepted", record.index));
         return;
@@ -821,6 +841,7 @@ package sar_tb_pkg;
           fail($sformatf("send %0d: packet %0d issued past acknowledged base %0d plus the window",
                          record.index, packet, record.acked_base));
         record.next_packet = packet + 1;
+        record.issue_cycles[packet] = cycle;
         record.last_progress = cycle;
         if (record.next_packet >= record.acked_base + WINDOW_PACKETS)
           record.window_closed++;
@@ -1423,6 +1444,7 @@ package sar_tb_pkg;
         return;
       end
       record.age_restart = cycle;
+      record.control_cycles.push_back(cycle);
       if (origin >= 0 && origin != record.index && message.kind == ACK_FINAL)
         fail($sformatf("final ACK from the context of send %0d would free slot %0d of send %0d", origin,
                        record.slot, record.index));
