@@ -2175,6 +2175,67 @@ module gatun_sar_tb;
     check_counters();
   endtask
 
+  // Send A (one packet, slot 0) and send B (1,000 packets, slot 1, at its
+  // window edge) hear nothing from the far end, so A is probed every second
+  // tick. NACKs for B keep the retransmit unit busy across one of A's probe
+  // ticks, and the walk of that tick waits on A's probe. Send C is taken 60
+  // cycles after the tick. The walk must leave C's age alone, so the probe
+  // check of the scoreboard sees C probed no sooner than a whole tick after
+  // its descriptor.
+  task automatic case_probe_after_tick();
+    localparam int INTERVAL = 1499;
+    localparam int FLOOD = 80;
+    int sends [3];
+    int due;
+    int start;
+    send_record record;
+    $display("case: send taken just after a tick whose walk waits on a probe behind %0d NACKs", FLOOD);
+    ahb_write(REG_SWEEP, INTERVAL);
+    ahb_write(REG_PROBE, 32'd2);
+    // The far end's ACKs and NACKs are held until the case releases them
+    sends[0] = env.queue_send(0, 1, group_code(0, 4), 1'b0);
+    sends[1] = env.queue_send_bytes(1, 1000 * 4096, group_code(16, 4), 1'b0);
+    env.sends[sends[0]].ack_delay = 1000000;
+    env.sends[sends[1]].ack_delay = 1000000;
+    start = cycle;
+    while (env.sends[sends[0]].probes == 0 && !env.failed && cycle - start < 4 * INTERVAL)
+      @(posedge core_clk);
+    if (env.sends[sends[0]].probes == 0)
+      fail($sformatf("probe after a tick: send A not probed in %0d cycles", 4 * INTERVAL));
+    expect_window_edges('{sends[1]}, '{0}, "probe after a tick");
+
+    // A's probes leave a few cycles after their ticks, two ticks apart
+    due = env.sends[sends[0]].probe_cycles[0] + 2 * INTERVAL;
+    wait_core(due - 150 - cycle);
+    record = env.sends[sends[1]];
+    for (int packet = 0; packet < FLOOD; packet++)
+      env.inject_ack(ACK_NACK, record.slot, packet, 32'h1, record.group_first);
+    wait_core(due + 60 - cycle);
+    sends[2] = env.queue_send(2, 1, group_code(32, 4), 1'b0);
+    env.sends[sends[2]].ack_delay = 1000000;
+    start = cycle;
+    while (env.sends[sends[2]].probes == 0 && !env.failed && cycle - start < 3 * INTERVAL)
+      @(posedge core_clk);
+    record = env.sends[sends[2]];
+    if (record.probes == 0)
+      fail($sformatf("probe after a tick: send C not probed in %0d cycles", 3 * INTERVAL));
+    $display("probe after a tick: send C (slot %0d) taken %0d cycles after A's probe was due, probed %0d cycles after that",
+             record.slot, record.accept_cycle - due, record.probe_cycles[0] - record.accept_cycle);
+    expect_slot_zero("probe after a tick", '{sends[0]});
+    if (env.sends[sends[1]].slot != 1 || record.slot != 2)
+      fail($sformatf("probe after a tick: sends B and C took slots %0d and %0d, 1 and 2 expected",
+                     env.sends[sends[1]].slot, record.slot));
+
+    foreach (sends[i]) begin
+      env.sends[sends[i]].ack_delay = -1;
+      env.release_control(sends[i]);
+    end
+    wait_quiet(20000, "probe after a tick");
+    ahb_write(REG_SWEEP, 32'd256);
+    ahb_write(REG_PROBE, 32'd0);
+    check_counters();
+  endtask
+
   task automatic test_sweep();
     int index;
     int tail;
@@ -2207,6 +2268,7 @@ module gatun_sar_tb;
     if (env.sweep_nacks == 0)
       fail("no sweep NACK seen although tails were lost");
     case_nack_burst();
+    case_probe_after_tick();
     finish_run();
   endtask
 

@@ -869,7 +869,9 @@ package sar_tb_pkg;
 
     // The age restarts no earlier than the descriptor or ACK/NACK transfer, and
     // the first tick after it can come on the next edge. A probe is therefore
-    // at least probe_intervals - 1 whole intervals after that transfer.
+    // at least probe_intervals - 1 whole intervals after that transfer. This
+    // holds while a walk waits on a probe, because a walk steps only the slots
+    // that were outstanding when it began.
     function void check_probe_time(send_record record);
       int interval;
       int bound;
