@@ -83,34 +83,34 @@ module tb_sar_clock_reset;
     end
   endtask
 
-  // Edges of the given clock until the output falls, counted from now
-  task automatic count_core_release(input logic use_far, output int edges);
+  // Edges of the given clock, counted from now, until the output reaches level
+  task automatic count_core_edges(input logic use_far, input logic level, output int edges);
     edges = 0;
     while (edges < 10) begin
       @(posedge core_clk);
       edges++;
       #1;
-      if (!(use_far ? fabric_reset_at_core : core_reset)) begin
+      if ((use_far ? fabric_reset_at_core : core_reset) === level) begin
         break;
       end
     end
   endtask
 
-  task automatic count_fabric_release(input logic use_far, output int edges);
+  task automatic count_fabric_edges(input logic use_far, input logic level, output int edges);
     edges = 0;
     while (edges < 10) begin
       @(posedge fabric_clk);
       edges++;
       #1;
-      if (!(use_far ? core_reset_at_fabric : fabric_reset)) begin
+      if ((use_far ? core_reset_at_fabric : fabric_reset) === level) begin
         break;
       end
     end
   endtask
 
-  task automatic check_edges(input int edges, input string label);
-    if (edges != 2) begin
-      $error("%s: released after %0d edges, expected 2", label, edges);
+  task automatic check_edges(input int edges, input int expected, input string label);
+    if (edges != expected) begin
+      $error("%s: changed after %0d edges, expected %0d", label, edges, expected);
       errors++;
     end
   endtask
@@ -151,8 +151,22 @@ module tb_sar_clock_reset;
   // Sequence
   // ==========================================================================
 
+  // Edge counts in the clock of each view. A far view is a reset
+  // synchronizer followed by a two-flop synchronizer, so it rises on the
+  // second far edge after the pin falls and falls on the fourth after it
+  // rises. In scan mode the reset synchronizer follows its pin, and the view
+  // lags the pin by the two flops alone.
+  localparam int OWN_RELEASE = 2;
+  localparam int FAR_ASSERT  = 2;
+  localparam int FAR_RELEASE = 4;
+  localparam int SCAN_FAR    = 2;
+
   int core_edges;
   int fabric_edges;
+  int at_core_rise;
+  int at_core_hold;
+  int at_fabric_rise;
+  int at_fabric_hold;
 
   initial begin
     errors       = 0;
@@ -172,100 +186,162 @@ module tb_sar_clock_reset;
     quiet_point();
     core_rst_n = 1'b1;
     fork
-      count_core_release(1'b0, core_edges);
-      count_fabric_release(1'b1, fabric_edges);
+      count_core_edges(1'b0, 1'b0, core_edges);
+      count_fabric_edges(1'b1, 1'b0, fabric_edges);
     join
-    check_edges(core_edges, "core reset");
-    check_edges(fabric_edges, "core reset at fabric");
+    check_edges(core_edges, OWN_RELEASE, "core reset released");
+    check_edges(fabric_edges, FAR_RELEASE, "core reset released at fabric");
     expect_resets(0, 1, 0, 1, "core released");
 
     // Fabric release, seen in both domains
     quiet_point();
     fabric_rst_n = 1'b1;
     fork
-      count_fabric_release(1'b0, fabric_edges);
-      count_core_release(1'b1, core_edges);
+      count_fabric_edges(1'b0, 1'b0, fabric_edges);
+      count_core_edges(1'b1, 1'b0, core_edges);
     join
-    check_edges(fabric_edges, "fabric reset");
-    check_edges(core_edges, "fabric reset at core");
+    check_edges(fabric_edges, OWN_RELEASE, "fabric reset released");
+    check_edges(core_edges, FAR_RELEASE, "fabric reset released at core");
     expect_resets(0, 0, 0, 0, "both released");
 
-    // Assertion needs no clock
+    // Assertion with running clocks
+    quiet_point();
+    core_rst_n = 1'b0;
+    #1;
+    expect_resets(1, 0, 0, 0, "core asserted");
+    count_fabric_edges(1'b1, 1'b1, fabric_edges);
+    check_edges(fabric_edges, FAR_ASSERT, "core reset asserted at fabric");
+    quiet_point();
+    fabric_rst_n = 1'b0;
+    #1;
+    expect_resets(1, 1, 1, 0, "fabric asserted");
+    count_core_edges(1'b1, 1'b1, core_edges);
+    check_edges(core_edges, FAR_ASSERT, "fabric reset asserted at core");
+
+    quiet_point();
+    core_rst_n   = 1'b1;
+    fabric_rst_n = 1'b1;
+    fork
+      count_core_edges(1'b0, 1'b0, core_edges);
+      count_fabric_edges(1'b0, 1'b0, fabric_edges);
+      count_core_edges(1'b1, 1'b0, at_core_hold);
+      count_fabric_edges(1'b1, 1'b0, at_fabric_hold);
+    join
+    check_edges(core_edges, OWN_RELEASE, "core reset released after both");
+    check_edges(fabric_edges, OWN_RELEASE, "fabric reset released after both");
+    check_edges(at_core_hold, FAR_RELEASE, "fabric reset released at core after both");
+    check_edges(at_fabric_hold, FAR_RELEASE, "core reset released at fabric after both");
+    expect_resets(0, 0, 0, 0, "released after both");
+
+    // Assertion needs no clock, except in the far views
     quiet_point();
     core_run   = 1'b0;
     fabric_run = 1'b0;
     #(4 * FABRIC_HALF);
     core_rst_n = 1'b0;
     #1;
-    expect_resets(1, 0, 1, 0, "core assert without clocks");
+    expect_resets(1, 0, 0, 0, "core assert without clocks");
     fabric_rst_n = 1'b0;
     #1;
-    expect_resets(1, 1, 1, 1, "fabric assert without clocks");
+    expect_resets(1, 1, 0, 0, "fabric assert without clocks");
     core_rst_n   = 1'b1;
     fabric_rst_n = 1'b1;
     #(4 * FABRIC_HALF);
-    expect_resets(1, 1, 1, 1, "held without clocks");
+    expect_resets(1, 1, 0, 0, "held without clocks");
 
-    // Scan bypass follows the pins without clocks
+    // Scan bypass follows the pins without clocks, the far views hold
     scan_mode = 1'b1;
     #1;
     expect_resets(0, 0, 0, 0, "scan bypass released");
     core_rst_n = 1'b0;
     #1;
-    expect_resets(1, 0, 1, 0, "scan bypass core");
+    expect_resets(1, 0, 0, 0, "scan bypass core");
     fabric_rst_n = 1'b0;
     core_rst_n   = 1'b1;
     #1;
-    expect_resets(0, 1, 0, 1, "scan bypass fabric");
+    expect_resets(0, 1, 0, 0, "scan bypass fabric");
     fabric_rst_n = 1'b1;
     #1;
     expect_resets(0, 0, 0, 0, "scan bypass both released");
     scan_mode = 1'b0;
     #1;
-    expect_resets(1, 1, 1, 1, "scan bypass left");
+    expect_resets(1, 1, 0, 0, "scan bypass left");
 
-    // Restart and release both
+    // Restart and release both. Both pins fell and rose while the clocks
+    // were stopped, so every edge count starts at the first edge.
     core_run   = 1'b1;
     fabric_run = 1'b1;
-    repeat (4) @(posedge fabric_clk);
-    #1;
+    fork
+      count_core_edges(1'b0, 1'b0, core_edges);
+      count_fabric_edges(1'b0, 1'b0, fabric_edges);
+      begin
+        count_core_edges(1'b1, 1'b1, at_core_rise);
+        count_core_edges(1'b1, 1'b0, at_core_hold);
+      end
+      begin
+        count_fabric_edges(1'b1, 1'b1, at_fabric_rise);
+        count_fabric_edges(1'b1, 1'b0, at_fabric_hold);
+      end
+    join
+    check_edges(core_edges, OWN_RELEASE, "restart core");
+    check_edges(fabric_edges, OWN_RELEASE, "restart fabric");
+    check_edges(at_core_rise, FAR_ASSERT, "restart fabric reset asserted at core");
+    check_edges(at_core_rise + at_core_hold, FAR_RELEASE, "restart fabric reset released at core");
+    check_edges(at_fabric_rise, FAR_ASSERT, "restart core reset asserted at fabric");
+    check_edges(at_fabric_rise + at_fabric_hold, FAR_RELEASE, "restart core reset released at fabric");
     expect_resets(0, 0, 0, 0, "restart");
 
-    // A pulse far shorter than a cycle still gives two edges of reset
+    // A pulse far shorter than a cycle still gives two edges of reset, and
+    // two edges in the far view
     quiet_point();
     core_rst_n = 1'b0;
     #3;
-    expect_resets(1, 0, 1, 0, "short core pulse");
+    expect_resets(1, 0, 0, 0, "short core pulse");
     core_rst_n = 1'b1;
     fork
-      count_core_release(1'b0, core_edges);
-      count_fabric_release(1'b1, fabric_edges);
+      count_core_edges(1'b0, 1'b0, core_edges);
+      begin
+        count_fabric_edges(1'b1, 1'b1, at_fabric_rise);
+        count_fabric_edges(1'b1, 1'b0, at_fabric_hold);
+      end
     join
-    check_edges(core_edges, "short core pulse");
-    check_edges(fabric_edges, "short core pulse at fabric");
+    check_edges(core_edges, OWN_RELEASE, "short core pulse");
+    check_edges(at_fabric_rise, FAR_ASSERT, "short core pulse asserted at fabric");
+    check_edges(at_fabric_rise + at_fabric_hold, FAR_RELEASE, "short core pulse released at fabric");
 
     quiet_point();
     fabric_rst_n = 1'b0;
     #3;
-    expect_resets(0, 1, 0, 1, "short fabric pulse");
+    expect_resets(0, 1, 0, 0, "short fabric pulse");
     fabric_rst_n = 1'b1;
     fork
-      count_fabric_release(1'b0, fabric_edges);
-      count_core_release(1'b1, core_edges);
+      count_fabric_edges(1'b0, 1'b0, fabric_edges);
+      begin
+        count_core_edges(1'b1, 1'b1, at_core_rise);
+        count_core_edges(1'b1, 1'b0, at_core_hold);
+      end
     join
-    check_edges(fabric_edges, "short fabric pulse");
-    check_edges(core_edges, "short fabric pulse at core");
+    check_edges(fabric_edges, OWN_RELEASE, "short fabric pulse");
+    check_edges(at_core_rise, FAR_ASSERT, "short fabric pulse asserted at core");
+    check_edges(at_core_rise + at_core_hold, FAR_RELEASE, "short fabric pulse released at core");
 
     // Scan bypass with running clocks
     quiet_point();
     scan_mode  = 1'b1;
     core_rst_n = 1'b0;
     #1;
-    expect_resets(1, 0, 1, 0, "scan bypass running");
+    expect_resets(1, 0, 0, 0, "scan bypass running");
+    count_fabric_edges(1'b1, 1'b1, fabric_edges);
+    check_edges(fabric_edges, SCAN_FAR, "scan bypass running asserted at fabric");
+    quiet_point();
     core_rst_n = 1'b1;
     #1;
-    expect_resets(0, 0, 0, 0, "scan bypass running released");
+    expect_resets(0, 0, 1, 0, "scan bypass running released");
+    count_fabric_edges(1'b1, 1'b0, fabric_edges);
+    check_edges(fabric_edges, SCAN_FAR, "scan bypass running released at fabric");
     scan_mode = 1'b0;
+    #1;
+    expect_resets(0, 0, 0, 0, "scan bypass running left");
 
     repeat (200) @(posedge core_clk);
 
