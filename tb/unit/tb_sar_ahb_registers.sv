@@ -10,10 +10,21 @@ module tb_sar_ahb_registers;
   localparam int CORE_HALF   = 50;
   localparam int FABRIC_HALF = 125;
 
-  localparam logic [1:0]  HTRANS_IDLE   = 2'b00;
-  localparam logic [1:0]  HTRANS_NONSEQ = 2'b10;
-  localparam logic [31:0] ID_VALUE      = 32'h4753_4152;
-  localparam int          COUNTERS      = 12;
+  localparam logic [1:0]  HTRANS_IDLE    = 2'b00;
+  localparam logic [1:0]  HTRANS_NONSEQ  = 2'b10;
+  localparam logic [31:0] ID_VALUE       = 32'h4753_4152;
+  localparam int          COUNTERS       = 12;
+
+  // Shortest core reset allowed, in fabric cycles with both clocks running
+  localparam int          RESET_CYCLES   = 4;
+
+  // The far view of a core reset rises on the second fabric edge after the
+  // pin falls, so the slave first acts on it at the third. An access held at
+  // the fall can still take its acknowledge on the first two edges and end
+  // OKAY within two cycles. Otherwise its ERROR starts at the third edge and
+  // ends in the fourth cycle.
+  localparam int          HELD_OKAY_LAST = 2;
+  localparam int          HELD_ERROR_END = 4;
 
   int errors;
 
@@ -208,6 +219,22 @@ module tb_sar_ahb_registers;
   int        longest_okay;
   int        last_error_count;
 
+  // Access held when the core reset pin fell, and what a read of it returns
+  // if its acknowledge came first
+  logic        held_access;
+  int          held_cycles;
+  logic [31:0] held_read_value;
+  int          held_okay;
+  int          held_okay_reads;
+  int          held_error;
+
+  // Fabric edges since the core reset pin fell under a held access
+  always @(posedge fabric_clk) begin
+    if (held_access) begin
+      held_cycles++;
+    end
+  end
+
   function automatic void master_clear();
     transfer_queue.delete();
     address_busy     = 1'b0;
@@ -216,6 +243,7 @@ module tb_sar_ahb_registers;
     error_first_seen = 1'b0;
     idle_count       = 0;
     data_cycles      = 0;
+    held_access      = 1'b0;
   endfunction
 
   task automatic master_drive();
@@ -237,6 +265,39 @@ module tb_sar_ahb_registers;
     logic legal;
     logic [31:0] expected;
     legal = (transfer.size == 3'd2);
+
+    // Held access, which a core reset either ends with ERROR or leaves to
+    // an acknowledge seen first. The configuration is reset either way, so
+    // a write is not applied to the model.
+    if (held_access) begin
+      held_access       = 1'b0;
+      expect_next_error = 1'b0;
+      if (error) begin
+        error_count++;
+        held_error++;
+        if (held_cycles != HELD_ERROR_END) begin
+          $error("held %s at %h ended with ERROR %0d cycles after the core reset, expected %0d",
+                 transfer.write ? "write" : "read", transfer.address, held_cycles, HELD_ERROR_END);
+          errors++;
+        end
+      end else begin
+        okay_count++;
+        held_okay++;
+        if (held_cycles > HELD_OKAY_LAST) begin
+          $error("held %s at %h ended OKAY %0d cycles after the core reset, at most %0d",
+                 transfer.write ? "write" : "read", transfer.address, held_cycles, HELD_OKAY_LAST);
+          errors++;
+        end
+        held_okay_reads += !transfer.write;
+        if (!transfer.write && read_data !== held_read_value) begin
+          $error("held read at %h returned %h, expected %h from before the core reset",
+                 transfer.address, read_data, held_read_value);
+          errors++;
+        end
+      end
+      return;
+    end
+
     if (!legal || expect_next_error) begin
       if (!error) begin
         $error("transfer at %h size %0d finished OKAY, expected ERROR", transfer.address, transfer.size);
@@ -472,6 +533,9 @@ module tb_sar_ahb_registers;
     shortest_okay     = 1000;
     last_error_count  = 0;
     longest_okay      = 0;
+    held_okay         = 0;
+    held_okay_reads   = 0;
+    held_error        = 0;
     model_reset();
     master_clear();
     master_drive();
@@ -555,14 +619,21 @@ module tb_sar_ahb_registers;
       cycle();
       advance_into_transfer($urandom_range(0, 12));
 
-      // Assert between fabric edges; a data phase still pending must end in ERROR
-      if (data_busy && !hreadyout && data_transfer.size == 3'd2) begin
-        expect_next_error = 1'b1;
+      // Assert between fabric edges, with any data phase still pending held
+      held_access = data_busy && !hreadyout && data_transfer.size == 3'd2;
+      held_cycles = 0;
+      if (held_access) begin
+        held_read_value = model_read(data_transfer.address[11:2]);
       end
       core_rst_n = 1'b0;
       model_reset();
       events_running = (round % 3 == 0);
+      error_allowed  = 1'b1;
+      // The short reset keeps the allowed minimum. Below it a request that
+      // the fabric starts before it sees the reset can reach a core already
+      // out of reset, which then serves an access answered with ERROR.
       if ($urandom_range(0, 3) == 0) begin
+        repeat (RESET_CYCLES) cycle();
         hold_reset_ticks($urandom_range(1, 20));
         core_rst_n = 1'b1;
       end
@@ -571,7 +642,6 @@ module tb_sar_ahb_registers;
       for (int count = 0; count < 4; count++) begin
         push(1'($urandom()), random_address(), $urandom());
       end
-      error_allowed = 1'b1;
       if (!core_rst_n) begin
         while (!master_idle()) begin
           cycle();
@@ -713,6 +783,8 @@ module tb_sar_ahb_registers;
       $display("tb_sar_ahb_registers: %0d OKAY, %0d ERROR, %0d core accesses, fabric phase %0d",
                okay_count, error_count, core_accesses, fabric_phase);
       $display("tb_sar_ahb_registers: OKAY data phase %0d to %0d fabric cycles", shortest_okay, longest_okay);
+      $display("tb_sar_ahb_registers: held at a core reset %0d OKAY (%0d reads), %0d ERROR",
+               held_okay, held_okay_reads, held_error);
       $display("PASS");
     end else begin
       $display("FAIL: %0d errors", errors);
