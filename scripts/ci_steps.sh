@@ -58,7 +58,8 @@ wait
 step model python3 -m pytest -q tests
 step reset_xcheck tools/run_reset_xcheck.sh
 step reset_xcheck_4bank env NUM_BANKS=4 tools/run_reset_xcheck.sh
-step unit_benches tools/run_unit_benches.sh tb/unit/reset_crossing.f:tb_sar_reset_crossing
+step unit_benches tools/run_unit_benches.sh tb/unit/reset_crossing.f:tb_sar_reset_crossing \
+    tb/unit/infra.f:tb_sar_clock_reset tb/unit/infra.f:tb_sar_ahb_registers
 step check_cases scripts/run_check_cases.sh
 step floorplan_bad make check-floorplan-bad
 step scan_shift tools/run_scan_shift.sh build/gatun_sar/placed.v build/gatun_sar/scan_chains_placed.txt
