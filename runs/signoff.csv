@@ -1,19 +1,19 @@
 name,figure,value
 gatun_sar,bench_rx_packets_per_cycle,1
 gatun_sar,bench_tx_packets_per_cycle,1
-gatun_sar,cell_area_um2,12161.5
+gatun_sar,cell_area_um2,13151.5
 gatun_sar,core_area_um2,52225.9
 gatun_sar,die_area_um2,52488
 gatun_sar,excepted_endpoints,332
 gatun_sar,exceptions,24
-gatun_sar,hold_slack_ns,0.008717
+gatun_sar,hold_slack_ns,0.009122
 gatun_sar,max_delays_ns,1
 gatun_sar,period_ns,1
-gatun_sar,power_mw,105.972
-gatun_sar,setup_slack_ns,0.064111
-gatun_sar,synth_cells,69810
-gatun_sar,timed_endpoints,61016
-gatun_sar,wire_length_um,761627
+gatun_sar,power_mw,108.151
+gatun_sar,setup_slack_ns,0.051711
+gatun_sar,synth_cells,75551
+gatun_sar,timed_endpoints,66012
+gatun_sar,wire_length_um,789940
 gatun_sar_4bank,bench_rx_packets_per_cycle,1
 gatun_sar_4bank,bench_tx_packets_per_cycle,1
 gatun_sar_4bank,cell_area_um2,13588.9
