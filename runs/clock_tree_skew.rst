@@ -497,3 +497,56 @@ branches above them by as much as the sizes gained. What is left to try
 is a balance that the global router does not undo: before global route,
 on estimates held to the global routes' error, or with the clock nets'
 routes kept where their pins stay.
+
+
+Layout of release 1.2 and the clock trim (2026-12-22)
+=====================================================
+
+The repaired RTL of release 1.2 (commits cbe64fa and b096bda, runs
+``lay12`` of both levels) moves both placements.
+At three banks the clock tree check gives 22.1 ps at SS and 24.9 ps at FF
+with the settings as they were. At four banks it gave 31.1 ps at SS and
+25.0 ps at FF, over the limit, but this time the ends were two small
+groups apart from the body of the tree rather than a body:
+
+=====================================================  ========  ===============
+Group                                                  Sinks     Arrival at SS
+=====================================================  ========  ===============
+bank 1 ``result_context`` on two leaves of a gate      7         324.8 to 327.2
+copy, 110 um from the copy's root buffer
+the body of the tree                                   12,224    298.1 to 322.3
+bank 0 operation registers on a gate copy whose root   11        296.1 to 296.3
+buffer drives them with no leaf level
+=====================================================  ========  ===============
+
+The copy count of a gate is set from the 5% to 95% spread of its
+registers, so the seven far registers of bank 1's result gate stay with
+the copy 70 um away, and the small copy of bank 0's operation gate is
+built with one level where the others have two.
+
+The detailed route stage now ends with a clock trim (commit 551e60b).
+Where the late, derated spread of register clock arrivals exceeds 27 ps
+(the check's 30 ps is about 31 ps of that spread), each topmost tree
+buffer whose registers all lie within 3 ps of one end tries every buffer
+size of its threshold voltage, timed on the extracted wires, and keeps
+the size that narrows the spread most while setup stays above 30 ps and
+hold above 5 ps. Only those buffers move in legalisation and only their
+nets are routed again. Unlike ``trimA`` and ``trimB``, the trim meets ends
+of a few registers each, so the routes of the seven changed nets move
+little against the gain.
+
+======================================  ===========================  =============
+Buffer                                  Change                       Late spread
+======================================  ===========================  =============
+``clkbuf_0__018597__copy2``             BUFx24 to BUFx2              32.1 to 30.8
+``clkbuf_leaf_1__018593__copy1``        BUFx8 to BUFx2               30.8 to 30.3
+``clkbuf_leaf_0__018593__copy1``        BUFx8 to BUFx12f             30.3 to 26.5
+``clkbuf_leaf_0__018601__copy1``        BUFx8 to BUFx12              26.5 to 26.4
+======================================  ===========================  =============
+
+After the seven nets were routed again the late spread was 26.4 ps, and
+the clock tree check gave 23.6 ps at SS (298.7 to 322.3 ps, mean 308.6 ps)
+and 23.7 ps at FF, with setup +51.3 ps at SS and hold +8.4 ps at FF in
+the flow (9.7 ps before) and no router marker. At three banks the spread
+is below the target, so the stage changes nothing there: the final DEF is
+the same with and without it (0140656f...).

@@ -1,0 +1,162 @@
+====================================================
+Dispatch, slot age, reset view and token repairs
+====================================================
+
+.. sectnum::
+
+Four defects of function were found in the RTL of both levels after
+release 1.1, together with the sign-off crossing entry that hid the third.
+Each was repaired at its cause, and each has a bench case that fails on
+the RTL of release 1.1 (commit c7fd288) and passes on the repaired RTL.
+The repairs change the RTL, so both levels were laid out again and signed
+off as release 1.2 (signoff_full.rst, section Release 1.2 run).
+
+
+NACK dispatch
+=============
+
+The retransmit unit took a NACK or probe only when idle and walked each
+through the send-table read, the wait for its data, a prepare step and the
+expansion before it took the next. The in queue pops its head only when the
+NACK register is free, so it dispatched one single-hole NACK every seven
+cycles, and ACKs behind NACKs waited as long.
+
+The unit now takes one request per cycle into a two-entry buffer, reads
+the send table once per cycle with up to four entries read ahead, and
+expands the head entry one retransmit per cycle. A probe is taken only
+when the unit holds no other request, so it never waits behind NACKs after
+its slot's age was decided. The first version took probes like NACKs, and
+the total_loss run then saw a probe leave 2 cycles after a NACK of its
+slot had been transferred (the probe had waited behind a NACK expansion).
+
+The window run's case gives a send at its window edge 48 single-hole
+NACKs on consecutive cycles and then a cumulative ACK behind four NACKs.
+
+============================================  ==============  ==========
+Figure (window run, seed 1)                   Release 1.1     Repaired
+============================================  ==============  ==========
+retransmits within 64 cycles of the first     7 of 48         48 of 48
+NACK
+last retransmit after the first NACK          345 cycles      61 cycles
+first new packet after the ACK behind four    29 cycles       14 cycles
+NACKs (bound 20)
+============================================  ==============  ==========
+
+The ACK figure of release 1.1 was seen with the first check switched off,
+since that check ends the run. On release 1.1 the run ends with::
+
+   BENCH FAIL NACK dispatch: 7 of 48 retransmits left within 64 cycles of the first NACK, the last 345 cycles after it
+
+The bound of 64 cycles leaves 3 cycles over the repaired unit, so one more
+stage in the unit would fail it.
+
+
+Slot age after a held walk
+==========================
+
+A tick starts a walk over the 512 slots, and the walk stops while its probe
+request waits for the retransmit unit. The allocation of a slot clears its
+age, but a walk that had not yet reached the slot still stepped it, so a
+send accepted after a tick took that tick's step. Under a NACK flood the
+walk is held for hundreds of cycles, so such a send was probed less than
+one tick after its intake.
+
+Each slot now keeps the epoch bit of its allocation or of the last walk
+that passed it (512 flip-flops in the intake), and a walk steps only slots
+whose bit differs from its own.
+
+The sweep run's case sets PROBE = 2 and SWEEP = 1,499, holds a walk with 80
+NACKs for another send 150 cycles before a probe tick, and accepts send C
+60 cycles after that tick. The scoreboard's probe check then requires C's
+first probe one whole tick after its descriptor. On release 1.1::
+
+   BENCH FAIL send 19 (slot 2) probed 1445 cycles after its last ACK/NACK or descriptor, 2 intervals of 1499 cycles need at least 1499
+
+On the repaired RTL C is probed 2,941 cycles after its intake. With the
+repaired dispatch the 80 NACKs are done about 50 cycles before the tick,
+so on the repaired RTL the case no longer holds the walk when C is
+accepted, and the epoch bit is exercised only by the random runs. A
+version with the flood 10 cycles before the tick failed on the repaired
+RTL for the flooded send itself, because the probe check measures from
+the ai_ transfer of a NACK rather than from its dispatch. Both are listed
+as weaknesses of the bench.
+
+
+Far views of the resets
+=======================
+
+``sar_clock_reset`` gives each domain a view of the other's reset through
+a reset synchronizer that the far pin clears asynchronously. The AHB slave
+used that view as data in the next state of its state, request, response
+and read data, and the register bank used the fabric's view in the same
+way. When core_rst_n falls just before a fabric_clk edge, each flop of the
+slave decides alone whether it sees the reset. The state can go to
+ERROR_FIRST while the request flop keeps 1, and since only WAIT_ACK
+cleared the request, it stayed high through IDLE. After the reset the core
+re-arms only once it has seen the request low, so the next access never
+completed.
+
+Each far view now passes a two-flop synchronizer of the far clock, and the
+slave drives its request only while an access waits for its acknowledge.
+The unit bench ``tb_sar_reset_crossing`` (run in CI by
+``tools/run_unit_benches.sh``, three seeds) checks that both far views
+change only on an edge of their own clock, and models the split edge by
+forcing the slave's request to 1 after the first edge at which the slave
+sees the core reset, at five offsets of the pin before the edge. On
+release 1.1::
+
+   ERROR: tb/unit/tb_sar_reset_crossing.sv:143: core_reset of u_slave went to 1 at 91.354 ns, 2.490 ns after a fabric_clk edge
+   ERROR: tb/unit/tb_sar_reset_crossing.sv:269: ID read after a core reset split 10 ps before the edge: no completion in 100 fabric cycles (hreadyout 0, request 1)
+
+The repaired RTL passes all three seeds. The fabric direction is covered
+only by the edge check, because the fabric reset clears the bank's
+handshake on every edge it is held. The older unit benches of the reset
+synchronizers and the register file were brought to the new far-view
+timing (far view from the second edge after the pin falls to the fourth
+after it rises).
+
+
+Refill with token_max 0
+=======================
+
+A refill with token_max 0 wrote tokens 0 but left an eligibility flop that
+was already set, so the next pick took the path and T3 saturated its
+tokens at 0. A refill that leaves a path without tokens now clears the
+flop, like a strip. A refill merged into a T3 write already left the path
+not re-armed.
+
+The strip run's case holds four packets of path 20 behind pd_ready, writes
+TOKENS to 0 and lets a refill walk pass before pd_ready rises. The
+scoreboard allows at most four packets out once a walk with token_max 0 is
+over. On release 1.1::
+
+   BENCH FAIL path 20 used with no tokens left: send 3 packet 24 is packet 5 to leave 613 cycles after token_max was set to 0, past the refill walk of 528 cycles, with at most 4 held
+
+On the repaired RTL exactly the four held packets leave.
+
+
+Crossing entry of the reset pins
+================================
+
+The sign-off configuration gave core_rst_n and fabric_rst_n one entry of
+scheme reset in the func mode, with no destination, and its reason spoke
+of the release through two-flop synchronizers. It also covered the far
+views that the slave read as data. The entry now names the four reset
+synchronizers as its destinations, and the two far-view synchronizers have
+an entry of scheme synchroniser with a reason of their own. The crossings
+check was run only as part of the release sign-off (signoff_full.rst).
+
+
+Bench model of an opened context
+================================
+
+With the repaired RTL a probe in the window run's M4 case took path 1
+instead of path 0. The model opened the context without taking the
+header's path as its last arrival path, as the specification's Bank update
+rule 1 does, and kept the path of the context's earlier use. The sweep
+NACK that followed carried path 1 and matched no context in the model::
+
+   BENCH FAIL sweep NACK matches no context in progress: kind 2 slot 0 offset 0 mask ffffffff path 1 generation bit 0
+
+The model now sets the last arrival path and cycle when a header opens a
+context.
