@@ -175,6 +175,10 @@ module gatun_sar_tb;
   bit           ahb_waiting       = 1'b0;
   bit           ahb_error_first   = 1'b0;
   bit           ahb_data_phase    = 1'b0;
+  bit           window_judged     = 1'b0;
+  bit           window_phase      = 1'b0;
+  int           core_fall_edges   = 0;
+  int           window_errors     = 0;
 
   function automatic void fail(string reason);
     env.fail(reason);
@@ -402,6 +406,29 @@ module gatun_sar_tb;
   always @(ahb_hreadyout or ahb_hresp)
     if (outputs_judged && $realtime != fabric_rise_time && $realtime != fabric_reset_time)
       fail("AHB response changed between fabric clock edges");
+
+  // Accesses in a core reset
+  // The fabric side sees the core reset from the second fabric_clk edge after
+  // the pin falls to the fourth after it rises. Address phases are judged from
+  // the third edge after the fall to the last edge before the rise, to leave
+  // one edge of margin at the start and four at the end.
+  always @(posedge fabric_clk) begin
+    if (core_rst_n === 1'b0)
+      core_fall_edges++;
+    else
+      core_fall_edges = 0;
+
+    if (window_phase) begin
+      if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1)
+        fail($sformatf("AHB access %0d fabric edges into a core reset got hreadyout %b hresp %b, not the first ERROR cycle",
+                       core_fall_edges - 1, ahb_hreadyout, ahb_hresp));
+      else
+        window_errors++;
+    end
+
+    window_phase = window_judged && fabric_rst_n === 1'b1 && core_fall_edges >= 3 &&
+                   ahb_hready === 1'b1 && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
+  end
 
   // ==========================================================================
   // AHB-Lite master
@@ -2528,9 +2555,50 @@ module gatun_sar_tb;
     wait_init_done();
   endtask
 
+  // Configuration accesses back to back from the third fabric_clk edge after
+  // the core reset pin falls. Every one must end in ERROR, and none may reach
+  // a register after the release.
+  task automatic core_reset_accesses();
+    int errors;
+
+    @(posedge fabric_clk);
+    #(0.3);
+    core_reset_assert();
+    errors = window_errors;
+    repeat (2) @(posedge fabric_clk);
+    bus.clear();
+    bus.add(1'b1, REG_TOKENS,  32'h0000_2255, 3'd2);
+    bus.add(1'b1, REG_SWEEP,   32'h0000_0333, 3'd2);
+    bus.add(1'b0, REG_ID,      '0,            3'd2);
+    bus.add(1'b1, REG_PROBE,   32'h0000_0009, 3'd2);
+    bus.add(1'b1, REG_CONTROL, 32'h0000_0003, 3'd2);
+    bus.add(1'b0, REG_TOKENS,  '0,            3'd2);
+    bus.add(1'b0, REG_PROBE,   '0,            3'd2);
+    ahb_run_ops();
+    if (core_rst_n !== 1'b0)
+      fail("core reset ended before its accesses");
+    foreach (bus.ops[index])
+      if (!bus.ops[index].done || !bus.ops[index].error)
+        fail($sformatf("AHB %s of %03h in core reset ended %s", bus.ops[index].write ? "write" : "read",
+                       bus.ops[index].address, !bus.ops[index].done ? "without a response" : "OKAY"));
+    if (window_errors - errors != bus.ops.size())
+      fail($sformatf("%0d of %0d AHB accesses in core reset ended in a two-cycle ERROR",
+                     window_errors - errors, bus.ops.size()));
+    wait_core(10);
+
+    drive_core_reset(1'b1);
+    first_access_after_core_reset(REG_CONTROL, 32'd0);
+    expect_register(REG_TOKENS, TOKENS_RESET);
+    expect_register(REG_SWEEP, SWEEP_RESET);
+    expect_register(REG_PROBE, PROBE_RESET);
+    wait_init_done();
+  endtask
+
   task automatic test_core_reset();
     int start;
     bring_up();
+    window_judged = 1'b1;
+    core_reset_accesses();
     configure(255, 0, 32'h10000, 4, path_range(0, 96), 2'b11);
 
     for (int round = 0; round < 2; round++) begin
