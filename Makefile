@@ -316,7 +316,7 @@ level-signoff: gds picture
 	own=$$?; \
 	test $$verdict -eq 0 -a $$own -eq 0
 
-# Release 1.0 of gatun_sar stands as built: its rebuilt final DEF must equal
+# The released gatun_sar stands as built: its rebuilt final DEF must equal
 # the release's byte for byte, or the change is a new release of its own
 RELEASE_SUM := signoff/gatun_sar.release.sha256
 

@@ -142,9 +142,21 @@ The sign-off configuration gave core_rst_n and fabric_rst_n one entry of
 scheme reset in the func mode, with no destination, and its reason spoke
 of the release through two-flop synchronizers. It also covered the far
 views that the slave read as data. The entry now names the four reset
-synchronizers as its destinations, and the two far-view synchronizers have
-an entry of scheme synchroniser with a reason of their own. The crossings
-check was run only as part of the release sign-off (signoff_full.rst).
+synchronizers as its destinations, which is what its reason is true of.
+
+A first version also gave the two far-view synchronizers an entry of
+scheme synchroniser from the reset pins. The crossings check of the first
+release run of gatun_sar failed it, and that run was stopped::
+
+   fail synchroniser/core_rst_n: core_rst_n, fabric_rst_n, u_clock_reset.u_core_reset_at_fabric_sync.first_stage, u_clock_reset.u_fabric_reset_at_core_sync.first_stage: matches no crossing that an earlier entry has not taken
+
+The check's crossing table holds ten rows from the two pins, each to a
+flip-flop of the four reset synchronizers, and the narrowed reset entry
+takes all of them. The check takes the output of a reset synchronizer as
+a signal of the synchronizer's own clock, so the path from a pin through
+an asynchronous clear to the next flip-flop is no crossing to it, and the
+far-view synchronizers need no entry. That path, and the use of a far
+view as data, are covered by the unit bench above, not by the check.
 
 
 Bench model of an opened context

@@ -94,15 +94,6 @@ modes  = ["shift"]
 from   = ["core_rst_n", "fabric_rst_n"]
 reason = "scan shift holds both reset pins inactive by case analysis, and the reset bypass drives each domain reset from its pin"
 
-# The far view of each reset is asserted at the pin's own time, so it is
-# synchronized again before any logic reads it, and has an entry of its own.
-[[crossing]]
-scheme = "synchroniser"
-modes  = ["func"]
-from   = ["core_rst_n", "fabric_rst_n"]
-to     = ["${core_path}u_clock_reset.u_core_reset_at_fabric_sync.first_stage", "${core_path}u_clock_reset.u_fabric_reset_at_core_sync.first_stage"]
-reason = "the far view of each reset, which its reset synchronizer asserts as the pin falls, passes a two-flop synchronizer of the far clock before the AHB slave or the register bank reads it"
-
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
