@@ -20,16 +20,21 @@ corner. It is built with three reassembly banks and 14 SRAM macros. Its
 ports and registers are specified in the Gatun-SAR interface document, and
 its design in the Gatun-SAR specification.
 
-Unless a figure names another source, it comes from run ``so_clean``, the
-layout that ``make signoff`` built from a clean checkout of commit fd81158
-(``build/gatun_sar``), and from the hand-off views written on it. The
-release run ``so_release`` on commit a599f41 rebuilt the
-same final DEF byte for byte and gave the same sign-off figures. The
-layout meets setup at SS by 58.7 ps and hold at FF by 9.2 ps in the
-``func`` mode (``reports/final_timing.rpt``). The IR drop, DRC, LVS and
-sign-off timing of this run come from its whole sign-off and are recorded
-in the run records (Whole sign-off runs, sections Clean-checkout run and
-Release run) and the project README.
+Unless a figure names another source, it comes from the layout of release
+1.2, which the flow of commit 551e60b built from the RTL of commits cbe64fa
+and b096bda as run ``lay12`` (``build/gatun_sar``). Its final DEF has the
+SHA-256 of release 1.2 (0140656f...). The layout meets setup at SS by
+46.2 ps and hold at FF by 8.7 ps in the ``func`` mode
+(``reports/final_timing.rpt``), and by 51.7 ps and 9.1 ps in the sign-off
+run ``rec12``. The hand-off views of this layout are not yet written, and
+its IR drop, DRC and LVS are left to the release sign-off run ``so_rel12``.
+Figures that rest on the views or on a whole sign-off therefore come from
+run ``so_clean``, the layout that ``make signoff`` built from a clean
+checkout of commit fd81158, and name that run. The release run
+``so_release`` on commit a599f41 rebuilt the same final DEF byte for byte
+and gave the same sign-off figures, which are recorded in the run records
+(Whole sign-off runs, sections Clean-checkout run and Release run) and the
+project README.
 
 
 Outline and pins
@@ -123,7 +128,7 @@ VDD     6.59 + 8.64 k     k 22 to 36   South-east    0.261 to 80.928
 
 The chip grid connects by V7 vias from its own M8 straps, or by M7 shapes
 that overlap these pins. The block's straps take 16.3% of the M7 tracks
-and 7.7% of the M6 tracks (own strap check on run ``so_clean``).
+and 7.7% of the M6 tracks (own strap check on run ``lay12``).
 
 Static drop
 -----------
@@ -170,23 +175,26 @@ routed tree, given below in ps from the clock pin. The mean is taken over
 the registers, each midway between its early and late arrival. The
 reference register is the one nearest that mean at SS, from which the
 hand-off SDC counts the port budgets, and its early and late arrivals
-include the 5% derates.
+include the 5% derates. The means at SS and FF come from the project's
+clock tree check on run ``lay12``. The TT row and the reference
+register's arrivals come from the hand-off SDC written on run
+``so_clean``.
 
 ======  ===========  ================  ===========  ================
 Corner  core_clk     core_clk          fabric_clk   fabric_clk
         mean         reference         mean         reference
 ======  ===========  ================  ===========  ================
-SS      273.3        253.8 to 292.8    106.9        98.4 to 112.9
+SS      278.3        253.8 to 292.8    118.8        98.4 to 112.9
 TT      201.0        186.5 to 214.6    78.3         72.1 to 82.6
-FF      160.3        148.5 to 170.6    61.6         56.8 to 65.0
+FF      164.7        148.5 to 170.6    68.0         56.8 to 65.0
 ======  ===========  ================  ===========  ================
 
-The ``core_clk`` reference register is
+The ``core_clk`` reference register of that SDC is
 ``u_send_intake.age[118][1]$_DFFE_PP_`` and the ``fabric_clk`` one
 ``u_ahb_registers.u_slave.transfer_address[6]$_DFFE_PP_``. The core
 insertion is within the specification's 360 ps limit. Its skew over all
-registers meets the 30 ps target (19.1 ps at SS and 17.4 ps at FF by the
-project's clock tree check), and the port registers stay within 7.8 ps of
+registers meets the 30 ps target (22.1 ps at SS and 24.9 ps at FF by the
+project's clock tree check), and the port registers stay within 6.9 ps of
 the mean at SS.
 
 
@@ -275,9 +283,9 @@ Scan
 ====
 
 The block has full scan on 16 chains with no lockup latch, because no chain
-mixes clock domains. Chains 0 to 14 hold the ``core_clk`` flip-flops (950 or
-951 each) and chain 15 the 93 ``fabric_clk`` flip-flops, counted on the
-stitched chains of run ``so_clean``.
+mixes clock domains. Chains 0 to 14 hold the ``core_clk`` flip-flops (1,033
+or 1,034 each) and chain 15 the 95 ``fabric_clk`` flip-flops, counted on
+the stitched chains of run ``lay12``.
 
 ==============  ===========  ===================================================
 Port            Direction    Use
@@ -411,7 +419,7 @@ View list
 
 ``make views`` writes the views below into ``build/gatun_sar/views`` from
 the routed database ``build/gatun_sar/final.odb`` and its SPEF. The
-figures of this document come from views written on the routed database
+figures of this section come from views written on the routed database
 of run ``so_clean`` (commit fd81158). The views written on the release run
 ``so_release`` (commit a599f41) equal them except for the
 commit named in the Liberty and SDC headers.
@@ -430,8 +438,8 @@ Parasitics               ``gatun_sar.spef``                           ``final.sp
 Constraints              ``gatun_sar_func.sdc``, ``_shift.sdc``       ``constraints/*.sdc`` evaluated on
                                                                       ``final.odb`` and ``final.spef``
 Stack script             ``derive_stack.py``                          ``scripts/derive_stack.py`` as built
-GDS                      ``build/gatun_sar/final.gds``                ``final.def`` of run ``so_clean``,
-                                                                      commit fd81158
+GDS                      ``build/gatun_sar/final.gds``                ``final.def`` of run ``lay12``,
+                                                                      flow of commit 551e60b
 =======================  ===========================================  =======================================
 
 The header of each generated Liberty and SDC file names the commit of the
@@ -534,12 +542,11 @@ Four-bank derivative
 ``gatun_sar_4bank`` is the same block with four reassembly banks, 16 SRAM
 macros and 1,024 contexts. Its ports, pin sides, layers, clocks, resets,
 modes and port budgets are those of ``gatun_sar``, so both abstracts can
-sit in one library. It is not signed off (project README). The figures
-below come from the clean sign-off run ``so4_b`` (commit 9507c61,
-``build/gatun_sar_4bank``) and from the views written on that layout with
-``make views DESIGN=gatun_sar_4bank``. Commit fca2b07 adds a buffer on
-``rx_data[23]`` and ``rx_data[40]`` beside their pins and changes nothing
-else that these figures show.
+sit in one library. It is not signed off (project README). Unless a figure
+names another source, it comes from the layout of release 1.2, which the
+flow of commit 551e60b built as run ``lay12`` (``build/gatun_sar_4bank``).
+Figures of the views (``make views DESIGN=gatun_sar_4bank``) and of
+sign-off come from earlier layouts and name their run or commit.
 
 Outline and pins
 ----------------
@@ -568,16 +575,17 @@ Clocks
 ------
 
 The mean clock arrival at the registers, in ps from the clock port, is
-given below (views of the layout of commit 9507c61, that of run
-``so4_b``). The chip's clock plan must allow for the derivative's longer
-insertion at the same port budgets (``gatun_sar``: 273.4 ps at SS).
+given below (project's clock tree check on run ``lay12`` at SS and FF,
+views of the layout of commit 9507c61, that of run ``so4_b``, at TT). The
+chip's clock plan must allow for the derivative's longer insertion at the
+same port budgets (``gatun_sar``: 278.3 ps at SS).
 
 =======  ================  ================
 Corner   ``core_clk``      ``fabric_clk``
 =======  ================  ================
-SS       287.2             119.1
+SS       308.6             119.2
 TT       213.1             86.6
-FF       171.3             68.5
+FF       190.7             68.4
 =======  ================  ================
 
 Static drop

@@ -905,18 +905,16 @@ neighbours abut. Its 598 rows of 0.27 um run from y = 0.27 um to
 161.73 um. The lower 298 rows span x = 0.27 um to 323.73 um and the upper
 300 end at x = 194.13 um under the notch.
 
-The figures of this section come from run ``so_clean``, the layout that
-``make signoff`` built from a clean checkout of commit fd81158. The release
-run ``so_release`` on commit a599f41 rebuilt the same final
-DEF byte for byte. The RTL of
-that commit guards every read past an array end and synthesizes to 69,824
-cells, 14,356 of them registers. Placed, the design uses 52.3% of the L,
-with 11,251 um2 of cells and 10,721 um2 of macros. Routed, with the clock
-trees and hold buffers, it uses 54.5% with 12,162 um2 of cells (floorplan
-check on the placed and the final DEF of run ``so_clean``). The IR drop,
-DRC, LVS and sign-off timing of the run come from its whole sign-off and
-are recorded in the run records (Whole sign-off runs) and the project
-README.
+The figures of this section come from the layout of release 1.2, which
+the flow of commit 551e60b built as run ``lay12``. Its final DEF has the
+SHA-256 of release 1.2 (0140656f...). The RTL of commits cbe64fa and
+b096bda guards every read past an array end and synthesizes to 75,565
+cells, 15,606 of them registers. Placed, the design uses 54.7% of the L,
+with 12,234 um2 of cells and 10,721 um2 of macros. Routed, with the clock
+trees and hold buffers, it uses 56.9% with 13,151 um2 of cells (placed DEF
+and floorplan check on the final DEF of run ``lay12``). The sign-off
+timing of the layout comes from the sign-off run ``rec12``, and its IR
+drop, DRC and LVS are left to the release sign-off run ``so_rel12``.
 
 The outline scales with the number of banks as below. The figures use the
 planning estimate of about 591 um2 of cells per bank and are not measured.
@@ -934,7 +932,7 @@ NUM_BANKS  Macros (um2)  Cells (um2)  Utilization at  W for 52% (um)
 Pins
 ----
 
-The 838 signal pins are placed by edge as below (run ``so_clean``). Spans
+The 838 signal pins are placed by edge as below (run ``lay12``). Spans
 run west to east or south to north and keep 10 um from every corner. A
 group is spread evenly over its edge, packed at its pitch from one end, or
 centred on a given point. Every pin is 0.096 um long into the die and
@@ -1042,19 +1040,19 @@ below the queue's keep-out. The packet request crosses from the segmenter to
 the picker as a registered transfer with a full cycle for the wire, and the
 bank outputs meet the ACK generator at the inner corner.
 
-The placement of run ``so_clean`` departs from this plan for the path
+The placement of run ``lay12`` departs from this plan for the path
 picker. Its 256 eligibility and 256 pointer-mask flip-flops stand in the
-north-east corner of the west leg, around x = 167 to 187 um and
-y = 142 um, about 200 um of route from the path tables. The receive
-steering FIFO (1,272 flip-flops around x = 250 um, y = 54 um) fills most of
+north-east corner of the west leg, around x = 173 to 188 um and
+y = 135 um, about 190 um of route from the path tables. The receive
+steering FIFO (1,272 flip-flops around x = 254 um, y = 48 um) fills most of
 the south-east leg instead. The ``pd_`` output registers stand along the
-notch edge as planned, around y = 79 um. Positions are the medians of each
+notch edge as planned, around y = 78 um. Positions are the medians of each
 register group in the final DEF.
 
 The scripts find macros by master and instance pattern and place them from
 the outline's dimensions, so one script serves every W and NUM_BANKS.
 
-The macros of run ``so_clean`` are placed as below. Positions are the
+The macros of run ``lay12`` are placed as below. Positions are the
 lower-left corner in um, on the 0.048 um grid of the M4 and M5 tracks. A
 macro in R0 has its pins on its west edge, and a mirrored macro (MY) has
 them on its east edge.
@@ -1078,7 +1076,7 @@ Path table 1         fakeregfile_128x64   292.992   33.120    R0
 ACK/NACK out queue   fakeregfile_64x64    315.360   14.016    R0
 ===================  ===================  ========  ========  ===========
 
-The channels and gaps between the macros of run ``so_clean`` are listed
+The channels and gaps between the macros of run ``lay12`` are listed
 below, measured between macro edges (or to the row edge) in um. A pin edge
 is named where it faces the channel.
 
@@ -1105,7 +1103,7 @@ The bitmaps stand on the lowest row (y = 0.288 um after the grid), the send
 tables end 0.018 um under the top row edge and the out queue 0.01 um inside
 the east row edge.
 
-The floorplan of run ``so_clean`` is shown below. Most logic cells lose
+The floorplan of run ``lay12`` is shown below. Most logic cells lose
 their unit's name in synthesis, so each small area of cells is shaded by
 the unit that owns most of the named cells (registers and kept cells)
 around it.
@@ -1113,7 +1111,7 @@ around it.
 .. figure:: layout.png
    :width: 100%
 
-   Floorplan of run ``so_clean``, with macros, cells by unit and pins by
+   Floorplan of run ``lay12``, with macros, cells by unit and pins by
    interface
 
 Metal stack
@@ -1164,7 +1162,7 @@ bars only 0.096 um wide, so their own M5 straps stand at a fifth of the
 core pitch, and no point of a bar lies more than 0.54 um from a strap of
 its net. The global router takes 10% of the remaining M6 and M7 capacity,
 because the straps are already left out of it. On the final layout of run
-``so_clean`` the straps take 16.3% of the M7 and 7.7% of the M6 track
+``lay12`` the straps take 16.3% of the M7 and 7.7% of the M6 track
 length (own strap check).
 
 Static IR drop must stay within 3% of the supply on each rail, measured
@@ -1181,10 +1179,10 @@ Clock tree
 
 ``core_clk`` enters the north edge at x = 130.00 um, over the centroid of
 its registers, so the trunk runs straight down to the first branch. The
-position is fixed in the pin settings. On run ``so_clean`` the placed
-registers have their centroid at x = 139 um and y = 72 um, 9 um east of
-the pin. ``fabric_clk`` enters at x = 10.24 um, beside the AHB pins and its
-own registers in the north-west corner.
+position is fixed in the pin settings. On run ``lay12`` the placed
+registers have their centroid at x = 137.5 um and y = 72.0 um, 7.5 um east
+of the pin. ``fabric_clk`` enters at x = 10.24 um, beside the AHB pins and
+its own registers in the north-west corner.
 
 The netlist holds 42 clock gates (``ICGx2_ASAP7_75t_L``). Before the tree
 is built, each gate is moved to the centroid of its registers. A gate whose
@@ -1192,8 +1190,8 @@ registers spread over more than 60 um (5th to 95th percentile) is copied
 once for each cluster of them, found by k-means, with at most one copy per
 16 registers. A gated branch then reaches its registers through about as
 much wire as the free tree, and the tree builder can balance the two above
-the leaves. Run ``so_clean`` has 23 copies, 11 in the segmenter, 7 in the
-transmit output, 4 in the banks and 1 in the send intake, for 65 gates in
+the leaves. Run ``lay12`` has 22 copies, 11 in the segmenter, 6 in the
+transmit output, 4 in the banks and 1 in the send intake, for 64 gates in
 all.
 
 The trees are built after placement on M4 to M7 with a BUFx24 root,
@@ -1214,49 +1212,49 @@ SRAM buffer, because three SRAM buffers hung up to 120 um from one inner
 net made its whole subtree about 30 ps late after routing. The targets are
 given in section 12.
 
-The trees of run ``so_clean`` before routing are summarized below, as the
+The trees of run ``lay12`` before routing are summarized below, as the
 tree builder reported them.
 
 ==================================  ===================  ===================
 Figure                              ``core_clk``         ``fabric_clk``
 ==================================  ===================  ===================
-Register sinks                      14,259               97
-Clock gates                         65 (23 copies)       None
-Clock buffers                       1,232                10
-Leaf buffers                        1,141                9
+Register sinks                      15,507               99
+Clock gates                         64 (22 copies)       None
+Clock buffers                       1,288                8
+Leaf buffers                        1,194                7
 Buffer levels                       5 to 7               2
-Clock wire (um)                     24,703               234
-Insertion (ps)                      253.3 to 267.2       86.9 to 93.0
-Skew (ps)                           13.9                 6.1
+Clock wire (um)                     25,031               261
+Insertion (ps)                      256.7 to 275.6       102.0 to 110.3
+Skew (ps)                           19.0                 8.4
 ==================================  ===================  ===================
 
 After routing, the project's clock tree check
 (``scripts/check_clock_tree.py``) on the final DEF and SPEF of run
-``so_clean`` reports the figures below, in ps, at the slow (SS) and fast
+``lay12`` reports the figures below, in ps, at the slow (SS) and fast
 (FF) corners.
 
 ::
 
    corner clock       registers  ports   min ps  mean ps   max ps    skew  port off  insert max
-   slow   core_clk        14259   4318    263.9    273.4    282.9    19.1       7.8         360
-   slow   fabric_clk         97     79    104.1    106.9    110.3     6.2       3.4         180
-   fast   core_clk        14259   4318    153.0    160.3    170.4    17.4       6.7           -
-   fast   fabric_clk         97     79     59.0     61.6     64.1     5.1       2.6           -
-   slow core_clk: 14 macro clock pins from 232.0 to 295.7 ps (not in the skew)
-   fast core_clk: 14 macro clock pins from 126.7 to 172.1 ps (not in the skew)
+   slow   core_clk        15507   4830    268.6    278.3    290.7    22.1       6.9         360
+   slow   fabric_clk         99     79    115.5    118.8    126.6    11.1       7.2         180
+   fast   core_clk        15507   4830    152.9    164.7    177.8    24.9       8.0           -
+   fast   fabric_clk         99     79     64.6     68.0     75.0    10.3       6.3           -
+   slow core_clk: 14 macro clock pins from 244.2 to 299.2 ps (not in the skew)
+   fast core_clk: 14 macro clock pins from 140.1 to 176.8 ps (not in the skew)
 
-The check passes. The skew of ``core_clk`` over all registers is 19.1 ps
-at SS and 17.4 ps at FF, within the 30 ps budget, and at SS the 5th to
-95th percentile of the register arrivals spans 8.9 ps (268.7 to 277.6 ps).
+The check passes. The skew of ``core_clk`` over all registers is 22.1 ps
+at SS and 24.9 ps at FF, within the 30 ps budget, and at SS the 5th to
+95th percentile of the register arrivals spans 10.4 ps (273.7 to 284.2 ps).
 The mean insertion and the port registers meet their limits. The check
 lists one clock pin per SRAM (the read clock of a register file), and
 these pins are not counted in the skew.
 
 The 60 um reach leaves fewer nets to choose from, so the SRAM buffers land
-5 to 48 ps from their targets before routing. After routing, 4 of the 14
-SRAM clock pins arrive ahead of the register mean at SS and 10 arrive up
-to 22 ps after it. Hold at the SRAM inputs is still met, as everywhere
-else (worst hold +9.2 ps at FF in the flow's timing report).
+0.4 to 44.3 ps from their targets before routing. After routing, 6 of the
+14 SRAM clock pins arrive ahead of the register mean at SS and 8 arrive up
+to 21.0 ps after it. Hold at the SRAM inputs is still met, as everywhere
+else (worst hold +8.7 ps at FF in the flow's timing report).
 
 
 Timing budget
@@ -1364,20 +1362,20 @@ from the mean, and the insertion delay, which may reach 20% over the value
 above (360 ps for ``core_clk`` and 180 ps for ``fabric_clk``). Macro clock
 pins are reported but are not part of the skew.
 
-Run ``so_clean`` (commit fd81158) meets every target of the check, as
-listed below.
+Run ``lay12`` (flow of commit 551e60b) meets every target of the check,
+as listed below.
 
 =====================================  ===========  =========  ======
 Figure (slow corner unless stated)     Measured     Target     Result
 =====================================  ===========  =========  ======
-``core_clk`` skew, all registers       19.1 ps      30 ps      Pass
-``core_clk`` skew at the fast corner   17.4 ps      30 ps      Pass
-``core_clk`` port registers from mean  7.8 ps       30 ps      Pass
-``core_clk`` insertion, min to max     263.9 to     \-
-                                       282.9 ps
-``core_clk`` insertion, mean           273.4 ps     360 ps     Pass
-``fabric_clk`` skew                    6.2 ps       30 ps      Pass
-``fabric_clk`` insertion, mean         106.9 ps     180 ps     Pass
+``core_clk`` skew, all registers       22.1 ps      30 ps      Pass
+``core_clk`` skew at the fast corner   24.9 ps      30 ps      Pass
+``core_clk`` port registers from mean  6.9 ps       30 ps      Pass
+``core_clk`` insertion, min to max     268.6 to     \-
+                                       290.7 ps
+``core_clk`` insertion, mean           278.3 ps     360 ps     Pass
+``fabric_clk`` skew                    11.1 ps      30 ps      Pass
+``fabric_clk`` insertion, mean         118.8 ps     180 ps     Pass
 =====================================  ===========  =========  ======
 
 
@@ -1542,7 +1540,7 @@ the sign-off configurations). ``STATUS.extra_banks`` reads 1, so software
 can tell the levels apart (interface, register map).
 
 The three-bank level stays as released. ``make`` and ``make signoff``
-rebuild its final DEF and compare it with the SHA-256 of release 1.0
+rebuild its final DEF and compare it with the SHA-256 of release 1.2
 (``signoff/gatun_sar.release.sha256``), and fail on any difference.
 
 Outline
@@ -1551,27 +1549,28 @@ Outline
 The outline follows the rule of the three-bank level: 52% utilization of
 the L on the placed design after the scan swap, with W on steps of 2.16 um
 so that H/2 stays on the rows and 0.6 W on the tracks. The derivative
-synthesizes to 78,161 cells, 15,921 of them registers. Placed at the
-plan's estimate, it holds 12,433 um2 of cells and 12,828 um2 of macros,
+synthesizes to 85,148 cells, 17,171 of them registers. Placed at the
+plan's estimate, it holds 13,383 um2 of cells and 12,828 um2 of macros,
 which gives
 
-   W = sqrt((12,433 + 12,828) / (0.4 * 0.52)) = 348.5 um.
+   W = sqrt((13,383 + 12,828) / (0.4 * 0.52)) = 355.0 um.
 
-The steps around it give the utilizations below (floorplan check of the
-placed design, cells without taps).
+The plan's estimate and the step below it give the utilizations below
+(placed DEF of run ``lay12``, cells without taps).
 
 ===========  ==========  ============  ===========
 W (um)       H (um)      L (um2)       Utilization
 ===========  ==========  ============  ===========
-347.76       173.88      48,375        52.2% (estimate)
-349.92       174.96      48,978        51.6%
+347.76       173.88      48,375        54.2% (estimate)
+349.92       174.96      48,978        53.5%
 ===========  ==========  ============  ===========
 
-W = 349.92 um is taken, the plan's estimate, since the routed design
-grows by the clock tree and hold buffers and the wider outline leaves the
-bank columns their 14 um channels and corner gap. The die is 61,222 um2,
-which is the goal of the derivative's configuration. The notch runs from
-x = 209.95 um and y = 87.48 um.
+W = 349.92 um is kept, the plan's estimate, although the rule now asks for
+355.0 um, and the placed design stands above 52% as at three banks. Of the
+two steps it is the one that leaves the bank columns their 14 um channels
+and corner gap. The die is 61,222 um2, which is the goal of the
+derivative's configuration. The notch runs from x = 209.95 um and
+y = 87.48 um.
 
 Macro placement
 ---------------
@@ -1607,8 +1606,8 @@ The channels are 14 um in each bank pair (13.9 um in the second, after the
 spacing), 14 um for the segmenter and the corner gap, and 39.2 um for the
 intake band west of the send tables. The contexts end 48 um below the
 north row edge. The pins are placed by the rules of the three-bank level,
-with ``core_clk`` at x = 130 um, over the centroid of the derivative's
-registers (128.8 um at placement).
+with ``core_clk`` at x = 130 um, 16.6 um west of the centroid of the
+derivative's registers (146.6 um at placement).
 
 Register placement against the plan
 -----------------------------------
@@ -1620,15 +1619,15 @@ boxes by the plan were tried and raised global-route overflow two to three
 times or starved the clock tree near the send tables (run records, Four-bank
 derivative layout). The derivative is placed without them, and the medians
 of these registers remain away from the plan, as at three banks (placed
-design, in um).
+design of run ``lay12``, in um).
 
 ==================================  ==============  ==============  ========================================
 Registers                           Three banks     Four banks      Plan
 ==================================  ==============  ==============  ========================================
-Picker eligibility and pointer      (174.0, 142.3)  (154.2, 153.1)  x 256 to 350, y 40 to 87, by the tables
-Steering FIFO                       (249.4, 54.0)   (272.5, 69.4)   x 59 to 101, y 0 to 80
-Send intake                         (39.0, 63.7)    (28.8, 98.0)    intake band, x 14 to 53
-Banks (median of the bank medians)  (216, 24)       (242, 32)       channels of the bank pairs
+Picker eligibility and pointer      (181.4, 135.7)  (164.9, 150.3)  x 256 to 350, y 40 to 87, by the tables
+Steering FIFO                       (254.4, 47.5)   (273.6, 65.6)   x 59 to 101, y 0 to 80
+Send intake                         (30.1, 82.9)    (29.4, 95.0)    intake band, x 14 to 53
+Banks (median of the bank medians)  (217, 22)       (240, 28)       channels of the bank pairs
 ==================================  ==============  ==============  ========================================
 
 Clock tree at four banks
