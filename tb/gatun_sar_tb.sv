@@ -1460,9 +1460,11 @@ module gatun_sar_tb;
   task automatic case_m4();
     int index;
     int sweeps;
+    int ordered;
     send_record record;
     $display("case M4: first 128 packets of 300 lost, recovered through a probe and the sweep");
     sweeps = env.sweep_nacks;
+    ordered = env.sweep_order_checks;
     index = env.queue_send(0, 300, group_code(0, 6), 1'b0);
     record = env.sends[index];
     record.misroute_drops = 1'b1;
@@ -1474,6 +1476,9 @@ module gatun_sar_tb;
              record.finish_cycle);
     if (!record.completed || record.probes == 0 || env.sweep_nacks - sweeps < 4)
       fail("M4 message did not complete through a probe and a sweep of all four blocks");
+    if (env.sweep_order_checks - ordered < 3)
+      fail($sformatf("M4: %0d sweep NACKs judged against an earlier entry of their visit, 3 expected",
+                     env.sweep_order_checks - ordered));
     check_counters();
   endtask
 

@@ -368,6 +368,10 @@ package sar_tb_pkg;
     int           worst_quiet_latency = 0;
     int           sweep_nacks       = 0;
     int           last_sweep_nack   = -1;
+    int           sweep_order_checks = 0;
+    int           sweep_entry_cycle [int];
+    int           sweep_entry_offset [int];
+    int           sweep_entry_ready_low [int];
     int           generation_drops  = 0;
     ack_message_t lossy_out [$];
 
@@ -1296,6 +1300,33 @@ package sar_tb_pkg;
                        cycle - entry_context.last_progress, pass, describe_ack(message)));
     endfunction
 
+    // The entries of one visit go out nearest the base first, one per block.
+    // With ao_ready high they leave well inside half a pass of the bank, and the
+    // row is visited again only a full pass later, so an offset at or below the
+    // previous one of the context inside half a pass repeats a block of the
+    // visit. Entries held behind ao_ready low, or a pass under an earlier
+    // sweep_interval, are not judged.
+    function void check_sweep_order(ack_message_t message, int context_index);
+      int pass;
+      int offset;
+      int previous;
+      pass = 256 * ((sweep_shadow >> 8) < 2 ? 2 : int'(sweep_shadow >> 8));
+      offset = int'(message.window_offset);
+      if (sweep_entry_cycle.exists(context_index)) begin
+        previous = sweep_entry_cycle[context_index];
+        if (cycle - previous < pass / 2 && sweep_entry_ready_low[context_index] == ready_low_count &&
+            previous - sweep_config_cycle > pass) begin
+          sweep_order_checks++;
+          if (offset <= sweep_entry_offset[context_index])
+            fail($sformatf("sweep NACK at offset %0d follows offset %0d of its context %0d cycles earlier, the entries of one visit must rise: %s",
+                           offset, sweep_entry_offset[context_index], cycle - previous, describe_ack(message)));
+        end
+      end
+      sweep_entry_cycle[context_index] = cycle;
+      sweep_entry_offset[context_index] = offset;
+      sweep_entry_ready_low[context_index] = ready_low_count;
+    endfunction
+
     function void handle_ao(logic [63:0] bits);
       ack_message_t message;
       expected_t entry;
@@ -1387,6 +1418,7 @@ package sar_tb_pkg;
         end
         entry_context = contexts[context_index];
         check_sweep_delay(message, entry_context);
+        check_sweep_order(message, context_index);
         last_sweep_nack = cycle;
         group_first = entry_context.group_first;
         group_size = entry_context.group_size;
