@@ -241,15 +241,15 @@ specification and the testbench or flow run that covers it.
      - CI's step list (``scripts/ci_steps.sh``)
    * - DV-4
      - A shared-script edit made for the derivative could change the
-       three-bank layout under the 1.0 name, and sign-off's record check
+       three-bank layout under its released name, and sign-off's record check
        would accept it within 2%.
      - High
      - ``make signoff`` and ``make`` rebuild ``gatun_sar`` and compare its
-       final DEF with the SHA-256 of release 1.0 (``check-release``), and
-       fail on any difference.
+       final DEF with the SHA-256 of its current release
+       (``check-release``), and fail on any difference. A change that
+       moves that DEF is a new release with a new checksum.
      - ``check-release`` on every rebuild of this work (last in the
-       clean run ``so5`` on eb18f9f), and its bad case ``release_def`` in
-       CI
+       release run ``so_rel12``), and its bad case ``release_def`` in CI
    * - DV-5
      - Firmware written for 1,024 contexts loses every header to contexts
        768 to 1,023 on a three-bank chip, and both levels read the same ID.
