@@ -114,6 +114,12 @@ order by the dispatch rules of the specification, section 4.3. A message
 for a slot that is not outstanding, or whose bit 63 differs from bit 0 of
 the slot's current generation, is dropped without effect.
 
+Behind the queue's memory, its registers and the retransmit unit's buffers
+hold up to nine more messages. While the expansion of a NACK is held, 73
+messages are taken before ``ai_ready`` falls. While ``pd_ready`` is held
+low, about 80 NACKs with one hole each are taken, because their retransmits
+move on into the transmit stages.
+
 RX headers in
 -------------
 
