@@ -203,6 +203,89 @@ if {[llength $unbuffered]} {
 }
 
 # ======================================================================
+# Nets held by case analysis
+# ======================================================================
+
+# Both modes hold scan_en and scan_mode, so the timer gives their buffer
+# trees no slew, and no repair sees what the routed wires do to them (at
+# three banks an INVx1 ended up driving eleven scan enables over 152 um,
+# 521 ps at SS). The hold is lifted in both modes for one repair on the
+# extracted wires and then put back, func last, whose mode the commands
+# had. Only new and resized cells move in legalisation, and only their
+# nets are routed again.
+proc cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+set cells_before [cell_states $block]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_route -start_incremental
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+repair_design
+foreach {mode level} {shift 1 func 0} {
+    set_mode $mode
+    set_case_analysis $level [get_ports {scan_en scan_mode}]
+}
+set repaired {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]
+            || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend repaired $inst
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+if {[llength $repaired]} {
+    detailed_placement
+}
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts "droute: [llength $repaired] cells added or resized on the case-held nets, [dict size $touched] nets routed again"
+if {[dict size $touched]} {
+    route_detailed $reports/droute_case_nets_drc.rpt
+    extract_routed $build_dir/5_2_route.spef
+    report_scenes droute_case_nets
+}
+
+# ======================================================================
 # Clock trim
 # ======================================================================
 
