@@ -21,20 +21,13 @@ ports and registers are specified in the Gatun-SAR interface document, and
 its design in the Gatun-SAR specification.
 
 Unless a figure names another source, it comes from the layout of release
-1.2, which the flow of commit 551e60b built from the RTL of commits cbe64fa
-and b096bda as run ``lay12`` (``build/gatun_sar``). Its final DEF has the
-SHA-256 of release 1.2 (0140656f...). The layout meets setup at SS by
-46.2 ps and hold at FF by 8.7 ps in the ``func`` mode
-(``reports/final_timing.rpt``), and by 51.7 ps and 9.1 ps in the sign-off
-run ``rec12``. The hand-off views of this layout are not yet written, and
-its IR drop, DRC and LVS are left to the release sign-off run ``so_rel12``.
-Figures that rest on the views or on a whole sign-off therefore come from
-run ``so_clean``, the layout that ``make signoff`` built from a clean
-checkout of commit fd81158, and name that run. The release run
-``so_release`` on commit a599f41 rebuilt the same final DEF byte for byte
-and gave the same sign-off figures, which are recorded in the run records
-(Whole sign-off runs, sections Clean-checkout run and Release run) and the
-project README.
+1.2 and its release run ``so_rel12``, which rebuilt ``gatun_sar`` from a
+clean checkout of commit 58c7a9f and signed it off with the release bars.
+Its final DEF has the SHA-256 of release 1.2 (7a03d75a...). The layout
+meets setup at SS by 51.7 ps and hold at FF by 9.1 ps in the ``func``
+mode, as sign-off times it. The sign-off figures are recorded in the run
+records (Whole sign-off runs, section Release 1.2 run) and the project
+README.
 
 
 Outline and pins
@@ -134,11 +127,10 @@ Static drop
 -----------
 
 The chip's supply budget allows 3% of static drop per rail. The block's
-own drop from its M7 pins, as the whole sign-off of run ``so_clean``
-measured it with ideal supplies on the pins, is 1.18% (8.27 mV) on VDD and
-1.08% (7.54 mV) on VSS. That leaves 1.82% on VDD and 1.92% on VSS for the
-chip grid's drop to the pins. The release run ``so_release`` measured the
-same. Sign-off counts 81 mW of SRAM power against the specification's
+own drop from its M7 pins, as the release run ``so_rel12`` measured it
+with ideal supplies on the pins, is 1.18% (8.27 mV) on VDD and 1.05%
+(7.37 mV) on VSS. That leaves 1.82% on VDD and 1.95% on VSS for the chip
+grid's drop to the pins. Sign-off counts 81 mW of SRAM power against the specification's
 25.1 mW, so the block's figures are an upper bound.
 
 Metal stack
@@ -175,23 +167,21 @@ routed tree, given below in ps from the clock pin. The mean is taken over
 the registers, each midway between its early and late arrival. The
 reference register is the one nearest that mean at SS, from which the
 hand-off SDC counts the port budgets, and its early and late arrivals
-include the 5% derates. The means at SS and FF come from the project's
-clock tree check on run ``lay12``. The TT row and the reference
-register's arrivals come from the hand-off SDC written on run
-``so_clean``.
+include the 5% derates. The figures come from the hand-off SDC written
+on the release run ``so_rel12``.
 
 ======  ===========  ================  ===========  ================
 Corner  core_clk     core_clk          fabric_clk   fabric_clk
         mean         reference         mean         reference
 ======  ===========  ================  ===========  ================
-SS      278.3        253.8 to 292.8    118.8        98.4 to 112.9
-TT      201.0        186.5 to 214.6    78.3         72.1 to 82.6
-FF      164.7        148.5 to 170.6    68.0         56.8 to 65.0
+SS      278.2        258.9 to 297.4    118.7        109.7 to 125.4
+TT      205.7        191.0 to 219.3    86.2         79.6 to 90.8
+FF      164.7        152.5 to 174.7    68.0         62.7 to 71.5
 ======  ===========  ================  ===========  ================
 
 The ``core_clk`` reference register of that SDC is
-``u_send_intake.age[118][1]$_DFFE_PP_`` and the ``fabric_clk`` one
-``u_ahb_registers.u_slave.transfer_address[6]$_DFFE_PP_``. The core
+``u_send_intake.age[355][0]$_DFFE_PP_`` and the ``fabric_clk`` one
+``u_ahb_registers.u_slave.request_write_data[2]$_DFFE_PP_``. The core
 insertion is within the specification's 360 ps limit. Its skew over all
 registers meets the 30 ps target (22.1 ps at SS and 24.9 ps at FF by the
 project's clock tree check), and the port registers stay within 6.9 ps of
@@ -208,20 +198,20 @@ the SDC assumes, counted from the reference register's clock arrival. The
 internal share is what the specification leaves to the block after the
 budget, uncertainty, setup, scan mux or clock-to-Q, port-register skew and
 OCV. The table gives both with the worst port slack at SS of run
-``so_clean`` in the ``func`` mode, timed with the hand-off SDC on the
+``so_rel12`` in the ``func`` mode, timed with the hand-off SDC on the
 hand-off netlist and SPEF.
 
 =================  =======  ==========  ===========  ===========  ==========
 Interface          Budget   Internal,   Internal,    Setup        Hold
                    (ps)     in (ps)     out (ps)     slack (ps)   slack (ps)
 =================  =======  ==========  ===========  ===========  ==========
-``sd_``            400      470         455          95.8         37.7
-``ai_``            450      425         410          162.3        74.7
-``rx_``            500      375         360          98.8         92.9
-``ao_``            500      375         360          66.7         77.2
-``pd_``            350      520         505          163.2        64.7
-AHB-Lite           1,100    1,190       1,175        968.1        33.8
-Scan (``func``)    200      \-          \-           256.1        35.3
+``sd_``            400      470         455          97.2         54.4
+``ai_``            450      425         410          164.2        55.9
+``rx_``            500      375         360          95.4         65.8
+``ao_``            500      375         360          48.1         75.4
+``pd_``            350      520         505          140.1        63.8
+AHB-Lite           1,100    1,190       1,175        969.8        43.3
+Scan (``func``)    200      \-          \-           176.2        49.1
 =================  =======  ==========  ===========  ===========  ==========
 
 Every budget has a minimum of 0. Every input is driven by
@@ -419,22 +409,20 @@ View list
 
 ``make views`` writes the views below into ``build/gatun_sar/views`` from
 the routed database ``build/gatun_sar/final.odb`` and its SPEF. The
-figures of this section come from views written on the routed database
-of run ``so_clean`` (commit fd81158). The views written on the release run
-``so_release`` (commit a599f41) equal them except for the
-commit named in the Liberty and SDC headers.
+figures of this section come from the views written on the routed
+database of the release run ``so_rel12`` (commit 58c7a9f).
 
 =======================  ===========================================  =======================================
 View                     File                                         Source
 =======================  ===========================================  =======================================
-Abstract                 ``gatun_sar.lef``                            ``final.odb`` of run ``so_clean``,
-                                                                      commit fd81158
+Abstract                 ``gatun_sar.lef``                            ``final.odb`` of run ``so_rel12``,
+                                                                      commit 58c7a9f
 Timing models            ``gatun_sar_SS.lib``, ``_TT``, ``_FF``       ``final.odb`` and ``final.spef``,
                                                                       one session for each corner
 Netlist                  ``gatun_sar.v``                              ``final.v`` of the finish stage,
-                                                                      run ``so_clean``, commit fd81158
+                                                                      run ``so_rel12``, commit 58c7a9f
 Parasitics               ``gatun_sar.spef``                           ``final.spef`` of the finish stage,
-                                                                      run ``so_clean``, commit fd81158
+                                                                      run ``so_rel12``, commit 58c7a9f
 Constraints              ``gatun_sar_func.sdc``, ``_shift.sdc``       ``constraints/*.sdc`` evaluated on
                                                                       ``final.odb`` and ``final.spef``
 Stack script             ``derive_stack.py``                          ``scripts/derive_stack.py`` as built
@@ -472,15 +460,17 @@ beside the tree's mean insertion.
 Corner  pd_valid early    pd_valid late    core_clk mean     ``pd_ready``
         (ps)              (ps)             insertion (ps)    setup (ps)
 ======  ================  ===============  ================  ==============
-SS      380.2             634.8            273.3             176.7
-TT      279.4             460.0            201.0             114.6
-FF      221.2             360.3            160.3             81.0
+SS      381.6             563.1            281.2             194.2
+TT      281.5             413.4            208.2             124.5
+FF      223.6             327.5            166.9             86.1
 ======  ================  ===============  ================  ==============
 
-The hold arcs of the inputs are positive (for ``sd_valid`` at SS, 88 to
-98 ps), which they are only with the insertion in them. The SRAM views
+The hold arcs of the inputs are positive but one (median 155.2 ps at SS,
+127.6 ps at TT and 110.5 ps at FF), which they are only with the insertion
+in them. That of ``scan_in[14]`` is -40.4 ps at SS and -15.7 ps at TT
+(Checks below). The SRAM views
 are typical only and carry a 10% derate at every corner. The minimum
-period of the models (941.4 ps at SS, 707.9 ps at TT and 624.0 ps at FF)
+period of the models (943.9 ps at SS, 706.2 ps at TT and 619.6 ps at FF)
 and the SRAM clock pins' load on the tree rest on those views and are
 estimates. Each Liberty header says so.
 
@@ -529,9 +519,13 @@ below.
   setup or hold slack at SS more than 0.05 ps from that of the project's
   SDC on the same netlist and SPEF.
 
-On run ``so_clean`` every check passed. Both modes read back with no
-warning, and the 662 timed ports of ``func`` and 660 of ``shift`` had the
-same slack within 0.001 ps with either SDC. The abstract and constraint
+On run ``so_rel12`` every check passed but the rule on input hold arcs.
+``scan_in[14]`` has a hold arc of -40.4 ps at SS and -15.7 ps at TT,
+because the path from its pin to the head of its chain is longer than the
+clock insertion there. The rule stays, and the miss stays open until the
+chain heads lie near their pins. Both modes read back with no warning,
+and the 662 timed ports of ``func`` and 660 of ``shift`` had the same
+slack within 0.001 ps with either SDC. The abstract and constraint
 checks fail on the bad cases in ``tests/cases/views``, which
 ``scripts/run_check_cases.sh`` runs.
 
@@ -575,28 +569,27 @@ Clocks
 ------
 
 The mean clock arrival at the registers, in ps from the clock port, is
-given below (project's clock tree check on run ``lay12`` at SS and FF,
-views of the layout of commit 9507c61, that of run ``so4_b``, at TT). The
+given below (sign-off's mean clock arrival in run ``so_rel12``). The
 chip's clock plan must allow for the derivative's longer insertion at the
-same port budgets (``gatun_sar``: 278.3 ps at SS).
+same port budgets (``gatun_sar``: 281.2 ps at SS).
 
 =======  ================  ================
 Corner   ``core_clk``      ``fabric_clk``
 =======  ================  ================
-SS       308.6             119.2
-TT       213.1             86.6
-FF       190.7             68.4
+SS       312.0             121.2
+TT       236.9             88.4
+FF       193.7             70.0
 =======  ================  ================
 
 Static drop
 -----------
 
-Sign-off's static analysis of run ``so4_b``, fed at the M7 pins with
+Sign-off's static analysis of run ``so_rel12``, fed at the M7 pins with
 about 91 mW of SRAM power (each SRAM counted twice, as for ``gatun_sar``),
 gives 1.18% on VDD (8.26 mV) and 1.05% on VSS (7.37 mV), both worst at the
 ACK/NACK out-queue register file in the south-east corner. Of the chip's
 3% per rail, the block uses 1.2%, as ``gatun_sar`` does (1.18% and
-1.08%); 1.8% is left to the chip's grid and bumps.
+1.05%); 1.8% is left to the chip's grid and bumps.
 
 Software
 --------
@@ -612,16 +605,12 @@ Views
 ``make views DESIGN=gatun_sar_4bank`` writes the same set of views as for
 ``gatun_sar`` into ``build/gatun_sar_4bank/views``. ``make check-views``
 reads them back. The abstract, netlist, parasitics and both hand-off SDCs
-pass. The three timing models fail one rule of the check. On the layout
-of commit eb18f9f (that of the clean sign-off run ``so5``), two scan
-inputs have hold arcs at or below zero: ``scan_in[13]`` at -33.8 ps at
-SS and -13.5 ps at TT, and ``scan_in[11]`` at -4.4 ps at SS. The head of
-chain 13 is a register of the receive steering FIFO at (270, 86) um,
-346 um of Manhattan distance from its pin at (12.5, 174.9) um, so the wire
-from the pin outlasts the clock insertion. The median hold arc is
-148.0 ps at SS (early insertion 266.2 ps), 122.8 ps at TT and 109.2 ps at
-FF, so the models carry the insertion; the rule that every arc be
-positive stays, and the miss stays open until the chain heads lie near
-their pins. Chains stitched in horizontal bands bring every head within
+pass. The SS timing model fails one rule of the check. On the layout of
+run ``so_rel12`` (commit 58c7a9f), ``scan_in[13]`` has a hold arc of
+-7.2 ps at SS, because the path from its pin to the head of its chain is
+longer than the clock insertion there. The median hold arc is 181.1 ps at
+SS (early insertion 286.9 ps), 149.7 ps at TT and 132.4 ps at FF, so the
+models carry the insertion; the rule that every arc be positive stays,
+and the miss stays open until the chain heads lie near their pins. Chains stitched in horizontal bands bring every head within
 182 um of its pin and pass the check, but they move the placement and
 with it the clock tree (run records, Four-bank derivative layout).

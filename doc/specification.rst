@@ -905,16 +905,14 @@ neighbours abut. Its 598 rows of 0.27 um run from y = 0.27 um to
 161.73 um. The lower 298 rows span x = 0.27 um to 323.73 um and the upper
 300 end at x = 194.13 um under the notch.
 
-The figures of this section come from the layout of release 1.2, which
-the flow of commit 551e60b built as run ``lay12``. Its final DEF has the
-SHA-256 of release 1.2 (0140656f...). The RTL of commits cbe64fa and
-b096bda guards every read past an array end and synthesizes to 75,565
-cells, 15,606 of them registers. Placed, the design uses 54.7% of the L,
-with 12,234 um2 of cells and 10,721 um2 of macros. Routed, with the clock
-trees and hold buffers, it uses 56.9% with 13,151 um2 of cells (placed DEF
-and floorplan check on the final DEF of run ``lay12``). The sign-off
-timing of the layout comes from the sign-off run ``rec12``, and its IR
-drop, DRC and LVS are left to the release sign-off run ``so_rel12``.
+The figures of this section come from the layout of release 1.2 (run
+``lay12``, and the release run ``so_rel12`` on commit 58c7a9f, whose final
+DEF has the SHA-256 of release 1.2, 7a03d75a...). The RTL guards every
+read past an array end and synthesizes to 75,565 cells, 15,606 of them
+registers. Placed, the design uses 54.7% of the L, with 12,234 um2 of
+cells and 10,721 um2 of macros. Routed, with the clock trees, hold
+buffers and the scan-enable repair, it uses 56.9% with 13,153 um2 of
+cells. The release run signs off its timing, drop, DRC and LVS.
 
 The outline scales with the number of banks as below. The figures use the
 planning estimate of about 591 um2 of cells per bank and are not measured.

@@ -7,7 +7,7 @@ Gatun-SAR run records
 
 Gatun-SAR is hardened flat on ASAP7 with the stack cut to M1 to M7 and is
 closed at 1.0 GHz at the slow corner. This folder records the synthesis,
-layout and sign-off runs of 2026-12-19 to 2026-12-21 that decided how the
+layout and sign-off runs of 2026-12-19 to 2026-12-22 that decided how the
 block and its four-bank derivative are built, together with the runs that
 failed on the way.
 
@@ -960,6 +960,105 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - 0
      - \-
+   * - ``lay12``, ``gatun_sar``
+     - 12-22
+     - cbe64fa to b096bda (repaired RTL), flow before the clock trim
+     - 3
+     - finish and GDS, own checks 7 of 7, final DEF 0140656f...
+     - +46.2
+     - 0
+     - +8.7
+     - 27 in the final report
+     - 0
+     - 54.7% placed, 56.9% routed
+   * - ``lay12``, ``gatun_sar_4bank``
+     - 12-22
+     - as ``lay12``
+     - 4
+     - finish and GDS; clock tree check FAIL (31.1 ps)
+     - +51.3
+     - 0
+     - +9.7
+     - 7 in the final report
+     - 0
+     - 53.5% placed
+   * - ``lay12t``
+     - 12-22
+     - 551e60b, clock trim after detailed routing
+     - 4
+     - finish and GDS, own checks 7 of 7, clock tree check PASS (23.6 ps); three-bank DEF unchanged
+     - +51.3
+     - 0
+     - +8.4
+     - 7 in the final report
+     - 0
+     - 53.5% placed
+   * - ``rec12``
+     - 12-22
+     - layout of ``lay12``, ``gatun_sar``
+     - 3
+     - sign-off of bench, size, placement, routing, power, slack, constrained, exceptions and sdc with ``--record``, 9 passed
+     - +51.7
+     - 0
+     - +9.1
+     - \-
+     - \-
+     - 13,151 um2 cells
+   * - ``func12``
+     - 12-22
+     - d84ca14 to bcd4c69, sign-off of bench, coverage and mutants
+     - 3, 4
+     - 3 banks PASS (29 of 30, 18 of 20); 4 banks FAIL (25 of 30), then PASS after the core reset window check (26 of 30, 15 of 20)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``so_rel12``, first attempts of ``gatun_sar``
+     - 12-22
+     - 77dd301, 29e1eeb and 1cc3e29, clean clones, ``make level-signoff`` with ``--release``
+     - 3
+     - stopped after crossings FAIL (an entry that matched nothing, 77dd301); killed for lack of memory 25 min in, after crossings PASS (29e1eeb); stopped after electrical FAIL (27 scan-enable pins over the slew limit, 1cc3e29)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``so_rel12``, first attempt of ``gatun_sar_4bank``
+     - 12-22
+     - 1cc3e29, clean clone, ``make level-signoff`` with ``--release --record``
+     - 4
+     - SIGNOFF ERROR, the command takes no ``--record`` with ``--release``; own checks 7 of 7; final DEF 8f5823ad...
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``so_rel12``, ``gatun_sar``
+     - 12-22
+     - 58c7a9f, clean clone, ``make level-signoff`` with ``--release`` and ``check-release``
+     - 3
+     - whole sign-off with the release bars, SIGNOFF PASS, record 17 of 17, own checks 7 of 7, release DEF equal; views check fails (1 scan input)
+     - +51.7
+     - 0
+     - +9.1
+     - \-
+     - 0
+     - 13,153 um2 cells
+   * - ``so_rel12``, ``gatun_sar_4bank``
+     - 12-22
+     - 58c7a9f, clean clone, ``make level-signoff`` with ``--record``
+     - 4
+     - whole sign-off, SIGNOFF PASS, own checks 7 of 7; views check fails (1 scan input)
+     - +54.7
+     - 0
+     - +7.7
+     - \-
+     - 0
+     - 14,752 um2 cells
 
 The markers of run1, run5 and run6 are the router's own count after the
 route. The others are from the DRC check on the final database.
@@ -1011,19 +1110,24 @@ Record                              Runs
                                     ``bands``, ``dbb60``, ``dbb90``,
                                     ``s90``, ``gb1``, ``gb2``, ``trim1``,
                                     ``trim3``, ``trim32``, ``size3``,
-                                    ``rct1``, ``trimA``, ``trimB``, ``s90b``
+                                    ``rct1``, ``trimA``, ``trimB``, ``s90b``,
+                                    ``lay12``, ``lay12t``
 ``signoff_early.rst``               early sign-off, ``so_timing``,
                                     ``so_layout_early``
 ``signoff_full.rst``                ``so_full1``, ``so_final``, the ECO with
                                     sign-off parasitics, ``so_grid3``,
                                     ``so_clean``, ``so_release``,
-                                    ``so5``, ``so_rel11``
+                                    ``so5``, ``so_rel11``, ``rec12``,
+                                    ``so_rel12``
 ``bank_loops.rst``                  freeze flow placement, ``check-banks``
 ``grid_ir.rst``                     ``grid1``, ``grid2``, ``grid3``
 ``scan_enable_slew.rst``            ``q1``
 ``route_markers.rst``               ``gatun_sar`` rebuild, ``markers``,
                                     ``pins_only``
 ``mutants_survivors.rst``           ``so_grid3``, CI function step of e754155
+``function_repairs.rst``            bench cases of the four repairs,
+                                    ``func12``, first attempts of
+                                    ``so_rel12``
 ``derivative_4bank.rst``            ``d4_unguided``, ``gds4_a``, ``r80``,
                                     guide trials, ``vC``, ``gds4_d``,
                                     ``gds4_e``, three-bank rebuilds,

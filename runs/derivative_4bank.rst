@@ -365,3 +365,24 @@ placement of the derivative). The change is not on main: it moves the
 derivative's layout and with it the tree, whose skew lands on either
 side of the limit with the placement, and it waits for the trim of the
 tree that the clock tree record names. The views miss stays open.
+
+
+Release 1.2
+===========
+
+The repaired RTL of release 1.2 moved the derivative's placement (run
+``lay12``). Its clock tree check gave 31.1 ps at SS until the detailed
+route stage's clock trim resized four tree buffers at the ends of the
+spread (run ``lay12t``, 23.6 ps at SS and 23.7 ps at FF; run records,
+Clock tree skew, Layout of release 1.2 and the clock trim). The scan-enable
+repair after detailed routing found nothing to change at four banks, so
+the final DEF stayed 8f5823ad.... The whole sign-off with ``--record`` on a
+fresh clone of commit 58c7a9f gave::
+
+   SIGNOFF PASS gatun_sar_4bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +54.7 ps at SS, hold +7.7 ps at FF, static drop 1.18% on VDD
+and 1.05% on VSS, mutants 26 of 30 and 15 of 20, and the own checks 7 of
+7. The placed design uses 53.5% of the L at the locked outline of
+61,222 um2. The views check fails one rule, ``scan_in[13]`` at -7.2 ps at
+SS.

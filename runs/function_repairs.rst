@@ -78,7 +78,7 @@ so on the repaired RTL the case no longer holds the walk when C is
 accepted, and the epoch bit is exercised only by the random runs. A
 version with the flood 10 cycles before the tick failed on the repaired
 RTL for the flooded send itself, because the probe check measures from
-the ai_ transfer of a NACK rather than from its dispatch. Both are listed
+the ``ai_`` transfer of a NACK rather than from its dispatch. Both are listed
 as weaknesses of the bench.
 
 
@@ -172,3 +172,60 @@ NACK that followed carried path 1 and matched no context in the model::
 
 The model now sets the last arrival path and cycle when a header opens a
 context.
+
+
+Function checks before the release runs
+=======================================
+
+Run ``func12`` ran the sign-off command's bench, coverage and mutant
+checks at both levels on the repaired RTL before the release runs (``-j
+4``, then ``-j 2``). At three banks all passed (mutants 29 of 30 and 18 of
+20, lines 99.8%, branches 99.4%). At four banks the mutant check failed
+the bar of 85%::
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+One survivor was ``u_core_reset_at_fabric.released is never reset``, with
+which the fabric side sees the core reset one edge late. The core_reset
+run now judges every AHB access taken from the third fabric_clk edge after
+core_rst_n falls until it rises, which must end with the two-cycle ERROR
+and change no register (interface, AHB-Lite slave, Resets), and it makes
+seven such accesses in a reset of its own. With that check the mutant
+check passed at four banks, 26 of 30 and 15 of 20. A survivor of the
+three-bank draw, the far view of the fabric reset stuck at 0, is caught by
+the unit benches of the reset crossings and of the reset synchronizers,
+which the mutant check does not run. The window run also checks that the
+sweep NACKs of one context visit carry rising offsets (specification,
+Context sweep), for the survivor that forgets block 0 of a record once a
+later block is sent. The sign-off's own build of that mutant was not run
+again with this check.
+
+
+First release attempts of gatun_sar
+===================================
+
+The first release run of ``gatun_sar`` (clone of 77dd301) failed the
+crossings entry described above and was stopped. The second (clone of
+29e1eeb) passed lock, size, structure, placement, design, grid, LVS,
+equivalence and crossings, and 25 minutes in the kernel's out-of-memory
+killer ended the sign-off process, which held 29.4 GB while two mutant
+proofs held 9.5 and 7.5 GB of the machine's 47 GB. A swap file of 48 GB
+was then added.
+
+The third (clone of 1cc3e29) failed the electrical check, and was stopped
+once the cause was found::
+
+   fail slew/func/SS: 27 pins over; worst g_bank[0].u_bank.op_packet[0]$_DFF_P_/SE 0.5024 ns (at most 0.32), g_bank[0].u_bank.op_packet[4]$_DFF_P_/SE 0.4936 ns (at most 0.32)
+
+An INVx1 of the ``scan_en`` tree drove eleven scan enables over 152 um of
+wire. Both modes hold ``scan_en`` and ``scan_mode`` by case analysis, so
+the timer gives their trees no slew and the routed repair never saw the
+net (the same cause as run records, Slew on the scan-enable tree, found
+then on placement estimates). With the hold lifted in the flow's own
+timer the pin read 521 ps at SS. The detailed route stage now lifts the
+hold in both modes for one design repair on the extracted wires and puts
+it back (commit a93c73c). At three banks it inserted 8 buffers in 4 nets,
+and no slew or capacitance violation is left with the hold lifted; at four
+banks it found nothing to repair. The three-bank final DEF became
+7a03d75a..., the derivative's stayed 8f5823ad.... That run also passed
+slack, corners, bench and coverage before it was stopped.

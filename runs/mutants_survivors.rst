@@ -206,3 +206,54 @@ after a core reset                     changes, and the bench cannot time the
 The equivalence of the six was judged by reading, not proved. The four-bank
 draw was not repeated at three banks, where the check of commit 2b7d194
 passed with 30 of 30 and 17 of 20 on the earlier bench.
+
+
+Release 1.2 draws
+=================
+
+The RTL of release 1.2 changes the draw at both levels. The release runs
+``so_rel12`` (commit 58c7a9f) caught 29 of 30 and 18 of 20 at three banks,
+and 26 of 30 and 15 of 20 at four, where 26 and 14 are the bars. The
+survivors are listed below with how each was judged. Those judged
+equivalent were judged by reading the RTL, not proved, and the ones
+marked not judged were not read in full.
+
+=====================================  ==========================================
+Mutant (level)                         Judgement
+=====================================  ==========================================
+19, far view of the fabric reset       Caught by the unit benches of the reset
+stuck at 0 (3 banks)                   crossings and of the reset synchronizers
+                                       (6 of 9 runs fail on a copy with the view
+                                       tied to 0), which the mutant check does
+                                       not run.
+108, T2 path register of the picker    Equivalent, as for the three-bank
+loading every cycle (3 banks,          survivor of the same register above.
+control)
+98, bank 1's sweep row stepping when   Not judged. The row order and the pass
+no sweep starts (3 banks, control)     time change; the bench's sweep checks
+                                       did not fail.
+5, hold arm of the ACK generator's     Equivalent, as judged for the same
+``emitted`` bit 0 stuck at 0 (4)       mutant of the release 1.1 draw.
+16, bank 2's first record entry not    Equivalent, as for release 1.1.
+clocked in reset (4)
+30, ``hreadyout`` not raised with the  Equivalent at the ports. IDLE raises
+acknowledge (4)                        ``hreadyout`` one cycle later, which is
+                                       one more wait state of the same access.
+92, register write data captured in    Equivalent, as the same site in release
+every cycle but the start (4,          1.1.
+control)
+94, age tick request not reset (4,     Equivalent in practice, as for release
+control)                               1.1.
+95, macro 1 read data of the path      Equivalent, as for release 1.1.
+picker loaded every cycle (4,
+control)
+10, strip or refill of a path in T3    Not caught, as for release 1.1.
+not merged into the T3 write (4)
+102, age of slot 443 written every     Not caught. Release 1.1's bench caught
+cycle (4, control)                     the same site through the probe check of
+                                       the total_loss run; on release 1.2 the
+                                       check did not fail, and the cause was
+                                       not found.
+97, bank 0's overdue sweep mark not    Not judged. Forced visits would then take
+cleared by a visit (4, control)        half of bank 0's read slots for good.
+=====================================  ==========================================

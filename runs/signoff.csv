@@ -16,16 +16,16 @@ gatun_sar,timed_endpoints,66012
 gatun_sar,wire_length_um,789940
 gatun_sar_4bank,bench_rx_packets_per_cycle,1
 gatun_sar_4bank,bench_tx_packets_per_cycle,1
-gatun_sar_4bank,cell_area_um2,13588.9
+gatun_sar_4bank,cell_area_um2,14752.4
 gatun_sar_4bank,core_area_um2,60938.9
 gatun_sar_4bank,die_area_um2,61222
 gatun_sar_4bank,excepted_endpoints,332
 gatun_sar_4bank,exceptions,24
-gatun_sar_4bank,hold_slack_ns,0.010013
+gatun_sar_4bank,hold_slack_ns,0.007679
 gatun_sar_4bank,max_delays_ns,1
 gatun_sar_4bank,period_ns,1
-gatun_sar_4bank,power_mw,118.282
-gatun_sar_4bank,setup_slack_ns,0.057189
-gatun_sar_4bank,synth_cells,78145
-gatun_sar_4bank,timed_endpoints,67776
-gatun_sar_4bank,wire_length_um,862121
+gatun_sar_4bank,power_mw,121.095
+gatun_sar_4bank,setup_slack_ns,0.054744
+gatun_sar_4bank,synth_cells,85132
+gatun_sar_4bank,timed_endpoints,72774
+gatun_sar_4bank,wire_length_um,915967

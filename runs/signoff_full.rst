@@ -332,10 +332,69 @@ Lock                         pass            pass            pass
 Record                       not applicable  17 of 17 pass   17 of 17 pass
 Checks passed                28 each         29              29
 Own checks                   7 of 7 each     7 of 7          7 of 7
-Sign-off time                148 and 153 min 84 min          92 min
+Sign-off time                148, 153 min    84 min          92 min
 ===========================  ==============  ==============  ==================
 
 The sign-off times of ``so5`` are the three-bank rerun with
 ``check-release`` (148 min 14 s) and the derivative's last item
 (``routing`` at 9,166 s); ``so_rel11`` ran the same checks in less time,
 for reasons this record does not trace.
+
+
+Release 1.2 run
+===============
+
+``so_rel12`` signed off both levels of the repaired RTL on commit 58c7a9f,
+each on a fresh clone beside the lock folder with ``build/`` linked to a
+new empty folder and three sign-off jobs. ``gatun_sar`` ran
+``make level-signoff DESIGN=gatun_sar SIGNOFF_FLAGS=--release`` and
+``make check-release`` from 02:00:42 (83 min 41 s with its rebuild and own
+checks). ``gatun_sar_4bank`` ran ``make level-signoff
+DESIGN=gatun_sar_4bank SIGNOFF_FLAGS=--record`` from 02:15:42 beside it
+(104 min 30 s), because the command refuses ``--record`` together with
+``--release`` and the derivative's recorded figures were those of release
+1.1. The machine had a swap file of 48 GB, of which up to 29 GB was in use
+while both ran. The earlier attempts of the same night are in
+``function_repairs.rst``.
+
+The verdicts and the lines that decide a release read::
+
+   SIGNOFF PASS gatun_sar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   7 passed, 0 failed
+   release DEF: PASS, equal to the release
+   SIGNOFF PASS gatun_sar_4bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   7 passed, 0 failed
+
+The three-bank record compares with the figures of ``rec12``, recorded on
+the layout before the repair of the scan-enable tree, and all 17 lie
+within their tolerance. The final DEFs are 7a03d75a... (``gatun_sar``) and
+8f5823ad... (``gatun_sar_4bank``).
+
+===================================  ==================  ==================
+Figure                               ``gatun_sar``       ``gatun_sar_4bank``
+===================================  ==================  ==================
+Setup at SS, TT, FF (ps)             +51.7, +176.7,      +54.7, +196.6,
+                                     +244.9              +251.6
+Hold at FF and SS (ps)               +9.1, +15.7         +7.7, +18.3
+Shift setup at SS (ps)               +742                +719
+Static drop VDD, VSS                 1.18%, 1.05%        1.18%, 1.05%
+Worst slew (ns, limit 0.32)          0.300               0.245
+Power on the workload (mW)           108.2               121.1
+Sign-off clock skew, unjudged (ps)   28.3                27.7
+Own clock tree check SS, FF (ps)     22.1, 24.9          23.6, 23.7
+Mean insertion at SS (ps)            278.3               308.6
+Lines, branches                      99.8%, 99.4%        99.8%, 99.4%
+Mutants, all and control             29 of 30, 18 of 20  26 of 30, 15 of 20
+Synthesized cells, registers         75,551, 15,606      85,132, 17,171
+DRC, router markers                  0, 0                0, 0
+===================================  ==================  ==================
+
+``make views check-views`` then ran on each clone. ``gatun_sar`` wrote
+and read back its views in 48 s and failed one rule: ``scan_in[14]`` has
+a hold arc of -40.4 ps at SS and -15.7 ps at TT (medians 155.2, 127.6 and
+110.5 ps at SS, TT and FF). ``gatun_sar_4bank`` failed the same rule for
+``scan_in[13]`` at SS (-7.2 ps; medians 181.1, 149.7 and 132.4 ps), in 56 s.

@@ -13,8 +13,9 @@ banks, 14 SRAM macros and 768 contexts, and the derivative
 
 ![Floorplan of gatun_sar: macros, cells by unit and pins by side](doc/layout.png)
 
-The picture shows `gatun_sar`. The derivative's, from the layout of
-commit fca2b07, is [doc/layout_4bank.png](doc/layout_4bank.png). The specification is
+The picture shows `gatun_sar`, and the derivative's is
+[doc/layout_4bank.png](doc/layout_4bank.png), both from the layouts of
+release 1.2. The specification is
 [doc/specification.rst](doc/specification.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes are
 in [doc/integration.rst](doc/integration.rst) and the design review is in
@@ -22,150 +23,147 @@ in [doc/integration.rst](doc/integration.rst) and the design review is in
 
 ## Status
 
-**`gatun_sar`** is **signed off** and **released as 1.0** at commit
-a599f41. Its release run `so_release` rebuilt the level from a
-clean checkout of a599f41 and gave
+Both levels are **signed off** and **released as 1.2**. Release 1.2
+repairs four defects of function that both earlier releases carry: the
+ACK/NACK in queue dispatched one NACK every seven cycles, a send accepted
+during an age walk held by a probe took that walk's step and was probed
+early, a core reset next to a fabric edge could leave the AHB slave's
+request high and hang the bus, and a refill with `token_max` 0 left an
+eligible path armed. It also narrows the crossing entry of the reset pins
+to the reset synchronizers (run records, Dispatch, slot age, reset view
+and token repairs). The repairs move both layouts, so release 1.2
+replaces release 1.0 of `gatun_sar` and release 1.1 of
+`gatun_sar_4bank`.
+
+**`gatun_sar`** is released as 1.2 at commit 58c7a9f. Its release run
+`so_rel12` (`make level-signoff DESIGN=gatun_sar SIGNOFF_FLAGS=--release`
+and `make check-release` on a fresh clone beside the lock, `build/`
+linked to an empty folder, three sign-off jobs) rebuilt the level from RTL
+to GDS and gave
 
     SIGNOFF PASS gatun_sar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with all seven own checks passing (run records, Whole sign-off runs).
-Release 1.0 rebuilds from commit a599f41. The current lock also holds the
-derivative's limits, which that commit lacks, so a release run of 1.0
-beside the current lock fails its lock check. The current main rebuilds
-the same final DEF byte for byte: `make check-release` compares it with
-the SHA-256 of release 1.0 (9badc9c8...), and `make` and `make signoff`
-fail on a difference. The bench changes for the derivative (bank count by
-define, STATUS read, overload and context-walk cases) run at three banks
-in CI with coverage and mutants. On commit eb18f9f the clean run `so5`
-signed it off again with the same figures:
+with the seven own checks passing, every recorded figure within its
+tolerance and the final DEF equal to the release checksum (7a03d75a...).
 
-    SIGNOFF PASS gatun_sar: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-with the own checks 7 of 7 and `check-release` passing. Its first
-sign-off in that run was killed for lack of memory and was run again in
-the same clone (`make level-signoff DESIGN=gatun_sar`, 148 min). The
-release run `so_rel11` of release 1.1 (below) signed it off once more
-with the release bars and the same figures:
-
-    SIGNOFF PASS gatun_sar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-**`gatun_sar_4bank`** is **signed off** and **released as 1.1** at
-commit c7fd288, whose RTL, constraints and flow are those of eb18f9f.
-The clean sign-off run `so5` (`make signoff` on a fresh clone of
-eb18f9f, `build/` linked to an empty folder beside the lock) built it
-from RTL to GDS and gave
+**`gatun_sar_4bank`** is released as 1.2 at the same commit. Its run
+`so_rel12` (`make level-signoff DESIGN=gatun_sar_4bank` with `--record`,
+on a fresh clone as above) rebuilt the level and gave
 
     SIGNOFF PASS gatun_sar_4bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-with all seven own checks passing and the clock tree at 29.5 ps of skew
-at SS and 22.7 ps at FF (run records, Four-bank derivative layout, Clean
-sign-off of both levels on eb18f9f). The release run `so_rel11` rebuilt
-the same final DEF (b6550c2c...) from a fresh clone of c7fd288 and gave
-
-    SIGNOFF PASS gatun_sar_4bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-with the own checks 7 of 7 and every recorded figure within its
-tolerance (Release 1.1). Its hand-off views fail one rule of the
-project's views check, and its clock tree meets the skew limit with
-0.5 ps to spare; these and the other open items are listed under Known
-limits.
+with the seven own checks passing and the clock tree at 23.6 ps of skew at
+SS and 23.7 ps at FF. The command takes no `--record` together with
+`--release`, and the derivative's new figures had to be recorded first,
+so no run with the release bars was made for it: its release rests on
+this whole sign-off with `--record`, in which every check ran and passed
+and the record was written rather than compared. The hand-off views of
+both levels were written again and fail one rule of the project's views
+check (Known limits).
 
 ## Targets and results
 
 The table gives each target of the hand-off sheet and the locked limits
-against the measured result for each level. The `gatun_sar` figures come
-from the release run `so_release` on commit a599f41. The
-`gatun_sar_4bank` figures come from the clean sign-off run `so5` on
-commit eb18f9f and its own checks, unless another run is named. The
-release run `so_rel11` on commit c7fd288 rebuilt both final DEFs byte
-for byte and gave the same figures for both levels (Release 1.1).
+against the measured result for each level, from the release runs of
+release 1.2 (`so_rel12`) and the own checks on the same layouts, unless
+another run is named. Both columns are the layouts that commit 58c7a9f
+builds, and no later commit changes RTL, constraints, flow or bench.
 
-| Target | Specification | `gatun_sar` (`so_release`, a599f41) | `gatun_sar_4bank` (`so5`, eb18f9f) |
+| Target | Specification | `gatun_sar` (`so_rel12`) | `gatun_sar_4bank` (`so_rel12`) |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | met, +64.1 ps (func), +191.8 ps TT, +254.5 ps FF | met, +57.2 ps (func SS), +253.9 ps (func FF) |
-| Hold at FF | 8 ps uncertainty | met, +8.7 ps (func FF) | met, +10.0 ps (func FF), +25.6 ps at SS |
-| Scan shift mode | 100 MHz | met, setup +705 ps at SS | met, setup +758 ps at SS |
-| Port budgets | per interface, 350 to 1,100 ps | met | met (output setup +118.7 ps at SS, output hold +51.1 ps at FF) |
-| Outline | 52% of the L at RTL freeze | 52,488 um2 (W = 324 um) | 61,222 um2 (W = 349.92 um), goal in its configuration |
-| Utilization of the L | 52% | 52.3% placed, 54.5% routed | 51.6% placed (52.0% with taps) |
+| Core clock at SS, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | met, +51.7 ps (func SS), +176.7 ps TT, +244.9 ps FF | met, +54.7 ps (func SS), +196.6 ps TT, +251.6 ps FF |
+| Hold at FF | 8 ps uncertainty | met, +9.1 ps (func FF), +15.7 ps at SS | met, +7.7 ps (func FF), +18.3 ps at SS |
+| Scan shift mode | 100 MHz | met, setup +742 ps at SS | met, setup +719 ps at SS |
+| Port budgets | per interface, 350 to 1,100 ps | met (output setup +112.3 ps at SS, output hold +43.2 ps at FF) | met (output setup +135.0 ps at SS, output hold +48.0 ps at FF) |
+| Outline | 52% of the L at RTL freeze | 52,488 um2 (W = 324 um), locked | 61,222 um2 (W = 349.92 um), locked |
+| Utilization of the L | 52% | 54.7% placed, 56.9% routed (Known limits) | 53.5% placed (Known limits) |
 | SLVT share | at most 32% of cells | 0% (LVT only) | 0% (LVT only) |
 | Signal layers | M2 to M7, nothing above M7 | met in DEF and GDS | met in DEF and GDS |
 | Strap tracks | M7 at most 25%, M6 at most 15% | M7 16.3%, M6 7.7% | M7 16.2%, M6 7.7% |
-| Static IR drop | 3% per rail | VDD 1.18%, VSS 1.08% | VDD 1.18%, VSS 1.05% |
-| Slew, capacitance | Liberty limits | met, worst slew 0.301 ns of 0.32 | met, worst slew 0.305 ns of 0.32; every data input buffered (2 were not in `so4_b`, before fca2b07) |
-| Clock skew | 30 ps | 19.1 ps at SS, 17.4 ps at FF | 29.5 ps at SS, 22.7 ps at FF (own check; sign-off's unjudged figure is 31.2 ps); 29.5 to 44 ps on other placements |
-| Clock insertion | at most 360 ps mean at SS | 273.4 ps | 287.2 ps |
-| Port-register skew | within 30 ps of the mean | 7.8 ps | 14.7 ps at SS (own check); sign-off 15.3 ps of 50 |
+| Static IR drop | 3% per rail | VDD 1.18%, VSS 1.05% | VDD 1.18%, VSS 1.05% |
+| Slew, capacitance | Liberty limits | met, worst slew 0.300 ns of 0.32, every data input buffered | met, worst slew 0.245 ns of 0.32, every data input buffered |
+| Clock skew | 30 ps | 22.1 ps at SS, 24.9 ps at FF (own check; sign-off's unjudged figure 28.3 ps) | 23.6 ps at SS, 23.7 ps at FF (own check, after the clock trim; sign-off's unjudged figure 27.7 ps) |
+| Clock insertion | at most 360 ps mean at SS | 278.3 ps | 308.6 ps |
+| Port-register skew | within 30 ps of the mean | 6.9 ps (own check); sign-off 8.8 ps of 50 | 7.6 ps at SS (own check); sign-off 14.8 ps of 50 |
 | DRC, LVS | kit deck clean, LVS clean | clean | clean |
 | Router markers | none | 0 | 0 |
-| Equivalence | netlist equal to the RTL | pass | pass (final netlist; placed netlist with x left free in CI) |
+| Equivalence | netlist equal to the RTL | pass (final netlist; placed netlist in CI) | pass (final netlist; placed netlist in CI) |
 | Throughput | 1.0 packet per cycle each way | tx 1.0, rx 1.0 | tx 1.0, rx 1.0 (bench at four banks) |
-| First NACK after its header | at most 8 cycles | 7 cycles (bench assertion) | within 8 cycles (the same bench assertion at four banks) |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | 99.6% lines, 98.8% branches (bench at four banks) |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 17 of 20 | 26 of 30 and 16 of 20 |
-| Cells | about 50,000 | 69,810 synthesized, 14,356 registers | 78,145 synthesized (sign-off's count; 78,161 in the synthesis log), 15,921 registers |
+| NACK dispatch | one message per cycle | 48 single-hole NACKs give 48 retransmits within 61 cycles of the first (bench, bound 64) | the same bench case at four banks |
+| First NACK after its header | at most 8 cycles | within 8 cycles (bench assertion) | within 8 cycles (the same assertion at four banks) |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.4% branches | 99.8% lines, 99.4% branches (bench at four banks) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 | 26 of 30 and 15 of 20 |
+| Cells | about 50,000 | 75,551 synthesized, 15,606 registers | 85,132 synthesized, 17,171 registers |
 | Macros | 16 at four banks | 14 at three banks | 16 |
 
 Sign-off computes the static drop with each SRAM's power counted twice,
 because it adds the specification's SRAM figures to each macro's own power
-from its Liberty view (81 mW at three banks, about 91 mW at four). The
-drop of `gatun_sar` meets its limit at that power too.
+from its Liberty view (81 mW at three banks, about 91 mW at four). Both
+levels meet the drop limit at that power too.
 
 ## Known limits
 
+- Utilization: the repaired RTL adds about 5,700 cells at three banks
+  (75,551 synthesized against 69,810) and 7,000 at four, mostly the
+  retransmit unit's read queue and the slot epoch bits. The outlines stay
+  at their locked die areas, so the L is 54.7% used when placed at three
+  banks and 53.5% at four, above the 52% that the plan sets at RTL freeze.
+  Both layouts close timing and route with no marker at these figures.
 - Receive rate: the block takes one header per cycle as long as no bank
   receives more than one header every second cycle for longer than its
   FIFO absorbs. The overload case of the `bank_conflict` run offers 150
   headers at one per cycle with five of every eight to one bank, and the
   block takes them at 0.852 headers per cycle over 176 cycles at both
   three and four banks, with no header lost.
-- Sign-off memory: a whole sign-off of one level takes up to about
-  42 GB of the machine's 47 GB at three jobs. The first three-bank
-  sign-off of `so5` was killed for lack of memory by a check run beside
-  it and was run again in the same clone (run records, Whole sign-off
-  runs). During `so_rel11` the memory in use reached 46.3 GB once with
-  two small trials beside the sign-off, which were set to be stopped
-  first; anything run beside a sign-off must be small and so protected.
-- Derivative clock tree: the skew meets 30 ps with 0.5 ps to spare at SS
-  (29.5 ps) on the layout of main. It needs settings of its own (gate
-  copies split at SRAMs, 45 um gate span, leaf clusters of 12), found by
-  trials on one placed design; the three-bank settings give 46.2 ps. On a
-  second placement (scan chains restitched) the same settings gave
-  43.9 ps, and no setting, balance or trim tried gives margin on both:
-  the free tree spans 18 to 26 ps and the 108 gated branches' means 22 to
-  32 ps (run records, Clock tree skew, A new placement of the
-  derivative). On the routed layout of main, the router's own tree repair
-  changed nothing, two sizing trims lost their gain when the changed
-  nets were routed again (29.7 and 33.2 ps), and so did a balance of the
-  gated branches by sizes after global route (34.7 ps with trunks
-  buffered every 90 um; run records, Clock tree skew, Trims on the routed
-  layout of main). A change that moves the
-  derivative's placement therefore needs the tree looked at again.
-- Derivative views: `make check-views` fails one rule on the SS and TT
-  models: `scan_in[13]` (-33.8 ps at SS) and `scan_in[11]` have hold arcs
-  at or below zero, because the head of scan chain 13 lies 346 um from its
-  pin. The median hold arc (148.0 ps at SS on the layout of `so5`) shows
-  the insertion is in the models; the rule is kept (doc/integration.rst,
-  Four-bank derivative, Views). Chains stitched in horizontal bands pass
-  the check (every head within 182 um of its pin) but move the placement,
-  and with it the tree's skew to 43.9 ps, so they are not on main.
+- Sign-off memory: a whole sign-off of one level at three jobs reached
+  46.5 GB of the machine's 47 GB (the sign-off process 29.5 GB and two
+  mutant proofs 9.5 and 7.5 GB), and once the kernel's out-of-memory
+  killer ended it. The release runs of release 1.2 then ran side by side
+  with a swap file of 48 GB on the machine, of which up to 29 GB was in
+  use (run records, Whole sign-off runs, Release 1.2 run).
+- Derivative clock tree: the skew meets 30 ps with 6.4 ps to spare
+  at SS (23.6 ps) only after the detailed route stage's clock trim, which
+  resized four tree buffers at the two ends of the spread. The tree
+  without the trim gave 31.1 ps, and earlier placements gave 29.5 to
+  46.2 ps with the same settings (run records, Clock tree skew). A change
+  that moves the derivative's placement needs the tree looked at again.
+- Views: `make check-views` fails one rule at each level. At three banks
+  `scan_in[14]` has a hold arc at or below zero at SS (-40.4 ps) and TT
+  (-15.7 ps), and at four banks `scan_in[13]` at SS (-7.2 ps), because the
+  path from the pin to the head of its chain is longer than the clock
+  insertion there. The median hold arcs (155.2 ps at SS at three banks,
+  181.1 ps at four) show that the models carry the insertion; the rule
+  is kept (doc/integration.rst, Views). Chains stitched in horizontal
+  bands passed the rule at four banks on an earlier layout but moved the
+  placement and the tree (run records, Four-bank derivative layout).
 - Derivative register placement: the path picker's eligibility and
   pointer-mask registers and the receive steering FIFO are not where the
   plan puts them (medians in the specification, Four-bank derivative).
   Guides that held them there doubled the global-route overflow or
   starved the tree near the send tables (run records, Four-bank
   derivative layout).
-- Derivative mutants: 26 of 30 over all modules and 16 of 20 in control
-  logic are caught at four banks, exactly the bar. Two of the survivors are
-  real and unseen by the bench (a strip or refill in T3 held a cycle
-  instead of merged, and the refill walk starting at path 8 after a core
-  reset), and six are judged equivalent by reading the RTL
-  ([runs/mutants_survivors.rst](runs/mutants_survivors.rst)).
-- Mutants at three banks: three mutants of the control set survive every
-  bench run and are judged equivalent to the design by reading the RTL
-  (the retransmit length and T2 path registers loading every cycle, and an
-  inverted bit of the table initialization counter). The reasoning is in
-  [runs/mutants_survivors.rst](runs/mutants_survivors.rst).
+- Mutants: at three banks 29 of 30 and 18 of 20 are caught, and at four banks
+  26 of 30 and 15 of 20, at the bar of 26 over all modules. Of the
+  survivors, one is caught only by the unit benches, which the mutant
+  check does not run, six are judged equivalent by reading the RTL, two
+  change the design's behaviour unseen by the bench (a strip or refill in
+  T3 held a cycle instead of merged, and the age of slot 443 written every
+  cycle), and two were not judged
+  ([runs/mutants_survivors.rst](runs/mutants_survivors.rst), Release 1.2
+  draws).
+- Bench: the window run's 64-cycle bound on 48 retransmits leaves 3
+  cycles over the repaired dispatch (61 cycles). On the repaired RTL the
+  sweep run's case of a send accepted after a tick no longer finds the
+  walk held, because the NACK flood is done before the tick, so the slot
+  epoch bits are exercised only by the random runs. The scoreboard's probe
+  check measures from an ACK/NACK's transfer rather than its dispatch.
+  The unit bench of the reset crossings models one flop missing the edge
+  in each direction (the slave's request, the bank's acknowledge). Run
+  records, Dispatch, slot age, reset view and token repairs.
+- Crossings: the sign-off's crossings check takes the output of a reset
+  synchronizer as a signal of its own clock, so it cannot see a far reset
+  view used as data. The unit bench of the reset crossings checks that
+  both far views change only on an edge of their own clock.
 - The SRAM timing views are typical only, so paths through the SRAMs carry
   a 10% derate and the figures that rest on them, power included, are
   estimates.
@@ -173,45 +171,24 @@ drop of `gatun_sar` meets its limit at that power too.
   flow's own extraction, which can differ from the one sign-off picks on
   its extraction (doc/integration.rst).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit a599f41 with its release run `so_release`. A tag
-made in the release clone does not reach main, so the release is named
-by its commit and run. The run `so_release`
-(`make signoff SIGNOFF_FLAGS=--release` on a fresh clone with `build/`
-linked to an empty folder, 152 min 40 s at three sign-off jobs) gives
-SIGNOFF PASS with nothing pending, and the own checks pass 7 of 7.
-`make views check-views` on the same clone then wrote and read back every
-hand-off view in 1 min 34 s. The views equal those of `so_clean` but for
-the commit in their headers.
+Release 1.2 is commit 58c7a9f with its runs `so_rel12`: the release run of
+`gatun_sar` (`--release`, 83 min 41 s with its rebuild and own checks)
+and the whole sign-off of `gatun_sar_4bank` with `--record`, which ran
+beside it on a second fresh clone. The final DEFs are 7a03d75a... for
+`gatun_sar`, which `make check-release` compares, and 8f5823ad... for
+the derivative. `make views check-views` on the same clones wrote and
+read back the hand-off views of both levels, and both fail the one rule
+named under Known limits. The commits after 58c7a9f change documents,
+run records and `runs/signoff.csv`, whose derivative rows that run
+wrote. Run records, Whole sign-off runs, Release 1.2 run.
 
-## Release 1.1
-
-Release 1.1 is commit c7fd288 with its release run `so_rel11`; it releases
-the derivative `gatun_sar_4bank` and keeps `gatun_sar` as release 1.0
-(the same final DEF, 9badc9c8...). The commits from eb18f9f to c7fd288
-change only documents and run records, so the RTL, constraints and flow
-are those that the clean run `so5` signed off. The run `so_rel11`
-(`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of c7fd288
-beside the lock, `build/` linked to a new empty folder, three sign-off
-jobs, with clock tree trials of at most 5.8 GB beside it that the kernel was
-set to stop first) rebuilt both levels from RTL to GDS
-in 194 min 30 s and gave, with nothing pending:
-
-    SIGNOFF PASS gatun_sar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS gatun_sar_4bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The own checks passed 7 of 7 on each level, `check-release` found the
-three-bank DEF equal to release 1.0, and the derivative's final DEF
-equals that of `so5` (b6550c2c...). Every figure of runs/signoff.csv was
-met again within its tolerance (record, 17 of 17 on each level), the
-mutants at 30 of 30 and 17 of 20 at three banks and 26 of 30 and 16 of 20
-at four. On the same clone, `make views check-views` wrote and read back
-the hand-off views of both levels (49 s and 54 s): `gatun_sar` passes,
-and `gatun_sar_4bank` fails the one rule named under Known limits
-(`scan_in[13]` at -33.8 ps at SS). Run records, Whole sign-off runs,
-Release 1.1 run. The commits after c7fd288 change only documents and run
-records, so main builds release 1.1.
+Releases 1.0 (commit a599f41, run `so_release`, `gatun_sar` only) and 1.1
+(commit c7fd288, run `so_rel11`, both levels) carry the four defects that
+release 1.2 repairs, and their final DEFs differ from those of release 1.2.
+A tag made in a release clone does not reach main, so each release is
+named by its commit and run.
 
 ## Building and testing
 
@@ -226,8 +203,10 @@ and mutants) and on the derivative's (lock, design, bench), and the flow
 of each level through placement with its floorplan, constraint and supply
 checks, the equivalence check of the placed netlist and
 `signoff run --early`. The reference-model tests, the four-state reset
-check at three and four banks, the unit bench of the reset crossings at
-the register file, the project's own checks on their bad cases and the
+check at three and four banks, the unit benches of the reset
+synchronizers, the register file and the reset crossings at the register
+file (`tools/run_unit_benches.sh`), the project's own checks on their bad
+cases and the
 scan shift simulation of each placed netlist follow. It ends with a pass
 count.
 
@@ -237,9 +216,8 @@ abstract, timing models at SS, TT and FF, netlist, parasitics, plain
 hand-off SDCs and the stack script, in `build/<level>/views/`, read back
 by `make check-views`), and ends with `make check-release`. One level is
 built with `make level DESIGN=gatun_sar` or `DESIGN=gatun_sar_4bank`.
-From a clean checkout at eight threads, `make level` took about
-9 minutes for `gatun_sar` (commit fd81158), and the derivative took
-11 minutes to its GDS and picture at 14 threads (run `gds4_e`).
+From a clean checkout at eight threads, both levels built side by side
+from RTL to GDS and picture in about 9 minutes each (run `lay12`).
 `make signoff` rebuilds both levels and runs the whole sign-off of each
 with `--record` and the project's own checks (`scripts/own_checks.sh`),
 one level after the other, then `make check-release`. `make model` runs
