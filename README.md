@@ -104,8 +104,9 @@ levels meet the drop limit at that power too.
 ## Known limits
 
 - Utilization: the repaired RTL adds about 5,700 cells at three banks
-  (75,551 synthesized against 69,810) and 7,000 at four, mostly the
-  retransmit unit's read queue and the slot epoch bits. The outlines stay
+  (75,551 synthesized against 69,810) and 7,000 at four, with 1,250 more
+  registers, among them the retransmit unit's buffers and the 512 slot
+  epoch bits. The outlines stay
   at their locked die areas, so the L is 54.7% used when placed at three
   banks and 53.5% at four, above the 52% that the plan sets at RTL freeze.
   Both layouts close timing and route with no marker at these figures.
@@ -145,7 +146,7 @@ levels meet the drop limit at that power too.
 - Mutants: at three banks 29 of 30 and 18 of 20 are caught, and at four banks
   26 of 30 and 15 of 20, at the bar of 26 over all modules. Of the
   survivors, one is caught only by the unit benches, which the mutant
-  check does not run, six are judged equivalent by reading the RTL, two
+  check does not run, seven are judged equivalent by reading the RTL, two
   change the design's behaviour unseen by the bench (a strip or refill in
   T3 held a cycle instead of merged, and the age of slot 443 written every
   cycle), and two were not judged
