@@ -332,6 +332,44 @@ set pin_edge_depth      0.060
 set pin_edge_outside    0.012
 set pin_edge_spacing    0.100
 
+# Changes on the routed database. Every placed cell is locked while a
+# repair runs, so that legalisation moves only new and resized cells, and
+# the nets of the cells that changed lose their wires to be routed again.
+proc cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+proc lock_placed {block} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc release_locked {locked} {
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+proc destroy_wires {nets} {
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 # Clock trim after routing. Where a few tree buffers clock only registers
 # at one end of the spread of late arrivals, each tries every buffer size
 # of its threshold voltage, timed on the extracted wires, and keeps the one

@@ -213,22 +213,8 @@ if {[llength $unbuffered]} {
 # extracted wires and then put back, func last, whose mode the commands
 # had. Only new and resized cells move in legalisation, and only their
 # nets are routed again.
-proc cell_states {block} {
-    set states {}
-    foreach inst [$block getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $states
-}
-
 set cells_before [cell_states $block]
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+set locked [lock_placed $block]
 global_route -start_incremental
 foreach mode {func shift} {
     set_mode $mode
@@ -253,11 +239,7 @@ foreach inst [$block getInsts] {
 if {[llength $repaired]} {
     detailed_placement
 }
-foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
+release_locked $locked
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -272,11 +254,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+destroy_wires $touched
 global_route -end_incremental
 puts "droute: [llength $repaired] cells added or resized on the case-held nets, [dict size $touched] nets routed again"
 if {[dict size $touched]} {
@@ -294,13 +272,7 @@ if {[dict size $touched]} {
 set clock_spread [clock_trim_spread [clock_trim_arrivals]]
 puts [format "droute: late clock spread %.1f ps, trim target %.1f ps" $clock_spread $clock_trim_target]
 if {$clock_spread > $clock_trim_target} {
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
+    set locked [lock_placed $block]
     global_route -start_incremental
     set trimmed {}
     for {set round 0} {$round < $clock_trim_rounds} {incr round} {
@@ -315,11 +287,7 @@ if {$clock_spread > $clock_trim_target} {
         $inst setPlacementStatus PLACED
     }
     detailed_placement
-    foreach inst $locked {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
+    release_locked $locked
     set touched {}
     foreach inst $trimmed {
         foreach iterm [$inst getITerms] {
@@ -329,11 +297,7 @@ if {$clock_spread > $clock_trim_target} {
             }
         }
     }
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    destroy_wires $touched
     global_route -end_incremental
     route_detailed $reports/droute_clock_trim_drc.rpt
     extract_routed $build_dir/5_2_route.spef

@@ -31,14 +31,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # State before the edits
 # ======================================================================
 
-proc cell_states {block} {
-    set states {}
-    foreach inst [$block getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $states
-}
-
 proc net_pins {block} {
     set pins {}
     foreach net [$block getNets] {
