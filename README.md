@@ -67,7 +67,9 @@ The table gives each target of the hand-off sheet and the locked limits
 against the measured result for each level, from the release runs of
 release 1.2 (`so_rel12`) and the own checks on the same layouts, unless
 another run is named. Both columns are the layouts that commit 58c7a9f
-builds, and no later commit changes RTL, constraints, flow or bench.
+builds. No later commit changes RTL, constraints or bench, and the one
+later change to the flow scripts (commit ff129ba, shared procs) rebuilds both
+final DEFs byte for byte.
 
 | Target | Specification | `gatun_sar` (`so_rel12`) | `gatun_sar_4bank` (`so_rel12`) |
 |---|---|---|---|
@@ -183,7 +185,8 @@ the derivative. `make views check-views` on the same clones wrote and
 read back the hand-off views of both levels, and both fail the one rule
 named under Known limits. The commits after 58c7a9f change documents,
 run records and `runs/signoff.csv`, whose derivative rows that run
-wrote. Run records, Whole sign-off runs, Release 1.2 run.
+wrote, and move repeated procs of the flow into one place (commit ff129ba),
+after which both levels rebuild the same final DEFs. Run records, Whole sign-off runs, Release 1.2 run.
 
 Releases 1.0 (commit a599f41, run `so_release`, `gatun_sar` only) and 1.1
 (commit c7fd288, run `so_rel11`, both levels) carry the four defects that
