@@ -2209,11 +2209,11 @@ module gatun_sar_tb;
 
   // Send A (one packet, slot 0) and send B (1,000 packets, slot 1, at its
   // window edge) hear nothing from the far end, so A is probed every second
-  // tick. NACKs for B keep the retransmit unit busy across one of A's probe
-  // ticks, and the walk of that tick waits on A's probe. Send C is taken 60
-  // cycles after the tick. The walk must leave C's age alone, so the probe
-  // check of the scoreboard sees C probed no sooner than a whole tick after
-  // its descriptor.
+  // tick. NACKs for B with pd_ready low keep the retransmit unit busy across
+  // one of A's probe ticks, and the walk of that tick waits on A's probe.
+  // Send C is taken 60 cycles after the tick. The walk must leave C's age
+  // alone, so the probe check of the scoreboard sees C probed no sooner than
+  // a whole tick after its descriptor.
   task automatic case_probe_after_tick();
     localparam int INTERVAL = 1499;
     localparam int FLOOD = 80;
@@ -2242,15 +2242,22 @@ module gatun_sar_tb;
     record = env.sends[sends[1]];
     for (int packet = 0; packet < FLOOD; packet++)
       env.inject_ack(ACK_NACK, record.slot, packet, 32'h1, record.group_first);
+    pd_stall_cycles = 1000000;
     wait_core(due + 60 - cycle);
     sends[2] = env.queue_send(2, 1, group_code(32, 4), 1'b0);
     env.sends[sends[2]].ack_delay = 1000000;
+    start = cycle;
+    while (!env.sends[sends[2]].accepted && !env.failed && cycle - start < INTERVAL)
+      @(posedge core_clk);
+    wait_core(20);
+    pd_stall_cycles = 0;
     start = cycle;
     while (env.sends[sends[2]].probes == 0 && !env.failed && cycle - start < 3 * INTERVAL)
       @(posedge core_clk);
     record = env.sends[sends[2]];
     if (record.probes == 0)
       fail($sformatf("probe after a tick: send C not probed in %0d cycles", 3 * INTERVAL));
+    expect_walk_held("probe after a tick", sends[0], due, record.accept_cycle);
     $display("probe after a tick: send C (slot %0d) taken %0d cycles after A's probe was due, probed %0d cycles after that",
              record.slot, record.accept_cycle - due, record.probe_cycles[0] - record.accept_cycle);
     expect_slot_zero("probe after a tick", '{sends[0]});
@@ -2263,6 +2270,153 @@ module gatun_sar_tb;
       env.release_control(sends[i]);
     end
     wait_quiet(20000, "probe after a tick");
+    ahb_write(REG_SWEEP, 32'd256);
+    ahb_write(REG_PROBE, 32'd0);
+    check_counters();
+  endtask
+
+  // The probe of send probed at the tick near cycle due leaves only once the
+  // walk goes on, so it must come after the event that the walk was held across
+  task automatic expect_walk_held(string what, int probed, int due, int event_cycle);
+    int left;
+    left = -1;
+    foreach (env.sends[probed].probe_cycles[i])
+      if (env.sends[probed].probe_cycles[i] > due - 100 && left < 0)
+        left = env.sends[probed].probe_cycles[i];
+    $display("%s: A's probe left %0d cycles after it was due, the held event came %0d cycles after that due",
+             what, left - due, event_cycle - due);
+    if (left < 0 || left <= event_cycle)
+      fail($sformatf("%s: the walk was not held at A's probe (probe at cycle %0d, event at cycle %0d)", what,
+                     left, event_cycle));
+  endtask
+
+  // As above with sends A and B, and send C (one packet, slot 2) taken ahead
+  // of them all, so A and C are probed every second tick. Three NACKs for B
+  // and pd_ready low across one of A's probe ticks hold that tick's walk at
+  // slot 0, and a cumulative ACK for C 60 cycles after the tick restarts C's
+  // age. The held walk must then pass slot 2 without a step, so C is probed
+  // no sooner than a whole tick after the ACK.
+  task automatic case_restart_after_tick();
+    localparam int INTERVAL = 1841;
+    int sends [3];
+    int due;
+    int start;
+    int probes;
+    send_record record;
+    $display("case: ACK that restarts a send's age while the walk of the tick before waits on a probe");
+    ahb_write(REG_SWEEP, INTERVAL);
+    ahb_write(REG_PROBE, 32'd2);
+
+    // A tick of the old interval can still wait for its walk, which would
+    // step a send taken meanwhile. Sends are taken once that walk is over.
+    wait_core(INTERVAL + 600);
+    sends[0] = env.queue_send(0, 1, group_code(0, 4), 1'b0);
+    sends[1] = env.queue_send_bytes(1, 1000 * 4096, group_code(16, 4), 1'b0);
+    sends[2] = env.queue_send(2, 1, group_code(32, 4), 1'b0);
+    foreach (sends[i])
+      env.sends[sends[i]].ack_delay = 1000000;
+    start = cycle;
+    while ((env.sends[sends[0]].probes == 0 || env.sends[sends[2]].probes == 0) && !env.failed &&
+           cycle - start < 4 * INTERVAL)
+      @(posedge core_clk);
+    if (env.sends[sends[0]].probes == 0 || env.sends[sends[2]].probes == 0)
+      fail($sformatf("restart after a tick: sends A and C not both probed in %0d cycles", 4 * INTERVAL));
+    expect_window_edges('{sends[1]}, '{0}, "restart after a tick");
+    expect_slot_zero("restart after a tick", '{sends[0]});
+    if (env.sends[sends[1]].slot != 1 || env.sends[sends[2]].slot != 2)
+      fail($sformatf("restart after a tick: sends B and C took slots %0d and %0d, 1 and 2 expected",
+                     env.sends[sends[1]].slot, env.sends[sends[2]].slot));
+
+    // Three NACKs of 32 holes each, and no output until well after the tick
+    due = env.sends[sends[0]].probe_cycles[$] + 2 * INTERVAL;
+    wait_core(due - 40 - cycle);
+    record = env.sends[sends[1]];
+    for (int offset = 0; offset < 96; offset += 32)
+      env.inject_ack(ACK_NACK, record.slot, offset, 32'hFFFF_FFFF, record.group_first);
+    pd_stall_cycles = due + 400 - cycle;
+    wait_core(due + 60 - cycle);
+    record = env.sends[sends[2]];
+    probes = record.probes;
+    env.inject_ack(ACK_CUMULATIVE, record.slot, 0, '0, record.group_first);
+    start = cycle;
+    while (record.probes == probes && !env.failed && cycle - start < 3 * INTERVAL)
+      @(posedge core_clk);
+    if (record.probes == probes)
+      fail($sformatf("restart after a tick: send C not probed in %0d cycles after its ACK", 3 * INTERVAL));
+    expect_walk_held("restart after a tick", sends[0], due, record.age_restart);
+    $display("restart after a tick: send C (slot %0d) ACKed %0d cycles after A's probe was due, probed %0d cycles after the ACK",
+             record.slot, record.age_restart - due, record.probe_cycles[$] - record.age_restart);
+
+    foreach (sends[i]) begin
+      env.sends[sends[i]].ack_delay = -1;
+      env.release_control(sends[i]);
+    end
+    wait_quiet(20000, "restart after a tick");
+    ahb_write(REG_SWEEP, 32'd256);
+    ahb_write(REG_PROBE, 32'd0);
+    check_counters();
+  endtask
+
+  // As above, with pd_ready low for 1,000 cycles from one of A's probe ticks,
+  // so that its walk is still held at the next tick. Send D is taken between
+  // that tick and the start of its walk, and must be probed no sooner than a
+  // whole tick after its descriptor.
+  task automatic case_held_tick();
+    localparam int INTERVAL = 1200;
+    int sends [3];
+    int due;
+    int start;
+    int left;
+    send_record record;
+    $display("case: send taken while a tick waits for a walk held at a probe");
+    ahb_write(REG_SWEEP, INTERVAL);
+    ahb_write(REG_PROBE, 32'd2);
+    wait_core(INTERVAL + 600);
+    sends[0] = env.queue_send(0, 1, group_code(0, 4), 1'b0);
+    sends[1] = env.queue_send_bytes(1, 1000 * 4096, group_code(16, 4), 1'b0);
+    env.sends[sends[0]].ack_delay = 1000000;
+    env.sends[sends[1]].ack_delay = 1000000;
+    start = cycle;
+    while (env.sends[sends[0]].probes == 0 && !env.failed && cycle - start < 4 * INTERVAL)
+      @(posedge core_clk);
+    if (env.sends[sends[0]].probes == 0)
+      fail($sformatf("held tick: send A not probed in %0d cycles", 4 * INTERVAL));
+    expect_window_edges('{sends[1]}, '{0}, "held tick");
+
+    due = env.sends[sends[0]].probe_cycles[$] + 2 * INTERVAL;
+    wait_core(due - 40 - cycle);
+    record = env.sends[sends[1]];
+    for (int offset = 0; offset < 96; offset += 32)
+      env.inject_ack(ACK_NACK, record.slot, offset, 32'hFFFF_FFFF, record.group_first);
+    pd_stall_cycles = due + 1000 - cycle;
+    wait_core(due + INTERVAL + 100 - cycle);
+    sends[2] = env.queue_send(2, 1, group_code(32, 4), 1'b0);
+    env.sends[sends[2]].ack_delay = 1000000;
+    start = cycle;
+    while (env.sends[sends[2]].probes == 0 && !env.failed && cycle - start < 3 * INTERVAL)
+      @(posedge core_clk);
+    record = env.sends[sends[2]];
+    if (record.probes == 0)
+      fail($sformatf("held tick: send D not probed in %0d cycles", 3 * INTERVAL));
+
+    // The walk goes on from slot 0 once A's probe leaves, and ends 511 cycles later
+    left = env.sends[sends[0]].probe_cycles[$];
+    foreach (env.sends[sends[0]].probe_cycles[i])
+      if (env.sends[sends[0]].probe_cycles[i] > due - 100 && env.sends[sends[0]].probe_cycles[i] < left)
+        left = env.sends[sends[0]].probe_cycles[i];
+    $display("held tick: A's probe left %0d cycles after it was due, D taken %0d cycles after that due, probed %0d cycles after its intake",
+             left - due, record.accept_cycle - due, record.probe_cycles[0] - record.accept_cycle);
+    if (record.accept_cycle <= due + INTERVAL || record.accept_cycle >= left + 500)
+      fail($sformatf("held tick: send D not taken between the next tick and the end of the held walk (A's probe at cycle %0d, D at cycle %0d)",
+                     left, record.accept_cycle));
+    if (record.slot != 2)
+      fail($sformatf("held tick: send D took slot %0d, 2 expected", record.slot));
+
+    foreach (sends[i]) begin
+      env.sends[sends[i]].ack_delay = -1;
+      env.release_control(sends[i]);
+    end
+    wait_quiet(20000, "held tick");
     ahb_write(REG_SWEEP, 32'd256);
     ahb_write(REG_PROBE, 32'd0);
     check_counters();
@@ -2301,6 +2455,8 @@ module gatun_sar_tb;
       fail("no sweep NACK seen although tails were lost");
     case_nack_burst();
     case_probe_after_tick();
+    case_restart_after_tick();
+    case_held_tick();
     finish_run();
   endtask
 

@@ -307,6 +307,7 @@ package sar_tb_pkg;
     int           context_bank      = -1;
     bit           expect_no_nack    = 1'b0;
     int           hole_slack        = 400;
+    int           visit_slack       = 32;
     bit           trace             = 1'b0;
     int           entry_timeout     = 6000;
 
@@ -1290,14 +1291,23 @@ package sar_tb_pkg;
     // sweep NACK comes at least one pass of the bank after the last new packet.
     // Half a pass is allowed for visits held back by headers, and a pass under
     // an earlier sweep_interval is not judged.
+    // The entries of a visit leave up to visit_slack cycles after its read, so
+    // a packet that lands while they are on their way out is not counted.
     function void check_sweep_delay(ack_message_t message, context_state entry_context);
       int pass;
+      int progress;
       pass = 256 * ((sweep_shadow >> 8) == 0 ? 1 : int'(sweep_shadow >> 8));
-      if (entry_context.last_progress <= sweep_config_cycle)
+      progress = -1;
+      foreach (entry_context.arrival[packet])
+        if (entry_context.arrival[packet] <= cycle - visit_slack && entry_context.arrival[packet] > progress)
+          progress = entry_context.arrival[packet];
+      if (progress < 0)
+        progress = entry_context.last_progress;
+      if (progress <= sweep_config_cycle)
         return;
-      if (cycle - entry_context.last_progress < pass / 2)
+      if (cycle - progress < pass / 2)
         fail($sformatf("sweep NACK %0d cycles after the last new packet of its context, a pass takes %0d: %s",
-                       cycle - entry_context.last_progress, pass, describe_ack(message)));
+                       cycle - progress, pass, describe_ack(message)));
     endfunction
 
     // The entries of one visit go out nearest the base first, one per block.
