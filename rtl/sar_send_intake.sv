@@ -439,7 +439,10 @@ module sar_send_intake
   // ==========================================================================
 
   // A sweep_interval of zero ticks on every cycle. A tick that comes during a
-  // walk is held, so ticks are at least 513 cycles apart.
+  // walk is held until the walk ends, and the count stays at zero meanwhile,
+  // so a whole interval passes between the starts of two walks. Counting on
+  // from the held tick would start the next walk early, and a send taken
+  // between the held tick and its walk would be probed a tick too soon.
   assign tick = (tick_count + 20'd1 >= sweep_interval);
 
   always_ff @(posedge clk) begin
@@ -447,7 +450,7 @@ module sar_send_intake
       tick_count   <= '0;
       tick_pending <= 1'b0;
     end else begin
-      tick_count <= tick ? 20'd0 : tick_count + 20'd1;
+      tick_count <= (tick | (tick_pending & walking)) ? 20'd0 : tick_count + 20'd1;
       if (tick) begin
         tick_pending <= 1'b1;
       end else if (~walking) begin
@@ -464,10 +467,11 @@ module sar_send_intake
   assign walk_outstanding = ~slot_free[walk_slot];
   assign walk_age_next    = (walk_age == 4'd15) ? 4'd15 : walk_age + 4'd1;
 
-  // Each walk has an epoch bit, and each slot keeps the epoch of its
-  // allocation or of the last walk that passed it. A slot allocated during a
-  // walk carries that walk's epoch, so the walk passes it without a step: a
-  // tick steps only the slots that were outstanding when its walk began.
+  // Each walk has an epoch bit, and each slot keeps the epoch of its last
+  // allocation or age restart, or of the last walk that passed it. A slot
+  // allocated or restarted during a walk carries that walk's epoch, so the
+  // walk passes it without a step: a tick steps only the slots whose age was
+  // last cleared before its walk began.
   assign walk_start      = ~walking & tick_pending;
   assign walk_epoch_next = walk_epoch ^ walk_start;
   assign walk_due        = walk_outstanding & (age_epoch[walk_slot] != walk_epoch);
@@ -535,7 +539,7 @@ module sar_send_intake
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 512; s++) begin
-      if (offered_decode[s] & transfer) begin
+      if ((offered_decode[s] & transfer) | age_clear_decode[s]) begin
         age_epoch[s] <= walk_epoch_next;
       end else if (walk_decode[s] & walk_step) begin
         age_epoch[s] <= walk_epoch;
