@@ -141,6 +141,8 @@ module sar_send_intake
   logic [511:0]      walk_decode;
   logic [511:0]      age_clear_decode;
   logic [511:0]      age_zero;
+  logic [511:0]      age_zero_restart;
+  logic [511:0]      epoch_write;
   logic [511:0]      age_write;
 
   // ==========================================================================
@@ -523,8 +525,8 @@ module sar_send_intake
     age_clear_decode[age_clear_slot] = age_clear_valid;
   end
 
-  assign age_zero  = (offered_decode & {512{transfer}}) | age_clear_decode |
-                     (walk_decode & {512{probe_accept}});
+  assign age_zero_restart = (offered_decode & {512{transfer}}) | age_clear_decode;
+  assign age_zero         = age_zero_restart | (walk_decode & {512{probe_accept}});
   assign age_write = walk_decode & {512{walk_step & walk_due & ~walk_probe}};
 
   always_ff @(posedge clk) begin
@@ -537,12 +539,14 @@ module sar_send_intake
     end
   end
 
+  // A step comes only during a walk, when walk_epoch_next equals walk_epoch,
+  // so every write of an epoch takes the same value
+  assign epoch_write = age_zero_restart | (walk_decode & {512{walk_step}});
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 512; s++) begin
-      if ((offered_decode[s] & transfer) | age_clear_decode[s]) begin
+      if (epoch_write[s]) begin
         age_epoch[s] <= walk_epoch_next;
-      end else if (walk_decode[s] & walk_step) begin
-        age_epoch[s] <= walk_epoch;
       end
     end
   end
