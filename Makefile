@@ -15,28 +15,18 @@ FLOW_VARIANT ?=
 # derivative's outline holds 52% of the L on its placed design.
 # A make that calls another exports its own level's settings, so each
 # level sets them outright; the command line still overrides them.
-# The derivative's clock gate copies split at SRAMs and span at most 45 um,
-# and its leaf clusters hold at most 12 registers: with the three-bank
-# settings its skew was 46 ps. They stay unset at three banks, whose
-# layout is held as released.
 ifeq ($(DESIGN),gatun_sar_4bank)
 NUM_BANKS    := 4
 OUTLINE_W    := 349.92
 CORE_PATH    := u_core.
 TOP_FILES    := rtl/gatun_sar_4bank.sv
 TOP_PARAMETERS :=
-CLOCK_GATE_MACRO_SPLIT := 1
-CLOCK_GATE_SPAN    := 45
-CLOCK_CLUSTER_SIZE := 12
 else
 NUM_BANKS    := 3
 OUTLINE_W    := 324
 CORE_PATH    :=
 TOP_FILES    :=
 TOP_PARAMETERS := NUM_BANKS=$(NUM_BANKS)
-CLOCK_GATE_MACRO_SPLIT :=
-CLOCK_GATE_SPAN    :=
-CLOCK_CLUSTER_SIZE :=
 endif
 
 BUILD        := build

@@ -268,21 +268,27 @@ if {[dict size $touched]} {
 # ======================================================================
 
 # Only the resized buffers move in legalisation, and only their nets are
-# routed again
+# routed again. The new routes move the arrivals again, so the trim is
+# repeated on the new extraction while the spread stays above its target.
 set clock_spread [clock_trim_spread [clock_trim_arrivals]]
 puts [format "droute: late clock spread %.1f ps, trim target %.1f ps" $clock_spread $clock_trim_target]
-if {$clock_spread > $clock_trim_target} {
+for {set pass 0} {$pass < $clock_trim_passes && $clock_spread > $clock_trim_target} {incr pass} {
     set locked [lock_placed $block]
     global_route -start_incremental
     set trimmed {}
     for {set round 0} {$round < $clock_trim_rounds} {incr round} {
         set changed [clock_trim_round]
-        if {![llength $changed]} {
+        lappend trimmed {*}$changed
+        if {![llength $changed] || [clock_trim_spread [clock_trim_arrivals]] <= $clock_trim_target} {
             break
         }
-        lappend trimmed {*}$changed
     }
     set trimmed [lsort -unique $trimmed]
+    if {![llength $trimmed]} {
+        release_locked $locked
+        global_route -end_incremental
+        break
+    }
     foreach inst $trimmed {
         $inst setPlacementStatus PLACED
     }
@@ -302,8 +308,9 @@ if {$clock_spread > $clock_trim_target} {
     route_detailed $reports/droute_clock_trim_drc.rpt
     extract_routed $build_dir/5_2_route.spef
     report_scenes droute_clock_trim
-    puts [format "droute: %d tree buffers resized, %d nets routed again, late clock spread %.1f ps" \
-        [llength $trimmed] [dict size $touched] [clock_trim_spread [clock_trim_arrivals]]]
+    set clock_spread [clock_trim_spread [clock_trim_arrivals]]
+    puts [format "droute: trim pass %d, %d tree buffers resized, %d nets routed again, late clock spread %.1f ps" \
+        [expr {$pass + 1}] [llength $trimmed] [dict size $touched] $clock_spread]
 }
 
 # ======================================================================
