@@ -324,8 +324,8 @@ for the acknowledge.
      - The access ends with an ERROR response once the fabric side sees the
        reset, unless the acknowledge was seen first. The configuration
        returns to its reset values either way
-   * - Access in the first three ``fabric_clk`` cycles after the core reset
-       pin rises
+   * - Access whose address phase is taken on the first four ``fabric_clk``
+       edges after the core reset pin rises
      - ERROR response, because the fabric side still sees the core in
        reset. Later accesses complete with OKAY and read reset values
    * - Access while the fabric domain is in reset

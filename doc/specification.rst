@@ -377,20 +377,19 @@ Slot sweep and probe
 Every ``sweep_interval`` cycles (one tick) the age of every outstanding slot
 increments, saturating at 15, whether its send is still active or not. Each
 tick steps the ages in a walk over the 512 slots, one slot per cycle, and a
-tick that comes during a walk waits for its end. Ticks are therefore at
+tick that comes during a walk waits for its end. The next interval is then
+counted from the start of the walk that waited. Ticks are therefore at
 least 513 cycles apart, so a shorter ``sweep_interval``, 0 included, gives a
 tick every 513 cycles. A tick's step reaches only the slots that were
-outstanding when its walk began, and a slot allocated during a walk is first
-stepped by the next tick.
+outstanding when its walk began and whose age has not restarted since.
 
 When the age reaches ``probe_intervals`` the slot is probed (event
 ``tx_probe``). Its last packet is retransmitted with the retransmit flag
 set and the slot's generation, and its age restarts at 0. A probe request
 that waits for the retransmit unit holds the walk, which also delays the
 step of every later slot. With ``probe_intervals`` N a send is first probed
-at the Nth tick after its intake, of which the first may be partial, or at
-the (N+1)th if it was accepted while a walk was running.
-``probe_intervals`` of 0 turns probes off.
+at the Nth tick after its intake or its last ACK or NACK, of which the first
+may be partial. ``probe_intervals`` of 0 turns probes off.
 
 The probe is built from the send table, so it can carry a last packet that
 the segmenter has not yet issued, for example while the send waits at its
@@ -905,14 +904,15 @@ neighbours abut. Its 598 rows of 0.27 um run from y = 0.27 um to
 161.73 um. The lower 298 rows span x = 0.27 um to 323.73 um and the upper
 300 end at x = 194.13 um under the notch.
 
-The figures of this section come from the layout of release 1.2 (run
-``lay12``, and the release run ``so_rel12`` on commit 58c7a9f, whose final
-DEF has the SHA-256 of release 1.2, 7a03d75a...). The RTL guards every
-read past an array end and synthesizes to 75,565 cells, 15,606 of them
-registers. Placed, the design uses 54.7% of the L, with 12,234 um2 of
-cells and 10,721 um2 of macros. Routed, with the clock trees, hold
-buffers and the scan-enable repair, it uses 56.9% with 13,153 um2 of
-cells. The release run signs off its timing, drop, DRC and LVS.
+The figures of this section come from the layout of release 1.3, run
+``lay13`` (RTL of commit 3abd286, flow of commit e7e8414), whose final DEF
+has the SHA-256 of release 1.3 (29c32fbf...). The RTL guards every read
+past an array end and synthesizes to 76,153 cells, 15,606 of them
+registers. Placed, the design uses 54.4% of the L, with 12,105 um2 of
+cells and 10,721 um2 of macros. Routed, with the clock trees and hold
+buffers, it uses 56.7% with 13,078 um2 of cells. The flow's timing report
+gives a worst setup slack of +54.5 ps at SS and a worst hold slack of
++5.4 ps at FF.
 
 The outline scales with the number of banks as below. The figures use the
 planning estimate of about 591 um2 of cells per bank and are not measured.
@@ -930,7 +930,7 @@ NUM_BANKS  Macros (um2)  Cells (um2)  Utilization at  W for 52% (um)
 Pins
 ----
 
-The 838 signal pins are placed by edge as below (run ``lay12``). Spans
+The 838 signal pins are placed by edge as below (run ``lay13``). Spans
 run west to east or south to north and keep 10 um from every corner. A
 group is spread evenly over its edge, packed at its pitch from one end, or
 centred on a given point. Every pin is 0.096 um long into the die and
@@ -1038,19 +1038,19 @@ below the queue's keep-out. The packet request crosses from the segmenter to
 the picker as a registered transfer with a full cycle for the wire, and the
 bank outputs meet the ACK generator at the inner corner.
 
-The placement of run ``lay12`` departs from this plan for the path
+The placement of run ``lay13`` departs from this plan for the path
 picker. Its 256 eligibility and 256 pointer-mask flip-flops stand in the
-north-east corner of the west leg, around x = 173 to 188 um and
-y = 135 um, about 190 um of route from the path tables. The receive
-steering FIFO (1,272 flip-flops around x = 254 um, y = 48 um) fills most of
+north-east corner of the west leg, around x = 172 to 188 um and
+y = 137 um, about 190 um of route from the path tables. The receive
+steering FIFO (1,272 flip-flops around x = 253 um, y = 48 um) fills most of
 the south-east leg instead. The ``pd_`` output registers stand along the
-notch edge as planned, around y = 78 um. Positions are the medians of each
+notch edge as planned, around y = 79 um. Positions are the medians of each
 register group in the final DEF.
 
 The scripts find macros by master and instance pattern and place them from
 the outline's dimensions, so one script serves every W and NUM_BANKS.
 
-The macros of run ``lay12`` are placed as below. Positions are the
+The macros of run ``lay13`` are placed as below. Positions are the
 lower-left corner in um, on the 0.048 um grid of the M4 and M5 tracks. A
 macro in R0 has its pins on its west edge, and a mirrored macro (MY) has
 them on its east edge.
@@ -1074,7 +1074,7 @@ Path table 1         fakeregfile_128x64   292.992   33.120    R0
 ACK/NACK out queue   fakeregfile_64x64    315.360   14.016    R0
 ===================  ===================  ========  ========  ===========
 
-The channels and gaps between the macros of run ``lay12`` are listed
+The channels and gaps between the macros of run ``lay13`` are listed
 below, measured between macro edges (or to the row edge) in um. A pin edge
 is named where it faces the channel.
 
@@ -1101,7 +1101,7 @@ The bitmaps stand on the lowest row (y = 0.288 um after the grid), the send
 tables end 0.018 um under the top row edge and the out queue 0.01 um inside
 the east row edge.
 
-The floorplan of run ``lay12`` is shown below. Most logic cells lose
+The floorplan of run ``lay13`` is shown below. Most logic cells lose
 their unit's name in synthesis, so each small area of cells is shaded by
 the unit that owns most of the named cells (registers and kept cells)
 around it.
@@ -1109,7 +1109,7 @@ around it.
 .. figure:: layout.png
    :width: 100%
 
-   Floorplan of run ``lay12``, with macros, cells by unit and pins by
+   Floorplan of run ``lay13``, with macros, cells by unit and pins by
    interface
 
 Metal stack
@@ -1160,7 +1160,7 @@ bars only 0.096 um wide, so their own M5 straps stand at a fifth of the
 core pitch, and no point of a bar lies more than 0.54 um from a strap of
 its net. The global router takes 10% of the remaining M6 and M7 capacity,
 because the straps are already left out of it. On the final layout of run
-``lay12`` the straps take 16.3% of the M7 and 7.7% of the M6 track
+``lay13`` the straps take 16.3% of the M7 and 7.7% of the M6 track
 length (own strap check).
 
 Static IR drop must stay within 3% of the supply on each rail, measured
@@ -1177,23 +1177,26 @@ Clock tree
 
 ``core_clk`` enters the north edge at x = 130.00 um, over the centroid of
 its registers, so the trunk runs straight down to the first branch. The
-position is fixed in the pin settings. On run ``lay12`` the placed
-registers have their centroid at x = 137.5 um and y = 72.0 um, 7.5 um east
-of the pin. ``fabric_clk`` enters at x = 10.24 um, beside the AHB pins and
-its own registers in the north-west corner.
+position is fixed in the pin settings. On run ``lay13`` the placed
+registers have their centroid at x = 135.8 um and y = 72.5 um, 5.8 um east
+of the pin. ``fabric_clk`` enters at x = 10.24 um, beside the AHB pins. Its
+99 registers stand along the north edge, around x = 94 um.
 
 The netlist holds 42 clock gates (``ICGx2_ASAP7_75t_L``). Before the tree
 is built, each gate is moved to the centroid of its registers. A gate whose
-registers spread over more than 60 um (5th to 95th percentile) is copied
-once for each cluster of them, found by k-means, with at most one copy per
-16 registers. A gated branch then reaches its registers through about as
-much wire as the free tree, and the tree builder can balance the two above
-the leaves. Run ``lay12`` has 22 copies, 11 in the segmenter, 6 in the
-transmit output, 4 in the banks and 1 in the send intake, for 64 gates in
-all.
+registers spread over more than 45 um (5th to 95th percentile) is copied
+once for each cluster of them, found by k-means, one cluster per 45 um of
+spread and at most one per 16 registers. A cluster with at least 16
+registers on each side of an SRAM, within the SRAM's height, is split at
+the SRAM's middle, and each side gets a copy of its own, so that the gated
+wires need not cross the SRAM on the upper layers. A gated branch then
+reaches its registers through about as much wire as the free tree, and the
+tree builder can balance the two above the leaves. Run ``lay13`` has 40
+copies, 19 in the segmenter, 10 in the transmit output, 9 in the banks and
+2 in the send intake, for 82 gates in all.
 
 The trees are built after placement on M4 to M7 with a BUFx24 root,
-BUFx12 tree buffers and leaf clusters of at most 16 registers within
+BUFx12 tree buffers and leaf clusters of at most 12 registers within
 25 um, each driven by a BUFx8. The skew limit of the tree builder is 0 ps,
 so the tree is built without skew on purpose. With a limit of 20 ps the
 builder kept 36 ps back for skew spent on data paths. With a limit of zero
@@ -1205,54 +1208,73 @@ Each of the 14 SRAMs then gets one buffer 2 um outside its pin edge. Its
 input goes on the inner tree net whose timing brings the SRAM clock nearest
 to 20 ps ahead of the registers closest to its pins. The early SRAM clock
 eases the hold at the SRAM inputs. Only nets whose driver lies within 60 um
-of the SRAM clock pin are candidates, and each tree net takes at most one
-SRAM buffer, because three SRAM buffers hung up to 120 um from one inner
-net made its whole subtree about 30 ps late after routing. The targets are
-given in section 12.
+of the SRAM clock pin are candidates, and each tree net takes one SRAM
+buffer, because three SRAM buffers hung up to 120 um from one inner net
+made its whole subtree about 30 ps late after routing. A net takes a second
+SRAM buffer only where every net in reach already holds one. On run
+``lay13`` one net holds two, those of send table 1 and of bank 0's
+context. The targets are given in section 12.
 
-The trees of run ``lay12`` before routing are summarized below, as the
+The trees of run ``lay13`` before routing are summarized below, as the
 tree builder reported them.
 
 ==================================  ===================  ===================
 Figure                              ``core_clk``         ``fabric_clk``
 ==================================  ===================  ===================
 Register sinks                      15,507               99
-Clock gates                         64 (22 copies)       None
-Clock buffers                       1,288                8
-Leaf buffers                        1,194                7
-Buffer levels                       5 to 7               2
-Clock wire (um)                     25,031               261
-Insertion (ps)                      256.7 to 275.6       102.0 to 110.3
-Skew (ps)                           19.0                 8.4
+Clock gates                         82 (40 copies)       None
+Clock buffers                       1,551                11
+Leaf buffers                        1,455                10
+Buffer levels                       5 to 6               2
+Clock wire (um)                     25,136               273
+Insertion (ps)                      236.4 to 256.4       103.7 to 110.3
+Skew (ps)                           20.0                 6.7
 ==================================  ===================  ===================
+
+After detailed routing, a trim narrows the spread of the late arrivals at
+the ``core_clk`` registers, SRAM clock pins aside, timed on the extracted
+wires at SS with the late derate. Its target is 27 ps, because the check's
+30 ps limit is about 31 ps of this spread. In each round, every topmost
+tree buffer whose registers all arrive within 3 ps of the earliest or of
+the latest arrival tries each buffer size of its threshold flavour and
+keeps the one that narrows the spread most, as long as the worst setup
+slack stays at least 30 ps and the worst hold slack at least 5 ps. A pass
+makes up to three rounds and stops early once a round changes nothing or
+the spread is within the target. Only the resized buffers then move in
+legalization, only their nets are routed again, and the layout is
+extracted again. The new routes move the arrivals, so the trim repeats on
+the new extraction, up to three passes, while the spread stays above
+27 ps, and a pass that resizes no buffer ends it. On run ``lay13`` the
+spread after routing is 28.4 ps, and one pass resizes 3 tree buffers,
+routes 5 nets again and leaves 24.3 ps.
 
 After routing, the project's clock tree check
 (``scripts/check_clock_tree.py``) on the final DEF and SPEF of run
-``lay12`` reports the figures below, in ps, at the slow (SS) and fast
+``lay13`` reports the figures below, in ps, at the slow (SS) and fast
 (FF) corners.
 
 ::
 
    corner clock       registers  ports   min ps  mean ps   max ps    skew  port off  insert max
-   slow   core_clk        15507   4830    268.6    278.3    290.7    22.1       6.9         360
-   slow   fabric_clk         99     79    115.5    118.8    126.6    11.1       7.2         180
-   fast   core_clk        15507   4830    152.9    164.7    177.8    24.9       8.0           -
-   fast   fabric_clk         99     79     64.6     68.0     75.0    10.3       6.3           -
-   slow core_clk: 14 macro clock pins from 244.2 to 299.2 ps (not in the skew)
-   fast core_clk: 14 macro clock pins from 140.1 to 176.8 ps (not in the skew)
+   slow   core_clk        15507   4830    253.9    263.6    278.3    24.5       9.3         360
+   slow   fabric_clk         99     79    118.2    120.4    126.7     8.5       6.2         180
+   fast   core_clk        15507   4830    144.2    155.7    168.0    23.8      10.1           -
+   fast   fabric_clk         99     79     67.0     69.5     75.0     8.0       5.6           -
+   slow core_clk: 14 macro clock pins from 239.2 to 294.7 ps (not in the skew)
+   fast core_clk: 14 macro clock pins from 135.2 to 177.5 ps (not in the skew)
 
-The check passes. The skew of ``core_clk`` over all registers is 22.1 ps
-at SS and 24.9 ps at FF, within the 30 ps budget, and at SS the 5th to
-95th percentile of the register arrivals spans 10.4 ps (273.7 to 284.2 ps).
+The check passes. The skew of ``core_clk`` over all registers is 24.5 ps
+at SS and 23.8 ps at FF, within the 30 ps budget, and at SS the 5th to
+95th percentile of the register arrivals spans 15.9 ps (256.7 to 272.6 ps).
 The mean insertion and the port registers meet their limits. The check
 lists one clock pin per SRAM (the read clock of a register file), and
 these pins are not counted in the skew.
 
 The 60 um reach leaves fewer nets to choose from, so the SRAM buffers land
-0.4 to 44.3 ps from their targets before routing. After routing, 6 of the
-14 SRAM clock pins arrive ahead of the register mean at SS and 8 arrive up
-to 21.0 ps after it. Hold at the SRAM inputs is still met, as everywhere
-else (worst hold +8.7 ps at FF in the flow's timing report).
+3.7 to 47.3 ps from their targets before routing. After routing, 2 of the
+14 SRAM clock pins arrive ahead of the register mean at SS and 12 arrive up
+to 31.1 ps after it. Hold at the SRAM inputs is still met, as everywhere
+else (worst hold +5.4 ps at FF in the flow's timing report).
 
 
 Timing budget
@@ -1347,7 +1369,7 @@ Clock pin slew at typical         60 ps               Sign-off limit for ASAP7
 The farthest core sink is at the south-east corner of the south-east leg,
 about 356 um of Manhattan route from the clock pin at x = 130 um (194 um
 east and 162 um south). Buffered at about one stage per 55 um, that is
-seven stages. One more stage drives the leaf clusters of at most 16
+seven stages. One more stage drives the leaf clusters of at most 12
 registers, and a register behind a clock gate has the gate as a further
 stage. Nine stages of about 33 ps at the slow corner give about 300 ps. A
 skew of 30 ps is then 10% of the insertion. Port budgets count from the
@@ -1360,20 +1382,19 @@ from the mean, and the insertion delay, which may reach 20% over the value
 above (360 ps for ``core_clk`` and 180 ps for ``fabric_clk``). Macro clock
 pins are reported but are not part of the skew.
 
-Run ``lay12`` (flow of commit 551e60b) meets every target of the check,
-as listed below.
+Run ``lay13`` meets every target of the check, as listed below.
 
 =====================================  ===========  =========  ======
 Figure (slow corner unless stated)     Measured     Target     Result
 =====================================  ===========  =========  ======
-``core_clk`` skew, all registers       22.1 ps      30 ps      Pass
-``core_clk`` skew at the fast corner   24.9 ps      30 ps      Pass
-``core_clk`` port registers from mean  6.9 ps       30 ps      Pass
-``core_clk`` insertion, min to max     268.6 to     \-
-                                       290.7 ps
-``core_clk`` insertion, mean           278.3 ps     360 ps     Pass
-``fabric_clk`` skew                    11.1 ps      30 ps      Pass
-``fabric_clk`` insertion, mean         118.8 ps     180 ps     Pass
+``core_clk`` skew, all registers       24.5 ps      30 ps      Pass
+``core_clk`` skew at the fast corner   23.8 ps      30 ps      Pass
+``core_clk`` port registers from mean  9.3 ps       30 ps      Pass
+``core_clk`` insertion, min to max     253.9 to     \-
+                                       278.3 ps
+``core_clk`` insertion, mean           263.6 ps     360 ps     Pass
+``fabric_clk`` skew                    8.5 ps       30 ps      Pass
+``fabric_clk`` insertion, mean         120.4 ps     180 ps     Pass
 =====================================  ===========  =========  ======
 
 
@@ -1538,7 +1559,7 @@ the sign-off configurations). ``STATUS.extra_banks`` reads 1, so software
 can tell the levels apart (interface, register map).
 
 The three-bank level stays as released. ``make`` and ``make signoff``
-rebuild its final DEF and compare it with the SHA-256 of release 1.2
+rebuild its final DEF and compare it with the SHA-256 of release 1.3
 (``signoff/gatun_sar.release.sha256``), and fail on any difference.
 
 Outline
@@ -1547,24 +1568,24 @@ Outline
 The outline follows the rule of the three-bank level: 52% utilization of
 the L on the placed design after the scan swap, with W on steps of 2.16 um
 so that H/2 stays on the rows and 0.6 W on the tracks. The derivative
-synthesizes to 85,148 cells, 17,171 of them registers. Placed at the
-plan's estimate, it holds 13,383 um2 of cells and 12,828 um2 of macros,
+synthesizes to 83,776 cells, 17,171 of them registers. Placed at the
+plan's estimate, it holds 13,203 um2 of cells and 12,828 um2 of macros,
 which gives
 
-   W = sqrt((13,383 + 12,828) / (0.4 * 0.52)) = 355.0 um.
+   W = sqrt((13,203 + 12,828) / (0.4 * 0.52)) = 353.8 um.
 
 The plan's estimate and the step below it give the utilizations below
-(placed DEF of run ``lay12``, cells without taps).
+(placed DEF of run ``lay13``, cells without taps).
 
 ===========  ==========  ============  ===========
 W (um)       H (um)      L (um2)       Utilization
 ===========  ==========  ============  ===========
-347.76       173.88      48,375        54.2% (estimate)
-349.92       174.96      48,978        53.5%
+347.76       173.88      48,375        53.8% (estimate)
+349.92       174.96      48,978        53.1%
 ===========  ==========  ============  ===========
 
 W = 349.92 um is kept, the plan's estimate, although the rule now asks for
-355.0 um, and the placed design stands above 52% as at three banks. Of the
+353.8 um, and the placed design stands above 52% as at three banks. Of the
 two steps it is the one that leaves the bank columns their 14 um channels
 and corner gap. The die is 61,222 um2, which is the goal of the
 derivative's configuration. The notch runs from x = 209.95 um and
@@ -1604,8 +1625,8 @@ The channels are 14 um in each bank pair (13.9 um in the second, after the
 spacing), 14 um for the segmenter and the corner gap, and 39.2 um for the
 intake band west of the send tables. The contexts end 48 um below the
 north row edge. The pins are placed by the rules of the three-bank level,
-with ``core_clk`` at x = 130 um, 16.6 um west of the centroid of the
-derivative's registers (146.6 um at placement).
+with ``core_clk`` at x = 130 um, 15.7 um west of the centroid of the
+derivative's registers (145.7 um at placement).
 
 Register placement against the plan
 -----------------------------------
@@ -1617,36 +1638,45 @@ boxes by the plan were tried and raised global-route overflow two to three
 times or starved the clock tree near the send tables (run records, Four-bank
 derivative layout). The derivative is placed without them, and the medians
 of these registers remain away from the plan, as at three banks (placed
-design of run ``lay12``, in um).
+design of run ``lay13``, in um).
 
 ==================================  ==============  ==============  ========================================
 Registers                           Three banks     Four banks      Plan
 ==================================  ==============  ==============  ========================================
-Picker eligibility and pointer      (181.4, 135.7)  (164.9, 150.3)  x 256 to 350, y 40 to 87, by the tables
-Steering FIFO                       (254.4, 47.5)   (273.6, 65.6)   x 59 to 101, y 0 to 80
-Send intake                         (30.1, 82.9)    (29.4, 95.0)    intake band, x 14 to 53
-Banks (median of the bank medians)  (217, 22)       (240, 28)       channels of the bank pairs
+Picker eligibility and pointer      (179.7, 137.4)  (173.6, 151.7)  x 256 to 350, y 40 to 87, by the tables
+Steering FIFO                       (253.3, 48.1)   (268.1, 70.2)   x 59 to 101, y 0 to 80
+Send intake                         (29.2, 87.8)    (27.9, 96.9)    intake band, x 14 to 53
+Banks (median of the bank medians)  (217, 24)       (243, 32)       channels of the bank pairs
 ==================================  ==============  ==============  ========================================
 
 Clock tree at four banks
 ------------------------
 
-The derivative's tree follows the rules of the Clock tree section with
-three settings of its own, chosen on the trials recorded in the run
-records (Clock tree skew, Settings for the derivative):
+The derivative's tree follows the rules of the Clock tree section, with the
+settings of the three-bank level, which were chosen for the derivative on
+the trials recorded in the run records (Clock tree skew, Settings for the
+derivative):
 
 ==================================  ==============  ==============
 Setting                             Three banks     Four banks
 ==================================  ==============  ==============
-Gate cluster split at an SRAM       off             on
-Gate copied above a spread of       60 um           45 um
-Leaf cluster                        16 registers    12 registers
+Gate cluster split at an SRAM       on              on
+Gate copied above a spread of       45 um           45 um
+Leaf cluster                        12 registers    12 registers
 ==================================  ==============  ==============
 
 A gate cluster with at least 16 registers on each side of an SRAM, within
-the SRAM's height, gets a copy on each side. With the three-bank settings
-the registers of one copy of bank 1's data gate lay on both sides of bank
-3's column at the inner corner, the router took that gated trunk round the
-full M6 and M7 tracks there, and the skew was 46.2 ps at SS. The settings
-stay at their defaults at three banks, so that the released layout is
-rebuilt unchanged.
+the SRAM's height, gets a copy on each side. Without the split, with gate
+copies only above a spread of 60 um and leaf clusters of 16 registers, the
+registers of one copy of bank 1's data gate lay on both sides of bank 3's
+column at the inner corner, the router took that gated trunk round the
+full M6 and M7 tracks there, and the skew was 46.2 ps at SS.
+
+The netlist of the derivative holds 48 clock gates, and run ``lay13`` adds
+54 copies, for 102 gates in all. The trim after routing (section 10.7)
+finds a late spread of 35.1 ps. Its first pass resizes 3 tree buffers and
+routes 6 nets again, which leaves 32.6 ps, and its second resizes 5 and
+routes 8 nets again, which leaves 28.2 ps. A third pass finds no buffer to
+resize. The project's clock tree check then gives a ``core_clk`` skew of
+25.8 ps at SS and 22.3 ps at FF, a mean insertion of 284.1 ps at SS, and
+port registers within 11.8 ps of the mean.
