@@ -1059,6 +1059,105 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - 0
      - 14,752 um2 cells
+   * - ``lay13a``
+     - 12-22
+     - c04d594 (age restart and held tick repair, first form of the epoch write)
+     - 3
+     - finish and GDS; floorplan check FAIL (57.5% of the L routed, bar 57%), 78,214 cells synthesized
+     - +35.0
+     - 0
+     - +8.7
+     - \-
+     - 0
+     - 13,432 um2 cells
+   * - ``lay13b``
+     - 12-22
+     - 3abd286 (one epoch value), flow of 79f5fa1
+     - 3, 4
+     - finish and GDS; clock tree check FAIL at both levels (34.1 ps at 3 banks, 30.1 ps at 4)
+     - +58.9, +42.2
+     - 0
+     - +7.9, +7.2
+     - \-
+     - 0
+     - 13,078 um2 cells at 3 banks
+   * - ``ck12``
+     - 12-22
+     - 3abd286 at 3 banks with the derivative's clock gate settings on the command line
+     - 3
+     - finish and GDS; clock tree check PASS (24.5 ps at SS, 23.8 ps at FF)
+     - +54.5
+     - 0
+     - +5.4
+     - \-
+     - 0
+     - \-
+   * - ``func13``
+     - 12-22
+     - 3abd286, sign-off of bench, coverage and mutants
+     - 3, 4
+     - PASS at both levels (29 of 30 and 18 of 20; 26 of 30 and 15 of 20)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``lay13``, ``gatun_sar``
+     - 12-22
+     - e7e8414 (both levels with the same clock gate settings, trim in passes)
+     - 3
+     - finish and GDS, own checks 7 of 7 (clock tree 24.5 ps at SS), views check PASS, final DEF 29c32fbf...
+     - +54.5
+     - 0
+     - +5.4
+     - 8
+     - 0
+     - 54.4% placed, 56.7% routed
+   * - ``lay13``, ``gatun_sar_4bank``
+     - 12-22
+     - as ``lay13``
+     - 4
+     - finish and GDS, own checks 7 of 7 (clock tree 25.8 ps at SS after two trim passes), views check PASS, final DEF d3017e69...
+     - +42.2
+     - 0
+     - +10.1
+     - 25
+     - 0
+     - 53.1% placed, 55.6% routed
+   * - ``rec13``
+     - 12-22
+     - layouts of ``lay13``
+     - 3, 4
+     - sign-off of bench, size, placement, routing, power, slack, constrained, exceptions and sdc with ``--record``, 9 passed at each level
+     - +65.4, +55.6
+     - 0
+     - +4.9, +10.1
+     - \-
+     - \-
+     - 13,078 and 14,410 um2 cells
+   * - ``so_rel13``, ``gatun_sar``
+     - 12-22
+     - 2250ffa, clean clone, ``make level-signoff`` with ``--release`` and ``check-release``
+     - 3
+     - whole sign-off with the release bars, SIGNOFF PASS, record 17 of 17, own checks 7 of 7, release DEF equal, views check PASS
+     - +65.4
+     - 0
+     - +4.9
+     - \-
+     - 0
+     - 13,078 um2 cells
+   * - ``so_rel13``, ``gatun_sar_4bank``
+     - 12-22
+     - 2250ffa, clean clone, ``make level-signoff`` with ``--release``
+     - 4
+     - whole sign-off with the release bars, SIGNOFF PASS, record 17 of 17, own checks 7 of 7, views check PASS
+     - +55.6
+     - 0
+     - +10.1
+     - \-
+     - 0
+     - 14,410 um2 cells
 
 The markers of run1, run5 and run6 are the router's own count after the
 route. The others are from the DRC check on the final database.
@@ -1118,7 +1217,7 @@ Record                              Runs
                                     sign-off parasitics, ``so_grid3``,
                                     ``so_clean``, ``so_release``,
                                     ``so5``, ``so_rel11``, ``rec12``,
-                                    ``so_rel12``
+                                    ``so_rel12``, ``so_rel13``
 ``bank_loops.rst``                  freeze flow placement, ``check-banks``
 ``grid_ir.rst``                     ``grid1``, ``grid2``, ``grid3``
 ``scan_enable_slew.rst``            ``q1``
@@ -1128,6 +1227,10 @@ Record                              Runs
 ``function_repairs.rst``            bench cases of the four repairs,
                                     ``func12``, first attempts of
                                     ``so_rel12``
+``age_restart_repair.rst``          bench cases of the age restart and
+                                    held tick repairs, ``lay13a``,
+                                    ``lay13b``, ``ck12``, ``lay13``,
+                                    ``func13``, ``rec13``
 ``derivative_4bank.rst``            ``d4_unguided``, ``gds4_a``, ``r80``,
                                     guide trials, ``vC``, ``gds4_d``,
                                     ``gds4_e``, three-bank rebuilds,

@@ -257,3 +257,32 @@ cycle (4, control)                     the same site through the probe check of
 97, bank 0's overdue sweep mark not    Not judged. Forced visits would then take
 cleared by a visit (4, control)        half of bank 0's read slots for good.
 =====================================  ==========================================
+
+
+Release 1.3 draws
+=================
+
+The repaired send intake of release 1.3 adds mutant sites, so the numbers
+of the four-bank draw move by one or two while the sites stay those of
+release 1.2. Run ``func13`` (the sign-off command's bench, coverage and
+mutant checks on the RTL of commit 3abd286) caught 29 of 30 and 18 of 20
+at three banks and 26 of 30 and 15 of 20 at four, where 26 and 14 are the
+bars. The release runs ``so_rel13`` drew the same mutants. The survivors
+are judged as for release 1.2 above, by reading the RTL, site by site.
+
+======================================  ==========================================
+Survivor of release 1.3 (level)         Same site in release 1.2
+======================================  ==========================================
+19, 98 and 108 (3 banks)                19, 98 and 108
+5, 10, 16 and 30 (4)                    5, 10, 16 and 30
+93, register write data captured in     92
+every cycle but the start (4, control)
+95, age tick request not reset (4,      94
+control)
+96, macro 1 read data of the path       95
+picker loaded every cycle (4, control)
+98, bank 0's overdue sweep mark (4,     97, not judged
+control)
+104, age of slot 443 written every      102, not caught
+cycle (4, control)
+======================================  ==========================================

@@ -398,3 +398,58 @@ and read back its views in 48 s and failed one rule: ``scan_in[14]`` has
 a hold arc of -40.4 ps at SS and -15.7 ps at TT (medians 155.2, 127.6 and
 110.5 ps at SS, TT and FF). ``gatun_sar_4bank`` failed the same rule for
 ``scan_in[13]`` at SS (-7.2 ps; medians 181.1, 149.7 and 132.4 ps), in 56 s.
+
+
+Release 1.3 run
+===============
+
+``so_rel13`` signed off both levels of the repaired slot sweep on commit
+2250ffa, each on a fresh clone beside the lock folder with ``build/``
+linked to a new empty folder and three sign-off jobs.
+``gatun_sar`` ran ``make level-signoff DESIGN=gatun_sar
+SIGNOFF_FLAGS=--release`` and ``make check-release`` from 07:18:10 (77 min
+56 s with its rebuild and own checks). ``gatun_sar_4bank`` ran ``make
+level-signoff DESIGN=gatun_sar_4bank SIGNOFF_FLAGS=--release`` from
+07:19:10 beside it (96 min 47 s). Both compare with the figures that run
+``rec13`` recorded on the layouts of commit e7e8414 (records, Age restart
+and held tick repairs). The machine had a swap file of 48 GB, of which up
+to 35 GB was in use while both ran.
+
+The verdicts and the lines that decide a release read::
+
+   SIGNOFF PASS gatun_sar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   7 passed, 0 failed
+   release DEF: PASS, equal to the release
+   SIGNOFF PASS gatun_sar_4bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   7 passed, 0 failed
+
+The rebuilt final DEFs equal those of ``lay13``: 29c32fbf... (``gatun_sar``)
+and d3017e69... (``gatun_sar_4bank``).
+
+===================================  ==================  ==================
+Figure                               ``gatun_sar``       ``gatun_sar_4bank``
+===================================  ==================  ==================
+Setup at SS, TT, FF (ps)             +65.4, +190.2,      +55.6, +186.8,
+                                     +255.0              +251.3
+Hold at FF and SS (ps)               +4.9, +22.0         +10.1, +28.8
+Shift setup at SS (ps)               +723                +751
+Static drop VDD, VSS                 1.18%, 1.08%        1.18%, 1.05%
+Worst slew (ns, limit 0.32)          0.293               0.287
+Power on the workload (mW)           109.1               120.7
+Sign-off clock skew, unjudged (ps)   24.9                28.6
+Sign-off port-register skew (ps)     10.8                13.4
+Own clock tree check SS, FF (ps)     24.5, 23.8          25.8, 22.3
+Mean insertion at SS (ps)            263.6               284.1
+Lines, branches                      99.8%, 99.6%        99.8%, 99.6%
+Mutants, all and control             29 of 30, 18 of 20  26 of 30, 15 of 20
+Synthesized cells, registers         76,139, 15,606      83,760, 17,171
+DRC, router markers                  0, 0                0, 0
+===================================  ==================  ==================
+
+``make views check-views`` then ran on each clone and passed at both
+levels, in 39 s and 41 s. No input hold arc is at or below zero (medians
+167.9, 133.2 and 114.0 ps at SS, TT and FF at three banks, and 162.9,
+131.9 and 113.8 ps at four). The uncovered branch of the send intake is
+the saturation of a slot's age at 15, which no run reaches.
