@@ -249,7 +249,7 @@ specification and the testbench or flow run that covers it.
        (``check-release``), and fail on any difference. A change that
        moves that DEF is a new release with a new checksum.
      - ``check-release`` on every rebuild of this work (last in the
-       release run ``so_rel12``), and its bad case ``release_def`` in CI
+       release runs ``so_rel13``), and its bad case ``release_def`` in CI
    * - DV-5
      - Firmware written for 1,024 contexts loses every header to contexts
        768 to 1,023 on a three-bank chip, and both levels read the same ID.

@@ -21,12 +21,14 @@ ports and registers are specified in the Gatun-SAR interface document, and
 its design in the Gatun-SAR specification.
 
 Unless a figure names another source, it comes from the layout of release
-1.2 and its release run ``so_rel12``, which rebuilt ``gatun_sar`` from a
-clean checkout of commit 58c7a9f and signed it off with the release bars.
-Its final DEF has the SHA-256 of release 1.2 (7a03d75a...). The layout
-meets setup at SS by 51.7 ps and hold at FF by 9.1 ps in the ``func``
-mode, as sign-off times it. The sign-off figures are recorded in the run
-records (Whole sign-off runs, section Release 1.2 run) and the project
+1.3 and its release run ``so_rel13``, which rebuilds ``gatun_sar`` from a
+clean checkout of commit 2250ffa and signs it off with the release bars.
+The layout is that of run ``lay13`` (RTL of commit 3abd286, flow of commit
+e7e8414, ``build/gatun_sar``), and its final DEF has the SHA-256 of
+release 1.3 (29c32fbf...). The layout meets setup at SS by 65.4 ps and
+hold at FF by 4.9 ps in the ``func`` mode, as sign-off times it in run
+``so_rel13``. The sign-off figures are recorded in the
+run records (Whole sign-off runs, section Release 1.3 run) and the project
 README.
 
 
@@ -121,17 +123,18 @@ VDD     6.59 + 8.64 k     k 22 to 36   South-east    0.261 to 80.928
 
 The chip grid connects by V7 vias from its own M8 straps, or by M7 shapes
 that overlap these pins. The block's straps take 16.3% of the M7 tracks
-and 7.7% of the M6 tracks (own strap check on run ``lay12``).
+and 7.7% of the M6 tracks (own strap check on run ``lay13``).
 
 Static drop
 -----------
 
 The chip's supply budget allows 3% of static drop per rail. The block's
-own drop from its M7 pins, as the release run ``so_rel12`` measured it
-with ideal supplies on the pins, is 1.18% (8.27 mV) on VDD and 1.05%
-(7.37 mV) on VSS. That leaves 1.82% on VDD and 1.95% on VSS for the chip
-grid's drop to the pins. Sign-off counts 81 mW of SRAM power against the specification's
-25.1 mW, so the block's figures are an upper bound.
+own drop from its M7 pins, as the release run ``so_rel13`` measures it
+with ideal supplies on the pins, is 1.18% (8.27 mV) on VDD and
+1.08% (7.56 mV) on VSS. That leaves 1.82% on VDD and 1.92% on
+VSS for the chip grid's drop to the pins. Sign-off counts 81 mW of SRAM
+power (run ``so_rel13``) against the specification's 25.1 mW, so the block's
+figures are an upper bound.
 
 Metal stack
 -----------
@@ -168,24 +171,24 @@ the registers, each midway between its early and late arrival. The
 reference register is the one nearest that mean at SS, from which the
 hand-off SDC counts the port budgets, and its early and late arrivals
 include the 5% derates. The figures come from the hand-off SDC written
-on the release run ``so_rel12``.
+on the layout of run ``lay13``.
 
 ======  ===========  ================  ===========  ================
 Corner  core_clk     core_clk          fabric_clk   fabric_clk
         mean         reference         mean         reference
 ======  ===========  ================  ===========  ================
-SS      278.2        258.9 to 297.4    118.7        109.7 to 125.4
-TT      205.7        191.0 to 219.3    86.2         79.6 to 90.8
-FF      164.7        152.5 to 174.7    68.0         62.7 to 71.5
+SS      263.5        244.2 to 282.8    120.4        112.4 to 128.4
+TT      194.9        182.8 to 211.1    87.7         81.9 to 93.5
+FF      155.7        147.7 to 170.3    69.5         64.8 to 73.9
 ======  ===========  ================  ===========  ================
 
 The ``core_clk`` reference register of that SDC is
-``u_send_intake.age[355][0]$_DFFE_PP_`` and the ``fabric_clk`` one
-``u_ahb_registers.u_slave.request_write_data[2]$_DFFE_PP_``. The core
+``u_tx_output.pd_data[167]$_DFF_P_`` and the ``fabric_clk`` one
+``u_ahb_registers.u_slave.request_write_data[20]$_DFFE_PP_``. The core
 insertion is within the specification's 360 ps limit. Its skew over all
-registers meets the 30 ps target (22.1 ps at SS and 24.9 ps at FF by the
-project's clock tree check), and the port registers stay within 6.9 ps of
-the mean at SS.
+registers meets the 30 ps target (24.5 ps at SS and 23.8 ps at FF by the
+project's clock tree check on run ``lay13``), and the port registers stay
+within 9.3 ps of the mean at SS.
 
 
 Port timing
@@ -198,20 +201,20 @@ the SDC assumes, counted from the reference register's clock arrival. The
 internal share is what the specification leaves to the block after the
 budget, uncertainty, setup, scan mux or clock-to-Q, port-register skew and
 OCV. The table gives both with the worst port slack at SS of run
-``so_rel12`` in the ``func`` mode, timed with the hand-off SDC on the
-hand-off netlist and SPEF.
+``lay13`` in the ``func`` mode, timed with the hand-off SDC on the
+hand-off netlist and SPEF by the views check.
 
 =================  =======  ==========  ===========  ===========  ==========
 Interface          Budget   Internal,   Internal,    Setup        Hold
                    (ps)     in (ps)     out (ps)     slack (ps)   slack (ps)
 =================  =======  ==========  ===========  ===========  ==========
-``sd_``            400      470         455          97.2         54.4
-``ai_``            450      425         410          164.2        55.9
-``rx_``            500      375         360          95.4         65.8
-``ao_``            500      375         360          48.1         75.4
-``pd_``            350      520         505          140.1        63.8
-AHB-Lite           1,100    1,190       1,175        969.8        43.3
-Scan (``func``)    200      \-          \-           176.2        49.1
+``sd_``            400      470         455          87.9         23.4
+``ai_``            450      425         410          124.9        45.2
+``rx_``            500      375         360          91.6         39.0
+``ao_``            500      375         360          54.3         93.1
+``pd_``            350      520         505          160.6        64.1
+AHB-Lite           1,100    1,190       1,175        981.8        65.5
+Scan (``func``)    200      \-          \-           287.8        28.8
 =================  =======  ==========  ===========  ===========  ==========
 
 Every budget has a minimum of 0. Every input is driven by
@@ -275,7 +278,7 @@ Scan
 The block has full scan on 16 chains with no lockup latch, because no chain
 mixes clock domains. Chains 0 to 14 hold the ``core_clk`` flip-flops (1,033
 or 1,034 each) and chain 15 the 95 ``fabric_clk`` flip-flops, counted on
-the stitched chains of run ``lay12``.
+the stitched chains of run ``lay13``.
 
 ==============  ===========  ===================================================
 Port            Direction    Use
@@ -391,7 +394,8 @@ for longer than its eight-entry FIFO absorbs, about a burst of ten headers
 at the full rate. A longer overload of one bank makes ``rx_ready`` fall
 until the bank catches up, and nothing is lost. The workload run at seed 3
 with three banks loads one bank at 5/8 of the header rate for 150 cycles
-and received 2,975 headers in 3,000 cycles (commit 2888683).
+and receives 2,975 headers in 3,000 cycles (RTL and bench of commit
+3abd286).
 
 Window and control traffic
 --------------------------
@@ -410,24 +414,24 @@ View list
 ``make views`` writes the views below into ``build/gatun_sar/views`` from
 the routed database ``build/gatun_sar/final.odb`` and its SPEF. The
 figures of this section come from the views written on the routed
-database of the release run ``so_rel12`` (commit 58c7a9f).
+database of run ``lay13`` (flow of commit e7e8414).
 
 =======================  ===========================================  =======================================
 View                     File                                         Source
 =======================  ===========================================  =======================================
-Abstract                 ``gatun_sar.lef``                            ``final.odb`` of run ``so_rel12``,
-                                                                      commit 58c7a9f
+Abstract                 ``gatun_sar.lef``                            ``final.odb`` of run ``lay13``,
+                                                                      commit e7e8414
 Timing models            ``gatun_sar_SS.lib``, ``_TT``, ``_FF``       ``final.odb`` and ``final.spef``,
                                                                       one session for each corner
 Netlist                  ``gatun_sar.v``                              ``final.v`` of the finish stage,
-                                                                      run ``so_rel12``, commit 58c7a9f
+                                                                      run ``lay13``, commit e7e8414
 Parasitics               ``gatun_sar.spef``                           ``final.spef`` of the finish stage,
-                                                                      run ``so_rel12``, commit 58c7a9f
+                                                                      run ``lay13``, commit e7e8414
 Constraints              ``gatun_sar_func.sdc``, ``_shift.sdc``       ``constraints/*.sdc`` evaluated on
                                                                       ``final.odb`` and ``final.spef``
 Stack script             ``derive_stack.py``                          ``scripts/derive_stack.py`` as built
-GDS                      ``build/gatun_sar/final.gds``                ``final.def`` of run ``lay12``,
-                                                                      flow of commit 551e60b
+GDS                      ``build/gatun_sar/final.gds``                ``final.def`` of run ``lay13``,
+                                                                      flow of commit e7e8414
 =======================  ===========================================  =======================================
 
 The header of each generated Liberty and SDC file names the commit of the
@@ -460,19 +464,17 @@ beside the tree's mean insertion.
 Corner  pd_valid early    pd_valid late    core_clk mean     ``pd_ready``
         (ps)              (ps)             insertion (ps)    setup (ps)
 ======  ================  ===============  ================  ==============
-SS      381.6             563.1            281.2             194.2
-TT      281.5             413.4            208.2             124.5
-FF      223.6             327.5            166.9             86.1
+SS      386.5             574.3            263.5             180.3
+TT      281.3             417.5            194.9             115.7
+FF      220.5             328.2            155.7             81.3
 ======  ================  ===============  ================  ==============
 
-The hold arcs of the inputs are positive but one (median 155.2 ps at SS,
-127.6 ps at TT and 110.5 ps at FF), which they are only with the insertion
-in them. That of ``scan_in[14]`` is -40.4 ps at SS and -15.7 ps at TT
-(Checks below). The SRAM views
-are typical only and carry a 10% derate at every corner. The minimum
-period of the models (943.9 ps at SS, 706.2 ps at TT and 619.6 ps at FF)
-and the SRAM clock pins' load on the tree rest on those views and are
-estimates. Each Liberty header says so.
+The hold arcs of the inputs are all positive (Checks below), which they
+are only with the insertion in them. The SRAM views are typical only and
+carry a 10% derate at every corner. The minimum period of the models
+(944.6 ps at SS, 698.0 ps at TT and 606.8 ps at FF) and the SRAM clock
+pins' load on the tree rest on those views and are estimates. Each
+Liberty header says so.
 
 Constraints
 -----------
@@ -489,16 +491,16 @@ chooses it in a session with SS alone, which is how sign-off times the
 slow corner, on the flow's own SPEF. A comment ahead of each clock's port
 delays gives that register's arrival and the mean at SS, TT and FF.
 
-Sign-off extracts its parasitics afresh and can choose another register.
-On the layout of commit ed70f49 its SS session chose
-``u_tx_output.spare_fields[79]$_DFFE_PP_`` for ``core_clk``, as read by a
-run of its ``sdc`` check that was stopped before its verdict. Timed with
-that register in place of the hand-off one, the worst slack of each
-interface at SS moved by at most 6.1 ps (``ai_`` setup) and that of a
-single port by up to 17.3 ps (``sd_ready`` hold), through the clock path
-that the register shares with the port registers. Sign-off's choice on run
-``so_clean`` is recorded with its timing results in the run records
-(Whole sign-off runs, section Clean-checkout run).
+Sign-off extracts its parasitics afresh and can choose other registers.
+On the layout of release 1.3 its SS session chooses
+``u_rx_steering.fifo[1007]$_DFFE_PP_`` for ``core_clk`` and
+``u_ahb_registers.u_slave.request_write_data[14]$_DFFE_PP_`` for
+``fabric_clk`` (run ``rec13``). Timed with these registers in place of the
+hand-off ones on the hand-off netlist and SPEF, the worst slack of each
+interface at SS moves by at most 12.5 ps (scan setup, at
+``scan_out[14]``) and that of a single port by up to 17.2 ps
+(``pd_data[167]`` setup), through the clock path that each reference
+register shares with the port registers.
 
 Checks
 ------
@@ -519,15 +521,13 @@ below.
   setup or hold slack at SS more than 0.05 ps from that of the project's
   SDC on the same netlist and SPEF.
 
-On run ``so_rel12`` every check passed but the rule on input hold arcs.
-``scan_in[14]`` has a hold arc of -40.4 ps at SS and -15.7 ps at TT,
-because the path from its pin to the head of its chain is longer than the
-clock insertion there. The rule stays, and the miss stays open until the
-chain heads lie near their pins. Both modes read back with no warning,
-and the 662 timed ports of ``func`` and 660 of ``shift`` had the same
-slack within 0.001 ps with either SDC. The abstract and constraint
-checks fail on the bad cases in ``tests/cases/views``, which
-``scripts/run_check_cases.sh`` runs.
+On the views of run ``lay13`` every check passes. No input hold arc is
+at or below zero, and the median hold arc of the 297 ``core_clk`` inputs
+is 167.9 ps at SS, 133.2 ps at TT and 114.0 ps at FF. Both modes read
+back with no warning, and the 662 timed ports of ``func`` and 660 of
+``shift`` have the same slack within 0.001 ps with either SDC. The
+abstract and constraint checks fail on the bad cases in
+``tests/cases/views``, which ``scripts/run_check_cases.sh`` runs.
 
 
 Four-bank derivative
@@ -536,60 +536,66 @@ Four-bank derivative
 ``gatun_sar_4bank`` is the same block with four reassembly banks, 16 SRAM
 macros and 1,024 contexts. Its ports, pin sides, layers, clocks, resets,
 modes and port budgets are those of ``gatun_sar``, so both abstracts can
-sit in one library. It is not signed off (project README). Unless a figure
-names another source, it comes from the layout of release 1.2, which the
-flow of commit 551e60b built as run ``lay12`` (``build/gatun_sar_4bank``).
-Figures of the views (``make views DESIGN=gatun_sar_4bank``) and of
-sign-off come from earlier layouts and name their run or commit.
+sit in one library. It is signed off and released with ``gatun_sar`` as
+release 1.3, and its release run ``so_rel13`` applies the release bars.
+Unless a figure names another source, it comes from the layout of release
+1.3, which the flow of commit e7e8414 built from the RTL of commit 3abd286
+as run ``lay13`` (``build/gatun_sar_4bank``). Figures of the views
+(``make views DESIGN=gatun_sar_4bank``) come from the views written on
+that layout, and figures of sign-off name their run.
 
 Outline and pins
 ----------------
 
 The outline is the L of a 349.92 um by 174.96 um box, notched from
 x = 209.952 um and y = 87.48 um, an L of 48,978 um2. The pins follow the
-rules of ``gatun_sar`` on the larger edges, as listed below.
+rules of ``gatun_sar`` on the larger edges, as listed below with the first
+and last pin centre.
 
 ==================  ======  ======================  ======  ====================
 Edge                Layer   Ports                   Pins    Span (um)
 ==================  ======  ======================  ======  ====================
-West, x = 0         M4      ``ai_``, ``sd_``        324     y 10.00 to 164.96
-North, y = 174.96   M5      ``core_clk``            1       x 130.00
-North, y = 174.96   M5      resets, fabric clock,   123     x 10.00 to 27.71
+West, x = 0         M4      ``ai_``, ``sd_``        324     y 10.236 to 164.700
+North, y = 174.96   M5      ``core_clk``            1       x 129.996
+North, y = 174.96   M5      resets, fabric clock,   123     x 10.092 to 27.660
                             ``scan_``, ``ahb_``
-South, y = 0        M5      ``rx_``                 130     x 10.00 to 53.68
-South, y = 0        M5      ``ao_``                 66      x 320.91 to 339.92
-Notch, y = 87.48    M5      ``pd_``                 194     x 219.95 to 339.92
+South, y = 0        M5      ``rx_``                 130     x 10.188 to 53.532
+South, y = 0        M5      ``ao_``                 66      x 321.036 to 339.756
+Notch, y = 87.48    M5      ``pd_``                 194     x 220.284 to 339.612
 ==================  ======  ======================  ======  ====================
 
 The supply pins are the M7 straps, 0.544 um wide on a pair pitch of
 8.64 um, 40 of VDD and 41 of VSS in the abstract. They take 16.2% of the
-M7 tracks and the M6 straps 7.7% of the M6 tracks (own strap check).
+M7 tracks and the M6 straps 7.7% of the M6 tracks (own strap check on
+run ``lay13``).
 
 Clocks
 ------
 
 The mean clock arrival at the registers, in ps from the clock port, is
-given below (sign-off's mean clock arrival in run ``so_rel12``). The
+given below (sign-off's mean clock arrival in run ``so_rel13``). The
 chip's clock plan must allow for the derivative's longer insertion at the
-same port budgets (``gatun_sar``: 281.2 ps at SS).
+same port budgets (``gatun_sar``: 265.0 ps at SS).
 
-=======  ================  ================
-Corner   ``core_clk``      ``fabric_clk``
-=======  ================  ================
-SS       312.0             121.2
-TT       236.9             88.4
-FF       193.7             70.0
-=======  ================  ================
+=======  ======================  ======================
+Corner   ``core_clk``            ``fabric_clk``
+=======  ======================  ======================
+SS       289.9                   108.1
+TT       215.2                   79.3
+FF       173.0                   62.6
+=======  ======================  ======================
 
 Static drop
 -----------
 
-Sign-off's static analysis of run ``so_rel12``, fed at the M7 pins with
-about 91 mW of SRAM power (each SRAM counted twice, as for ``gatun_sar``),
-gives 1.18% on VDD (8.26 mV) and 1.05% on VSS (7.37 mV), both worst at the
-ACK/NACK out-queue register file in the south-east corner. Of the chip's
-3% per rail, the block uses 1.2%, as ``gatun_sar`` does (1.18% and
-1.05%); 1.8% is left to the chip's grid and bumps.
+Sign-off's static analysis of run ``so_rel13``, fed at the M7 pins with
+about 91 mW of SRAM power (run ``so_rel13``, each SRAM counted twice, as for
+``gatun_sar``), gives 1.18% on VDD (8.26 mV)
+and 1.05% on VSS (7.37 mV), both worst at the
+ACK/NACK out-queue register file in the south-east corner.
+Of the chip's 3% per rail, the block uses 1.2% at most, as
+``gatun_sar`` does (1.18% and 1.08%), and
+1.8% is left to the chip's grid and bumps.
 
 Software
 --------
@@ -604,13 +610,7 @@ Views
 
 ``make views DESIGN=gatun_sar_4bank`` writes the same set of views as for
 ``gatun_sar`` into ``build/gatun_sar_4bank/views``. ``make check-views``
-reads them back. The abstract, netlist, parasitics and both hand-off SDCs
-pass. The SS timing model fails one rule of the check. On the layout of
-run ``so_rel12`` (commit 58c7a9f), ``scan_in[13]`` has a hold arc of
--7.2 ps at SS, because the path from its pin to the head of its chain is
-longer than the clock insertion there. The median hold arc is 181.1 ps at
-SS (early insertion 286.9 ps), 149.7 ps at TT and 132.4 ps at FF, so the
-models carry the insertion; the rule that every arc be positive stays,
-and the miss stays open until the chain heads lie near their pins. Chains stitched in horizontal bands bring every head within
-182 um of its pin and pass the check, but they move the placement and
-with it the clock tree (run records, Four-bank derivative layout).
+reads them back, and on the views of run ``lay13`` every check passes.
+No input hold arc is at or below zero. The median hold arc of the 297
+``core_clk`` inputs is 162.9 ps at SS (early insertion 262.8 ps), 131.9 ps
+at TT and 113.8 ps at FF, so the models carry the insertion.

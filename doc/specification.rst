@@ -912,7 +912,8 @@ registers. Placed, the design uses 54.4% of the L, with 12,105 um2 of
 cells and 10,721 um2 of macros. Routed, with the clock trees and hold
 buffers, it uses 56.7% with 13,078 um2 of cells. The flow's timing report
 gives a worst setup slack of +54.5 ps at SS and a worst hold slack of
-+5.4 ps at FF.
++5.4 ps at FF. The release run ``so_rel13`` signs off its timing, drop, DRC
+and LVS.
 
 The outline scales with the number of banks as below. The figures use the
 planning estimate of about 591 um2 of cells per bank and are not measured.
