@@ -307,7 +307,7 @@ package sar_tb_pkg;
     int           context_bank      = -1;
     bit           expect_no_nack    = 1'b0;
     int           hole_slack        = 400;
-    int           visit_slack       = 32;
+    int           visit_latency     = 8;
     bit           trace             = 1'b0;
     int           entry_timeout     = 6000;
 
@@ -1291,15 +1291,18 @@ package sar_tb_pkg;
     // sweep NACK comes at least one pass of the bank after the last new packet.
     // Half a pass is allowed for visits held back by headers, and a pass under
     // an earlier sweep_interval is not judged.
-    // The entries of a visit leave up to visit_slack cycles after its read, so
-    // a packet that lands while they are on their way out is not counted.
+    // An entry leaves the receive stages some cycles after the visit's read,
+    // so a packet that lands within visit_latency cycles before it is not
+    // counted: the same stages take a header to its first entry in at most
+    // eight cycles (specification, Receive stages). An entry held longer, as
+    // behind ao_ready low, is still judged from visit_latency before it.
     function void check_sweep_delay(ack_message_t message, context_state entry_context);
       int pass;
       int progress;
       pass = 256 * ((sweep_shadow >> 8) == 0 ? 1 : int'(sweep_shadow >> 8));
       progress = -1;
       foreach (entry_context.arrival[packet])
-        if (entry_context.arrival[packet] <= cycle - visit_slack && entry_context.arrival[packet] > progress)
+        if (entry_context.arrival[packet] <= cycle - visit_latency && entry_context.arrival[packet] > progress)
           progress = entry_context.arrival[packet];
       if (progress < 0)
         progress = entry_context.last_progress;
