@@ -1158,6 +1158,28 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - 0
      - 14,410 um2 cells
+   * - ``sweep14``
+     - 12-22
+     - ba17376 (sweep NACK delay bound of eight cycles), the simulator alone
+     - 3, 4
+     - sweep run seeds 1 to 48 PASS, other runs seeds 1 to 4 PASS but ``workload`` seed 3 at 3 banks (receive-rate limit); mark mutant FAIL at the check on seeds 1 to 4
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``func14``
+     - 12-22
+     - ba17376, sign-off of bench, coverage and mutants
+     - 3, 4
+     - PASS at both levels (29 of 30 and 18 of 20; 26 of 30 and 15 of 20; lines 99.8%, branches 99.6%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The markers of run1, run5 and run6 are the router's own count after the
 route. The others are from the DRC check on the final database.
@@ -1230,7 +1252,8 @@ Record                              Runs
 ``age_restart_repair.rst``          bench cases of the age restart and
                                     held tick repairs, ``lay13a``,
                                     ``lay13b``, ``ck12``, ``lay13``,
-                                    ``func13``, ``rec13``
+                                    ``func13``, ``rec13``, ``sweep14``,
+                                    ``func14``
 ``derivative_4bank.rst``            ``d4_unguided``, ``gds4_a``, ``r80``,
                                     guide trials, ``vC``, ``gds4_d``,
                                     ``gds4_e``, three-bank rebuilds,

@@ -76,10 +76,22 @@ With the stall, seed 11 failed the scoreboard's sweep NACK delay check::
 
 The NACK was the third entry of a context visit whose first entry left two
 cycles earlier, and B's packet 128 landed in the cycle of the third entry.
-The entries of a visit leave over several cycles after its read, which the
-specification allows (Context sweep). The check now ignores packets that
-land within 32 cycles before the NACK. The sweep run passed on seeds 1 to
-16 after that.
+The read of the visit came before that packet. The check was first given a
+slack of 32 cycles before the NACK, which has no ground in the
+specification. Commit ba17376 replaced it by eight cycles before each
+entry, the limit within which the receive stages take a header to its first
+entry (specification, Receive stages): a packet that lands later than that
+may be unseen by the read. In run ``sweep14`` (the simulator on the bench
+of that commit) the sweep run passes seeds 1 to 48 at both levels and the
+other eleven runs seeds 1 to 4, except seed 3 of ``workload`` at three
+banks, the known receive-rate limit. With no slack at all, seeds 11 and 30
+at three banks and 3, 10 and 27 at four fail, each with a packet landing in
+the cycle of the entry. A mutant of the bank that keeps the sweep mark when a
+new bit is set fails the sweep run at this check on seeds 1 to 4, 8, 50, 36
+and 10 cycles after the last new packet. With the 32-cycle slack it failed
+at 32, 50, 36 and 34 cycles. Run ``func14`` then passed the sign-off's
+bench, coverage and mutant checks on that commit at both levels, with the
+figures of ``func13``.
 
 
 Synthesis of the repair

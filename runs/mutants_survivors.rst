@@ -267,8 +267,10 @@ of the four-bank draw move by one or two while the sites stay those of
 release 1.2. Run ``func13`` (the sign-off command's bench, coverage and
 mutant checks on the RTL of commit 3abd286) caught 29 of 30 and 18 of 20
 at three banks and 26 of 30 and 15 of 20 at four, where 26 and 14 are the
-bars. The release runs ``so_rel13`` drew the same mutants. The survivors
-are judged as for release 1.2 above, by reading the RTL, site by site.
+bars. The release runs ``so_rel13`` and run ``func14`` (commit ba17376,
+with the tighter sweep NACK delay bound) drew the same mutants and
+survivors. The survivors are judged as for release 1.2 above, by reading
+the RTL, site by site.
 
 ======================================  ==========================================
 Survivor of release 1.3 (level)         Same site in release 1.2

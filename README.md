@@ -56,7 +56,10 @@ The table gives each target of the hand-off sheet and the locked limits
 against the measured result for each level, from the release runs of
 release 1.3 (`so_rel13`) and the own checks on the same layouts, unless
 another run is named. Both columns are the layouts that commit 2250ffa
-builds, the same as those of run `lay13` (commit e7e8414).
+builds, the same as those of run `lay13` (commit e7e8414). The rows from
+Throughput to Mutants are from run `func14` (the sign-off's bench,
+coverage and mutant checks on commit ba17376, with the bench as it
+stands); its figures equal those of `so_rel13`.
 
 | Target | Specification | `gatun_sar` (`so_rel13`) | `gatun_sar_4bank` (`so_rel13`) |
 |---|---|---|---|
@@ -83,7 +86,7 @@ builds, the same as those of run `lay13` (commit e7e8414).
 | Probe time | at least probe_intervals - 1 whole ticks after the last ACK, NACK or intake | met in every probe of the bench, held walks and held ticks included (scoreboard check) | the same bench at four banks |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.6% branches (bench at four banks) |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 | 26 of 30 and 15 of 20 |
-| Cells | about 50,000 | 76,153 synthesized, 15,606 registers | 83,776 synthesized, 17,171 registers |
+| Cells | about 50,000 | 76,153 synthesized in `lay13` (76,139 counted by `so_rel13`), 15,606 registers | 83,776 synthesized in `lay13` (83,760 counted by `so_rel13`), 17,171 registers |
 | Macros | 16 at four banks | 14 at three banks | 16 |
 
 Sign-off computes the static drop with each SRAM's power counted twice,
@@ -135,10 +138,12 @@ levels meet the drop limit at that power too.
 - Bench: the window run's 64-cycle bound on 48 retransmits leaves 3
   cycles over the repaired dispatch (61 cycles). The scoreboard's probe
   check measures from an ACK/NACK's transfer rather than its dispatch, and
-  its sweep NACK delay check leaves out packets that land within 32 cycles
-  before the NACK. The unit bench of the reset crossings models one flop
-  missing the edge in each direction (the slave's request, the bank's
-  acknowledge). Run records, Dispatch, slot age, reset view and token
+  its sweep NACK delay check leaves out packets that land within eight
+  cycles before an entry, the receive stages' limit from a header to its
+  first entry. An entry held longer than that behind ao_ready low could
+  give a false report, and no run has given one. The unit bench of the
+  reset crossings models one flop missing the edge in each direction (the
+  slave's request, the bank's acknowledge). Run records, Dispatch, slot age, reset view and token
   repairs, and Age restart and held tick repairs.
 - Crossings: the sign-off's crossings check takes the output of a reset
   synchronizer as a signal of its own clock, so it cannot see a far reset
@@ -158,8 +163,10 @@ of `gatun_sar` (77 min 56 s with its rebuild and own checks) and of
 `gatun_sar_4bank` (96 min 47 s), both with `--release`, on two fresh
 clones side by side. The final DEFs are 29c32fbf... for `gatun_sar`,
 which `make check-release` compares, and d3017e69... for the derivative.
-The commits after 2250ffa change documents and run records only. Run
-records, Whole sign-off runs, Release 1.3 run.
+The commits after 2250ffa change documents, run records and one bound of
+the scoreboard (commit ba17376), whose bench, coverage and mutant checks
+passed again as run `func14` with the figures of `so_rel13`. Run records,
+Whole sign-off runs, Release 1.3 run.
 
 Releases 1.0 (commit a599f41, run `so_release`, `gatun_sar` only), 1.1
 (commit c7fd288, run `so_rel11`, both levels) and 1.2 (commit 58c7a9f,
